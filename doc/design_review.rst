@@ -1,0 +1,241 @@
+============================
+Cheddar-MPCE design review
+============================
+
+The design of ``mpce`` was worked through concrete cases before the RTL, for
+area and pin counts, timing across boundaries and corners, clocks, power and
+the engine's own hazards. Each fault found is listed with its failing case, its
+severity, the fix now in ``doc/plan.rst`` and ``doc/interface.rst``, and the test
+or run that covers it. A fault is high when it gives a wrong output, loses the
+rated throughput or misses a target, and medium when it needs a corner case,
+belongs to revision A1 or only removes a margin. The covering runs are named
+here, and their results are recorded in ``runs/``.
+
+1 First faults
+==============
+
+The faults found in the first design are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - Completions at full rate all target bank 0 while an intake write fills
+       its write queue. The write takes the port, the read register loads one
+       edge late, the decision sees an all-zero word, drops the completion and
+       cancels it, and the next decision merges two banks' data.
+     - High
+     - The issue arbiter keeps a credit count of each bank's write queue,
+       writes in flight included, and holds an operation before its read. A
+       read in flight never waits.
+     - ``onebank`` run, with the assertion in ``cmd_pipe`` that exactly one
+       read register drives the reduction at each decision.
+   * - R2
+     - With one common timeout, every filing of a tick targets one slot of four
+       lanes. A spill window of four slots fills within a few ticks, intake
+       falls to 250 per 1,000 cycles at a 16-cycle tick, and a reissue at the
+       head of a single wheel queue blocks the deletes that would free a lane.
+     - High
+     - Slot occupancy counts in flops. A filing reserves the first slot with a
+       free lane at or after its deadline, wrapping past the scanner with the
+       lap bit (L2). A reissue is reserved before it is granted, so no memory
+       operation waits on occupancy.
+     - ``workload`` run with one common timeout, expiries and reissues, at
+       least 500 commands and 500 completions per 1,000 cycles. ``wheel`` run
+       holding 4,096 references.
+   * - R3
+     - A single in-order wheel queue must start 1.125 operations a cycle (0.5
+       inserts, 0.5 deletes, 0.125 scans). Its backlog grows and intake falls
+       to about 437 per 1,000 cycles.
+     - High
+     - One in-order queue for each timer macro, and a buffer of recently
+       touched slot words that merges the filings of one slot.
+     - ``workload`` figures, and a record in ``runs/`` of the timer port load
+       at full rate.
+   * - R4
+     - The entry records the deadline slot, not the slot a spilled reference
+       went to. The delete at retirement misses, the reference stays for a
+       lap, and a later command on the index with the same low generation bits
+       expires early.
+     - High
+     - Intake and the failover selector reserve the slot before the entry is
+       written, so the entry records the slot that holds the reference.
+     - ``wheel`` run that spills references, completes every command and reads
+       ``REF_COUNT`` back to 0.
+   * - R5
+     - A lagging scanner lets a filing land behind it. With a timeout of 1,000
+       ticks and a lag of 30, a new reference fires about six ticks after its
+       filing and marks a healthy path down.
+     - High
+     - Timeouts are 1 to 1,000 ticks, and the tick counter holds at a scanner
+       lag of 16 (L1), so a deadline always lies ahead of the scanner. A filing
+       past the scanner carries the lap bit (L2). A deadline fires late, never
+       early.
+     - ``wheel`` run with the longest timeout during an expiry burst, checking
+       that no command expires before its timeout.
+   * - R6
+     - Each expiry costs two decision operations (the expiry and its reissue or
+       cancel). At an 8-cycle tick, four expiries in one slot do not fit beside
+       completions at full rate.
+     - Medium
+     - ``TICK`` is at least 16 cycles. A smaller write stores 16.
+     - ``wheel`` run with a full slot of expiries beside full-rate completions,
+       checking that ``SCAN_LAG`` returns to 0.
+   * - R7
+     - A ``ctrl_clk`` reset alone restores the register defaults. The engine
+       then runs with the default tick and timeouts, expires every outstanding
+       command early and marks every path down.
+     - High
+     - The register file is in the core domain. A ``ctrl_clk`` reset resets
+       only the AXI4-Lite slave.
+     - ``resets`` run with a ``ctrl_rst_n`` pulse alone in mid-traffic under a
+       non-default configuration, checking that no command expires early.
+   * - R8
+     - The first cycle of a core reset clears the divider enable, which can
+       skip one ``ctrl_clk`` pulse and move the 500 MHz phase by one core
+       cycle for good. The AXI4-Lite master is then a nanosecond off.
+     - Medium
+     - The divider enable runs freely and is cleared only while both resets
+       are asserted.
+     - ``resets`` run with a core reset alone at each phase, checking that
+       ``ctrl_clk_phase`` never breaks its alternation.
+   * - R9
+     - In revision A1, a type-3 completion one cycle after an expiry of the
+       same command hands it to the failover selector a second time. It is
+       reissued on two paths and uses two attempts.
+     - Medium
+     - Every hand-off carries the attempt count, and a returning reissue or
+       cancel whose count no longer matches is dropped. A type-3 completion for
+       an expired entry only marks the path down.
+     - ``make model`` (``model/decision_pipe.m`` with the A1 switch), and the
+       ``races`` run in A0 and A1.
+   * - R10
+     - In revision A1, a type-3 reissue overwrites the deadline without
+       deleting the first reference, which later expires the command on its
+       healthy new path.
+     - Medium
+     - The A1 change includes a term on the timer delete, counted in its gate
+       estimate.
+     - ``failover`` run in A1 with a type-3 completion and a wait past the
+       first deadline, checking that no expiry follows.
+   * - R11
+     - The spare pool was about 103 um2 (1.1%) against about 270 um2 (3%). The
+       70 x 42 um south gap with one island left cells 40 um from it. The
+       island list named a 2:1 mux, which ASAP7 lacks.
+     - High
+     - About 40 islands of about 7 um2, four of them in the south gap and one
+       beside ``cmd_pipe``. A select is built from an AO22 and an inverter.
+     - Floorplan check on the placed design: spare area share, and the largest
+       distance from a cell to an island (at most 25 um).
+   * - R12
+     - A reserve of 100 ps on the decision cannot carry the A1 detour through a
+       spare island (about 190 ps at SS with wire), and A0 did not bring the
+       status code type to the decision stage.
+     - Medium
+     - A0 keeps 200 ps of setup slack on the next-state path, places an island
+       beside ``cmd_pipe``, and counts type-3 completions for each path at the
+       decision.
+     - Placed and routed timing report of the next-state path in A0 (slack at
+       least 200 ps at SS), and the routed timing of A1 in ``signoff``.
+   * - R13
+     - The drops of the chip grid and the block grid add, so a block grid that
+       takes the whole 3% leaves the chip grid nothing.
+     - Medium
+     - The specification's 3% limit stands. The block grid is designed to 1.5%
+       from the block's pins.
+     - The ``ir`` figure of each ``signoff`` run, reported against 3% and
+       1.5%.
+
+2 Later faults
+==============
+
+The faults found after the first fixes, in work that changed the timer wheel,
+the failover path and the resets, are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix and status
+     - Covering test or run
+   * - L1
+     - Once the scanner lags more than 16 ticks, filing waits. The failover
+       selector then cannot reserve, its hand-off queue fills, expiries cannot
+       be decided, the expiry queue fills and the scanner stops, so the lag
+       never shrinks and the engine deadlocks.
+     - High
+     - Fixed. The tick counter holds at a lag of 16, and filing no longer
+       depends on the lag.
+     - ``wheel`` and ``backpressure`` runs that hold back the expiry queue,
+       checking that ``SCAN_LAG`` never exceeds 16 and every command retires.
+   * - L2
+     - The filing window ends at the slot before the scanner. At a timeout of
+       1,000 ticks it spans about 23 slots, so only about 100 commands can be
+       outstanding, not 4,096.
+     - High
+     - Fixed. The search wraps past the scanner and sets the lap bit of the
+       reference. The scanner's first visit clears the bit, and the second
+       expires the reference.
+     - ``wheel`` run with a timeout of 1,000 ticks and 4,096 outstanding
+       commands, checking that none expires before its timeout.
+   * - L3
+     - A copy's late response retires a newer command on its index once the
+       4-bit generation has wrapped.
+     - High
+     - Fixed. The retirement sends one cancel with the mask of every other
+       copy. After accepting a cancel, a path drops its copy and sends no
+       response for it, and the host reuses an index only after its retirement
+       is delivered.
+     - ``races`` run with a late response across 16 reuses of one index, and
+       ``make model`` (``model/command_life.m``).
+   * - L4
+     - ``ctrl_clk`` is stopped while both resets are asserted, so the
+       ctrl-domain synchronizer never passes the reset and the AXI4-Lite slave
+       leaves a joint reset in an unknown state.
+     - High
+     - Fixed. A counter on ``core_clk`` holds the ctrl-domain reset until at
+       least four ``ctrl_clk`` edges after the divider restarts.
+     - ``resets`` run with a joint reset at minimum length from a random start
+       and an access in the first cycle after it, and the four-state check in
+       ``tests/xcheck``.
+   * - L5
+     - In revision A1, an expiry still in the expiry queue when a type-3
+       response reissues its command times out the new attempt and marks a
+       healthy path down.
+     - Medium
+     - Fixed in A0. The expiry queue carries the scanned slot, and an expiry is
+       dropped unless the entry is live and records that slot.
+     - ``make model`` (``model/decision_pipe.m`` with the A1 switch), and the
+       ``races`` run in A1.
+   * - L6
+     - The scanner can pass a slot reserved for a reissue before the decision
+       files the reference. The reissued command then waits a full lap of
+       1,024 ticks.
+     - Medium
+     - Fixed. The scanner holds at a slot with an outstanding reservation.
+     - ``wheel`` run with a timeout of 1 tick and reissues, checking that each
+       reissued command expires within the bound of ``doc/interface.rst``,
+       section 4.3.
+
+3 Timer reference format
+========================
+
+The fix of L2 needs a lap bit in the timer reference. The reference changed
+from ``{valid, index[11:0], generation[2:0]}`` to ``{valid, lap, index[11:0],
+generation[1:0]}``, so an expiry compares two generation bits instead of three.
+
+This is safe because an expiry also requires the entry to be live and to record
+the scanned slot. Every reference leaves the wheel by its scan or by the delete
+at retirement, so a stale reference can only be an expiry waiting in the expiry
+queue. Such an expiry passes the checks only if its index has been retired and
+reused four times while it waited, and the newest command's reference was filed
+in the same slot.

@@ -1,0 +1,589 @@
+=====================================
+Cheddar-MPCE interface specification
+=====================================
+
+``mpce`` exchanges commands and retirements with the host queue manager on its
+east edge, completions, reissues and cancels with the transport engines on its
+west edge, and configuration and status over AXI4-Lite on its south edge. This
+document specifies what is seen at those ports and registers. The design behind
+them is in ``doc/plan.rst``.
+
+1 Ports
+=======
+
+1.1 Clock, reset and scan
+-------------------------
+
+The clock, reset and scan ports are listed in the table below. They sit on the
+south edge.
+
+==================== ===== ====== ========== ============================================================
+Port                 Dir   Width  Clock      Function
+==================== ===== ====== ========== ============================================================
+``core_clk``         in    1                 1.0 GHz clock of the block
+``core_rst_n``       in    1      async      Core-domain reset, active low
+``ctrl_rst_n``       in    1      async      Ctrl-domain reset, active low
+``ctrl_clk_phase``   out   1      core_clk   1 in each core cycle that ends with a ``ctrl_clk`` rising edge
+``scan_en``          in    1                 0 in ``func``, 1 in ``shift``, test enable of every clock gate
+``scan_in``          in    8                 Scan chain inputs
+``scan_out``         out   8                 Scan chain outputs
+==================== ===== ====== ========== ============================================================
+
+Until the chains are stitched, ``scan_in`` is unused and ``scan_out`` is driven
+to 0.
+
+1.2 West edge, transport
+------------------------
+
+The transport ports are listed in the table below. Both are on ``core_clk``.
+
+==================== ===== ====== ====================================================
+Port                 Dir   Width  Function
+==================== ===== ====== ====================================================
+``xp_cpl_valid``     in    1      A completion is offered
+``xp_cpl_ready``     out   1      The engine takes the completion
+``xp_cpl_data``      in    136    CQE and path ID (section 3.3)
+``xp_req_valid``     out   1      A reissue or cancel is offered
+``xp_req_ready``     in    1      Transport takes the request
+``xp_req_data``      out   64     Request word (section 3.5)
+==================== ===== ====== ====================================================
+
+1.3 East edge, host queue manager
+---------------------------------
+
+The host ports are listed in the table below. Both are on ``core_clk``.
+
+==================== ===== ====== ====================================================
+Port                 Dir   Width  Function
+==================== ===== ====== ====================================================
+``hq_cmd_valid``     in    1      A command is offered
+``hq_cmd_ready``     out   1      The engine takes the command
+``hq_cmd_data``      in    64     Command word (section 3.2)
+``hq_ret_valid``     out   1      A retirement is offered
+``hq_ret_ready``     in    1      The host takes the retirement
+``hq_ret_data``      out   128    Retirement CQE (section 3.4)
+==================== ===== ====== ====================================================
+
+1.4 South edge, AXI4-Lite
+-------------------------
+
+The AXI4-Lite slave uses a 12-bit byte address and 32-bit data, with write
+strobes and without ``prot``. Its ports are listed in the table below. All are
+timed against ``ctrl_clk``.
+
+======================= ===== ====== ========================================
+Port                    Dir   Width  Channel
+======================= ===== ====== ========================================
+``axi_awvalid``         in    1      Write address
+``axi_awready``         out   1      Write address
+``axi_awaddr``          in    12     Write address
+``axi_wvalid``          in    1      Write data
+``axi_wready``          out   1      Write data
+``axi_wdata``           in    32     Write data
+``axi_wstrb``           in    4      Write data
+``axi_bvalid``          out   1      Write response
+``axi_bready``          in    1      Write response
+``axi_bresp``           out   2      Write response
+``axi_arvalid``         in    1      Read address
+``axi_arready``         out   1      Read address
+``axi_araddr``          in    12     Read address
+``axi_rvalid``          out   1      Read data
+``axi_rready``          in    1      Read data
+``axi_rdata``           out   32     Read data
+``axi_rresp``           out   2      Read data
+======================= ===== ====== ========================================
+
+1.5 Port timing
+---------------
+
+The external delays of the ports in ``func`` are given in the table below, as
+the part of the clock period taken outside the block. The minimum delay of every
+port is 0. In ``shift``, every port has 3.0 ns of input and output delay at a
+10 ns clock. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output
+drives 5 fF.
+
+========================================== ============ ============ ==============
+Ports                                      Input delay  Output delay Clock
+========================================== ============ ============ ==============
+``xp_*``                                   400 ps       400 ps       ``core_clk``
+``hq_*``                                   500 ps       500 ps       ``core_clk``
+``axi_*``                                  900 ps       900 ps       ``ctrl_clk``
+Resets, ``scan_*``, ``ctrl_clk_phase``     500 ps       500 ps       ``core_clk``
+========================================== ============ ============ ==============
+
+No output depends on an input through logic alone. Every valid, ready and data
+output comes from a register.
+
+2 Transfers
+===========
+
+2.1 Streaming ports
+-------------------
+
+A transfer on ``hq_cmd``, ``hq_ret``, ``xp_cpl`` or ``xp_req`` happens at a
+rising ``core_clk`` edge at which valid and ready are both 1. Once valid is
+raised, it stays 1 with stable data until the transfer. This holds for the
+inputs, which the neighbours drive, and for the outputs, which the engine
+drives, with one exception. A reset of the core domain drops the engine's output
+valids, and the offered word is then lost (section 6). Ready may rise and fall
+in any cycle. Back-to-back transfers, one per cycle, are legal on every
+streaming port.
+
+2.2 AXI4-Lite
+-------------
+
+The AXI4-Lite master is clocked by a 500 MHz clock aligned to ``ctrl_clk``. It
+samples and drives the ``axi_*`` ports at the ``core_clk`` edges at which
+``ctrl_clk`` rises, which are the edges that end a core cycle with
+``ctrl_clk_phase`` at 1.
+
+The slave handles one transaction at a time. A write needs both its address and
+its data, and the slave accepts them together, with ``axi_awready`` and
+``axi_wready`` high in the same cycle. When a write and a read are both pending,
+the write goes first. A new transaction is accepted only after the response of
+the previous one has been taken. A read returns the value after every earlier
+write. Response codes are OKAY (``2'b00``) for a mapped address and SLVERR
+(``2'b10``) for an unmapped one.
+
+2.3 Clock phase
+---------------
+
+``ctrl_clk_phase`` alternates 1 and 0 in every core cycle while the block runs.
+It never skips or repeats a value while either reset is asserted alone. While
+both resets are asserted, it is 0 and ``ctrl_clk`` is stopped. After a reset of
+both domains it starts alternating again, and its phase against earlier cycles
+is free.
+
+3 Data formats
+==============
+
+3.1 Command ID
+--------------
+
+Every interface names a command by its command ID, ``{generation[3:0],
+index[11:0]}``. The index selects one of 4,096 entries, in bank ``index[3:0]``
+at word ``index[11:4]``. The generation tells successive commands on one index
+apart.
+
+3.2 Command
+-----------
+
+The command word on ``hq_cmd_data`` is laid out as in the table below.
+
+======= ======================================================================
+Bits    Field
+======= ======================================================================
+15:0    Command ID
+31:16   Host tag
+39:32   Allowed paths (bit ``p`` set: path ``p`` may carry the command)
+42:40   Issuing path, on which the host has sent the command
+63:43   Reserved, ignored
+======= ======================================================================
+
+3.3 Completion
+--------------
+
+The completion word on ``xp_cpl_data`` carries the 16-byte NVMe CQE in bits
+127:0 (DW0 in 31:0 up to DW3 in 127:96) and the path ID. Its fields are given
+in the table below.
+
+========= ==========================================================
+Bits      Field
+========= ==========================================================
+31:0      DW0, command specific
+95:32     DW1 and DW2
+111:96    Command ID (DW3 bits 15:0)
+112       Phase tag
+120:113   Status code (SC)
+123:121   Status code type (SCT)
+125:124   Command retry delay (CRD)
+126       More (M)
+127       Do not retry (DNR)
+130:128   Path ID
+135:131   Reserved, ignored
+========= ==========================================================
+
+A response is successful when SCT and SC are both 0. It carries path-related
+status when SCT is 3.
+
+3.4 Retirement
+--------------
+
+The retirement word on ``hq_ret_data`` is a 16-byte CQE. For a retired
+completion it is the received CQE with bits 111:96 (the command ID) replaced by
+the entry's host tag. Every other bit is passed unchanged, including the status
+and the phase tag. For a command that is given up, the engine builds the error
+CQE given in the table below.
+
+========= ============= =========================================
+Bits      Value         Field
+========= ============= =========================================
+95:0      0             DW0 to DW2
+111:96    host tag      Command ID
+112       0             Phase tag
+120:113   ``8'h70``     SC
+123:121   ``3'h3``      SCT, path-related status
+125:124   0             CRD
+126       0             M
+127       0             DNR
+========= ============= =========================================
+
+3.5 Request
+-----------
+
+The request word on ``xp_req_data`` is laid out as in the table below. Opcode
+``2'b01`` is a reissue and ``2'b10`` a cancel.
+
+======= ==================================================================================
+Bits    Field
+======= ==================================================================================
+15:0    Command ID
+18:16   Path. Reissue: the new path. Cancel: the lowest path set in the mask.
+20:19   Opcode
+23:21   Attempt. Reissue: the new attempt count. Cancel: the entry's attempt count.
+39:24   Host tag
+47:40   Cancel mask. Cancel: each path that must drop its copy. Reissue: 0.
+63:48   0
+======= ==================================================================================
+
+3.6 Command-map entry
+---------------------
+
+Each entry of the command map is a 64-bit word, laid out as in the table below.
+The states are 0 free, 1 live, 2 expired and 3 done. A memory clear writes 0
+(free) to every word.
+
+======= ====================================================================
+Bits    Field
+======= ====================================================================
+2:0     State
+5:3     Issuing path
+13:6    Allowed paths
+16:14   Attempt count, the reissues so far (0 at intake)
+20:17   Generation
+30:21   Timer slot that holds the command's reference
+46:31   Host tag
+54:47   Copies, the paths that hold a copy
+63:55   0
+======= ====================================================================
+
+3.7 Timer reference
+-------------------
+
+A timer slot word holds four 16-bit references, lane ``k`` in bits
+``16k+15:16k``. Slot ``s`` is word ``s[9:2]`` of timer macro ``s[1:0]``. A
+reference is laid out as in the table below.
+
+======= ======================================================================
+Bits    Field
+======= ======================================================================
+15      Valid
+14      Lap. Set when the reference was filed past the scanner.
+13:2    Command index
+1:0     Generation bits 1:0
+======= ======================================================================
+
+4 Behaviour
+===========
+
+In this section, ``e`` is the entry of a command's index, ``p`` the path of a
+response and ``g`` the generation in its command ID. ``TIMEOUT``, ``TICK``,
+``ATTEMPT_LIMIT``, ``PATH_ENABLE`` and ``PATH_HEALTH`` are registers (section 5).
+
+4.1 Intake
+----------
+
+A command is accepted at a transfer on ``hq_cmd``. Its entry becomes live, with
+the issuing path, the allowed paths, attempt count 0, the generation, the
+reserved timer slot, the host tag, and a copy on the issuing path only. Its
+deadline is ``TIMEOUT[issuing path]`` ticks after the tick of its filing.
+Commands in consecutive cycles and commands on one bank are legal, and intake
+sustains one command every two cycles.
+
+4.2 Completion
+--------------
+
+Completions are decided one at a time, in their order on ``xp_cpl``. A response
+is valid when ``e`` is live or expired, its generation equals ``g`` and its
+copies include ``p``. A valid response has the following outcome in revision A0,
+whatever its status:
+
+* the CQE retires on ``hq_ret`` (section 3.4),
+* the entry becomes done, and ``p`` leaves its copies,
+* if other copies remain, one cancel leaves on ``xp_req`` with those paths as
+  its mask, and with the command ID, host tag and attempt count of the entry,
+* a response with SCT 3 adds one to ``TYPE3_COUNT[p]``.
+
+Any other response is late (the entry is done or free, the generation differs,
+or ``p`` holds no copy). A late response is not passed to the host, and one
+cancel leaves on ``xp_req`` with the mask ``1 << p``, the command ID as
+received, and the host tag and attempt count of the entry.
+
+The retirements of completions leave on ``hq_ret`` in the order of their
+completions on ``xp_cpl``. Error retirements (section 4.4) can come between
+them. With an empty completion FIFO, no bank stall and ``hq_ret_ready`` high,
+``hq_ret_valid`` rises 8 ``core_clk`` edges after the handshake on ``xp_cpl``.
+
+4.3 Expiry
+----------
+
+The tick counter (``NOW``) advances every ``TICK`` core cycles and holds while
+the scanner lags 16 ticks behind it. A command expires no earlier than
+``T x TICK`` core cycles after its filing, where ``T`` is the timeout of its
+path. A first attempt is filed after its handshake on ``hq_cmd``, so no expiry
+of it takes effect earlier than ``T x TICK`` core cycles after that handshake.
+A reissue is filed in the tick of its reservation, which is no earlier than the
+expiry that caused it and before the reissue leaves on ``xp_req``.
+
+An expiry can be later than that bound. A full slot spills to the next, a
+filing that wraps past the scanner waits one more lap, and the tick counter
+holds while the scanner lags. When the wheel has no spill and no lap filing,
+``SCAN_LAG`` stays 0 and ``xp_req_ready`` is high, the reissue or cancel of an
+expiry leaves on ``xp_req`` less than ``2 x TICK + 64`` core cycles after
+``NOW`` moves past the deadline slot.
+
+An expiry takes effect only when ``e`` is live, its generation bits match and
+its slot field equals the slot that was scanned. It then clears
+``PATH_HEALTH`` for the issuing path, makes the entry expired, and hands the
+command to the failover selector. Any other expiry has no visible effect.
+
+4.4 Failover
+------------
+
+The failover selector searches round-robin, from the path after the one it
+picked last (path 0 after a reset), for a path that is allowed for the command,
+enabled in ``PATH_ENABLE``, healthy in ``PATH_HEALTH``, and not the path that
+expired.
+
+* If such a path exists and the attempt count is below ``ATTEMPT_LIMIT``, the
+  selector reserves a timer slot with that path's timeout and returns a reissue.
+  If the entry is still expired with the same generation and attempt count, it
+  becomes live on the new path with attempt count + 1, the reserved slot and the
+  new path added to its copies. A reissue leaves on ``xp_req`` with the new path
+  and attempt count.
+* Otherwise the selector returns a cancel. If the entry is still expired with
+  the same generation and attempt count, it becomes done. One cancel leaves on
+  ``xp_req`` with the entry's copies as mask, and the error CQE leaves on
+  ``hq_ret``.
+
+A reissue or cancel that no longer matches the entry is dropped without a
+visible effect.
+
+4.5 Rate
+--------
+
+With command indices spread over the banks, the engine accepts one command and
+one completion every two cycles, sustained, with expiries and reissues running.
+The ``workload`` run measures both as at least 500 per 1,000 cycles. With every
+command on one bank, the rate falls to at most one of each every three cycles.
+
+5 Registers
+===========
+
+The registers are listed in the table below, by byte offset. Address bits 1:0
+are ignored. Each byte of a write is applied when its strobe is set, and a clamp
+applies to the merged value. Bits beyond a register's fields read 0. A write to
+a read-only register is ignored with an OKAY response. A read of an unmapped
+address returns 0 with SLVERR, and a write to one is ignored with SLVERR.
+
+================ ================== ======== ============== ===========================================================
+Offset           Name               Access   Reset          Fields
+================ ================== ======== ============== ===========================================================
+``0x000``        ``ID``             RO       ``0x4D504345`` "MPCE"
+``0x004``        ``STATUS``         RO       0              [0] memory clear done. [1] late-completion flag, 0 in A0
+                                                            and write-one-to-clear in A1.
+``0x008``        ``TICK``           RW       16             [15:0] core cycles per tick. A value below 16 stores 16.
+``0x00C``        ``ATTEMPT_LIMIT``  RW       3              [2:0] most reissues of one command
+``0x010``        ``PATH_ENABLE``    RW       ``0xFF``       [7:0] path ``p`` may be chosen for a reissue
+``0x014``        ``PATH_HEALTH``    RO, W1S  ``0xFF``       [7:0] cleared by an expiry on path ``p``, set by writing 1
+``0x018``        ``REF_COUNT``      RO       0              [12:0] timer references held, reservations included
+``0x01C``        ``SCAN_LAG``       RO       0              [4:0] ticks that the scanner lags behind ``NOW``
+``0x020``        ``NOW``            RO       0              [9:0] tick counter
+``0x040 + 4p``   ``TIMEOUT[p]``     RW       100            [9:0] ticks for path ``p``. 0 stores 1, above 1,000 stores
+                                                            1,000.
+``0x060 + 4p``   ``TYPE3_COUNT[p]`` RO       0              [15:0] valid responses from path ``p`` with SCT 3,
+                                                            saturating
+================ ================== ======== ============== ===========================================================
+
+A new value of ``TIMEOUT``, ``ATTEMPT_LIMIT`` or ``PATH_ENABLE`` applies to
+every filing or path choice that starts after the write's response. Those in
+progress at the response use the old or the new value. After a write to
+``TICK``, the tick in progress ends by the old or the new count.
+
+6 Resets
+========
+
+6.1 Ports in reset
+------------------
+
+No port accepts a transfer while the logic behind it is in reset. The table
+below gives the ports that each reset holds at 0, from the edge given until the
+reset ends.
+
+================= ====================================================== ==============================================
+Reset             Ports at 0                                             From
+================= ====================================================== ==============================================
+``core_rst_n``    ``hq_cmd_ready``, ``xp_cpl_ready``, ``hq_ret_valid``,  The third rising ``core_clk`` edge after the
+                  ``xp_req_valid``                                       pin falls
+``core_rst_n``    ``axi_awready``, ``axi_wready``, ``axi_arready``       The second rising ``ctrl_clk`` edge after that
+``ctrl_rst_n``    Every AXI4-Lite ready and valid output                 The third rising ``ctrl_clk`` edge after the
+                                                                         pin falls
+================= ====================================================== ==============================================
+
+After a core reset, ``hq_cmd_ready`` and ``xp_cpl_ready`` stay 0 during the
+256-cycle memory clear and rise within 264 ``core_clk`` cycles of the end of
+the reset, together with ``STATUS[0]``. The AXI4-Lite slave raises its ready
+outputs within 8 ``ctrl_clk`` cycles after a reset of either domain ends. After
+a reset of both domains, the ctrl domain stays in reset until at least four
+``ctrl_clk`` rising edges after ``ctrl_clk`` restarts, and the 8 cycles count
+from there. A ctrl reset leaves the streaming ports running.
+
+A core reset alone keeps ``ctrl_clk`` and its phase. A ctrl reset alone keeps
+every register value and all traffic. The minimum low time is 4 ``core_clk``
+cycles for ``core_rst_n``, 4 ``ctrl_clk`` cycles (8 ``core_clk`` cycles) for
+``ctrl_rst_n``, and 8 ``core_clk`` cycles for both together.
+
+6.2 Reset during a transfer
+---------------------------
+
+The outcome of a reset that meets a transfer is given in the table below for
+each interface.
+
+============== ============== ================================================================================
+Interface      Reset          Outcome
+============== ============== ================================================================================
+``hq_cmd``     core           A command taken before the ready output falls is lost, with no retirement.
+``xp_cpl``     core           A completion taken before the ready output falls is lost, with no retirement
+                              and no cancel.
+``hq_ret``     core           An offered retirement is withdrawn and lost. Every outstanding command is lost.
+``xp_req``     core           An offered request is withdrawn and lost, along with every queued one.
+AXI4-Lite      core           A transaction already accepted is completed with its normal response. Its write
+                              is overwritten by the reset defaults, and its read returns the value before the
+                              reset or the reset value.
+AXI4-Lite      ctrl           A transaction in progress is dropped with no response. A write whose address
+                              and data were both accepted is applied completely or not at all.
+Streaming      ctrl           No effect.
+============== ============== ================================================================================
+
+The neighbours on both streaming edges must treat a core reset as the loss of
+every outstanding command, and discard a valid that falls before its transfer.
+
+6.3 First access after a reset
+------------------------------
+
+An access offered in the first cycle after a reset ends has the outcome given
+in the table below. In every case the bench holds the request until it is
+taken, and the outcome is then the normal one.
+
+============== ================================================================================
+Reset          Outcome of an access in the first cycle after it ends
+============== ================================================================================
+core           A command or completion waits for the end of the memory clear and is then taken.
+               A register read returns the reset value, and ``STATUS[0]`` is 0 until the clear
+               is done. A register write is taken once the slave is ready and is kept.
+ctrl           A register read returns the value kept through the reset. A register write is
+               taken once the slave is ready. Streaming ports are not affected.
+both           As after a core reset. The slave is ready only after the ctrl-domain hold.
+============== ================================================================================
+
+7 Requests that meet
+====================
+
+7.1 One command
+---------------
+
+Operations on one command take effect in the order in which they pass the
+decision slot. Completions go first among the operations waiting in one cycle,
+then reissues and cancels from the selector, then expiries. Each decision sees
+the result of the one before it, even in the next cycle. The outcomes of the
+orders that can occur are given in the table below. Only one completion can
+arrive in a cycle, so two responses for one command meet only in adjacent
+cycles.
+
+========================================== ===================================================================
+Order in the decision slot                 Outcome
+========================================== ===================================================================
+Completion, expiry                         The CQE retires. The expiry has no effect.
+Expiry, completion                         ``PATH_HEALTH`` of the expired path is cleared. The CQE retires.
+                                           The reissue or cancel that follows is dropped, and nothing of it
+                                           leaves.
+Expiry, reissue, completion (old path)     The reissue leaves. The CQE retires, and one cancel for the new
+                                           path follows.
+Expiry, reissue, completion (new path)     The reissue leaves. The CQE retires, and one cancel for the old
+                                           path follows.
+Expiry, give-up, completion                Cancel of every copy and the error CQE. The completion is late and
+                                           gets one cancel.
+Completion, completion (another copy)      The first CQE retires and cancels the other copies. The second is
+                                           late, and one more cancel goes to its path.
+Completion, completion (same path)         The first CQE retires. The second is late, with one cancel to its
+                                           path.
+Reissue or cancel of an older attempt      Dropped without a visible effect.
+Old response, intake of its index          A response of the older generation is late whether it is decided
+                                           before or after the intake, and gets one cancel.
+========================================== ===================================================================
+
+For every order, the host receives exactly one retirement for each command (the
+CQE of its first valid response, or the error CQE), every copy that a path
+still holds after the retirement is cancelled, and every late response gives
+exactly one cancel and nothing on ``hq_ret``.
+
+7.2 One bank
+------------
+
+Operations on different commands of one bank in consecutive cycles, and intake
+and decision writes to one bank in the same cycle, never change an outcome.
+They only lower the rate (section 4.5). Operations on different commands are
+decided in the same order as they would be on different banks.
+
+7.3 One timer slot
+------------------
+
+More than four filings for one deadline slot spill to the next slot with a free
+lane, so their expiries come later, never earlier. When no lane is free before
+the scanner, the filing wraps past it and expires one lap later. A delete and
+an insert of one slot word keep their order, and the scanner waits at a slot
+that holds an unfiled reservation. None of these is visible at the ports except
+as a later expiry, a higher ``REF_COUNT`` and a ``SCAN_LAG`` of at most 16.
+When every command has retired, ``REF_COUNT`` returns to 0.
+
+7.4 One register
+----------------
+
+The slave handles one transaction at a time, so a register is never written
+and read at once over AXI4-Lite. When a write and a read are pending together,
+the write goes first and the read returns the written value. The cases in which
+the hardware and a transaction meet on one register are given in the table
+below.
+
+===================== ==========================================================================
+Register              Outcome
+===================== ==========================================================================
+``PATH_HEALTH``       An expiry and a write of 1 to the same bit in the same core cycle leave
+                      the bit cleared.
+``TYPE3_COUNT[p]``    A read in the cycle of an increment returns the value before or after it.
+``REF_COUNT``         A read returns the value of one core cycle during the transaction.
+``SCAN_LAG``          As ``REF_COUNT``.
+``NOW``               As ``REF_COUNT``.
+``STATUS``            As ``REF_COUNT``.
+===================== ==========================================================================
+
+8 Rules for the neighbours
+==========================
+
+The engine relies on the rules below.
+
+* The host reuses an index only after the retirement, or error retirement, of
+  the previous command on it has been delivered on ``hq_ret``.
+* The host gives each new command on an index the next generation of that index
+  (modulo 16).
+* After a path has accepted a cancel, it drops its copy of the command and sends
+  no response for it. A cancel for a copy that the path does not hold is
+  ignored.
+* A reissue gives the named path a copy of the command under the same command
+  ID.
+
+A response that a path sent before it accepted the cancel can still arrive. The
+engine finds it late and sends one more cancel, which the path ignores. A
+response can be taken for a newer command only if its cancel waits on
+``xp_req`` while its index is retired and reused 16 times, so ``xp_req`` must
+not be held for that long.
