@@ -1,0 +1,1626 @@
+// ----------------------------------------------------------------------
+// mpce_tb.sv : self-checking top-level testbench of mpce
+// ----------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module mpce_tb;
+
+  import mpce_ref_pkg::*;
+
+  // ---- register map -------------------------------------------------
+  localparam logic [11:0] ADDR_ID            = 12'h000;
+  localparam logic [11:0] ADDR_STATUS        = 12'h004;
+  localparam logic [11:0] ADDR_TICK          = 12'h008;
+  localparam logic [11:0] ADDR_ATTEMPT_LIMIT = 12'h00C;
+  localparam logic [11:0] ADDR_PATH_ENABLE   = 12'h010;
+  localparam logic [11:0] ADDR_PATH_HEALTH   = 12'h014;
+  localparam logic [11:0] ADDR_REF_COUNT     = 12'h018;
+  localparam logic [11:0] ADDR_SCAN_LAG      = 12'h01C;
+  localparam logic [11:0] ADDR_NOW           = 12'h020;
+  localparam logic [11:0] ADDR_TIMEOUT       = 12'h040;
+  localparam logic [11:0] ADDR_TYPE3_COUNT   = 12'h060;
+  localparam logic [31:0] ID_VALUE           = 32'h4D50_4345;
+
+  localparam int CORE_RESET_MIN = 4;
+  localparam int CTRL_RESET_MIN = 8;
+  localparam int SYNC_CYCLES    = 4;
+  localparam int CTRL_SYNC_EDGES = 5;
+  localparam int AXI_CORE_SYNC   = 6;
+  localparam int CLEAR_CYCLES   = 256;
+
+  // ---- clock and run options ---------------------------------------
+  real   period_ns;
+  string test_name;
+  int    seed;
+  longint watchdog_cycles;
+  int     trace_cid;
+
+  logic core_clk;
+  logic core_rst_n;
+  logic ctrl_rst_n;
+
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // ---- design ports -------------------------------------------------
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic         ctrl_clk_phase;
+  logic         xp_cpl_valid;
+  logic         xp_cpl_ready;
+  logic [135:0] xp_cpl_data;
+  logic         xp_req_valid;
+  logic         xp_req_ready;
+  logic [63:0]  xp_req_data;
+  logic         hq_cmd_valid;
+  logic         hq_cmd_ready;
+  logic [63:0]  hq_cmd_data;
+  logic         hq_ret_valid;
+  logic         hq_ret_ready;
+  logic [127:0] hq_ret_data;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+
+  mpce dut (.*);
+
+  mpce_ref model;
+
+  // ---- bench state ---------------------------------------------------
+  longint cycle;
+  bit     checking;
+
+  // host queue manager
+  bit        host_on;
+  int        host_gap;
+  int        host_tokens;
+  int        host_budget;
+  bit [7:0]  host_paths;
+  bit [7:0]  host_allowed;
+  bit        host_allowed_random;
+  int        host_bank;
+  bit        host_every_cycle;
+  int        free_index[16][$];
+  bit [3:0]  generation[4096];
+  bit [15:0] tag_next;
+  int        host_directed[$];
+  bit [7:0]  directed_allowed[$];
+  bit [2:0]  directed_path[$];
+
+  // transport
+  typedef struct {
+    bit [15:0] cid;
+    bit [2:0]  path;
+    bit        needs_copy;
+  } response_t;
+
+  response_t response_wheel[4096][$];
+  int        responses_pending;
+  int        copy_live[int];
+  bit [135:0] cpl_fifo[$];
+  bit        xp_auto;
+  int        rt_min;
+  int        rt_max;
+  int        drop_permille;
+  bit [7:0]  dead_paths;
+  int        duplicate_permille;
+  int        ignore_cancel_permille;
+  int        type3_permille;
+  int        error_permille;
+  bit        cpl_on;
+  int        cpl_gap;
+  int        cpl_tokens;
+  int        hold_until;
+  bit        hold_responses;
+  response_t held[$];
+
+  // sinks
+  int        ret_ready_percent;
+  bit        ret_hold_low;
+  int        req_ready_percent;
+  bit        req_hold_low;
+  int        req_ready_run;
+
+  // figures
+  longint    window_start;
+  longint    window_end;
+  longint    window_commands;
+  longint    window_completions;
+  longint    total_commands;
+  longint    total_completions;
+  longint    cmd_stalls;
+  longint    cpl_stalls;
+
+  // reset monitors
+  int        core_low;
+  int        core_high;
+  int        ctrl_low_edges;
+  int        both_low_recent;
+  bit        garbage_inputs;
+  bit        prev_phase;
+  bit        prev_ret_valid;
+  bit        prev_ret_ready;
+  bit [127:0] prev_ret_data;
+  bit        prev_req_valid;
+  bit        prev_req_ready;
+  bit [63:0] prev_req_data;
+
+  // AXI4-Lite master
+  typedef struct {
+    int        kind;
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [3:0]  strb;
+    int        w_delay;
+  } axi_op_t;
+
+  axi_op_t   axi_queue[$];
+  axi_op_t   axi_current;
+  bit        axi_busy;
+  bit        axi_aw_done;
+  bit        axi_w_done;
+  bit        axi_ar_done;
+  bit        axi_b_done;
+  bit        axi_r_done;
+  int        axi_w_wait;
+  int        axi_issued;
+  int        axi_finished;
+  bit [1:0]  axi_bresp_seen;
+  bit [1:0]  axi_rresp_seen;
+  bit [31:0] axi_rdata_seen;
+  bit        axi_aborted;
+  int        axi_ready_percent;
+  bit        prev_bvalid;
+  bit        prev_bready;
+  bit [1:0]  prev_bresp;
+  bit        prev_rvalid;
+  bit        prev_rready;
+  bit [31:0] prev_rdata;
+  bit [1:0]  prev_rresp;
+
+  // register shadow
+  bit [15:0] shadow_tick;
+  bit [2:0]  shadow_limit;
+  bit [7:0]  shadow_enable;
+  bit [9:0]  shadow_timeout[8];
+
+  // ======================================================================
+  // Helpers
+  // ======================================================================
+
+  function automatic bit chance(int permille);
+    return $urandom_range(999, 0) < permille;
+  endfunction
+
+  function automatic bit [127:0] make_cqe(bit [15:0] cid);
+    bit [127:0] cqe;
+    bit [14:0]  status;
+    cqe[95:0] = {$urandom, $urandom, $urandom};
+    if (cqe[31:0] == 0) cqe[0] = 1'b1;
+    status = 15'($urandom) & 15'h7000;
+    if (chance(type3_permille)) begin
+      status[10:8] = 3'h3;
+      status[7:0] = 8'($urandom);
+    end else if (chance(error_permille)) begin
+      status[10:8] = 3'($urandom_range(2, 0));
+      status[7:0] = 8'($urandom_range(255, 1));
+    end
+    cqe[127:113] = status;
+    cqe[112] = 1'($urandom);
+    cqe[111:96] = cid;
+    return cqe;
+  endfunction
+
+  function automatic void shadow_defaults();
+    shadow_tick = 16;
+    shadow_limit = 3;
+    shadow_enable = 8'hFF;
+    foreach (shadow_timeout[p]) shadow_timeout[p] = 100;
+  endfunction
+
+  function automatic void push_shadow();
+    model.tick = shadow_tick;
+    model.attempt_limit = shadow_limit;
+    model.path_enable = shadow_enable;
+    foreach (shadow_timeout[p]) model.timeout[p] = shadow_timeout[p];
+  endfunction
+
+  function automatic bit [31:0] byte_mask(bit [3:0] strb);
+    return {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+  endfunction
+
+  // Register file effect of one completed write
+  function automatic void shadow_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb);
+    bit [31:0] mask;
+    bit [31:0] merged;
+    mask = byte_mask(strb);
+    if (addr == ADDR_TICK) begin
+      merged = ({16'b0, shadow_tick} & ~mask) | (data & mask);
+      shadow_tick = merged[15:0] < 16 ? 16'd16 : merged[15:0];
+    end else if (addr == ADDR_ATTEMPT_LIMIT) begin
+      merged = ({29'b0, shadow_limit} & ~mask) | (data & mask);
+      shadow_limit = merged[2:0];
+    end else if (addr == ADDR_PATH_ENABLE) begin
+      merged = ({24'b0, shadow_enable} & ~mask) | (data & mask);
+      shadow_enable = merged[7:0];
+    end else if (addr == ADDR_PATH_HEALTH) begin
+      model.health = model.health | (data[7:0] & mask[7:0]);
+    end else if (addr >= ADDR_TIMEOUT && addr < ADDR_TIMEOUT + 32 && addr[1:0] == 0) begin
+      int p;
+      p = (addr - ADDR_TIMEOUT) / 4;
+      merged = ({22'b0, shadow_timeout[p]} & ~mask) | (data & mask);
+      if (merged[9:0] == 0) shadow_timeout[p] = 1;
+      else if (merged[9:0] > 1000) shadow_timeout[p] = 1000;
+      else shadow_timeout[p] = merged[9:0];
+    end
+    push_shadow();
+  endfunction
+
+  function automatic bit mapped(bit [11:0] addr);
+    if (addr[1:0] != 0) return 0;
+    if (addr <= ADDR_NOW) return 1;
+    if (addr >= ADDR_TIMEOUT && addr < ADDR_TYPE3_COUNT + 32) return 1;
+    return 0;
+  endfunction
+
+  // ======================================================================
+  // Per-cycle agents and checks
+  // ======================================================================
+
+  task automatic reset_agents();
+    for (int b = 0; b < 16; b++) free_index[b].delete();
+    for (int i = 0; i < 4096; i++) free_index[i % 16].push_back(i);
+    for (int t = 0; t < 4096; t++) response_wheel[t].delete();
+    responses_pending = 0;
+    copy_live.delete();
+    cpl_fifo.delete();
+    held.delete();
+    host_directed.delete();
+    directed_allowed.delete();
+    directed_path.delete();
+  endtask
+
+  // Copy of a command handed to a path by intake or reissue
+  function automatic void grant_copy(bit [15:0] cid, bit [2:0] path);
+    response_t r;
+    int delay;
+    copy_live[{cid, path}] = 1;
+    if (!xp_auto) return;
+    if (dead_paths[path] || chance(drop_permille)) return;
+    r.cid = cid;
+    r.path = path;
+    r.needs_copy = 1;
+    if (hold_responses) begin
+      held.push_back(r);
+      return;
+    end
+    delay = $urandom_range(rt_max, rt_min);
+    response_wheel[(cycle + delay) % 4096].push_back(r);
+    responses_pending++;
+    if (chance(duplicate_permille)) begin
+      r.needs_copy = 0;
+      delay = delay + $urandom_range(40, 1);
+      response_wheel[(cycle + delay) % 4096].push_back(r);
+      responses_pending++;
+    end
+  endfunction
+
+  function automatic void schedule_held(int spread);
+    foreach (held[i]) begin
+      response_wheel[(cycle + 1 + (i * spread) % 4000) % 4096].push_back(held[i]);
+      responses_pending++;
+    end
+    held.delete();
+  endfunction
+
+  function automatic void take_cancel(bit [63:0] data);
+    for (int p = 0; p < 8; p++)
+      if (data[40 + p] && !chance(ignore_cancel_permille)) copy_live.delete({data[15:0], 3'(p)});
+  endfunction
+
+  function automatic void due_responses();
+    response_t r;
+    int slot;
+    slot = cycle % 4096;
+    while (response_wheel[slot].size() > 0) begin
+      r = response_wheel[slot].pop_front();
+      responses_pending--;
+      if (!r.needs_copy || copy_live.exists({r.cid, r.path})) begin
+        cpl_fifo.push_back({5'($urandom), r.path, make_cqe(r.cid)});
+        if (r.needs_copy) copy_live.delete({r.cid, r.path});
+      end
+    end
+  endfunction
+
+  function automatic bit host_next(output bit [63:0] word);
+    int index;
+    int bank;
+    bit [7:0] allowed;
+    bit [2:0] path;
+    bit [15:0] tag;
+    if (host_directed.size() > 0) begin
+      index = host_directed[0];
+      allowed = directed_allowed[0];
+      path = directed_path[0];
+      bank = index % 16;
+      if (index < 0) begin
+        bank = host_bank >= 0 ? host_bank : $urandom_range(15, 0);
+        if (free_index[bank].size() == 0) return 0;
+        index = free_index[bank].pop_front();
+      end else begin
+        int where;
+        where = -1;
+        foreach (free_index[bank][i]) if (free_index[bank][i] == index) where = i;
+        if (where < 0) return 0;
+        free_index[bank].delete(where);
+      end
+      void'(host_directed.pop_front());
+      void'(directed_allowed.pop_front());
+      void'(directed_path.pop_front());
+    end else begin
+      if (!host_on || host_budget == 0) return 0;
+      do path = 3'($urandom_range(7, 0)); while (!host_paths[path]);
+      allowed = host_allowed_random ? (8'($urandom) | (8'(1) << path)) : (host_allowed | (8'(1) << path));
+      bank = host_bank >= 0 ? host_bank : $urandom_range(15, 0);
+      if (free_index[bank].size() == 0) begin
+        if (host_bank >= 0) return 0;
+        for (int b = 0; b < 16; b++) if (free_index[(bank + b) % 16].size() > 0) begin
+          bank = (bank + b) % 16;
+          break;
+        end
+        if (free_index[bank].size() == 0) return 0;
+      end
+      index = free_index[bank].pop_front();
+      if (host_budget > 0) host_budget--;
+    end
+    generation[index] = generation[index] + 1;
+    do tag_next = tag_next + 16'd40503; while (model.tag_in_use(tag_next) || tag_next == 0);
+    tag = tag_next;
+    word = 0;
+    word[15:0] = {generation[index], 12'(index)};
+    word[31:16] = tag;
+    word[39:32] = allowed;
+    word[42:40] = path;
+    word[63:43] = 21'($urandom);
+    return 1;
+  endfunction
+
+  // ---- one core cycle ------------------------------------------------
+  task automatic step();
+    bit cmd_fire;
+    bit cpl_fire;
+    bit ret_fire;
+    bit req_fire;
+    bit ctrl_edge;
+    bit core_in_reset;
+    bit [63:0] word;
+
+    cycle++;
+    ctrl_edge = ctrl_clk_phase;
+
+    // reset monitors
+    if (!core_rst_n) begin
+      core_low++;
+      core_high = 0;
+    end else begin
+      if (core_low > 0) core_high = 0;
+      core_low = 0;
+      core_high++;
+    end
+    if (!core_rst_n && !ctrl_rst_n) both_low_recent = 8;
+    else if (both_low_recent > 0) both_low_recent--;
+    core_in_reset = core_low >= SYNC_CYCLES;
+
+    cmd_fire = hq_cmd_valid && hq_cmd_ready;
+    cpl_fire = xp_cpl_valid && xp_cpl_ready;
+    ret_fire = hq_ret_valid && hq_ret_ready;
+    req_fire = xp_req_valid && xp_req_ready;
+
+    if (checking) begin
+      // scan chains are not stitched yet
+      if (!scan_en && scan_out != 0) model.fail(cycle, $sformatf("scan_out %02h in functional mode", scan_out));
+
+      // divided clock phase
+      if (both_low_recent == 0 && ctrl_clk_phase == prev_phase)
+        model.fail(cycle, $sformatf("ctrl_clk_phase did not alternate (stays %0d)", ctrl_clk_phase));
+
+      // outputs quiet in core reset and during the memory clear
+      if (core_in_reset || (core_rst_n && core_high <= CLEAR_CYCLES && core_high > 0 && core_high < cycle)) begin
+        if (hq_cmd_ready) model.fail(cycle, $sformatf("hq_cmd_ready high during core reset or memory clear (%0d cycles low, %0d high)", core_low, core_high));
+        if (xp_cpl_ready) model.fail(cycle, "xp_cpl_ready high during core reset or memory clear");
+        if (hq_ret_valid) model.fail(cycle, "hq_ret_valid high during core reset or memory clear");
+        if (xp_req_valid) model.fail(cycle, "xp_req_valid high during core reset or memory clear");
+      end
+      if (core_low >= AXI_CORE_SYNC && (axi_awready || axi_wready || axi_arready))
+        model.fail(cycle, $sformatf("AXI ready high in core cycle %0d of a core reset (awready %0d wready %0d arready %0d)",
+                                    core_low, axi_awready, axi_wready, axi_arready));
+
+      // valid held with stable data until ready
+      if (!core_in_reset && core_low == 0 && prev_ret_valid && !prev_ret_ready) begin
+        if (!hq_ret_valid) model.fail(cycle, "hq_ret_valid dropped before ready");
+        else if (hq_ret_data !== prev_ret_data) model.fail(cycle, "hq_ret_data changed while waiting for ready");
+      end
+      if (!core_in_reset && core_low == 0 && prev_req_valid && !prev_req_ready) begin
+        if (!xp_req_valid) model.fail(cycle, "xp_req_valid dropped before ready");
+        else if (xp_req_data !== prev_req_data) model.fail(cycle, "xp_req_data changed while waiting for ready");
+      end
+    end
+    prev_phase = ctrl_clk_phase;
+    prev_ret_valid = hq_ret_valid;
+    prev_ret_ready = hq_ret_ready;
+    prev_ret_data = hq_ret_data;
+    prev_req_valid = xp_req_valid;
+    prev_req_ready = xp_req_ready;
+    prev_req_data = xp_req_data;
+
+    // core reset takes hold: nothing in flight is owed any more
+    if (core_low == SYNC_CYCLES) begin
+      model.flush();
+      reset_agents();
+      shadow_defaults();
+      push_shadow();
+    end
+
+    // handshakes
+    if (trace_cid >= 0) begin
+      if (cmd_fire && hq_cmd_data[11:0] == trace_cid[11:0])
+        $display("trace %0d: command %016h", cycle, hq_cmd_data);
+      if (cpl_fire && xp_cpl_data[107:96] == trace_cid[11:0])
+        $display("trace %0d: completion path %0d %032h", cycle, xp_cpl_data[130:128], xp_cpl_data[127:0]);
+      if (req_fire && xp_req_data[11:0] == trace_cid[11:0])
+        $display("trace %0d: request %016h", cycle, xp_req_data);
+      if (ret_fire && model.by_tag.exists(int'(hq_ret_data[111:96]))
+          && model.commands[model.by_tag[int'(hq_ret_data[111:96])]].cid[11:0] == trace_cid[11:0])
+        $display("trace %0d: retirement %032h", cycle, hq_ret_data);
+    end
+    if (cmd_fire && checking) begin
+      model.intake(cycle, hq_cmd_data[15:0], hq_cmd_data[31:16], hq_cmd_data[39:32], hq_cmd_data[42:40]);
+      grant_copy(hq_cmd_data[15:0], hq_cmd_data[42:40]);
+      total_commands++;
+      if (cycle >= window_start && cycle < window_end) window_commands++;
+    end
+    if (cycle >= window_start && cycle < window_end) begin
+      if (hq_cmd_valid && !hq_cmd_ready) cmd_stalls++;
+      if (xp_cpl_valid && !xp_cpl_ready) cpl_stalls++;
+    end
+    if (cpl_fire && checking) begin
+      model.completion_in(cycle, xp_cpl_data);
+      total_completions++;
+      if (cycle >= window_start && cycle < window_end) window_completions++;
+    end
+    if (ret_fire && checking) begin
+      int index;
+      index = model.ret_out(cycle, hq_ret_data);
+      if (index >= 0) free_index[index % 16].push_back(index);
+    end
+    if (req_fire && checking) begin
+      longint filing;
+      filing = req_ready_run >= 64 ? cycle - 32 : -1;
+      if (model.req_out(cycle, xp_req_data, filing)) grant_copy(xp_req_data[15:0], xp_req_data[18:16]);
+      else if (xp_req_data[20:19] == 2'b10) take_cancel(xp_req_data);
+    end
+    req_ready_run = xp_req_ready ? req_ready_run + 1 : 0;
+
+    // transport schedule
+    due_responses();
+
+    // host command source
+    if (host_tokens < host_gap * 32) host_tokens++;
+    if (!core_rst_n) begin
+      hq_cmd_valid <= garbage_inputs;
+      hq_cmd_data <= {$urandom, $urandom};
+    end else if (!hq_cmd_valid || cmd_fire) begin
+      if ((host_tokens >= host_gap || host_every_cycle) && host_next(word)) begin
+        hq_cmd_valid <= 1'b1;
+        hq_cmd_data <= word;
+        host_tokens -= host_gap;
+      end else begin
+        hq_cmd_valid <= 1'b0;
+      end
+    end
+
+    // transport completion source
+    if (cpl_tokens < cpl_gap * 32) cpl_tokens++;
+    if (!core_rst_n) begin
+      xp_cpl_valid <= garbage_inputs;
+      xp_cpl_data <= {8'($urandom), $urandom, $urandom, $urandom, $urandom};
+    end else if (!xp_cpl_valid || cpl_fire) begin
+      if (cpl_on && cpl_fifo.size() > 0 && (cpl_tokens >= cpl_gap || cpl_fifo.size() > 64)) begin
+        xp_cpl_valid <= 1'b1;
+        xp_cpl_data <= cpl_fifo.pop_front();
+        if (cpl_tokens >= cpl_gap) cpl_tokens -= cpl_gap;
+      end else begin
+        xp_cpl_valid <= 1'b0;
+      end
+    end
+
+    // sinks
+    hq_ret_ready <= !ret_hold_low && ($urandom_range(99, 0) < ret_ready_percent);
+    xp_req_ready <= !req_hold_low && ($urandom_range(99, 0) < req_ready_percent);
+
+    if (ctrl_edge) axi_step();
+  endtask
+
+  // ---- AXI4-Lite master, one ctrl_clk edge ---------------------------
+  task automatic axi_step();
+    bit aw_fire;
+    bit w_fire;
+    bit ar_fire;
+    bit b_fire;
+    bit r_fire;
+    bit in_reset;
+
+    aw_fire = axi_awvalid && axi_awready;
+    w_fire = axi_wvalid && axi_wready;
+    ar_fire = axi_arvalid && axi_arready;
+    b_fire = axi_bvalid && axi_bready;
+    r_fire = axi_rvalid && axi_rready;
+
+    if (!ctrl_rst_n) ctrl_low_edges++;
+    else ctrl_low_edges = 0;
+    in_reset = !ctrl_rst_n;
+
+    if (checking) begin
+      if (ctrl_low_edges >= CTRL_SYNC_EDGES && (axi_bvalid || axi_rvalid || axi_awready || axi_wready || axi_arready))
+        model.fail(cycle, $sformatf("AXI slave outputs active at the ctrl edge %0d of a ctrl reset (bvalid %0d rvalid %0d awready %0d wready %0d arready %0d)",
+                                    ctrl_low_edges, axi_bvalid, axi_rvalid, axi_awready, axi_wready, axi_arready));
+      if (ctrl_low_edges == 0 && prev_bvalid && !prev_bready && (!axi_bvalid || axi_bresp != prev_bresp))
+        model.fail(cycle, "bvalid dropped or bresp changed before bready");
+      if (ctrl_low_edges == 0 && prev_rvalid && !prev_rready && (!axi_rvalid || axi_rdata != prev_rdata || axi_rresp != prev_rresp))
+        model.fail(cycle, "rvalid dropped or read data changed before rready");
+      if (ctrl_rst_n && axi_bvalid && !(axi_busy && axi_current.kind != 1 && axi_aw_done && axi_w_done && !axi_b_done))
+        model.fail(cycle, "bvalid with no write outstanding");
+      if (ctrl_rst_n && axi_rvalid && !(axi_busy && axi_current.kind != 0 && axi_ar_done && !axi_r_done))
+        model.fail(cycle, "rvalid with no read outstanding");
+    end
+    prev_bvalid = axi_bvalid;
+    prev_bready = axi_bready;
+    prev_bresp = axi_bresp;
+    prev_rvalid = axi_rvalid;
+    prev_rready = axi_rready;
+    prev_rdata = axi_rdata;
+    prev_rresp = axi_rresp;
+
+    if (in_reset) begin
+      axi_awvalid <= 1'b0;
+      axi_wvalid <= 1'b0;
+      axi_arvalid <= 1'b0;
+      axi_bready <= 1'b0;
+      axi_rready <= 1'b0;
+      if (axi_busy) begin
+        axi_busy = 0;
+        axi_aborted = 1;
+        axi_finished++;
+      end
+      return;
+    end
+
+    if (axi_busy) begin
+      if (aw_fire) axi_aw_done = 1;
+      if (w_fire) axi_w_done = 1;
+      if (ar_fire) axi_ar_done = 1;
+      if (b_fire) begin
+        axi_b_done = 1;
+        axi_bresp_seen = axi_bresp;
+        if (axi_bresp == 2'b00) shadow_write(axi_current.addr, axi_current.data, axi_current.strb);
+      end
+      if (r_fire) begin
+        axi_r_done = 1;
+        axi_rresp_seen = axi_rresp;
+        axi_rdata_seen = axi_rdata;
+      end
+      if (aw_fire || axi_aw_done) axi_awvalid <= 1'b0;
+      if (w_fire || axi_w_done) axi_wvalid <= 1'b0;
+      else if (axi_current.kind != 1 && !axi_w_done) begin
+        if (axi_w_wait > 0) axi_w_wait--;
+        else axi_wvalid <= 1'b1;
+      end
+      if (ar_fire || axi_ar_done) axi_arvalid <= 1'b0;
+      axi_bready <= ($urandom_range(99, 0) < axi_ready_percent);
+      axi_rready <= ($urandom_range(99, 0) < axi_ready_percent);
+      if ((axi_current.kind == 1 || axi_b_done) && (axi_current.kind == 0 || axi_r_done)) begin
+        axi_busy = 0;
+        axi_finished++;
+        axi_bready <= 1'b0;
+        axi_rready <= 1'b0;
+      end
+    end else if (axi_queue.size() > 0) begin
+      axi_current = axi_queue.pop_front();
+      axi_busy = 1;
+      axi_aborted = 0;
+      axi_aw_done = 0;
+      axi_w_done = 0;
+      axi_ar_done = 0;
+      axi_b_done = 0;
+      axi_r_done = 0;
+      axi_w_wait = axi_current.w_delay;
+      if (axi_current.kind != 1) begin
+        axi_awvalid <= 1'b1;
+        axi_awaddr <= axi_current.addr;
+        axi_wdata <= axi_current.data;
+        axi_wstrb <= axi_current.strb;
+        axi_wvalid <= (axi_current.w_delay == 0);
+      end
+      if (axi_current.kind != 0) begin
+        axi_arvalid <= 1'b1;
+        axi_araddr <= axi_current.addr;
+      end
+      axi_bready <= ($urandom_range(99, 0) < axi_ready_percent);
+      axi_rready <= ($urandom_range(99, 0) < axi_ready_percent);
+    end
+  endtask
+
+  always @(posedge core_clk) step();
+
+  // ======================================================================
+  // Sequence helpers
+  // ======================================================================
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  // Bounded, because the divider stops while both resets are low
+  task automatic ctrl_edge_wait();
+    int n;
+    n = 0;
+    do begin
+      @(posedge core_clk);
+      n++;
+    end while (!prev_phase && n < 4);
+  endtask
+
+  // kind 0 write, 1 read, 2 write and read presented together
+  task automatic axi_access(int kind, bit [11:0] addr, bit [31:0] data, bit [3:0] strb, int w_delay,
+                            output bit [31:0] rdata, output bit [1:0] bresp, output bit [1:0] rresp,
+                            output bit aborted);
+    axi_op_t op;
+    int ticket;
+    longint limit;
+    op.kind = kind;
+    op.addr = addr;
+    op.data = data;
+    op.strb = strb;
+    op.w_delay = w_delay;
+    ticket = ++axi_issued;
+    axi_queue.push_back(op);
+    limit = cycle + 4000;
+    while (axi_finished < ticket && cycle < limit) @(posedge core_clk);
+    if (axi_finished < ticket) model.fail(cycle, $sformatf("AXI access to %03h never completed", addr));
+    rdata = axi_rdata_seen;
+    bresp = axi_bresp_seen;
+    rresp = axi_rresp_seen;
+    aborted = axi_aborted;
+  endtask
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    bit [31:0] rdata;
+    bit [1:0] bresp;
+    bit [1:0] rresp;
+    bit aborted;
+    axi_access(0, addr, data, strb, 0, rdata, bresp, rresp, aborted);
+    if (!aborted && bresp != (mapped(addr) ? 2'b00 : 2'b10))
+      model.fail(cycle, $sformatf("write %03h response %0d", addr, bresp));
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] value);
+    bit [1:0] bresp;
+    bit [1:0] rresp;
+    bit aborted;
+    axi_access(1, addr, 0, 0, 0, value, bresp, rresp, aborted);
+    if (!aborted && rresp != (mapped(addr) ? 2'b00 : 2'b10))
+      model.fail(cycle, $sformatf("read %03h response %0d", addr, rresp));
+  endtask
+
+  task automatic reg_expect(bit [11:0] addr, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected)
+      model.fail(cycle, $sformatf("%s: register %03h reads %08h, expected %08h", what, addr, value, expected));
+  endtask
+
+  task automatic wait_ready();
+    bit [31:0] value;
+    longint limit;
+    limit = cycle + 2000;
+    do begin
+      reg_read(ADDR_STATUS, value);
+      if (value[31:1] != 0) model.fail(cycle, $sformatf("STATUS reads %08h during the memory clear", value));
+    end while (value[0] !== 1'b1 && cycle < limit);
+    if (value !== 32'h1) model.fail(cycle, $sformatf("STATUS reads %08h after the memory clear", value));
+  endtask
+
+  task automatic configure(int tick, int limit, bit [7:0] enable, int timeout_all);
+    reg_write(ADDR_TICK, tick);
+    reg_write(ADDR_ATTEMPT_LIMIT, limit);
+    reg_write(ADDR_PATH_ENABLE, {24'b0, enable});
+    for (int p = 0; p < 8; p++) reg_write(ADDR_TIMEOUT + 4 * p, timeout_all);
+    reg_write(ADDR_PATH_HEALTH, 32'hFF);
+  endtask
+
+  task automatic traffic_defaults();
+    host_on = 0;
+    host_gap = 2;
+    host_budget = -1;
+    host_paths = 8'hFF;
+    host_allowed = 8'hFF;
+    host_allowed_random = 1;
+    host_bank = -1;
+    host_every_cycle = 0;
+    xp_auto = 1;
+    rt_min = 20;
+    rt_max = 120;
+    drop_permille = 0;
+    dead_paths = 0;
+    duplicate_permille = 0;
+    ignore_cancel_permille = 0;
+    type3_permille = 0;
+    error_permille = 0;
+    cpl_on = 1;
+    cpl_gap = 2;
+    hold_responses = 0;
+    ret_ready_percent = 100;
+    ret_hold_low = 0;
+    req_ready_percent = 100;
+    req_hold_low = 0;
+    axi_ready_percent = 100;
+  endtask
+
+  task automatic power_up(int length);
+    core_rst_n <= 1'b0;
+    ctrl_rst_n <= 1'b0;
+    cycles(length);
+    ctrl_edge_wait();
+    core_rst_n <= 1'b1;
+    ctrl_rst_n <= 1'b1;
+    checking = 1;
+    cycles(2);
+  endtask
+
+  // Stop new work, let the transport answer everything, then reconcile.
+  task automatic drain(string where, bit check_counts = 1);
+    int quiet;
+    longint limit;
+    bit [31:0] value;
+    host_on = 0;
+    host_directed.delete();
+    directed_allowed.delete();
+    directed_path.delete();
+    dead_paths = 0;
+    drop_permille = 0;
+    ret_hold_low = 0;
+    req_hold_low = 0;
+    if (held.size() > 0) schedule_held(1);
+    quiet = 0;
+    limit = cycle + 40000 + 4 * 1024 * longint'(shadow_tick);
+    while (quiet < 200 && cycle < limit) begin
+      @(posedge core_clk);
+      if (model.live_count() == 0 && responses_pending == 0 && cpl_fifo.size() == 0 && !hq_cmd_valid
+          && !xp_cpl_valid && !hq_ret_valid && !xp_req_valid) quiet++;
+      else quiet = 0;
+    end
+    if (quiet < 200)
+      model.fail(cycle, $sformatf("%s: drain timed out with %0d commands outstanding, %0d responses pending",
+                                  where, model.live_count(), responses_pending));
+    model.reconcile(cycle);
+    if (!check_counts) return;
+    limit = cycle + 3000;
+    do reg_read(ADDR_REF_COUNT, value); while (value != 0 && cycle < limit);
+    if (value != 0) model.fail(cycle, $sformatf("%s: REF_COUNT reads %0d after every command completed", where, value));
+    for (int p = 0; p < 8; p++)
+      reg_expect(ADDR_TYPE3_COUNT + 4 * p, model.type3[p], $sformatf("%s: TYPE3_COUNT[%0d]", where, p));
+  endtask
+
+  // Periodic W1S of every health bit, as a host driver would do
+  int health_period;
+
+  initial begin
+    health_period = 0;
+    forever begin
+      if (health_period > 0) begin
+        cycles(health_period);
+        if (health_period > 0 && core_rst_n && ctrl_rst_n && checking) reg_write(ADDR_PATH_HEALTH, 32'hFF);
+      end else begin
+        cycles(16);
+      end
+    end
+  end
+
+  task automatic send_cpl(bit [15:0] cid, bit [2:0] path);
+    cpl_fifo.push_back({5'($urandom), path, make_cqe(cid)});
+  endtask
+
+  task automatic directed_command(int index, bit [7:0] allowed, bit [2:0] path);
+    host_directed.push_back(index);
+    directed_allowed.push_back(allowed);
+    directed_path.push_back(path);
+  endtask
+
+  task automatic wait_live(int target, int timeout_cycles);
+    longint limit;
+    limit = cycle + timeout_cycles;
+    while (model.live_count() != target && cycle < limit) @(posedge core_clk);
+  endtask
+
+  task automatic wait_directed_sent();
+    while (host_directed.size() > 0 || hq_cmd_valid) @(posedge core_clk);
+  endtask
+
+  // ======================================================================
+  // Tests
+  // ======================================================================
+
+  task automatic test_workload();
+    bit [31:0] value;
+    configure(16, 3, 8'hFF, 40);
+    traffic_defaults();
+    rt_min = 16;
+    rt_max = 160;
+    drop_permille = 30;
+    duplicate_permille = 10;
+    ignore_cancel_permille = 200;
+    type3_permille = 40;
+    error_permille = 30;
+    health_period = (1500);
+    host_on = 1;
+    window_start = cycle + 3000;
+    window_end = window_start + 16000;
+    while (cycle < window_end + 200) begin
+      cycles(500);
+      reg_read(ADDR_REF_COUNT, value);
+      if (value > 4096) model.fail(cycle, $sformatf("REF_COUNT %0d above 4096", value));
+      reg_read(ADDR_SCAN_LAG, value);
+    end
+    drain("workload");
+    $display("FIGURE commands_per_kcycle %0d", (window_commands * 1000 + (window_end - window_start) / 2) / (window_end - window_start));
+    $display("FIGURE completions_per_kcycle %0d", (window_completions * 1000 + (window_end - window_start) / 2) / (window_end - window_start));
+    $display("FIGURE cycles %0d", cycle);
+    $display("workload: %0d commands and %0d completions in a %0d-cycle window, %0d and %0d cycles stalled by ready",
+             window_commands, window_completions, window_end - window_start, cmd_stalls, cpl_stalls);
+    if (window_commands * 1000 < 500 * (window_end - window_start) - 500 * 4)
+      model.fail(cycle, $sformatf("command rate %0d per %0d cycles below 500 per 1000", window_commands, window_end - window_start));
+    if (window_completions * 1000 < 500 * (window_end - window_start) - 500 * 4)
+      model.fail(cycle, $sformatf("completion rate %0d per %0d cycles below 500 per 1000", window_completions, window_end - window_start));
+    if (model.n_reissue < 50) model.fail(cycle, $sformatf("workload saw only %0d reissues", model.n_reissue));
+  endtask
+
+  task automatic test_races();
+    bit [31:0] value;
+    int index;
+    bit [15:0] cid;
+
+    // completion, expiry and reissue of one command in neighbouring cycles
+    for (int round = 0; round < 3; round++) begin
+      int limit;
+      limit = round == 0 ? 0 : (round == 1 ? 1 : 3);
+      configure(16, limit, 8'hFF, 2);
+      traffic_defaults();
+      host_gap = 3;
+      rt_min = 20;
+      rt_max = 90;
+      duplicate_permille = 150;
+      ignore_cancel_permille = 400;
+      type3_permille = 50;
+      health_period = (300);
+      host_on = 1;
+      host_budget = 700;
+      while (host_budget != 0) cycles(100);
+      drain($sformatf("races limit %0d", limit));
+      health_period = 0;
+    end
+
+    // a response on a path that holds no copy, and duplicates, on long timeouts
+    configure(16, 3, 8'hFF, 1000);
+    traffic_defaults();
+    xp_auto = 0;
+    for (int i = 0; i < 64; i++) directed_command(-1, 8'h0F, 3'(i % 4));
+    wait_directed_sent();
+    cycles(20);
+    foreach (model.by_tag[tag]) begin
+      command c;
+      c = model.commands[model.by_tag[tag]];
+      send_cpl(c.cid, c.path ^ 3'd4);
+      send_cpl(c.cid, c.path);
+      send_cpl(c.cid, c.path);
+      if (c.cid[0]) send_cpl(c.cid ^ 16'h1000, c.path);
+    end
+    cycles(600);
+    drain("no-copy and duplicate responses");
+
+    // generation reuse of one index, with stale responses of older generations
+    index = $urandom_range(4095, 0);
+    for (int round = 0; round < 20; round++) begin
+      directed_command(index, 8'hFF, 3'($urandom_range(7, 0)));
+      wait_directed_sent();
+      cycles(5);
+      cid = {generation[index], 12'(index)};
+      send_cpl(cid - 16'h1000, 3'($urandom_range(7, 0)));
+      send_cpl(cid, model.commands[model.by_cid[int'(cid)]].path);
+      send_cpl(cid - 16'h3000, 3'($urandom_range(7, 0)));
+      wait_live(0, 500);
+      send_cpl(cid, 3'($urandom_range(7, 0)));
+      cycles($urandom_range(12, 0));
+    end
+    cycles(200);
+    drain("generation reuse");
+
+    // responses for indices that were never used since reset
+    for (int i = 0; i < 16; i++) send_cpl(16'($urandom), 3'($urandom_range(7, 0)));
+    cycles(200);
+    drain("stale responses");
+    $display("races: %0d retirements by an earlier path after a reissue", model.n_retire_old_path);
+    if (model.n_retire_old_path == 0) model.fail(cycle, "no response from an expired path won after its reissue");
+  endtask
+
+  task automatic test_failover();
+    bit [31:0] value;
+    int dropped_ops;
+
+    // round trip well inside the 64-cycle timeout, so that every expiry is seen
+    configure(16, 3, 8'hFF, 4);
+    traffic_defaults();
+    rt_min = 4;
+    rt_max = 24;
+    model.exact = 1;
+
+    // With an idle wheel an expiry takes effect within a tick and 32 cycles of its deadline
+    model.late_bound = 16 + 32;
+    model.health = 8'hFF;
+
+    // to the attempt limit: no path ever answers
+    dead_paths = 8'hFF;
+    for (int n = 0; n < 4; n++) begin
+      directed_command(-1, 8'hFF, 3'($urandom_range(7, 0)));
+      wait_directed_sent();
+      wait_live(0, 4000);
+      if (model.live_count() != 0) model.fail(cycle, "command on dead paths was never given up");
+      reg_expect(ADDR_PATH_HEALTH, {24'b0, model.health}, "health after expiries");
+      reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    end
+    for (int limit = 0; limit < 8; limit += 3) begin
+      reg_write(ADDR_ATTEMPT_LIMIT, limit);
+      directed_command(-1, 8'hFF, 3'($urandom_range(7, 0)));
+      wait_directed_sent();
+      wait_live(0, 4000);
+      reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    end
+    reg_write(ADDR_ATTEMPT_LIMIT, 3);
+    dead_paths = 0;
+    drain("attempt limit");
+
+    // round robin, with unhealthy and disabled paths skipped
+    for (int n = 0; n < 40; n++) begin
+      bit [2:0] path;
+      path = 3'($urandom_range(7, 0));
+      if (n % 8 == 7) reg_write(ADDR_PATH_HEALTH, 32'hFF);
+      if (n % 10 == 9) reg_write(ADDR_PATH_ENABLE, {24'b0, 8'($urandom) | 8'h81});
+      dead_paths = 8'(1) << path;
+      reg_expect(ADDR_PATH_HEALTH, {24'b0, model.health}, "health before a round-robin command");
+      reg_expect(ADDR_PATH_ENABLE, {24'b0, model.path_enable}, "enable before a round-robin command");
+      directed_command(-1, 8'($urandom) | (8'(1) << path), path);
+      wait_directed_sent();
+      wait_live(0, 4000);
+      if (model.live_count() != 0) model.fail(cycle, "round-robin command never retired");
+    end
+    dead_paths = 0;
+    reg_write(ADDR_PATH_ENABLE, 32'hFF);
+    reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    drain("round robin");
+
+    // all paths down: disabled, unhealthy, or not allowed
+    for (int n = 0; n < 12; n++) begin
+      bit [2:0] path;
+      path = 3'($urandom_range(7, 0));
+      dead_paths = 8'hFF;
+      if (n % 3 == 0) begin
+        reg_write(ADDR_PATH_ENABLE, {24'b0, 8'(1) << path});
+        directed_command(-1, 8'hFF, path);
+      end else if (n % 3 == 1) begin
+        directed_command(-1, 8'(1) << path, path);
+      end else begin
+        // every other allowed path is already down
+        if (model.health == 0) reg_write(ADDR_PATH_HEALTH, 32'hFF);
+        do path = 3'($urandom_range(7, 0)); while (!model.health[path]);
+        directed_command(-1, ~model.health | (8'(1) << path), path);
+      end
+      wait_directed_sent();
+      wait_live(0, 4000);
+      reg_write(ADDR_PATH_ENABLE, 32'hFF);
+    end
+    if (model.n_give_up_below_limit == 0) model.fail(cycle, "no command was given up below the attempt limit");
+    dead_paths = 0;
+    reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    drain("all paths down");
+
+    // a response just after the expiry, so that the reissue is dropped as stale
+    model.exact = 0;
+    model.late_bound = -1;
+    dropped_ops = 0;
+    xp_auto = 0;
+    for (int n = 0; n < 64; n++) begin
+      bit [15:0] cid;
+      bit [2:0] path;
+      int reissues_seen;
+      path = 3'($urandom_range(7, 0));
+      reissues_seen = model.n_reissue;
+      reg_write(ADDR_PATH_HEALTH, 32'hFF);
+      directed_command(-1, 8'hFF, path);
+      wait_directed_sent();
+      foreach (model.by_tag[tag]) cid = model.commands[model.by_tag[tag]].cid;
+      cycles(64 + (n % 32));
+      send_cpl(cid, path);
+      wait_live(0, 2000);
+      cycles(40);
+      reg_read(ADDR_PATH_HEALTH, value);
+      if (!value[path] && model.n_reissue == reissues_seen) dropped_ops++;
+      drain("stale reissue", n == 63);
+    end
+    $display("failover: %0d responses won against an expiry whose failover operation was dropped", dropped_ops);
+    if (dropped_ops == 0) model.fail(cycle, "no dropped stale reissue was produced");
+  endtask
+
+  task automatic test_onebank();
+    configure(16, 3, 8'hFF, 30);
+    traffic_defaults();
+    host_bank = $urandom_range(15, 0);
+    rt_min = 10;
+    rt_max = 60;
+    drop_permille = 30;
+    duplicate_permille = 30;
+    ignore_cancel_permille = 300;
+    type3_permille = 30;
+    health_period = (1000);
+    host_on = 1;
+    window_start = cycle + 1000;
+    window_end = window_start + 8000;
+    cycles(10000);
+    drain("onebank");
+    // A single-port bank serves intake, lookup and write-back, so the rate here is
+    // reported and not held to the block's figure.
+    $display("onebank: bank %0d, %0d commands and %0d completions in %0d cycles", host_bank,
+             window_commands, window_completions, window_end - window_start);
+  endtask
+
+  task automatic test_wheel();
+    bit [31:0] value;
+    bit [31:0] peak;
+    longint limit;
+
+    // spilled slots: eight filings a tick into four-lane slots, all expiring
+    configure(16, 3, 8'hFF, 8);
+    traffic_defaults();
+    dead_paths = 8'h01;
+    host_paths = 8'h01;
+    host_every_cycle = 1;
+    host_budget = 64;
+    host_on = 1;
+    health_period = (200);
+    while (host_budget != 0) cycles(10);
+    // full-rate commands and completions beside the expiries
+    host_every_cycle = 0;
+    host_paths = 8'hFE;
+    host_budget = 400;
+    rt_min = 8;
+    rt_max = 24;
+    host_on = 1;
+    while (host_budget != 0) cycles(20);
+    limit = cycle + 2000;
+    do reg_read(ADDR_SCAN_LAG, value); while (value > 1 && cycle < limit);
+    if (value > 1) model.fail(cycle, $sformatf("scanner still %0d ticks behind", value));
+    drain("spill");
+    health_period = 0;
+
+    // longest timeout with a burst, so that filings wrap with the lap bit,
+    // then every index outstanding at once
+    configure(16, 3, 8'hFF, 1000);
+    traffic_defaults();
+    hold_responses = 1;
+    host_paths = 8'h08;
+    host_budget = 300;
+    host_on = 1;
+    while (host_budget != 0) cycles(10);
+    cycles(20);
+    // answer two in three, leaving the rest to expire after a full lap
+    foreach (held[i]) if (i % 3 != 2) begin
+      response_wheel[(cycle + 1 + i) % 4096].push_back(held[i]);
+      responses_pending++;
+    end
+    held.delete();
+    cycles(800);
+    hold_responses = 1;
+    host_paths = 8'hF7;
+    host_budget = -1;
+    host_on = 1;
+    peak = 0;
+    limit = cycle + 12000;
+    while (peak < 4096 && cycle < limit) begin
+      reg_read(ADDR_REF_COUNT, value);
+      if (value > peak) peak = value;
+      if (value > 4096) model.fail(cycle, $sformatf("REF_COUNT %0d above 4096", value));
+    end
+    $display("wheel: REF_COUNT peak %0d with %0d commands outstanding", peak, model.live_count());
+    if (peak != 4096) model.fail(cycle, $sformatf("REF_COUNT reached %0d, not 4096", peak));
+    host_on = 0;
+    cycles(100);
+    hold_responses = 0;
+    schedule_held(2);
+    // the dropped lap references expire about 1024 ticks after filing
+    limit = cycle + 30000;
+    while (model.live_count() != 0 && cycle < limit) cycles(100);
+    drain("lap and full wheel");
+  endtask
+
+  task automatic test_backpressure();
+    int reissues_before;
+    configure(16, 3, 8'hFF, 40);
+    traffic_defaults();
+    rt_min = 16;
+    rt_max = 100;
+    drop_permille = 40;
+    duplicate_permille = 20;
+    ignore_cancel_permille = 200;
+    health_period = (800);
+    host_on = 1;
+    for (int n = 0; n < 24; n++) begin
+      int mode;
+      mode = $urandom_range(3, 0);
+      ret_ready_percent = mode == 0 ? 100 : $urandom_range(90, 5);
+      req_ready_percent = mode == 1 ? 100 : $urandom_range(90, 5);
+      ret_hold_low = $urandom_range(3, 0) == 0;
+      req_hold_low = $urandom_range(3, 0) == 0;
+      cycles($urandom_range(300, 20));
+    end
+    ret_hold_low = 0;
+    req_hold_low = 0;
+    ret_ready_percent = 100;
+    req_ready_percent = 100;
+    drain("random ready");
+    health_period = 0;
+
+    // 400 commands expire on a dead path while xp_req_ready is low
+    reissues_before = model.early_checks;
+    configure(16, 3, 8'hFF, 20);
+    traffic_defaults();
+    dead_paths = 8'h20;
+    host_paths = 8'h20;
+    host_budget = 400;
+    host_on = 1;
+    cycles(20 * 16);
+    req_hold_low = 1;
+    cycles(400);
+    req_hold_low = 0;
+    ret_hold_low = 1;
+    cycles(200);
+    ret_hold_low = 0;
+    while (host_budget != 0) cycles(20);
+    reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    drain("dead path under back-pressure");
+    if (model.early_checks - reissues_before < 400)
+      model.fail(cycle, $sformatf("only %0d expiries after the dead-path burst of 400", model.early_checks - reissues_before));
+  endtask
+
+  task automatic test_regs();
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [3:0]  strb;
+    bit [11:0] addr;
+    bit [31:0] rdata;
+    bit [1:0]  bresp;
+    bit [1:0]  rresp;
+    bit        aborted;
+    bit [11:0] rw_regs[$];
+    bit [11:0] ro_regs[$];
+    bit [11:0] unmapped_addrs[$];
+
+    // defaults
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS");
+    reg_expect(ADDR_TICK, 16, "TICK default");
+    reg_expect(ADDR_ATTEMPT_LIMIT, 3, "ATTEMPT_LIMIT default");
+    reg_expect(ADDR_PATH_ENABLE, 32'hFF, "PATH_ENABLE default");
+    reg_expect(ADDR_PATH_HEALTH, 32'hFF, "PATH_HEALTH default");
+    reg_expect(ADDR_REF_COUNT, 0, "REF_COUNT default");
+    reg_read(ADDR_SCAN_LAG, value);
+    if (value > 1) model.fail(cycle, $sformatf("SCAN_LAG %0d when idle", value));
+    for (int p = 0; p < 8; p++) reg_expect(ADDR_TIMEOUT + 4 * p, 100, "TIMEOUT default");
+    for (int p = 0; p < 8; p++) reg_expect(ADDR_TYPE3_COUNT + 4 * p, 0, "TYPE3_COUNT default");
+
+    // clamping
+    reg_write(ADDR_TICK, 5);
+    reg_expect(ADDR_TICK, 16, "TICK below 16");
+    reg_write(ADDR_TICK, 0);
+    reg_expect(ADDR_TICK, 16, "TICK zero");
+    reg_write(ADDR_TICK, 16'hFFFF);
+    reg_expect(ADDR_TICK, 16'hFFFF, "TICK maximum");
+    reg_write(ADDR_TICK, 17);
+    reg_expect(ADDR_TICK, 17, "TICK 17");
+    for (int p = 0; p < 8; p++) begin
+      reg_write(ADDR_TIMEOUT + 4 * p, 0);
+      reg_expect(ADDR_TIMEOUT + 4 * p, 1, "TIMEOUT zero");
+      reg_write(ADDR_TIMEOUT + 4 * p, 1001 + p * 3);
+      reg_expect(ADDR_TIMEOUT + 4 * p, 1000, "TIMEOUT above 1000");
+      reg_write(ADDR_TIMEOUT + 4 * p, 1000);
+      reg_expect(ADDR_TIMEOUT + 4 * p, 1000, "TIMEOUT 1000");
+      reg_write(ADDR_TIMEOUT + 4 * p, 1);
+      reg_expect(ADDR_TIMEOUT + 4 * p, 1, "TIMEOUT 1");
+    end
+    reg_write(ADDR_ATTEMPT_LIMIT, 32'hFFFF_FFF8);
+    reg_expect(ADDR_ATTEMPT_LIMIT, 0, "ATTEMPT_LIMIT upper bits");
+
+    // PATH_HEALTH is write-one-to-set
+    reg_write(ADDR_PATH_HEALTH, 0);
+    reg_expect(ADDR_PATH_HEALTH, 32'hFF, "PATH_HEALTH write of zeros");
+
+    // read-only registers ignore writes
+    reg_write(ADDR_ID, 32'h1234_5678);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after write");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after write");
+    reg_write(ADDR_REF_COUNT, 32'h55);
+    reg_expect(ADDR_REF_COUNT, 0, "REF_COUNT after write");
+    reg_write(ADDR_TYPE3_COUNT + 8, 32'h55);
+    reg_expect(ADDR_TYPE3_COUNT + 8, 0, "TYPE3_COUNT after write");
+
+    // random writes with byte strobes, checked against the shadow
+    rw_regs.push_back(ADDR_TICK);
+    rw_regs.push_back(ADDR_ATTEMPT_LIMIT);
+    rw_regs.push_back(ADDR_PATH_ENABLE);
+    for (int p = 0; p < 8; p++) rw_regs.push_back(ADDR_TIMEOUT + 12'(4 * p));
+    axi_ready_percent = 60;
+    for (int n = 0; n < 160; n++) begin
+      addr = rw_regs[$urandom_range(rw_regs.size() - 1, 0)];
+      data = $urandom;
+      if (addr == ADDR_TICK) data[31:16] = 0;
+      if (addr >= ADDR_TIMEOUT) data[31:10] = 0;
+      strb = 4'($urandom);
+      if (n % 4 == 3) begin
+        // write and read presented together: the write goes first
+        axi_access(2, addr, data, strb, 0, rdata, bresp, rresp, aborted);
+        if (bresp != 0 || rresp != 0) model.fail(cycle, $sformatf("write-and-read of %03h responses %0d %0d", addr, bresp, rresp));
+        value = addr == ADDR_TICK ? shadow_tick : addr == ADDR_ATTEMPT_LIMIT ? shadow_limit
+              : addr == ADDR_PATH_ENABLE ? shadow_enable : shadow_timeout[(addr - ADDR_TIMEOUT) / 4];
+        if (rdata != value) model.fail(cycle, $sformatf("read beside a write of %03h returned %08h, expected %08h", addr, rdata, value));
+      end else begin
+        axi_access(0, addr, data, strb, n % 5 == 1 ? $urandom_range(3, 1) : 0, rdata, bresp, rresp, aborted);
+        value = addr == ADDR_TICK ? shadow_tick : addr == ADDR_ATTEMPT_LIMIT ? shadow_limit
+              : addr == ADDR_PATH_ENABLE ? shadow_enable : shadow_timeout[(addr - ADDR_TIMEOUT) / 4];
+        reg_expect(addr, value, "read after write");
+      end
+    end
+    axi_ready_percent = 100;
+
+    // unmapped addresses
+    unmapped_addrs.push_back(12'h024);
+    unmapped_addrs.push_back(12'h028);
+    unmapped_addrs.push_back(12'h030);
+    unmapped_addrs.push_back(12'h03C);
+    unmapped_addrs.push_back(12'h080);
+    unmapped_addrs.push_back(12'h084);
+    unmapped_addrs.push_back(12'h100);
+    unmapped_addrs.push_back(12'h400);
+    unmapped_addrs.push_back(12'h800);
+    unmapped_addrs.push_back(12'hFFC);
+    foreach (unmapped_addrs[i]) begin
+      axi_access(1, unmapped_addrs[i], 0, 0, 0, rdata, bresp, rresp, aborted);
+      if (rresp != 2'b10 || rdata != 0)
+        model.fail(cycle, $sformatf("read of unmapped %03h: data %08h response %0d", unmapped_addrs[i], rdata, rresp));
+      axi_access(0, unmapped_addrs[i], $urandom, 4'hF, 0, rdata, bresp, rresp, aborted);
+      if (bresp != 2'b10) model.fail(cycle, $sformatf("write of unmapped %03h: response %0d", unmapped_addrs[i], bresp));
+    end
+
+    // NOW advances once a tick
+    reg_write(ADDR_TICK, 16);
+    reg_read(ADDR_NOW, value);
+    cycles(1600);
+    reg_read(ADDR_NOW, data);
+    if (((data - value) & 32'h3FF) < 98 || ((data - value) & 32'h3FF) > 102 || data > 1023)
+      model.fail(cycle, $sformatf("NOW moved from %0d to %0d in 1600 cycles at a 16-cycle tick", value, data));
+
+    // TYPE3_COUNT and PATH_HEALTH under traffic
+    configure(16, 3, 8'hFF, 20);
+    traffic_defaults();
+    type3_permille = 300;
+    drop_permille = 50;
+    model.exact = 0;
+    host_on = 1;
+    host_budget = 800;
+    while (host_budget != 0) cycles(100);
+    drain("registers under traffic");
+    reg_read(ADDR_PATH_HEALTH, value);
+    reg_write(ADDR_PATH_HEALTH, 32'h0000_0001, 4'h1);
+    reg_read(ADDR_PATH_HEALTH, data);
+    if (data != (value | 1)) model.fail(cycle, $sformatf("PATH_HEALTH %02h after setting bit 0 of %02h", data, value));
+    reg_write(ADDR_PATH_HEALTH, 32'hFF, 4'h2);
+    reg_expect(ADDR_PATH_HEALTH, data, "PATH_HEALTH write without its byte strobe");
+  endtask
+
+  // ---- resets ----------------------------------------------------------
+
+  task automatic core_reset(int length);
+    core_rst_n <= 1'b0;
+    cycles(length);
+    core_rst_n <= 1'b1;
+  endtask
+
+  task automatic ctrl_reset(int length);
+    ctrl_edge_wait();
+    ctrl_rst_n <= 1'b0;
+    cycles(length - 1);
+    ctrl_edge_wait();
+    ctrl_rst_n <= 1'b1;
+  endtask
+
+  task automatic check_defaults(string where);
+    reg_expect(ADDR_TICK, 16, where);
+    reg_expect(ADDR_ATTEMPT_LIMIT, 3, where);
+    reg_expect(ADDR_PATH_ENABLE, 32'hFF, where);
+    reg_expect(ADDR_TIMEOUT + 12, 100, where);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit [1:0]  bresp;
+    bit [1:0]  rresp;
+    bit        aborted;
+    bit [31:0] old_tick;
+
+    // ctrl reset alone in mid-traffic under a non-default configuration
+    configure(48, 2, 8'hFF, 50);
+    reg_write(ADDR_TIMEOUT + 4, 45);
+    traffic_defaults();
+    drop_permille = 60;
+    rt_min = 20;
+    rt_max = 200;
+    host_on = 1;
+    for (int n = 0; n < 6; n++) begin
+      cycles($urandom_range(900, 200));
+      ctrl_reset(CTRL_RESET_MIN + (n % 2) * $urandom_range(20, 0));
+      // first ctrl cycle after the reset
+      reg_expect(ADDR_TICK, 48, "TICK after ctrl reset");
+      reg_expect(ADDR_TIMEOUT + 4, 45, "TIMEOUT[1] after ctrl reset");
+      reg_expect(ADDR_ATTEMPT_LIMIT, 2, "ATTEMPT_LIMIT after ctrl reset");
+      reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    end
+    drain("ctrl reset in traffic");
+
+    // ctrl reset in every cycle of a write and of a read
+    for (int offset = 0; offset < 24; offset++) begin
+      int kind;
+      kind = offset % 2;
+      old_tick = shadow_tick;
+      fork
+        axi_access(kind, ADDR_TICK, 100 + offset, 4'hF, 0, rdata, bresp, rresp, aborted);
+        begin
+          cycles(offset / 2 + 1);
+          ctrl_rst_n <= 1'b0;
+          cycles(CTRL_RESET_MIN);
+          ctrl_edge_wait();
+          ctrl_rst_n <= 1'b1;
+        end
+      join
+      cycles(1);
+      reg_read(ADDR_TICK, value);
+      if (kind == 0 && value != old_tick && value != 100 + offset)
+        model.fail(cycle, $sformatf("TICK %0d after a write cut by ctrl reset (old %0d, new %0d)", value, old_tick, 100 + offset));
+      if (kind == 1 && value != old_tick) model.fail(cycle, $sformatf("TICK %0d changed by a read cut by ctrl reset", value));
+      shadow_tick = value;
+      push_shadow();
+    end
+
+    // core reset alone at both phases and two lengths: ctrl_clk_phase keeps alternating
+    for (int n = 0; n < 8; n++) begin
+      ctrl_edge_wait();
+      cycles(n % 2);
+      reg_write(ADDR_TICK, 77);
+      core_reset(CORE_RESET_MIN + (n / 2) % 2);
+      reg_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after core reset");
+      check_defaults("register defaults after core reset");
+      wait_ready();
+    end
+
+    // core reset during an AXI transfer, at every offset
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        axi_access(offset % 2, ADDR_TIMEOUT + 8, 300 + offset, 4'hF, 0, rdata, bresp, rresp, aborted);
+        begin
+          cycles(offset + 1);
+          core_reset(CORE_RESET_MIN);
+        end
+      join
+      reg_read(ADDR_TIMEOUT + 8, value);
+      if (value != 100 && value != 300 + offset)
+        model.fail(cycle, $sformatf("TIMEOUT[2] %0d after a transfer cut by core reset", value));
+      wait_ready();
+      shadow_defaults();
+      shadow_timeout[2] = value;
+      push_shadow();
+    end
+
+    // core reset in mid-traffic, from a random point, with garbage at the inputs
+    for (int n = 0; n < 5; n++) begin
+      configure(16, 3, 8'hFF, 25);
+      traffic_defaults();
+      drop_permille = 40;
+      ret_ready_percent = $urandom_range(100, 30);
+      req_ready_percent = $urandom_range(100, 30);
+      host_on = 1;
+      cycles($urandom_range(1500, 300));
+      if (n % 2 == 0) begin
+        core_reset(CORE_RESET_MIN);
+      end else begin
+        core_rst_n <= 1'b0;
+        cycles(SYNC_CYCLES + 1);
+        garbage_inputs = 1;
+        cycles(CORE_RESET_MIN + $urandom_range(6, 0));
+        garbage_inputs = 0;
+        cycles(2);
+        core_rst_n <= 1'b1;
+      end
+      host_on = 0;
+      reg_expect(ADDR_REF_COUNT, 0, "REF_COUNT after core reset");
+      wait_ready();
+      // stale responses reach the cleared map
+      for (int i = 0; i < 8; i++) send_cpl(16'($urandom), 3'($urandom_range(7, 0)));
+      configure(16, 3, 8'hFF, 25);
+      host_on = 1;
+      cycles(600);
+      drain("after core reset");
+    end
+
+    // both resets together at the minimum length, in mid-traffic
+    for (int n = 0; n < 3; n++) begin
+      traffic_defaults();
+      host_on = 1;
+      cycles($urandom_range(800, 200));
+      ctrl_edge_wait();
+      core_rst_n <= 1'b0;
+      ctrl_rst_n <= 1'b0;
+      cycles(CTRL_RESET_MIN);
+      ctrl_edge_wait();
+      core_rst_n <= 1'b1;
+      ctrl_rst_n <= 1'b1;
+      host_on = 0;
+      reg_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after both resets");
+      check_defaults("register defaults after both resets");
+      wait_ready();
+      host_on = 1;
+      cycles(400);
+      drain("after both resets");
+    end
+  endtask
+
+  // ======================================================================
+  // Main
+  // ======================================================================
+
+  initial begin
+    model = new();
+    cycle = 0;
+    checking = 0;
+    core_low = 0;
+    core_high = 0;
+    ctrl_low_edges = 0;
+    both_low_recent = 8;
+    garbage_inputs = 0;
+    prev_phase = 0;
+    prev_ret_valid = 0;
+    prev_ret_ready = 0;
+    prev_ret_data = 0;
+    prev_req_valid = 0;
+    prev_req_ready = 0;
+    prev_req_data = 0;
+    req_ready_run = 0;
+    host_tokens = 0;
+    cpl_tokens = 0;
+    window_start = -1;
+    window_end = -1;
+    window_commands = 0;
+    window_completions = 0;
+    total_commands = 0;
+    total_completions = 0;
+    cmd_stalls = 0;
+    cpl_stalls = 0;
+    axi_busy = 0;
+    axi_issued = 0;
+    axi_finished = 0;
+    axi_aborted = 0;
+    prev_bvalid = 0;
+    prev_bready = 0;
+    prev_bresp = 0;
+    prev_rvalid = 0;
+    prev_rready = 0;
+    prev_rdata = 0;
+    prev_rresp = 0;
+    foreach (generation[i]) generation[i] = 0;
+    shadow_defaults();
+    push_shadow();
+    traffic_defaults();
+    reset_agents();
+
+    scan_en = 0;
+    scan_in = 0;
+    core_rst_n = 0;
+    ctrl_rst_n = 0;
+    hq_cmd_valid = 0;
+    hq_cmd_data = 0;
+    xp_cpl_valid = 0;
+    xp_cpl_data = 0;
+    hq_ret_ready = 0;
+    xp_req_ready = 0;
+    axi_awvalid = 0;
+    axi_awaddr = 0;
+    axi_wvalid = 0;
+    axi_wdata = 0;
+    axi_wstrb = 0;
+    axi_bready = 0;
+    axi_arvalid = 0;
+    axi_araddr = 0;
+    axi_rready = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("trace=%h", trace_cid)) trace_cid = -1;
+    void'($urandom(seed));
+    tag_next = 16'($urandom);
+    watchdog_cycles = 400000;
+    $display("mpce_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    power_up(CTRL_RESET_MIN);
+    reg_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after power-up");
+    wait_ready();
+
+    case (test_name)
+      "workload":     test_workload();
+      "races":        test_races();
+      "failover":     test_failover();
+      "onebank":      test_onebank();
+      "wheel":        test_wheel();
+      "backpressure": test_backpressure();
+      "regs":         test_regs();
+      "resets":       test_resets();
+      default:        model.fail(cycle, $sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("mpce_tb: latest expiry %0d cycles past its timeout (cid %04h), %0d for an intake filing",
+             model.late_max, model.late_max_cid, model.late_exact_max);
+    $display("mpce_tb: %0d cycles, %0d commands, %0d completions, %0d retired, %0d error retirements, %0d reissues, %0d cancels, %0d late responses, %0d expiry checks",
+             cycle, model.n_intake, model.n_cpl, model.n_retire, model.n_error_retire, model.n_reissue,
+             model.n_cancel, model.n_late, model.early_checks);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed, first: %s", model.errors, model.first_error);
+    $finish;
+  endtask
+
+  // ---- watchdog --------------------------------------------------------
+  initial begin
+    #1;
+    wait (cycle >= watchdog_cycles);
+    model.fail(cycle, "watchdog expired");
+    finish_run();
+  end
+
+endmodule
