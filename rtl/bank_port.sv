@@ -36,13 +36,32 @@ module bank_port
 
   typedef logic [POINTER_BITS-1:0] pointer_t;
 
-  function automatic pointer_t advance(pointer_t pointer, int unsigned step);
-    int unsigned sum;
-    sum = int'(pointer) + step;
-    if (sum >= FIFO_DEPTH)
-      sum = sum - FIFO_DEPTH;
-    return pointer_t'(sum);
+  function automatic pointer_t advance(pointer_t pointer);
+    if (int'(pointer) == FIFO_DEPTH - 1)
+      return '0;
+    return pointer + pointer_t'(1);
   endfunction
+
+  // ---------------------------------------------------------------------
+  // Write select
+  // ---------------------------------------------------------------------
+
+  // An intake write is never accepted for the bank being decided, so the
+  // two buses never write one bank in the same cycle and one select in
+  // front of the queue serves every entry.
+  logic        read_request;
+  logic        wb_enqueue;
+  logic        iw_enqueue;
+  logic        write_valid;
+  logic [7:0]  write_word;
+  logic [63:0] write_data;
+
+  assign read_request = bank_req_valid && bank_req_bank == 4'(BANK);
+  assign wb_enqueue   = wb_valid && wb_bank == 4'(BANK);
+  assign iw_enqueue   = iw_valid && iw_bank == 4'(BANK);
+  assign write_valid  = wb_enqueue || iw_enqueue;
+  assign write_word   = wb_enqueue ? wb_word : iw_word;
+  assign write_data   = wb_enqueue ? wb_data : iw_data;
 
   // ---------------------------------------------------------------------
   // Write queue
@@ -54,20 +73,9 @@ module bank_port
   logic [63:0]           entry_data [FIFO_DEPTH];
   pointer_t              head;
   pointer_t              tail;
+  logic                  drain;
 
-  logic     read_request;
-  logic     wb_enqueue;
-  logic     iw_enqueue;
-  logic     drain;
-  pointer_t wb_slot;
-  pointer_t iw_slot;
-
-  assign read_request = bank_req_valid && bank_req_bank == 4'(BANK);
-  assign wb_enqueue   = wb_valid && wb_bank == 4'(BANK);
-  assign iw_enqueue   = iw_valid && iw_bank == 4'(BANK);
-  assign drain        = !read_request && !init_busy && entry_valid[head];
-  assign wb_slot      = tail;
-  assign iw_slot      = wb_enqueue ? advance(tail, 1) : tail;
+  assign drain = !read_request && !init_busy && entry_valid[head];
 
   // queue pointers and flags
   always_ff @(posedge core_clk) begin
@@ -78,19 +86,16 @@ module bank_port
       entry_latest <= '0;
     end else begin
       if (drain)
-        head <= advance(head, 1);
-      tail <= advance(tail, (wb_enqueue ? 1 : 0) + (iw_enqueue ? 1 : 0));
+        head <= advance(head);
+      if (write_valid)
+        tail <= advance(tail);
 
       for (int i = 0; i < FIFO_DEPTH; i++) begin
         if (drain && pointer_t'(i) == head)
           entry_valid[i] <= 1'b0;
-        if ((wb_enqueue && entry_word[i] == wb_word) || (iw_enqueue && entry_word[i] == iw_word))
+        if (write_valid && entry_word[i] == write_word)
           entry_latest[i] <= 1'b0;
-        if (wb_enqueue && pointer_t'(i) == wb_slot) begin
-          entry_valid[i]  <= 1'b1;
-          entry_latest[i] <= !(iw_enqueue && iw_word == wb_word);
-        end
-        if (iw_enqueue && pointer_t'(i) == iw_slot) begin
+        if (write_valid && pointer_t'(i) == tail) begin
           entry_valid[i]  <= 1'b1;
           entry_latest[i] <= 1'b1;
         end
@@ -101,13 +106,9 @@ module bank_port
   // queue contents
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (wb_enqueue && pointer_t'(i) == wb_slot) begin
-        entry_word[i] <= wb_word;
-        entry_data[i] <= wb_data;
-      end
-      if (iw_enqueue && pointer_t'(i) == iw_slot) begin
-        entry_word[i] <= iw_word;
-        entry_data[i] <= iw_data;
+      if (write_valid && pointer_t'(i) == tail) begin
+        entry_word[i] <= write_word;
+        entry_data[i] <= write_data;
       end
     end
   end
@@ -128,25 +129,27 @@ module bank_port
   logic                  port_enable;
   logic                  port_write;
   logic [7:0]            port_word;
-  logic [63:0]           port_data;
   logic                  port_read;
   logic [FIFO_DEPTH-1:0] port_select;
+  logic [FIFO_DEPTH-1:0] port_drain;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       port_enable <= 1'b0;
       port_write  <= 1'b0;
       port_read   <= 1'b0;
+      port_drain  <= '0;
       credit      <= 1'b0;
     end else begin
       port_enable <= read_request || init_busy || drain;
       port_write  <= !read_request && (init_busy || drain);
       port_read   <= read_request;
       credit      <= drain;
+      for (int i = 0; i < FIFO_DEPTH; i++)
+        port_drain[i] <= drain && pointer_t'(i) == head;
     end
   end
 
-  // memory clear writes zeros through the port
   always_ff @(posedge core_clk) begin
     if (read_request)
       port_word <= bank_req_word;
@@ -155,12 +158,19 @@ module bank_port
     else
       port_word <= entry_word[head];
 
-    if (init_busy)
-      port_data <= '0;
-    else
-      port_data <= entry_data[head];
-
     port_select <= read_request ? match : '0;
+  end
+
+  // Write data come straight from the drained entry, because its slot is
+  // refilled two edges after the SRAM edge at the earliest (credit count,
+  // intake, bus register, enqueue). No select is set during the clear, so
+  // the clear writes zeros.
+  logic [63:0] port_data;
+
+  always_comb begin
+    port_data = '0;
+    for (int i = 0; i < FIFO_DEPTH; i++)
+      port_data = port_data | ({64{port_drain[i]}} & entry_data[i]);
   end
 
   // ---------------------------------------------------------------------
@@ -183,21 +193,25 @@ module bank_port
   // ---------------------------------------------------------------------
 
   logic                  pending_read;
+  logic                  pending_sram;
   logic [FIFO_DEPTH-1:0] pending_select;
   logic [63:0]           queue_data;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst)
+    if (core_rst) begin
       pending_read <= 1'b0;
-    else
+      pending_sram <= 1'b0;
+    end else begin
       pending_read <= port_read;
+      pending_sram <= port_read && port_select == '0;
+    end
   end
 
   always_ff @(posedge core_clk)
     pending_select <= port_select;
 
   // The matched entry keeps its data until this edge: it can drain at the
-  // SRAM edge at the earliest, and its slot is refilled one edge later.
+  // SRAM edge at the earliest, and its slot is refilled three edges later.
   always_comb begin
     queue_data = '0;
     for (int i = 0; i < FIFO_DEPTH; i++)
@@ -211,25 +225,20 @@ module bank_port
       read_valid <= pending_read;
   end
 
-  // zero when idle, because the decision ORs all banks
-  always_ff @(posedge core_clk) begin
-    if (!pending_read)
-      read_data <= '0;
-    else if (|pending_select)
-      read_data <= queue_data;
-    else
-      read_data <= sram_data;
-  end
+  // Zero when idle, because the decision ORs all banks. The select is
+  // empty unless a read matched, so the queue term needs no gate.
+  always_ff @(posedge core_clk)
+    read_data <= queue_data | ({64{pending_sram}} & sram_data);
 
   // ---------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------
 
-  // queue never overflows under the issue credits
+  // one write a cycle, and never into a full queue
   assert property (@(posedge core_clk) disable iff (core_rst)
-    !(wb_enqueue && entry_valid[wb_slot]));
+    !(wb_enqueue && iw_enqueue));
 
   assert property (@(posedge core_clk) disable iff (core_rst)
-    !(iw_enqueue && entry_valid[iw_slot]));
+    !(write_valid && entry_valid[tail]));
 
 endmodule

@@ -4,7 +4,9 @@
 
 module cmd_intake
   import mpce_pkg::*;
-(
+#(
+  parameter int INTAKE_HELD = FIFO_DEPTH + 3
+) (
   input  logic        core_clk,
   input  logic        core_rst,
 
@@ -32,7 +34,10 @@ module cmd_intake
   output logic [9:0]  intake_commit_slot,
   output logic        intake_commit_lap,
   output logic [11:0] intake_commit_index,
-  output logic [1:0]  intake_commit_gen
+  output logic [1:0]  intake_commit_gen,
+
+  output logic [INTAKE_HELD-1:0]    intake_held_valid,
+  output logic [12*INTAKE_HELD-1:0] intake_held_index
 );
 
   // Bits 63:43 of a command are reserved and are not stored.
@@ -101,90 +106,110 @@ module cmd_intake
 
   // ---- reservation stage ---------------------------------------------
 
-  logic                resv_cmd_valid;
-  logic                resv_granted;
-  logic [CMD_BITS-1:0] resv_cmd;
-  logic [9:0]          resv_timeout_q;
-  logic [9:0]          resv_held_slot;
-  logic                resv_held_lap;
+  logic                ask_valid;
+  logic                ask_granted;
+  logic [CMD_BITS-1:0] ask_cmd;
+  logic [9:0]          ask_timeout;
+  logic [9:0]          ask_slot;
+  logic                ask_lap;
+  logic                ask_requesting;
+  logic                ask_next;
   logic                resv_take;
-  logic                resv_move;
+  logic                ask_move;
   logic [9:0]          head_timeout;
 
-  logic                lane_valid;
+  logic [1:0]          lane_valid;
   logic                lane_leave;
-  logic                lane_free;
-
-  assign resv_valid = resv_cmd_valid & ~resv_granted;
-  assign resv_timeout = resv_timeout_q;
-  assign resv_take = resv_valid & resv_grant;
-
-  assign lane_leave = lane_valid & intake_ready;
-  assign lane_free = ~lane_valid | lane_leave;
-  assign resv_move = resv_cmd_valid & (resv_granted | resv_take) & lane_free;
-  assign fifo_pop = fifo_fill[0] & (~resv_cmd_valid | resv_move);
+  logic                lane_room;
 
   assign head_timeout = cfg_timeout[10*fifo_data[0][42:40] +: 10];
 
+  // The next command is offered in the cycle of the grant, so a grant
+  // that follows its request by one cycle still allows one filing a cycle.
+  // It is offered only when the lane has room from registered state, which
+  // guarantees that it enters the stage at the same edge.
+  assign ask_requesting = ask_valid & ~ask_granted;
+  assign ask_next = fifo_fill[0] & ~lane_valid[1];
+  assign resv_valid = ask_requesting & (~resv_grant | ask_next);
+  assign resv_timeout = resv_grant ? head_timeout : ask_timeout;
+  assign resv_take = ask_requesting & resv_grant;
+
+  assign lane_leave = lane_valid[0] & intake_ready;
+  assign lane_room = ~lane_valid[1] | lane_leave;
+  assign ask_move = ask_valid & (ask_granted | resv_take) & lane_room;
+  assign fifo_pop = fifo_fill[0] & (~ask_valid | ask_move);
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      resv_cmd_valid <= 1'b0;
-      resv_granted <= 1'b0;
+      ask_valid <= 1'b0;
+      ask_granted <= 1'b0;
     end else begin
       if (fifo_pop) begin
-        resv_cmd_valid <= 1'b1;
-      end else if (resv_move) begin
-        resv_cmd_valid <= 1'b0;
-      end
-
-      if (resv_move) begin
-        resv_granted <= 1'b0;
+        ask_valid <= 1'b1;
+        ask_granted <= 1'b0;
+      end else if (ask_move) begin
+        ask_valid <= 1'b0;
+        ask_granted <= 1'b0;
       end else if (resv_take) begin
-        resv_granted <= 1'b1;
+        ask_granted <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (fifo_pop) begin
-      resv_cmd <= fifo_data[0];
-      resv_timeout_q <= head_timeout;
+      ask_cmd <= fifo_data[0];
+      ask_timeout <= head_timeout;
     end
 
     if (resv_take) begin
-      resv_held_slot <= resv_slot;
-      resv_held_lap <= resv_lap;
+      ask_slot <= resv_slot;
+      ask_lap <= resv_lap;
     end
   end
 
   // ---- intake lane ---------------------------------------------------
 
-  logic [CMD_BITS-1:0] lane_cmd;
-  logic [9:0]          lane_slot;
-  logic                lane_lap;
+  // Two entries, entry 0 drives the lane.
+  logic [CMD_BITS-1:0] lane_cmd [2];
+  logic [9:0]          lane_slot [2];
+  logic                lane_lap [2];
+  logic [9:0]          move_slot;
+  logic                move_lap;
+  logic                load_first;
+  logic                load_second;
+  logic                shift;
+
+  assign move_slot = ask_granted ? ask_slot : resv_slot;
+  assign move_lap = ask_granted ? ask_lap : resv_lap;
+  assign shift = lane_leave & lane_valid[1];
+  assign load_first = ask_move & (~lane_valid[0] | (lane_leave & ~lane_valid[1]));
+  assign load_second = ask_move & ~load_first;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      lane_valid <= 1'b0;
+      lane_valid <= '0;
     end else begin
-      if (resv_move) begin
-        lane_valid <= 1'b1;
-      end else if (lane_leave) begin
-        lane_valid <= 1'b0;
-      end
+      lane_valid[0] <= (lane_valid[0] & ~lane_leave) | shift | load_first;
+      lane_valid[1] <= (lane_valid[1] & ~lane_leave) | load_second;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (resv_move) begin
-      lane_cmd <= resv_cmd;
-      if (resv_granted) begin
-        lane_slot <= resv_held_slot;
-        lane_lap <= resv_held_lap;
-      end else begin
-        lane_slot <= resv_slot;
-        lane_lap <= resv_lap;
-      end
+    if (load_first) begin
+      lane_cmd[0] <= ask_cmd;
+      lane_slot[0] <= move_slot;
+      lane_lap[0] <= move_lap;
+    end else if (shift) begin
+      lane_cmd[0] <= lane_cmd[1];
+      lane_slot[0] <= lane_slot[1];
+      lane_lap[0] <= lane_lap[1];
+    end
+
+    if (load_second) begin
+      lane_cmd[1] <= ask_cmd;
+      lane_slot[1] <= move_slot;
+      lane_lap[1] <= move_lap;
     end
   end
 
@@ -196,22 +221,37 @@ module cmd_intake
   logic [2:0]  lane_path;
   logic [7:0]  lane_copies;
 
-  assign lane_cid = lane_cmd[15:0];
-  assign lane_tag = lane_cmd[31:16];
-  assign lane_allowed = lane_cmd[39:32];
-  assign lane_path = lane_cmd[42:40];
+  assign lane_cid = lane_cmd[0][15:0];
+  assign lane_tag = lane_cmd[0][31:16];
+  assign lane_allowed = lane_cmd[0][39:32];
+  assign lane_path = lane_cmd[0][42:40];
   assign lane_copies = 8'(1) << lane_path;
 
-  assign intake_valid = lane_valid;
+  assign intake_valid = lane_valid[0];
   assign intake_index = lane_cid[11:0];
-  assign intake_entry = {9'd0, lane_copies, lane_tag, lane_slot, lane_cid[15:12], 3'd0, lane_allowed, lane_path, STATE_LIVE};
+  assign intake_entry = {9'd0, lane_copies, lane_tag, lane_slot[0], lane_cid[15:12], 3'd0, lane_allowed, lane_path, STATE_LIVE};
 
   // ---- timer commit --------------------------------------------------
 
   assign intake_commit_valid = lane_leave;
-  assign intake_commit_slot = lane_slot;
-  assign intake_commit_lap = lane_lap;
+  assign intake_commit_slot = lane_slot[0];
+  assign intake_commit_lap = lane_lap[0];
   assign intake_commit_index = lane_cid[11:0];
   assign intake_commit_gen = lane_cid[13:12];
+
+  // ---- commands not yet written --------------------------------------
+
+  always_comb begin
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      intake_held_valid[i] = fifo_fill[i];
+      intake_held_index[12*i +: 12] = fifo_data[i][11:0];
+    end
+    intake_held_valid[FIFO_DEPTH] = ask_valid;
+    intake_held_index[12*FIFO_DEPTH +: 12] = ask_cmd[11:0];
+    for (int k = 0; k < 2; k++) begin
+      intake_held_valid[FIFO_DEPTH+1+k] = lane_valid[k];
+      intake_held_index[12*(FIFO_DEPTH+1+k) +: 12] = lane_cmd[k][11:0];
+    end
+  end
 
 endmodule

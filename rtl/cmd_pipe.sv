@@ -4,14 +4,18 @@
 
 module cmd_pipe
   import mpce_pkg::*;
-(
+#(
+  parameter int INTAKE_HELD = FIFO_DEPTH + 3
+) (
   input  logic          core_clk,
   input  logic          core_rst,
 
   input  logic          cpl_valid,
   input  logic [15:0]   cpl_cid,
   input  logic [2:0]    cpl_path,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [14:0]   cpl_status,
+  // verilator lint_on UNUSEDSIGNAL
   output logic          cpl_pop,
 
   input  logic          fo_op_valid,
@@ -33,6 +37,9 @@ module cmd_pipe
   input  logic [11:0]   intake_index,
   input  logic [63:0]   intake_entry,
   output logic          intake_ready,
+
+  input  logic [INTAKE_HELD-1:0]    intake_held_valid,
+  input  logic [12*INTAKE_HELD-1:0] intake_held_index,
 
   output logic          init_busy,
   output logic [7:0]    init_word,
@@ -216,53 +223,70 @@ module cmd_pipe
   end
 
   // ---------------------------------------------------------------------
-  // Intake lane
-  // ---------------------------------------------------------------------
-
-  logic intake_accept;
-
-  assign intake_ready  = !init_busy && bank_one[intake_index[3:0]];
-  assign intake_accept = intake_valid && intake_ready;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++)
-      intake_take[b] = intake_accept && intake_index[3:0] == 4'(b);
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst)
-      iw_valid <= 1'b0;
-    else
-      iw_valid <= intake_accept;
-  end
-
-  always_ff @(posedge core_clk) begin
-    iw_bank <= intake_index[3:0];
-    iw_word <= intake_index[11:4];
-    iw_data <= intake_entry;
-  end
-
-  // ---------------------------------------------------------------------
   // Issue arbiter
   // ---------------------------------------------------------------------
+
+  // A completion waits while its index is still held in command intake,
+  // because its entry has not been written yet.
+  logic cpl_held;
+
+  always_comb begin
+    cpl_held = 1'b0;
+    for (int i = 0; i < INTAKE_HELD; i++)
+      if (intake_held_valid[i] && intake_held_index[12*i +: 12] == cpl_cid[11:0])
+        cpl_held = 1'b1;
+  end
 
   // completions also hold a hand-off credit, kept for the type-3 hand-off
   logic cpl_eligible;
   logic fo_eligible;
   logic exp_eligible;
+  logic fo_urgent;
+  logic exp_urgent;
   logic issue_cpl;
   logic issue_fo;
   logic issue_exp;
 
-  assign cpl_eligible = cpl_valid && bank_open[cpl_cid[3:0]]
+  assign cpl_eligible = !init_busy && cpl_valid && !cpl_held && bank_open[cpl_cid[3:0]]
                         && ret_open && req_open && timer_open && handoff_open;
-  assign fo_eligible  = fo_op_valid && bank_open[fo_op_cid[3:0]] && req_open
+  assign fo_eligible  = !init_busy && fo_op_valid && bank_open[fo_op_cid[3:0]] && req_open
                         && (fo_op_cancel ? ret_open : timer_open);
-  assign exp_eligible = exp_valid && bank_open[exp_index[3:0]] && handoff_open;
+  assign exp_eligible = !init_busy && exp_valid && bank_open[exp_index[3:0]] && handoff_open;
 
-  assign issue_cpl = !init_busy && cpl_eligible;
-  assign issue_fo  = !init_busy && !cpl_eligible && fo_eligible;
-  assign issue_exp = !init_busy && !cpl_eligible && !fo_eligible && exp_eligible;
+  // Age rule. A failover operation or expiry that has been passed over in
+  // 16 cycles with its credits available goes ahead of completions. Order:
+  // aged failover, aged expiry, completion, failover, expiry.
+  localparam int AGE_LIMIT = 16;
+
+  logic [4:0] fo_age;
+  logic [4:0] exp_age;
+  logic       fo_aged;
+  logic       exp_aged;
+
+  assign fo_aged    = fo_age == 5'(AGE_LIMIT);
+  assign exp_aged   = exp_age == 5'(AGE_LIMIT);
+  assign fo_urgent  = fo_eligible && fo_aged;
+  assign exp_urgent = exp_eligible && exp_aged;
+
+  assign issue_fo  = fo_eligible && (fo_aged || (!exp_urgent && !cpl_eligible));
+  assign issue_exp = exp_eligible && !fo_urgent && (exp_aged || (!cpl_eligible && !fo_eligible));
+  assign issue_cpl = cpl_eligible && !fo_urgent && !exp_urgent;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      fo_age  <= '0;
+      exp_age <= '0;
+    end else begin
+      if (issue_fo)
+        fo_age <= '0;
+      else if (fo_eligible && !fo_aged)
+        fo_age <= fo_age + 5'd1;
+      if (issue_exp)
+        exp_age <= '0;
+      else if (exp_eligible && !exp_aged)
+        exp_age <= exp_age + 5'd1;
+    end
+  end
 
   assign cpl_pop   = issue_cpl;
   assign fo_op_pop = issue_fo;
@@ -366,6 +390,38 @@ module cmd_pipe
   assign bank_req_word  = issued.index[11:4];
 
   // ---------------------------------------------------------------------
+  // Intake lane
+  // ---------------------------------------------------------------------
+
+  logic intake_accept;
+  logic intake_clash;
+
+  // The intake write is held off the bank of the operation being decided,
+  // whose write-back is registered at the same edge, so every bank takes at
+  // most one write a cycle. It is held even when that decision writes nothing.
+  assign intake_clash  = deciding_valid && deciding.index[3:0] == intake_index[3:0];
+  assign intake_ready  = !init_busy && bank_one[intake_index[3:0]] && !intake_clash;
+  assign intake_accept = intake_valid && intake_ready;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++)
+      intake_take[b] = intake_accept && intake_index[3:0] == 4'(b);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      iw_valid <= 1'b0;
+    else
+      iw_valid <= intake_accept;
+  end
+
+  always_ff @(posedge core_clk) begin
+    iw_bank <= intake_index[3:0];
+    iw_word <= intake_index[11:4];
+    iw_data <= intake_entry;
+  end
+
+  // ---------------------------------------------------------------------
   // Forwarding
   // ---------------------------------------------------------------------
 
@@ -410,7 +466,8 @@ module cmd_pipe
 
   // Early match, one cycle ahead of the decision, against the writes that
   // the bank's queued-write match missed except those of the last cycle.
-  // Within a cycle the intake write is the newer one, as in the bank queue.
+  // The two buses of one edge never carry the same bank, so their order
+  // within an edge does not matter.
   logic        early_hit;
   logic [63:0] early_data;
   logic        forward_hit;
@@ -476,6 +533,7 @@ module cmd_pipe
     logic        type3;
   } decision_t;
 
+  // verilator lint_off UNUSEDSIGNAL
   function automatic decision_t decide(logic [63:0] entry, operation_t op, logic valid,
                                        logic [7:0] healthy, logic [2:0] limit);
     decision_t   result;
@@ -517,8 +575,9 @@ module cmd_pipe
     copies_left      = copies & ~op.path_onehot;
 
     // alternate path and attempt limit, for every operation
+    // a path that still holds a copy is no alternate
     own_path            = op.completion ? op.path_onehot : 8'b1 << path;
-    alternate_available = (allowed & healthy & ~own_path) != '0;
+    alternate_available = (allowed & ~copies & healthy & ~own_path) != '0;
     limit_reached       = attempt >= limit;
 
     // defaults
@@ -598,6 +657,7 @@ module cmd_pipe
     end
     return result;
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // ---------------------------------------------------------------------
   // Entry selection and decision
@@ -617,7 +677,9 @@ module cmd_pipe
   logic        late_wb_hit;
   logic        forward_any;
   logic [63:0] forward_entry;
+  // verilator lint_off UNUSEDSIGNAL
   logic [63:0] entry;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign late_iw_hit = iw_valid && iw_follows;
   assign late_wb_hit = wb_valid && wb_follows;
@@ -645,6 +707,7 @@ module cmd_pipe
   logic [15:0] cid;
   logic [2:0]  entry_path;
   logic [7:0]  entry_allowed;
+  logic [7:0]  entry_copies;
   logic [2:0]  entry_attempt;
   logic [3:0]  entry_generation;
   logic [15:0] entry_tag;
@@ -652,6 +715,7 @@ module cmd_pipe
   assign cid              = {deciding.generation, deciding.index};
   assign entry_path       = entry[ENTRY_PATH_LSB +: 3];
   assign entry_allowed    = entry[ENTRY_ALLOWED_LSB +: 8];
+  assign entry_copies     = entry[ENTRY_COPIES_LSB +: 8];
   assign entry_attempt    = entry[ENTRY_ATTEMPT_LSB +: 3];
   assign entry_generation = entry[ENTRY_GEN_LSB +: 4];
   assign entry_tag        = entry[ENTRY_TAG_LSB +: 16];
@@ -700,7 +764,7 @@ module cmd_pipe
 
     handoff_cid      <= {entry_generation, deciding.index};
     handoff_attempt  <= entry_attempt;
-    handoff_allowed  <= entry_allowed;
+    handoff_allowed  <= entry_allowed & ~entry_copies;
     handoff_path     <= entry_path;
     handoff_give_up  <= decision.give_up;
 

@@ -141,6 +141,12 @@ module mpce
   logic [11:0] intake_commit_index;
   logic [1:0]  intake_commit_gen;
 
+  // commands accepted and not yet written: FIFO, reservation stage, lane
+  localparam int INTAKE_HELD = FIFO_DEPTH + 3;
+
+  logic [INTAKE_HELD-1:0]    intake_held_valid;
+  logic [12*INTAKE_HELD-1:0] intake_held_index;
+
   cmd_intake u_cmd_intake (
     .core_clk            (core_clk),
     .core_rst            (core_rst),
@@ -162,7 +168,9 @@ module mpce
     .intake_commit_slot  (intake_commit_slot),
     .intake_commit_lap   (intake_commit_lap),
     .intake_commit_index (intake_commit_index),
-    .intake_commit_gen   (intake_commit_gen)
+    .intake_commit_gen   (intake_commit_gen),
+    .intake_held_valid   (intake_held_valid),
+    .intake_held_index   (intake_held_index)
   );
 
   // ---- completion intake ---------------------------------------------
@@ -278,6 +286,8 @@ module mpce
     .intake_index       (intake_index),
     .intake_entry       (intake_entry),
     .intake_ready       (intake_ready),
+    .intake_held_valid  (intake_held_valid),
+    .intake_held_index  (intake_held_index),
     .bank_read_data     (bank_read_data),
     .bank_read_valid    (bank_read_valid),
     .bank_credit        (bank_credit),
