@@ -138,10 +138,18 @@ module timer_wheel
   logic        lag_full;
   logic        scan_go;
 
-  assign tick_limit = (cfg_tick < 16'd16) ? 16'd16 : cfg_tick;
-  assign tick_end   = tick_count >= (tick_limit - 16'd1);
+  assign tick_end   = tick_count >= tick_limit;
   assign lag        = now - scan_slot;
   assign lag_full   = lag[4];
+
+  // last count of a tick, taken one cycle after a register write
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      tick_limit <= 16'd15;
+    end else begin
+      tick_limit <= ((cfg_tick < 16'd16) ? 16'd16 : cfg_tick) - 16'd1;
+    end
+  end
 
   // the counter waits at its end value while the scanner lags 16 ticks
   always_ff @(posedge core_clk) begin
@@ -178,6 +186,7 @@ module timer_wheel
 
   logic        inc_valid;
   logic [9:0]  inc_slot;
+  logic        inc_fo;
 
   logic        dec_valid  [MACROS];
   logic [7:0]  dec_word   [MACROS];
@@ -275,10 +284,12 @@ module timer_wheel
   logic        grant_ok;
   logic        launch_intake;
   logic        launch_fo;
+  logic        fo_deadline_ready;
 
   // intake first, a failed search is launched again at once
   assign launch_intake = intake_resv_valid && !(search_valid && !search_fo && grant_ok);
-  assign launch_fo     = !launch_intake && fo_resv_valid && !(search_valid && search_fo && grant_ok);
+  assign launch_fo     = !launch_intake && fo_resv_valid && fo_deadline_ready
+                      && !(search_valid && search_fo && grant_ok);
 
   // each requester has its own deadline search, the group search is shared
   logic [9:0]  intake_deadline;
@@ -287,35 +298,68 @@ module timer_wheel
   logic [6:0]  fo_first;
   logic [6:0]  group_first [GROUPS];
 
-  function automatic logic [6:0] first_from_deadline(input logic [SLOTS-1:0] free,
-                                                     input logic [9:0] deadline);
+  function automatic logic [63:0] group_bits_of(input logic [SLOTS-1:0] free,
+                                                input logic [3:0] group);
     logic [63:0] level_one   [8];
     logic [63:0] level_two   [4];
     logic [63:0] level_three [2];
-    logic [63:0] group_bits;
-    logic [63:0] mask;
-    // low group bit first, so the late carry drives the smallest select
     for (int k = 0; k < 8; k++) begin
-      level_one[k] = deadline[6] ? free[(2*k+1)*GROUP_SLOTS +: GROUP_SLOTS]
-                                 : free[(2*k)*GROUP_SLOTS +: GROUP_SLOTS];
+      level_one[k] = group[0] ? free[(2*k+1)*GROUP_SLOTS +: GROUP_SLOTS]
+                              : free[(2*k)*GROUP_SLOTS +: GROUP_SLOTS];
     end
     for (int k = 0; k < 4; k++) begin
-      level_two[k] = deadline[7] ? level_one[2*k+1] : level_one[2*k];
+      level_two[k] = group[1] ? level_one[2*k+1] : level_one[2*k];
     end
     for (int k = 0; k < 2; k++) begin
-      level_three[k] = deadline[8] ? level_two[2*k+1] : level_two[2*k];
+      level_three[k] = group[2] ? level_two[2*k+1] : level_two[2*k];
     end
-    group_bits = deadline[9] ? level_three[1] : level_three[0];
+    return group[3] ? level_three[1] : level_three[0];
+  endfunction
+
+  function automatic logic [6:0] first_at_or_after(input logic [63:0] group_bits,
+                                                   input logic [5:0] position);
+    logic [63:0] mask;
     for (int i = 0; i < GROUP_SLOTS; i++) begin
-      mask[i] = 6'(i) >= deadline[5:0];
+      mask[i] = 6'(i) >= position;
     end
     return first_of_64(group_bits & mask);
   endfunction
 
-  assign intake_deadline = now + intake_resv_timeout;
-  assign fo_deadline     = now + fo_resv_timeout;
-  assign intake_first    = first_from_deadline(slot_free, intake_deadline);
-  assign fo_first        = first_from_deadline(slot_free, fo_deadline);
+  // Intake deadline with a carry select, so that the group of both
+  // possible sums is picked before the low carry is known.
+  logic [6:0]  intake_low;
+  logic [3:0]  intake_high_plain;
+  logic [3:0]  intake_high_carry;
+  logic [63:0] intake_group_plain;
+  logic [63:0] intake_group_carry;
+  logic [63:0] intake_group;
+
+  assign intake_low         = {1'b0, now[5:0]} + {1'b0, intake_resv_timeout[5:0]};
+  assign intake_high_plain  = now[9:6] + intake_resv_timeout[9:6];
+  assign intake_high_carry  = now[9:6] + intake_resv_timeout[9:6] + 4'd1;
+  assign intake_group_plain = group_bits_of(slot_free, intake_high_plain);
+  assign intake_group_carry = group_bits_of(slot_free, intake_high_carry);
+  assign intake_group       = intake_low[6] ? intake_group_carry : intake_group_plain;
+  assign intake_deadline    = {intake_low[6] ? intake_high_carry : intake_high_plain, intake_low[5:0]};
+  assign intake_first       = first_at_or_after(intake_group, intake_low[5:0]);
+
+  // The failover deadline is registered, one cycle of latency that this
+  // requester can afford. It is taken from a cycle in which the request
+  // was already valid, so the deadline is never earlier than filing allows.
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      fo_deadline_ready <= 1'b0;
+    end else begin
+      fo_deadline_ready <= fo_resv_valid && !fo_resv_grant;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    fo_deadline <= now + fo_resv_timeout;
+  end
+
+  assign fo_first = first_at_or_after(group_bits_of(slot_free, fo_deadline[9:6]), fo_deadline[5:0]);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -328,6 +372,10 @@ module timer_wheel
   logic [5:0]  search_masked_index;
   logic [GROUPS-1:0] search_group_any;
   logic [GROUPS-1:0] search_above;
+  logic [9:0]  held_deadline     [2];
+  logic        held_masked_any   [2];
+  logic [5:0]  held_masked_index [2];
+  logic [GROUPS-1:0] held_above  [2];
   logic [5:0]  search_group_index [GROUPS];
 
   always_ff @(posedge core_clk) begin
@@ -338,19 +386,19 @@ module timer_wheel
     end
   end
 
+  // Both requesters' results are held in every cycle and the registered
+  // requester bit selects one, so the grant does not steer these flops.
   always_ff @(posedge core_clk) begin
-    search_fo <= launch_fo;
+    search_fo            <= launch_fo;
+    held_deadline[0]     <= intake_deadline;
+    held_masked_any[0]   <= intake_first[6];
+    held_masked_index[0] <= intake_first[5:0];
+    held_deadline[1]     <= fo_deadline;
+    held_masked_any[1]   <= fo_first[6];
+    held_masked_index[1] <= fo_first[5:0];
     for (int g = 0; g < GROUPS; g++) begin
-      search_above[g] <= 4'(g) > (launch_fo ? fo_deadline[9:6] : intake_deadline[9:6]);
-    end
-    if (launch_fo) begin
-      search_deadline     <= fo_deadline;
-      search_masked_any   <= fo_first[6];
-      search_masked_index <= fo_first[5:0];
-    end else begin
-      search_deadline     <= intake_deadline;
-      search_masked_any   <= intake_first[6];
-      search_masked_index <= intake_first[5:0];
+      held_above[0][g] <= 4'(g) > intake_deadline[9:6];
+      held_above[1][g] <= 4'(g) > fo_deadline[9:6];
     end
     for (int g = 0; g < GROUPS; g++) begin
       search_group_any[g]   <= group_first[g][6];
@@ -361,6 +409,11 @@ module timer_wheel
   // ---------------------------------------------------------------------
   // Filing search, stage 2 and grant
   // ---------------------------------------------------------------------
+
+  assign search_deadline     = held_deadline[search_fo];
+  assign search_masked_any   = held_masked_any[search_fo];
+  assign search_masked_index = held_masked_index[search_fo];
+  assign search_above        = held_above[search_fo];
 
   logic [3:0]        deadline_group_index;
   logic [4:0]        above_first;
@@ -463,6 +516,7 @@ module timer_wheel
 
   always_ff @(posedge core_clk) begin
     inc_slot <= chosen;
+    inc_fo   <= search_fo;
   end
 
   // ---------------------------------------------------------------------
@@ -614,7 +668,7 @@ module timer_wheel
   logic [7:0]  push_b_word [MACROS];
   logic [15:0] push_b_ref  [MACROS];
   logic        pop         [MACROS];
-  logic        intake_grant_here [MACROS];
+  logic        intake_pending_here [MACROS];
   logic        intake_commit_here [MACROS];
   logic [4:0]  queue_room  [MACROS];
 
@@ -639,12 +693,14 @@ module timer_wheel
   logic [LANES-1:0] expired [MACROS];
   logic [2:0]  stage_dec [MACROS];
 
-  // room counts queued entries and entries promised to intake grants
+  // room counts queued entries and entries promised to intake grants,
+  // the grant of the last cycle included
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      intake_grant_here[m]  = intake_resv_grant && chosen[1:0] == 2'(m);
-      intake_commit_here[m] = intake_commit_valid && intake_commit_slot[1:0] == 2'(m);
-      queue_room[m] = 5'(QUEUE_DEPTH) - {1'b0, queue_count[m]} - {1'b0, queue_resv[m]};
+      intake_pending_here[m] = inc_valid && !inc_fo && inc_slot[1:0] == 2'(m);
+      intake_commit_here[m]  = intake_commit_valid && intake_commit_slot[1:0] == 2'(m);
+      queue_room[m] = 5'(QUEUE_DEPTH) - {1'b0, queue_count[m]} - {1'b0, queue_resv[m]}
+                    - 5'(intake_pending_here[m]);
       room_one[m]   = queue_room[m] >= 5'd1;
       room_two[m]   = queue_room[m] >= 5'd2;
     end
@@ -732,7 +788,7 @@ module timer_wheel
           queue_tail[m]  <= queue_tail[m] + 3'(push_a[m]) + 3'(push_b[m]);
           queue_head[m]  <= queue_head[m] + 3'(pop[m]);
           queue_count[m] <= queue_count[m] + 4'(push_a[m]) + 4'(push_b[m]) - 4'(pop[m]);
-          queue_resv[m]  <= queue_resv[m] + 4'(intake_grant_here[m]) - 4'(intake_commit_here[m]);
+          queue_resv[m]  <= queue_resv[m] + 4'(intake_pending_here[m]) - 4'(intake_commit_here[m]);
         end
       end
 
@@ -872,7 +928,6 @@ module timer_wheel
         end
       end
 
-      // count decrement one cycle later
       // Expiries of a scan leave the count one a cycle, in cycles without
       // a delete or release on the same macro, so a slot never drops by two.
       assign drain_step[m] = (drain_left[m] != 3'd0) && !dec_valid[m];
