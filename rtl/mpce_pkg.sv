@@ -5,7 +5,7 @@
 package mpce_pkg;
 
   // ---- sizing --------------------------------------------------------
-  localparam int FIFO_DEPTH     = 8;
+  localparam int FIFO_DEPTH     = 4;
   localparam int PAYLOAD_DEPTH  = FIFO_DEPTH + 8;
   localparam int RET_DEPTH      = FIFO_DEPTH;
   localparam int REQ_DEPTH      = FIFO_DEPTH;

@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------
+# Makefile : mpce implementation flow and sign-off
+# ----------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     := $(CURDIR)/build/flow
+RESULTS   := $(BUILD)/results/asap7/mpce/base
+
+# ---- flow settings ---------------------------------------------------
+
+NUM_CORES := 8
+OR_SEED   := 1
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the
+# command line. DFFHQx4 is barred because it has no scan twin.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(BUILD) \
+       NUM_CORES=$(NUM_CORES) \
+       OR_SEED=$(OR_SEED) \
+       DONT_USE_CELLS="$(DONT_USE)"
+
+# ---- stages ----------------------------------------------------------
+
+.PHONY: synth floorplan place cts route final early floorplan-check clean
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# ---- checks ----------------------------------------------------------
+
+early: place
+	signoff run signoff/mpce.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+floorplan-check: place
+	openroad -no_splash -no_init -exit -threads 4 \
+	    -metrics $(BUILD)/floorplan_check.json \
+	    tests/floorplan/check_floorplan.tcl \
+	    2>&1 | tee $(BUILD)/floorplan_check.log
+	@grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/floorplan_check.log
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------
+# config.mk : ORFS settings of the mpce block
+# ----------------------------------------------------------------------
+
+export FLOW_DIR  := $(abspath $(dir $(DESIGN_CONFIG)))
+export MPCE_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = mpce
+export DESIGN_NICKNAME = mpce
+export PLATFORM        = asap7
+
+# ---- synthesis -------------------------------------------------------
+
+export VERILOG_FILES      = $(MPCE_ROOT)/rtl/mpce_pkg.sv \
+                            $(filter-out %/mpce_pkg.sv,$(sort $(wildcard $(MPCE_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_SCRIPT       = $(FLOW_DIR)/synth.tcl
+export SDC_FILE           = $(MPCE_ROOT)/constraints/mpce_func.sdc
+
+# The flow times scan_en free; sign-off holds it per mode.
+export MPCE_SCAN_EN_FREE  = 1
+
+# LVT first, so flops, clock buffers, ties and hold buffers are LVT.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export CORNER             = WC
+export ADDER_MAP_FILE     =
+
+# ---- macros and corners ----------------------------------------------
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---- floorplan -------------------------------------------------------
+
+# Core 359.856 x 190.08 um in a 2.16 um margin, from the synthesized
+# standard cells with scan flops (20,912 um2) and 3% spares, plus 14,045 um2
+# of SRAMs, at 52%. The margin and the core height are multiples of the
+# 0.27 um row and the 0.048 um M4 track, so the macros of both rows sit on
+# rows and tracks when flush with an edge.
+export DIE_AREA        = 0 0 364.176 194.4
+export CORE_AREA       = 2.16 2.16 362.016 192.24
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER   = M7
+
+# ---- placement -------------------------------------------------------
+
+export PLACE_DENSITY        = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+
+# ---- timing repair ---------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0

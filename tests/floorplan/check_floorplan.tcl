@@ -1,0 +1,294 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ----------------------------------------------------------------------
+
+# Run with openroad from the project's root. MPCE_PLACED names the placed
+# database (.odb) or a DEF of it, MPCE_FLOW_CONFIG the flow's settings.
+
+set root     [pwd]
+set placed   [expr {[info exists ::env(MPCE_PLACED)] ? $::env(MPCE_PLACED)
+                    : "$root/build/flow/results/asap7/mpce/base/3_place.odb"}]
+set settings [expr {[info exists ::env(MPCE_FLOW_CONFIG)] ? $::env(MPCE_FLOW_CONFIG)
+                    : "$root/flow/config.mk"}]
+
+# ---- targets ---------------------------------------------------------
+
+set target_utilization 52.0
+set utilization_band   2.0
+set keep_out           1.0
+set channel_width      10.0
+set south_gap_min      70.0
+set top_layer          M7
+set north_row {bank0 bank1 bank2 bank3 timer0 timer1 timer2 timer3 bank4 bank5 bank6 bank7}
+set south_row {bank8 bank9 bank10 bank11 bank12 bank13 bank14 bank15}
+
+# ---- load ------------------------------------------------------------
+
+if {[file extension $placed] eq ".def"} {
+    set platform /opt/orfs/flow/platforms/asap7/lef
+    read_lef $platform/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform/fakeram_256x64.lef
+    read_def $placed
+} else {
+    read_db $placed
+}
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set failures 0
+proc report_result {name ok detail} {
+    global failures
+    puts [format "%-4s %-18s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} { incr failures }
+}
+
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ---- macros by name --------------------------------------------------
+
+set srams [dict create]
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "fakeram_256x64"} {
+        set name [$inst getName]
+        if {[regexp {gen_bank\\?\[(\d+)\\?\]} $name -> bank]} {
+            dict set srams bank$bank $inst
+        } elseif {[regexp {u_timer_wheel.*u_sram_(\d+)} $name -> timer]} {
+            dict set srams timer$timer $inst
+        }
+    } elseif {![$master isBlock]} {
+        lappend cells $inst
+    }
+}
+
+# ---- utilization -----------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match "spare_*" [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
+    }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+report_result utilization \
+    [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
+    [format "%.1f%% (cells %.0f um2, spares %.0f um2 = %.1f%%, macros %.0f um2, core %.1f x %.1f um)" \
+        $utilization $cell_area $spare_area [expr {100.0 * $spare_area / $cell_area}] \
+        $macro_area [um [$core dx]] [um [$core dy]]]
+
+# ---- macro rows and orientation --------------------------------------
+
+report_result macro_count [expr {[dict size $srams] == 20}] "[dict size $srams] of 20 SRAMs found"
+
+set placed_ok 1
+dict for {key inst} $srams {
+    if {![$inst isPlaced]} { set placed_ok 0 }
+}
+report_result macro_placed $placed_ok "every SRAM placed and fixed"
+
+# Row membership, order west to east, flush edges and facing pairs.
+proc row_check {keys edge} {
+    global srams core channel_width
+    set ok 1
+    set notes {}
+    set sorted [lsort -real -index 1 [lmap key $keys {
+        if {![dict exists $srams $key]} { set ok 0; continue }
+        list $key [[[dict get $srams $key] getBBox] xMin]
+    }]]
+    if {[lmap item $sorted {lindex $item 0}] ne $keys} {
+        set ok 0
+        lappend notes "order [lmap item $sorted {lindex $item 0}]"
+    }
+    foreach {left right} $keys {
+        if {![dict exists $srams $left] || ![dict exists $srams $right]} continue
+        set left_inst  [dict get $srams $left]
+        set right_inst [dict get $srams $right]
+        foreach inst [list $left_inst $right_inst] {
+            set box [$inst getBBox]
+            if {($edge eq "north" && [$box yMax] != [$core yMax])
+                || ($edge eq "south" && [$box yMin] != [$core yMin])} {
+                set ok 0
+                lappend notes "[$inst getName] not flush with the $edge core edge"
+            }
+        }
+        if {[$left_inst getOrient] ne "MY" || [$right_inst getOrient] ne "R0"} {
+            set ok 0
+            lappend notes "$left/$right orientation [$left_inst getOrient]/[$right_inst getOrient], expected MY/R0"
+        }
+        set gap [um [expr {[[$right_inst getBBox] xMin] - [[$left_inst getBBox] xMax]}]]
+        if {abs($gap - $channel_width) > 0.05} {
+            set ok 0
+            lappend notes [format "%s/%s channel %.3f um" $left $right $gap]
+        }
+    }
+    return [list $ok [join $notes "; "]]
+}
+lassign [row_check $north_row north] ok notes
+report_result north_row $ok [expr {$ok ? "12 SRAMs flush north, pairs MY/R0 around 10 um channels" : $notes}]
+lassign [row_check $south_row south] ok notes
+report_result south_row $ok [expr {$ok ? "8 SRAMs flush south, pairs MY/R0 around 10 um channels" : $notes}]
+
+if {[dict exists $srams bank11] && [dict exists $srams bank12]} {
+    set gap [um [expr {[[[dict get $srams bank12] getBBox] xMin] - [[[dict get $srams bank11] getBBox] xMax]}]]
+    report_result south_gap [expr {$gap >= $south_gap_min - 0.05}] [format "%.2f um between banks 11 and 12" $gap]
+}
+
+# ---- macro grid and tracks -------------------------------------------
+
+# Every SRAM signal pin must sit on an M4 track, and every corner on the
+# manufacturing grid.
+set m4 [$tech findLayer M4]
+set grid [$tech getManufacturingGrid]
+set m4_tracks [[$block findTrackGrid $m4] getGridY]
+set off_track {}
+dict for {key inst} $srams {
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} { lappend off_track "$key corner" }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        set center [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[lsearch -sorted -integer $m4_tracks $center] < 0} {
+            lappend off_track "$key/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+report_result macro_tracks [expr {![llength $off_track]}] \
+    [expr {[llength $off_track] ? "[llength $off_track] off grid, first [lrange $off_track 0 3]" : "every SRAM pin on an M4 track"}]
+
+# ---- keep-outs -------------------------------------------------------
+
+set intruders {}
+dict for {key sram} $srams {
+    set box [$sram getBBox]
+    set margin [expr {round($keep_out * $dbu)}]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach inst $cells {
+        set cell [$inst getBBox]
+        if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+            lappend intruders "[$inst getName] at $key"
+        }
+    }
+}
+report_result macro_keep_out [expr {![llength $intruders]}] \
+    [expr {[llength $intruders] ? "[llength $intruders] cells within $keep_out um, first [lrange $intruders 0 2]" : "no cell within $keep_out um of an SRAM"}]
+
+# ---- pin sides -------------------------------------------------------
+
+set wrong_side {}
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {![llength $pins]} { lappend wrong_side "$name unplaced"; continue }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    dict incr pin_layers $layer
+    if {[string match "xp_*" $name]} {
+        set expected west
+    } elseif {[string match "hq_*" $name]} {
+        set expected east
+    } else {
+        set expected south
+    }
+    set side [expr {[$box xMin] == [$die xMin] ? "west"
+                  : [$box xMax] == [$die xMax] ? "east"
+                  : [$box yMin] == [$die yMin] ? "south"
+                  : [$box yMax] == [$die yMax] ? "north" : "inside"}]
+    if {$side ne $expected} { lappend wrong_side "$name $side" }
+}
+report_result pin_sides [expr {![llength $wrong_side]}] \
+    [expr {[llength $wrong_side] ? "[llength $wrong_side] wrong, first [lrange $wrong_side 0 3]" : "xp_* west, hq_* east, others south ($pin_layers)"}]
+
+# ---- scan flops ------------------------------------------------------
+
+# Every flop is a scan flop whose SE reaches scan_en through buffers only.
+proc from_scan_en {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        if {$net eq "NULL"} { return 0 }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} { return 1 }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+set flops 0
+set plain {}
+set loose {}
+set checked [dict create]
+foreach inst $cells {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match "ICG*" $name] || ![$master isSequential]} continue
+    incr flops
+    if {![string match "SDFH*" $name]} {
+        lappend plain [$inst getName]
+        continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} {
+        lappend loose [$inst getName]
+        continue
+    }
+    if {![dict exists $checked [$net getName]]} {
+        dict set checked [$net getName] [from_scan_en $net]
+    }
+    if {![dict get $checked [$net getName]]} { lappend loose [$inst getName] }
+}
+report_result scan_flops [expr {![llength $plain] && ![llength $loose] && $flops > 0}] \
+    [expr {[llength $plain] || [llength $loose]
+           ? "[llength $plain] plain flops, [llength $loose] SE not on scan_en, first [lrange [concat $plain $loose] 0 2]"
+           : "$flops flops, all SDFH with SE on scan_en"}]
+
+# ---- routing layers --------------------------------------------------
+
+set channel [open $settings]
+set text [read $channel]
+close $channel
+set layer_setting ""
+regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $text -> layer_setting
+set high_pins [dict keys [dict filter $pin_layers script {layer count} {
+    expr {[[$tech findLayer $layer] getRoutingLevel] > [[$tech findLayer $top_layer] getRoutingLevel]}
+}]]
+report_result routing_layers [expr {$layer_setting eq $top_layer && ![llength $high_pins]}] \
+    "MAX_ROUTING_LAYER = $layer_setting, pins above $top_layer: [llength $high_pins]"
+
+# ---- verdict ---------------------------------------------------------
+
+if {$failures} {
+    puts "FLOORPLAN CHECK FAIL ($failures)"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"
