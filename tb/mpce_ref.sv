@@ -236,7 +236,7 @@ package mpce_ref_pkg;
         if (c.attempt < int'(attempt_limit)) begin
           bit [7:0] others;
           n_give_up_below_limit++;
-          others = c.allowed & path_enable & ~(8'(1) << c.path);
+          others = c.allowed & path_enable & ~c.copies & ~(8'(1) << c.path);
           if (exact && (others & health) != 0)
             fail(cycle, $sformatf("cid %04h given up at attempt %0d with path(s) %02h allowed, enabled and healthy",
                                   c.cid, c.attempt, others & health));
@@ -301,13 +301,15 @@ package mpce_ref_pkg;
         if (!c.allowed[path]) fail(cycle, $sformatf("reissue cid %04h on path %0d outside allowed %02h", cid, path, c.allowed));
         if (!path_enable[path]) fail(cycle, $sformatf("reissue cid %04h on disabled path %0d", cid, path));
         if (path == c.path) fail(cycle, $sformatf("reissue cid %04h on the expired path %0d", cid, path));
+        else if (c.copies[path]) fail(cycle, $sformatf("reissue cid %04h on path %0d, which still holds a copy (copies %02h)",
+                                                  cid, path, c.copies));
         if (c.retired != 0 && c.cancels.size() != 0)
           fail(cycle, $sformatf("reissue cid %04h after its retirement and cancel", cid));
         expiry_seen(cycle, c);
         if (exact) begin
           bit [7:0] eligible;
           int expect_path;
-          eligible = c.allowed & path_enable & health & ~(8'(1) << c.path);
+          eligible = c.allowed & path_enable & health & ~c.copies & ~(8'(1) << c.path);
           if (!eligible[path]) fail(cycle, $sformatf("reissue cid %04h on unhealthy path %0d (health %02h)", cid, path, health));
           if (rr_known) begin
             expect_path = -1;

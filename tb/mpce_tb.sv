@@ -98,6 +98,7 @@ module mpce_tb;
   bit [7:0]  host_allowed;
   bit        host_allowed_random;
   int        host_bank;
+  int        reserved_index;
   bit        host_every_cycle;
   int        free_index[16][$];
   bit [3:0]  generation[4096];
@@ -140,8 +141,35 @@ module mpce_tb;
   bit        req_hold_low;
   int        req_ready_run;
 
+  // filler completions and one directed completion at a fixed offset
+  bit        cpl_fill;
+  bit        cpl_strict_rate;
+  bit [135:0] recent_cpl[$];
+  longint    fill_count;
+  int        timed_cid;
+  int        timed_offset;
+  longint    timed_due;
+  bit [135:0] timed_word;
+  bit        timed_active;
+  longint    timed_cmd_cycle;
+  longint    timed_cpl_cycle;
+
+  // port event logs for the directed scenarios
+  typedef struct {
+    longint     cycle;
+    bit [135:0] data;
+  } event_t;
+
+  bit        log_on;
+  event_t    cmd_log[$];
+  event_t    cpl_log[$];
+  event_t    req_log[$];
+  event_t    ret_log[$];
+
   // figures
   longint    window_start;
+  longint    window_reissues;
+  longint    window_fills;
   longint    window_end;
   longint    window_commands;
   longint    window_completions;
@@ -304,7 +332,7 @@ module mpce_tb;
     response_t r;
     int delay;
     copy_live[{cid, path}] = 1;
-    if (!xp_auto) return;
+    if (!xp_auto || int'(cid[11:0]) == reserved_index) return;
     if (dead_paths[path] || chance(drop_permille)) return;
     r.cid = cid;
     r.path = path;
@@ -390,6 +418,11 @@ module mpce_tb;
         if (free_index[bank].size() == 0) return 0;
       end
       index = free_index[bank].pop_front();
+      if (index == reserved_index) begin
+        free_index[bank].push_back(index);
+        if (free_index[bank].size() < 2) return 0;
+        index = free_index[bank].pop_front();
+      end
       if (host_budget > 0) host_budget--;
     end
     generation[index] = generation[index] + 1;
@@ -492,6 +525,23 @@ module mpce_tb;
           && model.commands[model.by_tag[int'(hq_ret_data[111:96])]].cid[11:0] == trace_cid[11:0])
         $display("trace %0d: retirement %032h", cycle, hq_ret_data);
     end
+    // transport answers only commands that it has seen, so never in their handshake cycle
+    if (cmd_fire && cpl_fire && checking && xp_cpl_data[111:96] == hq_cmd_data[15:0])
+      model.fail(cycle, $sformatf("bench fault: completion of cid %04h in its own hq_cmd handshake cycle", hq_cmd_data[15:0]));
+    if (log_on && checking) begin
+      if (cmd_fire) cmd_log.push_back('{cycle, {72'b0, hq_cmd_data}});
+      if (cpl_fire) cpl_log.push_back('{cycle, xp_cpl_data});
+      if (req_fire) req_log.push_back('{cycle, {72'b0, xp_req_data}});
+      if (ret_fire) ret_log.push_back('{cycle, {8'b0, hq_ret_data}});
+    end
+    if (cmd_fire && timed_active && int'(hq_cmd_data[15:0]) == timed_cid) begin
+      timed_cmd_cycle = cycle;
+      timed_due = cycle + timed_offset;
+    end
+    if (cpl_fire && timed_active && xp_cpl_data == timed_word && timed_due >= 0) begin
+      timed_cpl_cycle = cycle;
+      timed_active = 0;
+    end
     if (cmd_fire && checking) begin
       model.intake(cycle, hq_cmd_data[15:0], hq_cmd_data[31:16], hq_cmd_data[39:32], hq_cmd_data[42:40]);
       grant_copy(hq_cmd_data[15:0], hq_cmd_data[42:40]);
@@ -506,6 +556,8 @@ module mpce_tb;
       model.completion_in(cycle, xp_cpl_data);
       total_completions++;
       if (cycle >= window_start && cycle < window_end) window_completions++;
+      recent_cpl.push_back(xp_cpl_data);
+      if (recent_cpl.size() > 64) void'(recent_cpl.pop_front());
     end
     if (ret_fire && checking) begin
       int index;
@@ -515,6 +567,7 @@ module mpce_tb;
     if (req_fire && checking) begin
       longint filing;
       filing = req_ready_run >= 64 ? cycle - 32 : -1;
+      if (cycle >= window_start && cycle < window_end && xp_req_data[20:19] == 2'b01) window_reissues++;
       if (model.req_out(cycle, xp_req_data, filing)) grant_copy(xp_req_data[15:0], xp_req_data[18:16]);
       else if (xp_req_data[20:19] == 2'b10) take_cancel(xp_req_data);
     end
@@ -544,7 +597,19 @@ module mpce_tb;
       xp_cpl_valid <= garbage_inputs;
       xp_cpl_data <= {8'($urandom), $urandom, $urandom, $urandom, $urandom};
     end else if (!xp_cpl_valid || cpl_fire) begin
-      if (cpl_on && cpl_fifo.size() > 0 && (cpl_tokens >= cpl_gap || cpl_fifo.size() > 64)) begin
+      // The dropped responses leave gaps in the offered load, so the workload fills a
+      // free slot with a repeat of a recent completion, which the engine finds late.
+      if (cpl_on && cpl_fill && !timed_active && cpl_fifo.size() == 0 && cpl_tokens >= cpl_gap
+          && recent_cpl.size() > 0) begin
+        cpl_fifo.push_back(recent_cpl[$urandom_range(recent_cpl.size() - 1, 0)]);
+        fill_count++;
+        if (cycle >= window_start && cycle < window_end) window_fills++;
+      end
+      if (timed_active && timed_due >= 0 && cycle + 1 >= timed_due) begin
+        xp_cpl_valid <= 1'b1;
+        xp_cpl_data <= timed_word;
+      end else if (cpl_on && !timed_active && cpl_fifo.size() > 0
+                   && (cpl_tokens >= cpl_gap || (!cpl_strict_rate && cpl_fifo.size() > 64))) begin
         xp_cpl_valid <= 1'b1;
         xp_cpl_data <= cpl_fifo.pop_front();
         if (cpl_tokens >= cpl_gap) cpl_tokens -= cpl_gap;
@@ -777,6 +842,8 @@ module mpce_tb;
     error_permille = 0;
     cpl_on = 1;
     cpl_gap = 2;
+    cpl_fill = 0;
+    cpl_strict_rate = 0;
     hold_responses = 0;
     ret_ready_percent = 100;
     ret_hold_low = 0;
@@ -833,6 +900,9 @@ module mpce_tb;
   // Periodic W1S of every health bit, as a host driver would do
   int health_period;
 
+  // stale completions in every cycle, for the starvation check
+  bit flood_on;
+
   initial begin
     health_period = 0;
     forever begin
@@ -865,6 +935,90 @@ module mpce_tb;
     while (host_directed.size() > 0 || hq_cmd_valid) @(posedge core_clk);
   endtask
 
+  // ---- scenario helpers ----------------------------------------------
+
+  function automatic void scenario(string name, bit ok, string detail);
+    $display("SCENARIO %s %s %s", name, ok ? "PASS" : "FAIL", detail);
+    if (!ok) model.fail(cycle, $sformatf("scenario %s: %s", name, detail));
+  endfunction
+
+  function automatic void clear_logs();
+    cmd_log.delete();
+    cpl_log.delete();
+    req_log.delete();
+    ret_log.delete();
+  endfunction
+
+  // First request for cid with the opcode (0 any) after the cycle, or -1
+  function automatic int find_req(bit [15:0] cid, bit [1:0] opcode, longint after);
+    foreach (req_log[i])
+      if (req_log[i].cycle > after && req_log[i].data[15:0] == cid
+          && (opcode == 0 || req_log[i].data[20:19] == opcode)) return i;
+    return -1;
+  endfunction
+
+  function automatic int count_req(bit [11:0] index, longint after);
+    int n;
+    n = 0;
+    foreach (req_log[i]) if (req_log[i].cycle > after && req_log[i].data[11:0] == index) n++;
+    return n;
+  endfunction
+
+  function automatic int find_ret(bit [15:0] tag, longint after);
+    foreach (ret_log[i]) if (ret_log[i].cycle > after && ret_log[i].data[111:96] == tag) return i;
+    return -1;
+  endfunction
+
+  function automatic int count_ret(bit [15:0] tag, longint after);
+    int n;
+    n = 0;
+    foreach (ret_log[i]) if (ret_log[i].cycle > after && ret_log[i].data[111:96] == tag) n++;
+    return n;
+  endfunction
+
+  function automatic bit is_error_cqe(bit [127:0] data);
+    return data[95:0] == 96'b0 && data[127:112] == ERROR_STATUS_PHASE;
+  endfunction
+
+  task automatic wait_req(bit [15:0] cid, bit [1:0] opcode, longint after, int limit_cycles, output int where);
+    longint limit;
+    limit = cycle + limit_cycles;
+    where = find_req(cid, opcode, after);
+    while (where < 0 && cycle < limit) begin
+      @(posedge core_clk);
+      where = find_req(cid, opcode, after);
+    end
+  endtask
+
+  task automatic wait_ret(bit [15:0] tag, longint after, int limit_cycles, output int where);
+    longint limit;
+    limit = cycle + limit_cycles;
+    where = find_ret(tag, after);
+    while (where < 0 && cycle < limit) begin
+      @(posedge core_clk);
+      where = find_ret(tag, after);
+    end
+  endtask
+
+  // Sends one directed command and returns its handshake cycle, cid and host tag
+  task automatic directed_one(int index, bit [7:0] allowed, bit [2:0] path,
+                              output longint at, output bit [15:0] cid, output bit [15:0] tag);
+    int first;
+    first = cmd_log.size();
+    directed_command(index, allowed, path);
+    wait_directed_sent();
+    cycles(1);
+    at = -1;
+    cid = 0;
+    tag = 0;
+    for (int i = first; i < cmd_log.size(); i++)
+      if (index < 0 || cmd_log[i].data[11:0] == 12'(index)) begin
+        at = cmd_log[i].cycle;
+        cid = cmd_log[i].data[15:0];
+        tag = cmd_log[i].data[31:16];
+      end
+  endtask
+
   // ======================================================================
   // Tests
   // ======================================================================
@@ -881,6 +1035,8 @@ module mpce_tb;
     type3_permille = 40;
     error_permille = 30;
     health_period = (1500);
+    cpl_fill = 1;
+    cpl_strict_rate = 1;
     host_on = 1;
     window_start = cycle + 3000;
     window_end = window_start + 16000;
@@ -890,23 +1046,176 @@ module mpce_tb;
       if (value > 4096) model.fail(cycle, $sformatf("REF_COUNT %0d above 4096", value));
       reg_read(ADDR_SCAN_LAG, value);
     end
+    cpl_fill = 0;
+    cpl_strict_rate = 0;
     drain("workload");
-    $display("FIGURE commands_per_kcycle %0d", (window_commands * 1000 + (window_end - window_start) / 2) / (window_end - window_start));
-    $display("FIGURE completions_per_kcycle %0d", (window_completions * 1000 + (window_end - window_start) / 2) / (window_end - window_start));
+    // rounded down, so that a figure of 500 means at least 500
+    $display("FIGURE commands_per_kcycle %0d", (window_commands * 1000) / (window_end - window_start));
+    $display("FIGURE completions_per_kcycle %0d", (window_completions * 1000) / (window_end - window_start));
     $display("FIGURE cycles %0d", cycle);
     $display("workload: %0d commands and %0d completions in a %0d-cycle window, %0d and %0d cycles stalled by ready",
              window_commands, window_completions, window_end - window_start, cmd_stalls, cpl_stalls);
-    if (window_commands * 1000 < 500 * (window_end - window_start) - 500 * 4)
+    $display("workload: %0d reissues and %0d repeated completions offered in the window, %0d repeats in all",
+             window_reissues, window_fills, fill_count);
+    if (window_commands * 1000 < 500 * (window_end - window_start))
       model.fail(cycle, $sformatf("command rate %0d per %0d cycles below 500 per 1000", window_commands, window_end - window_start));
-    if (window_completions * 1000 < 500 * (window_end - window_start) - 500 * 4)
+    if (window_completions * 1000 < 500 * (window_end - window_start))
       model.fail(cycle, $sformatf("completion rate %0d per %0d cycles below 500 per 1000", window_completions, window_end - window_start));
-    if (model.n_reissue < 50) model.fail(cycle, $sformatf("workload saw only %0d reissues", model.n_reissue));
+    if (window_reissues < 50) model.fail(cycle, $sformatf("workload saw only %0d reissues in its window", window_reissues));
+  endtask
+
+  // ---- S1: a held response meets the next generation of its index ----
+  task automatic scenario_generation_reuse();
+    longint t_first;
+    longint t_second;
+    longint t_mark;
+    bit [15:0] cid;
+    bit [15:0] cid_next;
+    bit [15:0] tag;
+    bit [15:0] tag_next_cmd;
+    int where;
+    bit ok;
+    string why;
+
+    configure(16, 3, 8'hFF, 100);
+    reg_write(ADDR_TIMEOUT, 1);
+    traffic_defaults();
+    xp_auto = 0;
+    log_on = 1;
+    clear_logs();
+    ok = 1;
+    why = "";
+
+    // index 5 is unused since power-up, so generation 0 is free to start
+    generation[5] = 4'hF;
+    directed_one(5, 8'h03, 3'd0, t_first, cid, tag);
+    if (cid != 16'h0005) begin
+      ok = 0;
+      why = $sformatf("command went out as cid %04h", cid);
+    end
+
+    // expiry on path 0, reissue on path 1
+    wait_req(16'h0005, 2'b01, t_first, 400, where);
+    if (ok && where < 0) begin
+      ok = 0;
+      why = "no reissue within 400 cycles of a one-tick timeout";
+    end else if (ok && (req_log[where].data[18:16] != 1 || req_log[where].data[23:21] != 1
+                        || req_log[where].data[39:24] != tag || req_log[where].data[47:40] != 0)) begin
+      ok = 0;
+      why = $sformatf("reissue %016h, expected path 1 attempt 1 tag %04h", req_log[where].data[63:0], tag);
+    end
+
+    // path 0 answers and retires, path 1 is cancelled
+    t_mark = cycle;
+    send_cpl(16'h0005, 3'd0);
+    wait_ret(tag, t_mark, 200, where);
+    if (ok && where < 0) begin
+      ok = 0;
+      why = "path-0 response after the reissue did not retire";
+    end
+    wait_req(16'h0005, 2'b10, t_mark, 200, where);
+    if (ok && (where < 0 || req_log[where].data[47:40] != 8'h02)) begin
+      ok = 0;
+      why = where < 0 ? "no cancel of the path-1 copy" : $sformatf("retirement cancel %016h, expected mask 02", req_log[where].data[63:0]);
+    end
+
+    // next generation on path 1, then the held path-1 response of the old one
+    directed_one(5, 8'h03, 3'd1, t_second, cid_next, tag_next_cmd);
+    if (ok && cid_next != 16'h1005) begin
+      ok = 0;
+      why = $sformatf("second command went out as cid %04h", cid_next);
+    end
+    t_mark = cycle;
+    send_cpl(16'h0005, 3'd1);
+    cycles(60);
+    if (ok && count_ret(tag_next_cmd, t_second) != 0) begin
+      ok = 0;
+      why = $sformatf("held response of 0005 retired command 1005 (%0d retirements)", count_ret(tag_next_cmd, t_second));
+    end
+    where = find_req(16'h0005, 2'b10, t_mark);
+    if (ok && (where < 0 || req_log[where].data[47:40] != 8'h02 || req_log[where].data[39:24] != tag_next_cmd
+               || req_log[where].data[23:21] != 0)) begin
+      ok = 0;
+      why = where < 0 ? "held response of 0005 got no cancel"
+          : $sformatf("late cancel %016h, expected mask 02 tag %04h attempt 0", req_log[where].data[63:0], tag_next_cmd);
+    end
+
+    // the new command retires exactly once
+    t_mark = cycle;
+    send_cpl(16'h1005, 3'd1);
+    cycles(200);
+    if (ok && count_ret(tag_next_cmd, t_second) != 1) begin
+      ok = 0;
+      why = $sformatf("1005 retired %0d times", count_ret(tag_next_cmd, t_second));
+    end
+    if (ok && find_req(16'h1005, 0, t_second) >= 0) begin
+      ok = 0;
+      why = $sformatf("unexpected request %016h for 1005", req_log[find_req(16'h1005, 0, t_second)].data[63:0]);
+    end
+    scenario("generation_reuse", ok, ok ? $sformatf("reissue, retire, late cancel and one retirement of 1005 by cycle %0d", cycle)
+                                        : $sformatf("cycle %0d: %s", cycle, why));
+    log_on = 0;
+    drain("generation reuse scenario");
+  endtask
+
+  // ---- S2: completion a few cycles after its intake -----------------
+  task automatic scenario_early_completion(string name, int bank);
+    bit ok;
+    string why;
+    string seen;
+    bit [15:0] cid;
+    bit [15:0] tag;
+    int retires;
+    ok = 1;
+    why = "";
+    seen = "";
+    log_on = 1;
+    for (int k = 1; k <= 12; k++) begin
+      longint limit;
+      clear_logs();
+      // cid 1002 first, then the following generations of index 2
+      timed_offset = k;
+      timed_cid = {generation[2] + 4'd1, 12'd2};
+      timed_word = {5'b0, 3'(k % 8), make_cqe(16'(timed_cid))};
+      timed_due = -1;
+      timed_cmd_cycle = -1;
+      timed_cpl_cycle = -1;
+      timed_active = 1;
+      directed_command(2, 8'hFF, 3'(k % 8));
+      limit = cycle + 3000;
+      while (timed_active && cycle < limit) @(posedge core_clk);
+      cycles(80);
+      cid = 16'(timed_cid);
+      tag = 0;
+      foreach (cmd_log[i]) if (cmd_log[i].data[15:0] == cid) tag = cmd_log[i].data[31:16];
+      retires = count_ret(tag, -1);
+      seen = {seen, $sformatf(" %0d", timed_cpl_cycle - timed_cmd_cycle)};
+      if (ok && timed_active) begin
+        ok = 0;
+        why = $sformatf("k %0d: cid %04h command or completion never taken", k, cid);
+      end else if (ok && retires != 1) begin
+        ok = 0;
+        why = $sformatf("k %0d: cid %04h accepted at cycle %0d, completion at cycle %0d, %0d retirements, expected 1",
+                        k, cid, timed_cmd_cycle, timed_cpl_cycle, retires);
+      end else if (ok && count_req(12'd2, timed_cmd_cycle - 1) != 0) begin
+        ok = 0;
+        foreach (req_log[i]) if (req_log[i].data[11:0] == 12'd2) why = $sformatf("%016h", req_log[i].data[63:0]);
+        why = $sformatf("k %0d: cid %04h accepted at cycle %0d, completion at cycle %0d, request %s, expected none",
+                        k, cid, timed_cmd_cycle, timed_cpl_cycle, why);
+      end
+      timed_active = 0;
+    end
+    log_on = 0;
+    scenario(name, ok, ok ? $sformatf("bank %0d, completion offsets seen:%s", bank, seen)
+                          : $sformatf("bank %0d: %s (offsets seen:%s)", bank, why, seen));
   endtask
 
   task automatic test_races();
     bit [31:0] value;
     int index;
     bit [15:0] cid;
+
+    scenario_generation_reuse();
 
     // completion, expiry and reissue of one command in neighbouring cycles
     for (int round = 0; round < 3; round++) begin
@@ -971,9 +1280,132 @@ module mpce_tb;
     if (model.n_retire_old_path == 0) model.fail(cycle, "no response from an expired path won after its reissue");
   endtask
 
+  // ---- S6: the only other allowed path still holds a copy -----------
+  task automatic scenario_copy_holder();
+    longint t_first;
+    longint t_mark;
+    bit [15:0] cid;
+    bit [15:0] tag;
+    int where;
+    int ret_where;
+    bit ok;
+    string why;
+
+    configure(16, 2, 8'hFF, 100);
+    reg_write(ADDR_TIMEOUT, 1);
+    reg_write(ADDR_TIMEOUT + 4, 8);
+    traffic_defaults();
+    xp_auto = 0;
+    log_on = 1;
+    clear_logs();
+    ok = 1;
+    why = "";
+    generation[5] = 4'hF;
+    directed_one(5, 8'h03, 3'd0, t_first, cid, tag);
+    wait_req(cid, 2'b01, t_first, 400, where);
+    if (where < 0 || req_log[where].data[18:16] != 1 || req_log[where].data[23:21] != 1) begin
+      ok = 0;
+      why = where < 0 ? "no reissue after the first expiry" : $sformatf("first reissue %016h, expected path 1 attempt 1", req_log[where].data[63:0]);
+    end
+
+    // path 0 healthy again, but it still holds its copy
+    t_mark = cycle;
+    reg_write(ADDR_PATH_HEALTH, 32'h01);
+    wait_ret(tag, t_mark, 600, ret_where);
+    where = find_req(cid, 0, t_mark);
+    if (ok && where < 0) begin
+      ok = 0;
+      why = "no request after the second expiry";
+    end else if (ok && req_log[where].data[20:19] != 2'b10) begin
+      ok = 0;
+      why = $sformatf("cycle %0d: request %016h after the second expiry, expected cancel mask 03",
+                      req_log[where].cycle, req_log[where].data[63:0]);
+    end else if (ok && (req_log[where].data[47:40] != 8'h03 || req_log[where].data[23:21] != 1)) begin
+      ok = 0;
+      why = $sformatf("cycle %0d: cancel %016h, expected mask 03 attempt 1", req_log[where].cycle, req_log[where].data[63:0]);
+    end
+    if (ok && (ret_where < 0 || !is_error_cqe(ret_log[ret_where].data[127:0]))) begin
+      ok = 0;
+      why = ret_where < 0 ? "no error retirement" : $sformatf("retirement %032h, expected the error CQE", ret_log[ret_where].data[127:0]);
+    end
+    scenario("copy_holder_failover", ok, ok ? $sformatf("cancel mask 03 and error CQE at cycle %0d", ret_log[ret_where].cycle)
+                                            : $sformatf("cid %04h: %s", cid, why));
+    log_on = 0;
+    reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    drain("copy holder scenario");
+  endtask
+
+  // ---- expiries beside completions at one per cycle ------------------
+  task automatic scenario_no_starvation();
+    int expiries_before;
+    int errors_before;
+    int commands_before;
+    int flood_expiries;
+    int outstanding;
+    longint flood_start;
+    longint flood_cycles;
+    longint flood_completions;
+    longint limit;
+    longint worst_before;
+    configure(16, 3, 8'hFF, 4);
+    traffic_defaults();
+    // Several commands expire at once here, so the health and round-robin order is not modelled.
+    model.exact = 0;
+    model.health = 8'hFF;
+    // Idle pipeline allowance of 32 cycles, plus 18 cycles of waiting for the decision
+    // slot for the expiry and again for its failover operation.
+    model.late_bound = 16 + 32 + 2 * 18;
+    worst_before = model.late_exact_max;
+    model.late_exact_max = 0;
+    expiries_before = model.early_checks;
+    errors_before = model.errors;
+    dead_paths = 8'hFF;
+    health_period = 120;
+    cpl_gap = 1;
+    cpl_strict_rate = 1;
+    commands_before = model.n_intake;
+    flood_start = cycle;
+    flood_on = 1;
+    // stale responses of a never-used bank-15 word keep xp_cpl busy in every cycle
+    fork
+      while (flood_on) begin
+        while (cpl_fifo.size() < 16) send_cpl({4'($urandom), 8'hFF, 4'hF}, 3'($urandom_range(7, 0)));
+        @(posedge core_clk);
+      end
+    join_none
+    // one command at a time, each expiring on every attempt
+    for (int n = 0; n < 16; n++) begin
+      directed_command(-1, 8'hFF, 3'($urandom_range(7, 0)));
+      wait_directed_sent();
+      wait_live(0, 1500);
+      if (model.live_count() != 0) break;
+    end
+    flood_on = 0;
+    cycles(1);
+    cpl_fifo.delete();
+    flood_cycles = cycle - flood_start;
+    flood_completions = model.n_cpl;
+    flood_expiries = model.early_checks - expiries_before;
+    outstanding = model.live_count();
+    limit = cycle + 4000;
+    while (model.live_count() != 0 && cycle < limit) cycles(16);
+    health_period = 0;
+    scenario("expiry_beside_full_completions", outstanding == 0 && model.errors == errors_before,
+             $sformatf("%0d commands, %0d expiries in %0d cycles of completions at one per cycle, %0d commands still outstanding at the end of it, latest expiry %0d cycles past the timeout (bound %0d)",
+                       model.n_intake - commands_before, flood_expiries, flood_cycles, outstanding,
+                       model.late_exact_max, model.late_bound));
+    if (worst_before > model.late_exact_max) model.late_exact_max = worst_before;
+    dead_paths = 0;
+    model.late_bound = -1;
+    reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    drain("expiries beside full-rate completions");
+  endtask
+
   task automatic test_failover();
     bit [31:0] value;
     int dropped_ops;
+
+    scenario_copy_holder();
 
     // round trip well inside the 64-cycle timeout, so that every expiry is seen
     configure(16, 3, 8'hFF, 4);
@@ -1051,6 +1483,8 @@ module mpce_tb;
     reg_write(ADDR_PATH_HEALTH, 32'hFF);
     drain("all paths down");
 
+    scenario_no_starvation();
+
     // a response just after the expiry, so that the reissue is dropped as stale
     model.exact = 0;
     model.late_bound = -1;
@@ -1079,6 +1513,29 @@ module mpce_tb;
   endtask
 
   task automatic test_onebank();
+    reserved_index = 2;
+    // completions one to twelve cycles after intake, beside traffic on every bank
+    configure(16, 3, 8'hFF, 30);
+    traffic_defaults();
+    rt_min = 10;
+    rt_max = 60;
+    host_gap = 3;
+    host_on = 1;
+    cycles(300);
+    scenario_early_completion("early_completion", -1);
+    drain("early completion");
+
+    // the same with every command on bank 2
+    traffic_defaults();
+    host_bank = 2;
+    rt_min = 10;
+    rt_max = 60;
+    host_gap = 3;
+    host_on = 1;
+    cycles(300);
+    scenario_early_completion("early_completion_one_bank", 2);
+    drain("early completion on one bank");
+
     configure(16, 3, 8'hFF, 30);
     traffic_defaults();
     host_bank = $urandom_range(15, 0);
@@ -1100,10 +1557,149 @@ module mpce_tb;
              window_commands, window_completions, window_end - window_start);
   endtask
 
+  // ---- scanner hold at an unfiled reservation ------------------------
+  task automatic scenario_scanner_hold();
+    longint limit;
+    longint worst;
+    longint hold_start;
+    longint hold_end;
+    int measured;
+    bit ok;
+    string why;
+
+    configure(16, 1, 8'hFF, 1);
+    traffic_defaults();
+    dead_paths = 8'hFF;
+    log_on = 1;
+    clear_logs();
+    ok = 1;
+    why = "";
+
+    // 24 one-tick commands fill the request queue, so later reissues wait at the decision with reservations
+    req_hold_low = 1;
+    hold_start = cycle;
+    for (int i = 0; i < 24; i++) directed_command(-1, 8'h03, 3'd0);
+    wait_directed_sent();
+    cycles(100);
+    hold_end = cycle;
+    req_hold_low = 0;
+    limit = cycle + 20000;
+    while (model.live_count() != 0 && cycle < limit) cycles(16);
+
+    // each reissued command expires on path 1 about one tick after its reissue
+    worst = 0;
+    measured = 0;
+    foreach (req_log[i]) if (req_log[i].data[20:19] == 2'b01) begin
+      bit [15:0] cid;
+      bit [15:0] tag;
+      int end_at;
+      cid = req_log[i].data[15:0];
+      tag = req_log[i].data[39:24];
+      end_at = find_ret(tag, req_log[i].cycle - 1);
+      if (end_at < 0) begin
+        if (ok) why = $sformatf("cid %04h reissued at cycle %0d never expired on path 1", cid, req_log[i].cycle);
+        ok = 0;
+      end else begin
+        longint delay;
+        delay = ret_log[end_at].cycle - req_log[i].cycle;
+        measured++;
+        if (delay > worst) worst = delay;
+        if (delay > 2 * 16 + 64) begin
+          if (ok) why = $sformatf("cid %04h reissued at cycle %0d expired at cycle %0d, %0d cycles later, bound %0d",
+                                  cid, req_log[i].cycle, ret_log[end_at].cycle, delay, 2 * 16 + 64);
+          ok = 0;
+        end
+      end
+    end
+    if (ok && measured < 8) begin
+      ok = 0;
+      why = $sformatf("only %0d reissues to measure", measured);
+    end
+    scenario("scanner_hold", ok, ok ? $sformatf("xp_req_ready low %0d cycles, %0d reissues, latest expiry %0d cycles after its reissue",
+                                                hold_end - hold_start, measured, worst)
+                                    : why);
+    log_on = 0;
+    dead_paths = 0;
+    reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    drain("scanner hold");
+  endtask
+
+  // ---- lap filing: a burst on the longest timeout ---------------------
+  task automatic scenario_lap_burst();
+    localparam int BURST = 160;
+    longint limit;
+    longint first;
+    longint last;
+    longint earliest;
+    longint latest;
+    longint bound;
+    int answered;
+    bit ok;
+    string why;
+
+    configure(16, 0, 8'hFF, 1000);
+    traffic_defaults();
+    dead_paths = 8'hFF;
+    host_paths = 8'h08;
+    host_every_cycle = 1;
+    host_budget = BURST;
+    log_on = 1;
+    clear_logs();
+    ok = 1;
+    why = "";
+    host_on = 1;
+    while (host_budget != 0 || hq_cmd_valid) @(posedge core_clk);
+    host_on = 0;
+    cycles(2);
+    first = cmd_log[0].cycle;
+    last = cmd_log[cmd_log.size() - 1].cycle;
+    if (cmd_log.size() != BURST || last - first > 2 * (BURST - 1)) begin
+      ok = 0;
+      why = $sformatf("%0d commands took %0d cycles, at most %0d allowed", cmd_log.size(), last - first + 1, 2 * (BURST - 1) + 1);
+    end
+
+    // every command expires, no sooner than its timeout and no later than one lap after it
+    bound = (1024 + 1000 + 1) * 16 + 64;
+    limit = cycle + bound + 2000;
+    while (model.live_count() != 0 && cycle < limit) cycles(64);
+    earliest = -1;
+    latest = 0;
+    answered = 0;
+    foreach (cmd_log[i]) begin
+      int end_at;
+      longint delay;
+      end_at = find_ret(cmd_log[i].data[31:16], cmd_log[i].cycle);
+      if (end_at < 0) begin
+        if (ok) why = $sformatf("cid %04h accepted at cycle %0d never expired within %0d cycles", cmd_log[i].data[15:0], cmd_log[i].cycle, bound);
+        ok = 0;
+        continue;
+      end
+      answered++;
+      delay = ret_log[end_at].cycle - cmd_log[i].cycle;
+      if (earliest < 0 || delay < earliest) earliest = delay;
+      if (delay > latest) latest = delay;
+      if (delay < 1000 * 16 || delay > bound) begin
+        if (ok) why = $sformatf("cid %04h accepted at cycle %0d expired at cycle %0d, %0d cycles later, expected %0d to %0d",
+                                cmd_log[i].data[15:0], cmd_log[i].cycle, ret_log[end_at].cycle, delay, 1000 * 16, bound);
+        ok = 0;
+      end
+    end
+    scenario("lap_burst", ok, ok ? $sformatf("%0d commands in %0d cycles, expiries %0d to %0d cycles after intake",
+                                             BURST, last - first + 1, earliest, latest)
+                                 : why);
+    log_on = 0;
+    dead_paths = 0;
+    reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    drain("lap burst");
+  endtask
+
   task automatic test_wheel();
     bit [31:0] value;
     bit [31:0] peak;
     longint limit;
+
+    scenario_scanner_hold();
+    scenario_lap_burst();
 
     // spilled slots: eight filings a tick into four-lane slots, all expiring
     configure(16, 3, 8'hFF, 8);
@@ -1171,6 +1767,10 @@ module mpce_tb;
 
   task automatic test_backpressure();
     int reissues_before;
+    int errors_before;
+    longint release_at;
+    longint limit;
+    bit resumed;
     configure(16, 3, 8'hFF, 40);
     traffic_defaults();
     rt_min = 16;
@@ -1196,22 +1796,59 @@ module mpce_tb;
     drain("random ready");
     health_period = 0;
 
-    // 400 commands expire on a dead path while xp_req_ready is low
+    // 400 commands expire on a dead path while xp_req_ready is low. Eight filings a
+    // tick into four-lane slots pack every deadline slot full.
     reissues_before = model.early_checks;
+    errors_before = model.errors;
     configure(16, 3, 8'hFF, 20);
     traffic_defaults();
     dead_paths = 8'h20;
     host_paths = 8'h20;
     host_budget = 400;
+    log_on = 1;
+    clear_logs();
     host_on = 1;
     cycles(20 * 16);
     req_hold_low = 1;
     cycles(400);
     req_hold_low = 0;
+    release_at = cycle;
+    cycles(16);
+    resumed = 0;
+    foreach (req_log[i]) if (req_log[i].cycle > release_at && req_log[i].cycle <= release_at + 8) resumed = 1;
     ret_hold_low = 1;
     cycles(200);
     ret_hold_low = 0;
     while (host_budget != 0) cycles(20);
+    limit = cycle + 20000;
+    while (model.live_count() != 0 && cycle < limit) cycles(20);
+    begin
+      int failed_over;
+      int missing;
+      bit [15:0] missing_cid;
+      failed_over = 0;
+      missing = 0;
+      foreach (cmd_log[i]) begin
+        bit [15:0] cid;
+        bit [15:0] tag;
+        int end_at;
+        cid = cmd_log[i].data[15:0];
+        tag = cmd_log[i].data[31:16];
+        end_at = find_ret(tag, cmd_log[i].cycle);
+        if (find_req(cid, 2'b01, cmd_log[i].cycle) >= 0 || (end_at >= 0 && is_error_cqe(ret_log[end_at].data[127:0])))
+          failed_over++;
+        else begin
+          if (missing == 0) missing_cid = cid;
+          missing++;
+        end
+      end
+      scenario("dead_path_backpressure", resumed && missing == 0 && cmd_log.size() == 400 && model.live_count() == 0
+                                         && model.errors == errors_before,
+               $sformatf("%0d commands, %0d reissued or cancelled, %0d neither (first %04h), %0d outstanding, requests %s within 8 cycles of ready at cycle %0d, %0d check failures",
+                         cmd_log.size(), failed_over, missing, missing_cid, model.live_count(),
+                         resumed ? "resumed" : "did not resume", release_at, model.errors - errors_before));
+    end
+    log_on = 0;
     reg_write(ADDR_PATH_HEALTH, 32'hFF);
     drain("dead path under back-pressure");
     if (model.early_checks - reissues_before < 400)
@@ -1536,6 +2173,13 @@ module mpce_tb;
     window_end = -1;
     window_commands = 0;
     window_completions = 0;
+    window_reissues = 0;
+    window_fills = 0;
+    fill_count = 0;
+    timed_active = 0;
+    timed_cid = -1;
+    timed_due = -1;
+    log_on = 0;
     total_commands = 0;
     total_completions = 0;
     cmd_stalls = 0;
@@ -1552,6 +2196,7 @@ module mpce_tb;
     prev_rdata = 0;
     prev_rresp = 0;
     foreach (generation[i]) generation[i] = 0;
+    reserved_index = -1;
     shadow_defaults();
     push_shadow();
     traffic_defaults();
