@@ -24,7 +24,8 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 # ---- stages ----------------------------------------------------------
 
-.PHONY: synth floorplan place cts route final early floorplan-check clean
+.PHONY: synth floorplan place cts route final early floorplan-check clean \
+        bench mutants xcheck model ci
 
 synth:
 	$(ORFS) synth
@@ -55,6 +56,25 @@ floorplan-check: place
 	    tests/floorplan/check_floorplan.tcl \
 	    2>&1 | tee $(BUILD)/floorplan_check.log
 	@grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/floorplan_check.log
+
+# ---- verification ----------------------------------------------------
+
+bench:
+	signoff run signoff/mpce.toml --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run signoff/mpce.toml --only lock,design,bench,mutants -j 8 --out build/signoff_mutants
+
+xcheck:
+	tests/xcheck/run.sh
+
+# Protocol models run outside CI: together they take about five minutes.
+model:
+	$(MAKE) -C model model
+
+# ---- continuous integration -------------------------------------------
+
+ci: mutants xcheck early floorplan-check
 
 clean:
 	rm -rf $(BUILD)

@@ -37,13 +37,14 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ---- floorplan -------------------------------------------------------
 
-# Core 359.856 x 190.08 um in a 2.16 um margin, from the synthesized
-# standard cells with scan flops (20,912 um2) and 3% spares, plus 14,045 um2
-# of SRAMs, at 52%. The margin and the core height are multiples of the
-# 0.27 um row and the 0.048 um M4 track, so the macros of both rows sit on
-# rows and tracks when flush with an edge.
-export DIE_AREA        = 0 0 364.176 194.4
-export CORE_AREA       = 2.16 2.16 362.016 192.24
+# Core 324.0 x 159.84 um in a 2.16 um margin. Synthesis with clock gating
+# gives about 11,100 um2 of standard cells, 12,500 after the scan swap;
+# with 3% spares and 14,045 um2 of SRAMs that is 52% of the core. The
+# margin and the core height are multiples of 2.16 um (0.27 um rows and
+# 0.048 um M4 tracks), and the width a multiple of 0.432 um (0.054 um
+# sites and M4 tracks), so macros flush with an edge sit on rows and tracks.
+export DIE_AREA        = 0 0 328.32 164.16
+export CORE_AREA       = 2.16 2.16 326.16 162.0
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl

@@ -6,6 +6,7 @@
 # Every register group with a common enable gets one ICG, so storage
 # entries cost a flop and no hold mux (the kit has no enable flop). SE is
 # tied low here and joined to scan_en by scan_swap.tcl after floorplan.
+yosys -import
 rename dfflibmap stock_dfflibmap
 
 proc dfflibmap {args} {

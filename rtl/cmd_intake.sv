@@ -5,7 +5,7 @@
 module cmd_intake
   import mpce_pkg::*;
 #(
-  parameter int INTAKE_HELD = FIFO_DEPTH + 3
+  parameter int INTAKE_HELD = FIFO_DEPTH + 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst,
@@ -18,10 +18,11 @@ module cmd_intake
 
   input  logic        init_busy,
   input  logic [79:0] cfg_timeout,
+  input  logic [9:0]  now,
 
-  output logic        resv_valid,
-  output logic [9:0]  resv_timeout,
-  input  logic        resv_grant,
+  output logic [1:0]  resv_valid,
+  output logic [19:0] resv_deadline,
+  input  logic [1:0]  resv_grant,
   input  logic [9:0]  resv_slot,
   input  logic        resv_lap,
 
@@ -106,15 +107,22 @@ module cmd_intake
 
   // ---- reservation stage ---------------------------------------------
 
-  logic                ask_valid;
-  logic                ask_granted;
-  logic [CMD_BITS-1:0] ask_cmd;
-  logic [9:0]          ask_timeout;
-  logic [9:0]          ask_slot;
-  logic                ask_lap;
-  logic                ask_requesting;
-  logic                ask_next;
-  logic                resv_take;
+  // Two ask registers take successive commands in turn and each holds one
+  // reservation request, so one port asks while the other learns its
+  // grant. A later command's grant can come first; it waits in its
+  // register until the older command has moved to the lane.
+  logic [1:0]          ask_valid;
+  logic [1:0]          ask_granted;
+  logic [CMD_BITS-1:0] ask_cmd [2];
+  logic [9:0]          ask_timeout [2];
+  logic [9:0]          ask_deadline [2];
+  logic [9:0]          ask_slot [2];
+  logic                ask_lap [2];
+  logic [1:0]          resv_take;
+  logic [1:0]          ask_leave;
+  logic [1:0]          ask_load;
+  logic                load_turn;
+  logic                move_turn;
   logic                ask_move;
   logic [9:0]          head_timeout;
 
@@ -124,47 +132,47 @@ module cmd_intake
 
   assign head_timeout = cfg_timeout[10*fifo_data[0][42:40] +: 10];
 
-  // The next command is offered in the cycle of the grant, so a grant
-  // that follows its request by one cycle still allows one filing a cycle.
-  // It is offered only when the lane has room from registered state, which
-  // guarantees that it enters the stage at the same edge.
-  assign ask_requesting = ask_valid & ~ask_granted;
-  assign ask_next = fifo_fill[0] & ~lane_valid[1];
-  assign resv_valid = ask_requesting & (~resv_grant | ask_next);
-  assign resv_timeout = resv_grant ? head_timeout : ask_timeout;
-  assign resv_take = ask_requesting & resv_grant;
+  assign resv_valid = ask_valid & ~ask_granted;
+  assign resv_deadline = {ask_deadline[1], ask_deadline[0]};
+  assign resv_take = resv_valid & resv_grant;
 
   assign lane_leave = lane_valid[0] & intake_ready;
   assign lane_room = ~lane_valid[1] | lane_leave;
-  assign ask_move = ask_valid & (ask_granted | resv_take) & lane_room;
-  assign fifo_pop = fifo_fill[0] & (~ask_valid | ask_move);
+  assign ask_move = ask_valid[move_turn] & (ask_granted[move_turn] | resv_grant[move_turn]) & lane_room;
+  assign ask_leave = {ask_move & move_turn, ask_move & ~move_turn};
+  assign fifo_pop = fifo_fill[0] & (~ask_valid[load_turn] | ask_leave[load_turn]);
+  assign ask_load = {fifo_pop & load_turn, fifo_pop & ~load_turn};
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      ask_valid <= 1'b0;
-      ask_granted <= 1'b0;
+      ask_valid <= '0;
+      ask_granted <= '0;
+      load_turn <= 1'b0;
+      move_turn <= 1'b0;
     end else begin
-      if (fifo_pop) begin
-        ask_valid <= 1'b1;
-        ask_granted <= 1'b0;
-      end else if (ask_move) begin
-        ask_valid <= 1'b0;
-        ask_granted <= 1'b0;
-      end else if (resv_take) begin
-        ask_granted <= 1'b1;
-      end
+      ask_valid <= (ask_valid & ~ask_leave) | ask_load;
+      ask_granted <= (ask_granted | resv_take) & ~ask_leave & ~ask_load;
+      load_turn <= load_turn ^ fifo_pop;
+      move_turn <= move_turn ^ ask_move;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (fifo_pop) begin
-      ask_cmd <= fifo_data[0];
-      ask_timeout <= head_timeout;
-    end
+  // The deadline is summed again in every cycle, so a request that waits
+  // is never more than one tick behind the tick counter.
+  for (genvar p = 0; p < 2; p++) begin : gen_ask
+    always_ff @(posedge core_clk) begin
+      if (ask_load[p]) begin
+        ask_cmd[p] <= fifo_data[0];
+        ask_timeout[p] <= head_timeout;
+        ask_deadline[p] <= now + head_timeout;
+      end else begin
+        ask_deadline[p] <= now + ask_timeout[p];
+      end
 
-    if (resv_take) begin
-      ask_slot <= resv_slot;
-      ask_lap <= resv_lap;
+      if (resv_take[p]) begin
+        ask_slot[p] <= resv_slot;
+        ask_lap[p] <= resv_lap;
+      end
     end
   end
 
@@ -174,14 +182,16 @@ module cmd_intake
   logic [CMD_BITS-1:0] lane_cmd [2];
   logic [9:0]          lane_slot [2];
   logic                lane_lap [2];
+  logic [CMD_BITS-1:0] move_cmd;
   logic [9:0]          move_slot;
   logic                move_lap;
   logic                load_first;
   logic                load_second;
   logic                shift;
 
-  assign move_slot = ask_granted ? ask_slot : resv_slot;
-  assign move_lap = ask_granted ? ask_lap : resv_lap;
+  assign move_cmd = ask_cmd[move_turn];
+  assign move_slot = ask_granted[move_turn] ? ask_slot[move_turn] : resv_slot;
+  assign move_lap = ask_granted[move_turn] ? ask_lap[move_turn] : resv_lap;
   assign shift = lane_leave & lane_valid[1];
   assign load_first = ask_move & (~lane_valid[0] | (lane_leave & ~lane_valid[1]));
   assign load_second = ask_move & ~load_first;
@@ -197,7 +207,7 @@ module cmd_intake
 
   always_ff @(posedge core_clk) begin
     if (load_first) begin
-      lane_cmd[0] <= ask_cmd;
+      lane_cmd[0] <= move_cmd;
       lane_slot[0] <= move_slot;
       lane_lap[0] <= move_lap;
     end else if (shift) begin
@@ -207,7 +217,7 @@ module cmd_intake
     end
 
     if (load_second) begin
-      lane_cmd[1] <= ask_cmd;
+      lane_cmd[1] <= move_cmd;
       lane_slot[1] <= move_slot;
       lane_lap[1] <= move_lap;
     end
@@ -246,11 +256,11 @@ module cmd_intake
       intake_held_valid[i] = fifo_fill[i];
       intake_held_index[12*i +: 12] = fifo_data[i][11:0];
     end
-    intake_held_valid[FIFO_DEPTH] = ask_valid;
-    intake_held_index[12*FIFO_DEPTH +: 12] = ask_cmd[11:0];
     for (int k = 0; k < 2; k++) begin
-      intake_held_valid[FIFO_DEPTH+1+k] = lane_valid[k];
-      intake_held_index[12*(FIFO_DEPTH+1+k) +: 12] = lane_cmd[k][11:0];
+      intake_held_valid[FIFO_DEPTH+k] = ask_valid[k];
+      intake_held_index[12*(FIFO_DEPTH+k) +: 12] = ask_cmd[k][11:0];
+      intake_held_valid[FIFO_DEPTH+2+k] = lane_valid[k];
+      intake_held_index[12*(FIFO_DEPTH+2+k) +: 12] = lane_cmd[k][11:0];
     end
   end
 

@@ -95,7 +95,7 @@ module cmd_pipe
   output logic [127:0]  stat_type3_count
 );
 
-  localparam int COUNT_BITS = $clog2(FIFO_DEPTH + 1);
+  localparam int COUNT_BITS = $clog2(CREDIT_MAX + 1);
 
   typedef logic [COUNT_BITS-1:0] count_t;
 

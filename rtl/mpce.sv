@@ -126,9 +126,9 @@ module mpce
 
   // ---- command intake ------------------------------------------------
 
-  logic        intake_resv_valid;
-  logic [9:0]  intake_resv_timeout;
-  logic        intake_resv_grant;
+  logic [1:0]  intake_resv_valid;
+  logic [19:0] intake_resv_deadline;
+  logic [1:0]  intake_resv_grant;
   logic [9:0]  intake_resv_slot;
   logic        intake_resv_lap;
   logic        intake_valid;
@@ -141,13 +141,15 @@ module mpce
   logic [11:0] intake_commit_index;
   logic [1:0]  intake_commit_gen;
 
-  // commands accepted and not yet written: FIFO, reservation stage, lane
-  localparam int INTAKE_HELD = FIFO_DEPTH + 3;
+  // commands accepted and not yet written: FIFO, two ask registers, lane
+  localparam int INTAKE_HELD = FIFO_DEPTH + 4;
 
   logic [INTAKE_HELD-1:0]    intake_held_valid;
   logic [12*INTAKE_HELD-1:0] intake_held_index;
 
-  cmd_intake u_cmd_intake (
+  cmd_intake #(
+    .INTAKE_HELD (INTAKE_HELD)
+  ) u_cmd_intake (
     .core_clk            (core_clk),
     .core_rst            (core_rst),
     .hq_cmd_valid        (hq_cmd_valid),
@@ -155,8 +157,9 @@ module mpce
     .hq_cmd_data         (hq_cmd_data),
     .init_busy           (init_busy),
     .cfg_timeout         (cfg_timeout),
+    .now                 (stat_now),
     .resv_valid          (intake_resv_valid),
-    .resv_timeout        (intake_resv_timeout),
+    .resv_deadline       (intake_resv_deadline),
     .resv_grant          (intake_resv_grant),
     .resv_slot           (intake_resv_slot),
     .resv_lap            (intake_resv_lap),
@@ -261,7 +264,9 @@ module mpce
   logic [1:0]    timer_op_gen;
   logic          timer_op_credit;
 
-  cmd_pipe u_cmd_pipe (
+  cmd_pipe #(
+    .INTAKE_HELD (INTAKE_HELD)
+  ) u_cmd_pipe (
     .core_clk           (core_clk),
     .core_rst           (core_rst),
     .cpl_valid          (cpl_valid),
@@ -368,41 +373,41 @@ module mpce
   logic       fo_resv_lap;
 
   timer_wheel u_timer_wheel (
-    .core_clk            (core_clk),
-    .core_rst            (core_rst),
-    .init_busy           (init_busy),
-    .init_word           (init_word),
-    .cfg_tick            (cfg_tick),
-    .intake_resv_valid   (intake_resv_valid),
-    .intake_resv_timeout (intake_resv_timeout),
-    .intake_resv_grant   (intake_resv_grant),
-    .intake_resv_slot    (intake_resv_slot),
-    .intake_resv_lap     (intake_resv_lap),
-    .intake_commit_valid (intake_commit_valid),
-    .intake_commit_slot  (intake_commit_slot),
-    .intake_commit_lap   (intake_commit_lap),
-    .intake_commit_index (intake_commit_index),
-    .intake_commit_gen   (intake_commit_gen),
-    .fo_resv_valid       (fo_resv_valid),
-    .fo_resv_timeout     (fo_resv_timeout),
-    .fo_resv_grant       (fo_resv_grant),
-    .fo_resv_slot        (fo_resv_slot),
-    .fo_resv_lap         (fo_resv_lap),
-    .timer_op_valid      (timer_op_valid),
-    .timer_op_kind       (timer_op_kind),
-    .timer_op_slot       (timer_op_slot),
-    .timer_op_lap        (timer_op_lap),
-    .timer_op_index      (timer_op_index),
-    .timer_op_gen        (timer_op_gen),
-    .timer_op_credit     (timer_op_credit),
-    .exp_valid           (exp_valid),
-    .exp_index           (exp_index),
-    .exp_gen             (exp_gen),
-    .exp_slot            (exp_slot),
-    .exp_pop             (exp_pop),
-    .stat_ref_count      (stat_ref_count),
-    .stat_scan_lag       (stat_scan_lag),
-    .stat_now            (stat_now)
+    .core_clk             (core_clk),
+    .core_rst             (core_rst),
+    .init_busy            (init_busy),
+    .init_word            (init_word),
+    .cfg_tick             (cfg_tick),
+    .intake_resv_valid    (intake_resv_valid),
+    .intake_resv_deadline (intake_resv_deadline),
+    .intake_resv_grant    (intake_resv_grant),
+    .intake_resv_slot     (intake_resv_slot),
+    .intake_resv_lap      (intake_resv_lap),
+    .intake_commit_valid  (intake_commit_valid),
+    .intake_commit_slot   (intake_commit_slot),
+    .intake_commit_lap    (intake_commit_lap),
+    .intake_commit_index  (intake_commit_index),
+    .intake_commit_gen    (intake_commit_gen),
+    .fo_resv_valid        (fo_resv_valid),
+    .fo_resv_timeout      (fo_resv_timeout),
+    .fo_resv_grant        (fo_resv_grant),
+    .fo_resv_slot         (fo_resv_slot),
+    .fo_resv_lap          (fo_resv_lap),
+    .timer_op_valid       (timer_op_valid),
+    .timer_op_kind        (timer_op_kind),
+    .timer_op_slot        (timer_op_slot),
+    .timer_op_lap         (timer_op_lap),
+    .timer_op_index       (timer_op_index),
+    .timer_op_gen         (timer_op_gen),
+    .timer_op_credit      (timer_op_credit),
+    .exp_valid            (exp_valid),
+    .exp_index            (exp_index),
+    .exp_gen              (exp_gen),
+    .exp_slot             (exp_slot),
+    .exp_pop              (exp_pop),
+    .stat_ref_count       (stat_ref_count),
+    .stat_scan_lag        (stat_scan_lag),
+    .stat_now             (stat_now)
   );
 
   // ---- failover selector ---------------------------------------------

@@ -5,12 +5,17 @@
 package mpce_pkg;
 
   // ---- sizing --------------------------------------------------------
+
+  // The decision-output queues stay at 8 whatever FIFO_DEPTH is: their
+  // credits turn round in about nine cycles, and fewer than five would
+  // hold completions below one every two cycles.
   localparam int FIFO_DEPTH     = 4;
   localparam int PAYLOAD_DEPTH  = FIFO_DEPTH + 8;
-  localparam int RET_DEPTH      = FIFO_DEPTH;
-  localparam int REQ_DEPTH      = FIFO_DEPTH;
-  localparam int HANDOFF_DEPTH  = FIFO_DEPTH;
-  localparam int TIMER_OP_DEPTH = FIFO_DEPTH;
+  localparam int RET_DEPTH      = 8;
+  localparam int REQ_DEPTH      = 8;
+  localparam int HANDOFF_DEPTH  = 8;
+  localparam int TIMER_OP_DEPTH = 8;
+  localparam int CREDIT_MAX     = (FIFO_DEPTH > 8) ? FIFO_DEPTH : 8;
 
   // ---- command map ---------------------------------------------------
   localparam int BANKS       = 16;

@@ -11,9 +11,9 @@ module timer_wheel
   input  logic [7:0]  init_word,
   input  logic [15:0] cfg_tick,
 
-  input  logic        intake_resv_valid,
-  input  logic [9:0]  intake_resv_timeout,
-  output logic        intake_resv_grant,
+  input  logic [1:0]  intake_resv_valid,
+  input  logic [19:0] intake_resv_deadline,
+  output logic [1:0]  intake_resv_grant,
   output logic [9:0]  intake_resv_slot,
   output logic        intake_resv_lap,
 
@@ -181,12 +181,13 @@ module timer_wheel
   // Slot occupancy counts
   // ---------------------------------------------------------------------
 
-  logic [2:0]  slot_count [SLOTS];
+  logic [3:0]  slot_level [SLOTS];
   logic [SLOTS-1:0] slot_free;
+  logic [SLOTS-1:0] slot_top;
+  logic [SLOTS-1:0] slot_bottom;
 
   logic        inc_valid;
   logic [9:0]  inc_slot;
-  logic        inc_fo;
 
   logic        dec_valid  [MACROS];
   logic [7:0]  dec_word   [MACROS];
@@ -208,49 +209,54 @@ module timer_wheel
   assign inc_high = inc_valid ? (32'd1 << inc_slot[9:5]) : 32'd0;
   assign inc_low  = 32'd1 << inc_slot[4:0];
 
+  // The memory clear steps every count down, so four cycles of it empty
+  // the wheel without a reset term in each slot.
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       down_word[m] = dec_valid[m] ? dec_word[m] : drain_word[m];
-      down_high[m] = (dec_valid[m] || drain_step[m]) ? (16'd1 << down_word[m][7:4]) : 16'd0;
-      down_low[m]  = 16'd1 << down_word[m][3:0];
+      if (init_busy) begin
+        down_high[m] = '1;
+        down_low[m]  = '1;
+      end else begin
+        down_high[m] = (dec_valid[m] || drain_step[m]) ? (16'd1 << down_word[m][7:4]) : 16'd0;
+        down_low[m]  = 16'd1 << down_word[m][3:0];
+      end
     end
   end
 
   // a slot that the pending increment fills is already taken as full
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      inc_hit[s]   = inc_high[s / 32] && inc_low[s % 32];
-      dec_hit[s]   = down_high[s % MACROS][s / (MACROS * 16)] && down_low[s % MACROS][(s / MACROS) % 16];
-      slot_fill[s] = inc_hit[s] && slot_count[s] == 3'd3;
-      slot_free[s] = !slot_count[s][2] && !slot_fill[s];
+      inc_hit[s]     = inc_high[s / 32] && inc_low[s % 32];
+      dec_hit[s]     = down_high[s % MACROS][s / (MACROS * 16)] && down_low[s % MACROS][(s / MACROS) % 16];
+      slot_top[s]    = slot_level[s][3];
+      slot_bottom[s] = slot_level[s][0];
+      slot_fill[s]   = inc_hit[s] && slot_level[s][2];
+      slot_free[s]   = !slot_top[s] && !slot_fill[s];
     end
   end
 
   assign pending_full = |slot_fill;
 
-  // Every slot moves by at most one a cycle. The count is kept as a
-  // toggle counter because the library has no flop with an enable.
-  logic [2:0] slot_toggle [SLOTS];
+  // Each count is a thermometer code of four enabled flops, so the flow
+  // gates its clock and the top bit alone tells a full slot. An increment
+  // and a decrement of one slot in one cycle leave it unchanged, so the
+  // shifted value needs no select beyond the two hits.
+  logic [3:0] level_next [SLOTS];
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic up;
-      logic down;
-      up   = inc_hit[s] && !dec_hit[s];
-      down = dec_hit[s] && !inc_hit[s];
-      slot_toggle[s][0] = up || down;
-      slot_toggle[s][1] = (up && slot_count[s][0]) || (down && !slot_count[s][0]);
-      slot_toggle[s][2] = (up && slot_count[s][0] && slot_count[s][1])
-                       || (down && !slot_count[s][0] && !slot_count[s][1]);
+      level_next[s][0] = inc_hit[s] || slot_level[s][1];
+      level_next[s][1] = (inc_hit[s] && slot_level[s][0]) || (dec_hit[s] && slot_level[s][2]);
+      level_next[s][2] = (inc_hit[s] && slot_level[s][1]) || (dec_hit[s] && slot_level[s][3]);
+      level_next[s][3] = slot_fill[s];
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (core_rst) begin
-        slot_count[s] <= '0;
-      end else begin
-        slot_count[s] <= slot_count[s] ^ slot_toggle[s];
+      if (inc_hit[s] != dec_hit[s]) begin
+        slot_level[s] <= level_next[s];
       end
     end
   end
@@ -281,22 +287,76 @@ module timer_wheel
 
   logic        search_valid;
   logic        search_fo;
+  logic [1:0]  search_intake;
+  logic        search_second;
   logic        grant_ok;
-  logic        launch_intake;
+  logic [1:0]  launch_intake;
   logic        launch_fo;
-  logic        fo_deadline_ready;
+  logic [2:0]  launched;
+  logic        prefer_b;
+  logic        fo_ready;
+  logic        fo_second;
+  logic [2:0]  fo_wait;
+  logic        fo_starved;
+  logic [1:0]  intake_eligible;
+  logic        fo_eligible;
 
-  // intake first, a failed search is launched again at once
-  assign launch_intake = intake_resv_valid && !(search_valid && !search_fo && grant_ok);
-  assign launch_fo     = !launch_intake && fo_resv_valid && fo_deadline_ready
-                      && !(search_valid && search_fo && grant_ok);
+  // Two searches run in every cycle, one for intake port A and one for
+  // port B or the failover requester, chosen by a registered bit. The
+  // launch only picks which result stage 2 uses, so the request inputs
+  // steer a few flops and no search.
+  //
+  // A port launched in the last cycle learns its result now, so it waits
+  // one cycle and the two intake ports alternate. Intake goes first, and
+  // the failover requester takes the next turn after waiting eight cycles.
+  assign intake_eligible  = init_busy ? 2'b00 : intake_resv_valid & ~launched[1:0] & {!fo_second, 1'b1};
+  assign fo_eligible      = fo_second && fo_ready && !launched[2] && !init_busy;
+  assign fo_starved       = fo_wait == 3'd7;
+  assign launch_fo        = fo_eligible && (fo_starved || intake_eligible == 2'b00);
+  assign launch_intake[0] = !(fo_eligible && fo_starved) && intake_eligible[0]
+                         && !(intake_eligible[1] && prefer_b);
+  assign launch_intake[1] = intake_eligible[1] && !launch_intake[0];
 
-  // each requester has its own deadline search, the group search is shared
-  logic [9:0]  intake_deadline;
+  // The second search serves failover in the next cycle when its request
+  // will be ready and port B is not due: B was launched now, has no
+  // request, or failover has waited too long.
+  logic fo_ready_next;
+
+  assign fo_ready_next = fo_resv_valid && !fo_resv_grant;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      launched  <= '0;
+      prefer_b  <= 1'b0;
+      fo_ready  <= 1'b0;
+      fo_second <= 1'b0;
+      fo_wait   <= '0;
+    end else begin
+      launched <= {launch_fo, launch_intake};
+      if (launch_intake[0]) begin
+        prefer_b <= 1'b1;
+      end else if (launch_intake[1]) begin
+        prefer_b <= 1'b0;
+      end
+      fo_ready  <= fo_ready_next;
+      fo_second <= fo_ready_next && !launch_fo
+                && (launch_intake[1] || !intake_resv_valid[1] || fo_wait >= 3'd6);
+      if (launch_fo || !fo_ready) begin
+        fo_wait <= '0;
+      end else if (!fo_starved) begin
+        fo_wait <= fo_wait + 3'd1;
+      end
+    end
+  end
+
+  // The failover deadline is registered, one cycle of latency that this
+  // requester can afford. It is taken from a cycle in which the request
+  // was already valid, so the deadline is never earlier than filing allows.
   logic [9:0]  fo_deadline;
-  logic [6:0]  intake_first;
-  logic [6:0]  fo_first;
-  logic [6:0]  group_first [GROUPS];
+
+  always_ff @(posedge core_clk) begin
+    fo_deadline <= now + fo_resv_timeout;
+  end
 
   function automatic logic [63:0] group_bits_of(input logic [SLOTS-1:0] free,
                                                 input logic [3:0] group);
@@ -325,41 +385,22 @@ module timer_wheel
     return first_of_64(group_bits & mask);
   endfunction
 
-  // Intake deadline with a carry select, so that the group of both
-  // possible sums is picked before the low carry is known.
-  logic [6:0]  intake_low;
-  logic [3:0]  intake_high_plain;
-  logic [3:0]  intake_high_carry;
-  logic [63:0] intake_group_plain;
-  logic [63:0] intake_group_carry;
-  logic [63:0] intake_group;
+  // Intake deadlines arrive summed from flops, the failover deadline
+  // takes the place of port B when the second search serves it.
+  logic [9:0]  part_deadline [2];
+  logic [63:0] part_group    [2];
+  logic [6:0]  part_first    [2];
+  logic [6:0]  group_first   [GROUPS];
 
-  assign intake_low         = {1'b0, now[5:0]} + {1'b0, intake_resv_timeout[5:0]};
-  assign intake_high_plain  = now[9:6] + intake_resv_timeout[9:6];
-  assign intake_high_carry  = now[9:6] + intake_resv_timeout[9:6] + 4'd1;
-  assign intake_group_plain = group_bits_of(slot_free, intake_high_plain);
-  assign intake_group_carry = group_bits_of(slot_free, intake_high_carry);
-  assign intake_group       = intake_low[6] ? intake_group_carry : intake_group_plain;
-  assign intake_deadline    = {intake_low[6] ? intake_high_carry : intake_high_plain, intake_low[5:0]};
-  assign intake_first       = first_at_or_after(intake_group, intake_low[5:0]);
+  assign part_deadline[0] = intake_resv_deadline[9:0];
+  assign part_deadline[1] = fo_second ? fo_deadline : intake_resv_deadline[19:10];
 
-  // The failover deadline is registered, one cycle of latency that this
-  // requester can afford. It is taken from a cycle in which the request
-  // was already valid, so the deadline is never earlier than filing allows.
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      fo_deadline_ready <= 1'b0;
-    end else begin
-      fo_deadline_ready <= fo_resv_valid && !fo_resv_grant;
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      part_group[p] = group_bits_of(slot_free, part_deadline[p][9:6]);
+      part_first[p] = first_at_or_after(part_group[p], part_deadline[p][5:0]);
     end
   end
-
-  always_ff @(posedge core_clk) begin
-    fo_deadline <= now + fo_resv_timeout;
-  end
-
-  assign fo_first = first_at_or_after(group_bits_of(slot_free, fo_deadline[9:6]), fo_deadline[5:0]);
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -367,38 +408,38 @@ module timer_wheel
     end
   end
 
-  logic [9:0]  search_deadline;
-  logic        search_masked_any;
-  logic [5:0]  search_masked_index;
+  logic [9:0]        held_deadline     [2];
+  logic              held_masked_any   [2];
+  logic [5:0]        held_masked_index [2];
+  logic [GROUPS-1:0] held_above        [2];
+  logic [9:0]        search_deadline;
+  logic              search_masked_any;
+  logic [5:0]        search_masked_index;
   logic [GROUPS-1:0] search_group_any;
   logic [GROUPS-1:0] search_above;
-  logic [9:0]  held_deadline     [2];
-  logic        held_masked_any   [2];
-  logic [5:0]  held_masked_index [2];
-  logic [GROUPS-1:0] held_above  [2];
-  logic [5:0]  search_group_index [GROUPS];
+  logic [5:0]        search_group_index [GROUPS];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       search_valid <= 1'b0;
     end else begin
-      search_valid <= launch_intake || launch_fo;
+      search_valid <= launch_fo || launch_intake != 2'b00;
     end
   end
 
-  // Both requesters' results are held in every cycle and the registered
-  // requester bit selects one, so the grant does not steer these flops.
+  // Both results are held in every cycle and the registered requester
+  // selects one, so the launch does not steer these flops.
   always_ff @(posedge core_clk) begin
-    search_fo            <= launch_fo;
-    held_deadline[0]     <= intake_deadline;
-    held_masked_any[0]   <= intake_first[6];
-    held_masked_index[0] <= intake_first[5:0];
-    held_deadline[1]     <= fo_deadline;
-    held_masked_any[1]   <= fo_first[6];
-    held_masked_index[1] <= fo_first[5:0];
-    for (int g = 0; g < GROUPS; g++) begin
-      held_above[0][g] <= 4'(g) > intake_deadline[9:6];
-      held_above[1][g] <= 4'(g) > fo_deadline[9:6];
+    search_fo     <= launch_fo;
+    search_intake <= launch_intake;
+    search_second <= !launch_intake[0];
+    for (int p = 0; p < 2; p++) begin
+      held_deadline[p]     <= part_deadline[p];
+      held_masked_any[p]   <= part_first[p][6];
+      held_masked_index[p] <= part_first[p][5:0];
+      for (int g = 0; g < GROUPS; g++) begin
+        held_above[p][g] <= 4'(g) > part_deadline[p][9:6];
+      end
     end
     for (int g = 0; g < GROUPS; g++) begin
       search_group_any[g]   <= group_first[g][6];
@@ -406,14 +447,14 @@ module timer_wheel
     end
   end
 
+  assign search_deadline     = held_deadline[search_second];
+  assign search_masked_any   = held_masked_any[search_second];
+  assign search_masked_index = held_masked_index[search_second];
+  assign search_above        = held_above[search_second];
+
   // ---------------------------------------------------------------------
   // Filing search, stage 2 and grant
   // ---------------------------------------------------------------------
-
-  assign search_deadline     = held_deadline[search_fo];
-  assign search_masked_any   = held_masked_any[search_fo];
-  assign search_masked_index = held_masked_index[search_fo];
-  assign search_above        = held_above[search_fo];
 
   logic [3:0]        deadline_group_index;
   logic [4:0]        above_first;
@@ -499,24 +540,59 @@ module timer_wheel
   assign grant_ok = search_valid && found && !collide && !table_full
                  && (search_fo || chosen_room);
 
-  assign intake_resv_grant = grant_ok && !search_fo;
+  assign intake_resv_grant = grant_ok ? search_intake : 2'b00;
   assign intake_resv_slot  = chosen;
   assign intake_resv_lap   = chosen_lap;
   assign fo_resv_grant     = grant_ok && search_fo;
   assign fo_resv_slot      = chosen;
   assign fo_resv_lap       = chosen_lap;
 
+  logic [MACROS-1:0] intake_pending_here;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      inc_valid <= 1'b0;
+      inc_valid           <= 1'b0;
+      intake_pending_here <= '0;
     end else begin
       inc_valid <= grant_ok;
+      for (int m = 0; m < MACROS; m++) begin
+        intake_pending_here[m] <= grant_ok && !search_fo && chosen[1:0] == 2'(m);
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     inc_slot <= chosen;
-    inc_fo   <= search_fo;
+  end
+
+  // ---------------------------------------------------------------------
+  // Intake commit register
+  // ---------------------------------------------------------------------
+
+  // The commit crosses from the east edge and is taken one cycle late. A
+  // delete of the same reference needs a completion decision first, which
+  // comes several cycles after the entry write.
+  logic        commit_valid;
+  logic [9:0]  commit_slot;
+  logic        commit_lap;
+  logic [11:0] commit_index;
+  logic [1:0]  commit_gen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      commit_valid <= 1'b0;
+    end else begin
+      commit_valid <= intake_commit_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (intake_commit_valid) begin
+      commit_slot  <= intake_commit_slot;
+      commit_lap   <= intake_commit_lap;
+      commit_index <= intake_commit_index;
+      commit_gen   <= intake_commit_gen;
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -548,7 +624,7 @@ module timer_wheel
       end
     end
     for (int e = RESV_ENTRIES - 1; e >= 0; e--) begin
-      if (intake_commit_valid && resv_valid[e] && resv_slot[e] == intake_commit_slot) begin
+      if (commit_valid && resv_valid[e] && resv_slot[e] == commit_slot) begin
         resv_free_intake = RESV_ENTRIES'(1) << e;
       end
     end
@@ -601,10 +677,12 @@ module timer_wheel
   logic [OP_PTR:0]   op_count;
   logic [1:0]      op_head_kind;
   logic [1:0]      op_head_macro;
+  logic [11:0]     op_head_index;
 
   assign op_head_kind  = op_kind[op_head];
   assign op_head_slot  = op_slot[op_head];
   assign op_head_macro = op_head_slot[1:0];
+  assign op_head_index = op_index[op_head];
   assign op_frees      = op_head_kind != TIMER_DELETE;
   assign op_go         = (op_count != '0) && !init_busy && room_two[op_head_macro];
 
@@ -660,7 +738,14 @@ module timer_wheel
   logic [2:0]  queue_head  [MACROS];
   logic [2:0]  queue_tail  [MACROS];
   logic [3:0]  queue_count [MACROS];
-  logic [3:0]  queue_resv  [MACROS];
+  logic [4:0]  queue_used  [MACROS];
+  logic [4:0]  used_next   [MACROS];
+  logic        used_le5    [MACROS];
+  logic        used_le6    [MACROS];
+  logic        used_le7    [MACROS];
+  logic [8:0]  used_le_early [MACROS];
+  logic        used_step   [MACROS];
+  logic        used_back   [MACROS];
 
   logic        push_a      [MACROS];
   logic        push_b      [MACROS];
@@ -668,9 +753,7 @@ module timer_wheel
   logic [7:0]  push_b_word [MACROS];
   logic [15:0] push_b_ref  [MACROS];
   logic        pop         [MACROS];
-  logic        intake_pending_here [MACROS];
   logic        intake_commit_here [MACROS];
-  logic [4:0]  queue_room  [MACROS];
 
   logic        stage_valid [MACROS];
   logic [1:0]  stage_kind  [MACROS];
@@ -693,16 +776,14 @@ module timer_wheel
   logic [LANES-1:0] expired [MACROS];
   logic [2:0]  stage_dec [MACROS];
 
-  // room counts queued entries and entries promised to intake grants,
-  // the grant of the last cycle included
+  // Room counts queued entries and entries promised to intake grants,
+  // the grant of the last cycle included. The used count is compared
+  // before the edge, so room is one select after the flops.
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      intake_pending_here[m] = inc_valid && !inc_fo && inc_slot[1:0] == 2'(m);
-      intake_commit_here[m]  = intake_commit_valid && intake_commit_slot[1:0] == 2'(m);
-      queue_room[m] = 5'(QUEUE_DEPTH) - {1'b0, queue_count[m]} - {1'b0, queue_resv[m]}
-                    - 5'(intake_pending_here[m]);
-      room_one[m]   = queue_room[m] >= 5'd1;
-      room_two[m]   = queue_room[m] >= 5'd2;
+      intake_commit_here[m] = commit_valid && commit_slot[1:0] == 2'(m);
+      room_one[m] = intake_pending_here[m] ? used_le6[m] : used_le7[m];
+      room_two[m] = intake_pending_here[m] ? used_le5[m] : used_le6[m];
     end
   end
 
@@ -718,7 +799,7 @@ module timer_wheel
         push_b[m]      = 1'b1;
         push_b_kind[m] = op_head_kind;
         push_b_word[m] = op_head_slot[9:2];
-        push_b_ref[m]  = {op_head_kind == TIMER_COMMIT, op_lap[op_head], op_index[op_head], op_gen[op_head]};
+        push_b_ref[m]  = {op_head_kind == TIMER_COMMIT, op_lap[op_head], op_head_index, op_gen[op_head]};
       end else if (scan_go && scan_slot[1:0] == 2'(m)) begin
         push_b[m] = 1'b1;
       end
@@ -775,6 +856,21 @@ module timer_wheel
       logic [7:0] head_word;
 
       assign tail_b    = queue_tail[m] + 3'(push_a[m]);
+
+      // An insert moves from the promised to the queued count. The limits
+      // are compared before the late push and pop select among them.
+      logic [4:0] used_early;
+
+      assign used_early   = queue_used[m] + 5'(intake_pending_here[m]);
+      assign used_next[m] = used_early + 5'(push_b[m]) - 5'(pop[m]);
+      assign used_step[m] = push_b[m] && !pop[m];
+      assign used_back[m] = pop[m] && !push_b[m];
+
+      always_comb begin
+        for (int k = 0; k < 9; k++) begin
+          used_le_early[m][k] = used_early <= 5'(k);
+        end
+      end
       assign head_kind = queue_kind[m][queue_head[m]];
       assign head_word = queue_word[m][queue_head[m]];
 
@@ -783,20 +879,26 @@ module timer_wheel
           queue_head[m]  <= '0;
           queue_tail[m]  <= '0;
           queue_count[m] <= '0;
-          queue_resv[m]  <= '0;
+          queue_used[m]  <= '0;
+          used_le5[m]    <= 1'b1;
+          used_le6[m]    <= 1'b1;
+          used_le7[m]    <= 1'b1;
         end else begin
           queue_tail[m]  <= queue_tail[m] + 3'(push_a[m]) + 3'(push_b[m]);
           queue_head[m]  <= queue_head[m] + 3'(pop[m]);
           queue_count[m] <= queue_count[m] + 4'(push_a[m]) + 4'(push_b[m]) - 4'(pop[m]);
-          queue_resv[m]  <= queue_resv[m] + 4'(intake_pending_here[m]) - 4'(intake_commit_here[m]);
+          queue_used[m]  <= used_next[m];
+          used_le5[m]    <= used_step[m] ? used_le_early[m][4] : (used_back[m] ? used_le_early[m][6] : used_le_early[m][5]);
+          used_le6[m]    <= used_step[m] ? used_le_early[m][5] : (used_back[m] ? used_le_early[m][7] : used_le_early[m][6]);
+          used_le7[m]    <= used_step[m] ? used_le_early[m][6] : (used_back[m] ? used_le_early[m][8] : used_le_early[m][7]);
         end
       end
 
       always_ff @(posedge core_clk) begin
         if (push_a[m]) begin
           queue_kind[m][queue_tail[m]] <= MOP_INSERT;
-          queue_word[m][queue_tail[m]] <= intake_commit_slot[9:2];
-          queue_ref[m][queue_tail[m]]  <= {1'b1, intake_commit_lap, intake_commit_index, intake_commit_gen};
+          queue_word[m][queue_tail[m]] <= commit_slot[9:2];
+          queue_ref[m][queue_tail[m]]  <= {1'b1, commit_lap, commit_index, commit_gen};
         end
         if (push_b[m]) begin
           queue_kind[m][tail_b] <= push_b_kind[m];
@@ -1037,5 +1139,45 @@ module timer_wheel
 
   assign exp_valid = result_valid != '0;
   assign exp_slot  = result_slot;
+
+  // ---------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------
+
+  logic [SLOTS-1:0] count_over;
+  logic [SLOTS-1:0] count_under;
+  logic [MACROS-1:0] insert_full;
+  logic [MACROS-1:0] queue_over;
+
+  assign count_over  = inc_hit & ~dec_hit & slot_top;
+  assign count_under = dec_hit & ~inc_hit & ~slot_bottom;
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      insert_full[m] = stage_valid[m] && stage_kind[m] == MOP_INSERT
+                    && old_word[m][15] && old_word[m][31] && old_word[m][47] && old_word[m][63];
+      queue_over[m]  = used_next[m] > 5'(QUEUE_DEPTH);
+    end
+  end
+
+  insert_into_full_word : assert property (@(posedge core_clk)
+    core_rst || init_busy || insert_full == '0);
+
+  slot_count_above_four : assert property (@(posedge core_clk)
+    core_rst || init_busy || count_over == '0);
+
+  slot_count_below_zero : assert property (@(posedge core_clk)
+    core_rst || init_busy || count_under == '0);
+
+  timer_op_overflow : assert property (@(posedge core_clk)
+    core_rst || !(timer_op_valid && op_count == (OP_PTR+1)'(OP_DEPTH) && !op_go));
+
+  macro_queue_overflow : assert property (@(posedge core_clk)
+    core_rst || init_busy || queue_over == '0);
+
+  // the registered commit must reach its queue before the delete
+  delete_before_insert : assert property (@(posedge core_clk)
+    core_rst || !(op_go && op_head_kind == TIMER_DELETE && commit_valid
+                  && commit_slot == op_head_slot && commit_index == op_head_index));
 
 endmodule
