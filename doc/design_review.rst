@@ -34,8 +34,10 @@ The faults found in the first design are given in the table below.
      - The issue arbiter keeps a credit count of each bank's write queue,
        writes in flight included, and holds an operation before its read. A
        read in flight never waits.
-     - ``onebank`` run, with the assertion in ``cmd_pipe`` that exactly one
-       read register drives the reduction at each decision.
+     - ``onebank`` run (``early_completion_one_bank`` and full-rate traffic on
+       one bank), with the assertions in ``cmd_pipe`` that exactly one read
+       register drives the reduction and in ``bank_port`` that no write meets
+       a full queue.
    * - R2
      - With one common timeout, every filing of a tick targets one slot of four
        lanes. A spill window of four slots fills within a few ticks, intake
@@ -46,9 +48,9 @@ The faults found in the first design are given in the table below.
        free lane at or after its deadline, wrapping past the scanner with the
        lap bit (L2). A reissue is reserved before it is granted, so no memory
        operation waits on occupancy.
-     - ``workload`` run with one common timeout, expiries and reissues, at
-       least 500 commands and 500 completions per 1,000 cycles. ``wheel`` run
-       holding 4,096 references.
+     - ``workload`` run with one common timeout, expiries and reissues,
+       ``FIGURE commands_per_kcycle`` and ``FIGURE completions_per_kcycle`` at
+       least 500. ``wheel`` run with ``REF_COUNT`` at 4,096.
    * - R3
      - A single in-order wheel queue must start 1.125 operations a cycle (0.5
        inserts, 0.5 deletes, 0.125 scans). Its backlog grows and intake falls
@@ -56,8 +58,8 @@ The faults found in the first design are given in the table below.
      - High
      - One in-order queue for each timer macro, and a buffer of recently
        touched slot words that merges the filings of one slot.
-     - ``workload`` figures, and a record in ``runs/`` of the timer port load
-       at full rate.
+     - ``workload`` figures. The measured macro port load is to be recorded in
+       ``runs/``.
    * - R4
      - The entry records the deadline slot, not the slot a spilled reference
        went to. The delete at retirement misses, the reference stays for a
@@ -66,8 +68,8 @@ The faults found in the first design are given in the table below.
      - High
      - Intake and the failover selector reserve the slot before the entry is
        written, so the entry records the slot that holds the reference.
-     - ``wheel`` run that spills references, completes every command and reads
-       ``REF_COUNT`` back to 0.
+     - ``wheel`` run, spill at eight filings a tick. Every drain of every run
+       reads ``REF_COUNT`` back to 0.
    * - R5
      - A lagging scanner lets a filing land behind it. With a timeout of 1,000
        ticks and a lag of 30, a new reference fires about six ticks after its
@@ -77,16 +79,17 @@ The faults found in the first design are given in the table below.
        lag of 16 (L1), so a deadline always lies ahead of the scanner. A filing
        past the scanner carries the lap bit (L2). A deadline fires late, never
        early.
-     - ``wheel`` run with the longest timeout during an expiry burst, checking
-       that no command expires before its timeout.
+     - ``wheel`` run, ``lap_burst`` scenario (160 commands on a timeout of
+       1,000 ticks). The reference model checks every expiry of every run
+       against its timeout.
    * - R6
      - Each expiry costs two decision operations (the expiry and its reissue or
        cancel). At an 8-cycle tick, four expiries in one slot do not fit beside
        completions at full rate.
      - Medium
      - ``TICK`` is at least 16 cycles. A smaller write stores 16.
-     - ``wheel`` run with a full slot of expiries beside full-rate completions,
-       checking that ``SCAN_LAG`` returns to 0.
+     - ``failover`` run, ``expiry_beside_full_completions`` scenario. ``wheel``
+       run, spill beside full-rate traffic with ``SCAN_LAG`` back to 0.
    * - R7
      - A ``ctrl_clk`` reset alone restores the register defaults. The engine
        then runs with the default tick and timeouts, expires every outstanding
@@ -94,8 +97,9 @@ The faults found in the first design are given in the table below.
      - High
      - The register file is in the core domain. A ``ctrl_clk`` reset resets
        only the AXI4-Lite slave.
-     - ``resets`` run with a ``ctrl_rst_n`` pulse alone in mid-traffic under a
-       non-default configuration, checking that no command expires early.
+     - ``resets`` run, six ``ctrl_rst_n`` pulses alone in mid-traffic with
+       ``TICK`` 48 and non-default timeouts, registers read back in the first
+       cycle after each.
    * - R8
      - The first cycle of a core reset clears the divider enable, which can
        skip one ``ctrl_clk`` pulse and move the 500 MHz phase by one core
@@ -103,8 +107,8 @@ The faults found in the first design are given in the table below.
      - Medium
      - The divider enable runs freely and is cleared only while both resets
        are asserted.
-     - ``resets`` run with a core reset alone at each phase, checking that
-       ``ctrl_clk_phase`` never breaks its alternation.
+     - ``resets`` run, core reset alone at both phases and two lengths. The
+       bench checks the alternation of ``ctrl_clk_phase`` in every cycle.
    * - R9
      - In revision A1, a type-3 completion one cycle after an expiry of the
        same command hands it to the failover selector a second time. It is
@@ -113,8 +117,8 @@ The faults found in the first design are given in the table below.
      - Every hand-off carries the attempt count, and a returning reissue or
        cancel whose count no longer matches is dropped. A type-3 completion for
        an expired entry only marks the path down.
-     - ``make model`` (``model/decision_pipe.m`` with the A1 switch), and the
-       ``races`` run in A0 and A1.
+     - ``make model`` (both models with A1 on), and the ``races`` run in A0.
+       The A1 bench runs wait for the patch in ``eco/``.
    * - R10
      - In revision A1, a type-3 reissue overwrites the deadline without
        deleting the first reference, which later expires the command on its
@@ -122,8 +126,8 @@ The faults found in the first design are given in the table below.
      - Medium
      - The A1 change includes a term on the timer delete, counted in its gate
        estimate.
-     - ``failover`` run in A1 with a type-3 completion and a wait past the
-       first deadline, checking that no expiry follows.
+     - ``make model`` (``model/command_life.m`` with A1 on). The ``failover``
+       run in A1 waits for the patch in ``eco/``.
    * - R11
      - The spare pool was about 103 um2 (1.1%) against about 270 um2 (3%). The
        70 x 42 um south gap with one island left cells 40 um from it. The
@@ -131,8 +135,9 @@ The faults found in the first design are given in the table below.
      - High
      - About 40 islands of about 7 um2, four of them in the south gap and one
        beside ``cmd_pipe``. A select is built from an AO22 and an inverter.
-     - Floorplan check on the placed design: spare area share, and the largest
-       distance from a cell to an island (at most 25 um).
+     - ``make floorplan-check`` reports the spare share. The 25 um reach is not
+       yet checked by a script, and the share as built is 5.3% (``doc/plan.rst``,
+       section 7.7).
    * - R12
      - A reserve of 100 ps on the decision cannot carry the A1 detour through a
        spare island (about 190 ps at SS with wire), and A0 did not bring the
@@ -141,16 +146,15 @@ The faults found in the first design are given in the table below.
      - A0 keeps 200 ps of setup slack on the next-state path, places an island
        beside ``cmd_pipe``, and counts type-3 completions for each path at the
        decision.
-     - Placed and routed timing report of the next-state path in A0 (slack at
-       least 200 ps at SS), and the routed timing of A1 in ``signoff``.
+     - The placed timing report of the next-state path in A0 (slack at least
+       200 ps at SS), then its routed timing and that of A1 in ``signoff``.
    * - R13
      - The drops of the chip grid and the block grid add, so a block grid that
        takes the whole 3% leaves the chip grid nothing.
      - Medium
      - The specification's 3% limit stands. The block grid is designed to 1.5%
        from the block's pins.
-     - The ``ir`` figure of each ``signoff`` run, reported against 3% and
-       1.5%.
+     - The ``ir`` figure of sign-off, reported against 3% and 1.5%.
 
 2 Later faults
 ==============
@@ -173,10 +177,10 @@ the failover path and the resets, are given in the table below.
        be decided, the expiry queue fills and the scanner stops, so the lag
        never shrinks and the engine deadlocks.
      - High
-     - Fixed. The tick counter holds at a lag of 16, and filing no longer
-       depends on the lag.
-     - ``wheel`` and ``backpressure`` runs that hold back the expiry queue,
-       checking that ``SCAN_LAG`` never exceeds 16 and every command retires.
+     - Fixed. The tick counter holds at a lag of 16, and filing never depends
+       on the lag.
+     - ``wheel`` run (``scanner_hold``) and ``backpressure`` run
+       (``dead_path_backpressure``), every command retired.
    * - L2
      - The filing window ends at the slot before the scanner. At a timeout of
        1,000 ticks it spans about 23 slots, so only about 100 commands can be
@@ -185,48 +189,130 @@ the failover path and the resets, are given in the table below.
      - Fixed. The search wraps past the scanner and sets the lap bit of the
        reference. The scanner's first visit clears the bit, and the second
        expires the reference.
-     - ``wheel`` run with a timeout of 1,000 ticks and 4,096 outstanding
-       commands, checking that none expires before its timeout.
+     - ``wheel`` run, ``lap_burst`` scenario and 4,096 outstanding commands
+       on a timeout of 1,000 ticks.
    * - L3
      - A copy's late response retires a newer command on its index once the
        4-bit generation has wrapped.
      - High
-     - Fixed. The retirement sends one cancel with the mask of every other
-       copy. After accepting a cancel, a path drops its copy and sends no
-       response for it, and the host reuses an index only after its retirement
-       is delivered.
-     - ``races`` run with a late response across 16 reuses of one index, and
-       ``make model`` (``model/command_life.m``).
+     - Assumption. The retirement sends one cancel with the mask of every
+       other copy. The neighbours must drop a cancelled copy, reuse an index
+       only after its retirement is delivered, and keep no message for 15
+       reuses (F4).
+     - ``races`` run (``generation_reuse``, and 20 reuses of one index with
+       stale responses), and ``make model`` (``model/command_life.m``).
    * - L4
      - ``ctrl_clk`` is stopped while both resets are asserted, so the
        ctrl-domain synchronizer never passes the reset and the AXI4-Lite slave
        leaves a joint reset in an unknown state.
      - High
-     - Fixed. A counter on ``core_clk`` holds the ctrl-domain reset until at
-       least four ``ctrl_clk`` edges after the divider restarts.
-     - ``resets`` run with a joint reset at minimum length from a random start
-       and an access in the first cycle after it, and the four-state check in
-       ``tests/xcheck``.
+     - Fixed. A counter on ``core_clk`` holds the ctrl-domain reset for four
+       ``ctrl_clk`` edges after the divider restarts.
+     - ``resets`` run, joint reset in mid-traffic and an access in the first
+       cycle after it, and ``tests/xcheck`` for both power-up orders.
    * - L5
      - In revision A1, an expiry still in the expiry queue when a type-3
        response reissues its command times out the new attempt and marks a
        healthy path down.
      - Medium
-     - Fixed in A0. The expiry queue carries the scanned slot, and an expiry is
-       dropped unless the entry is live and records that slot.
-     - ``make model`` (``model/decision_pipe.m`` with the A1 switch), and the
-       ``races`` run in A1.
+     - Fixed in A0. An expiry carries its scanned slot and is dropped unless
+       the entry is live and records that slot.
+     - ``make model`` (both models with A1 on). The ``races`` run in A1 waits
+       for the patch in ``eco/``.
    * - L6
      - The scanner can pass a slot reserved for a reissue before the decision
        files the reference. The reissued command then waits a full lap of
        1,024 ticks.
      - Medium
-     - Fixed. The scanner holds at a slot with an outstanding reservation.
-     - ``wheel`` run with a timeout of 1 tick and reissues, checking that each
-       reissued command expires within the bound of ``doc/interface.rst``,
-       section 4.3.
+     - Fixed. The scanner holds at a slot with an entry in the reservation
+       table.
+     - ``wheel`` run, ``scanner_hold`` scenario (each reissued command expires
+       within 2 x ``TICK`` + 64 cycles of its reissue).
 
-3 Timer reference format
+3 Protocol model findings
+=========================
+
+The Murphi models (``make model``) found the faults and forced the decisions in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix and status
+     - Covering test or run
+   * - F1
+     - After an expiry, the selector reissues on a path that still holds a
+       copy, which answers twice for one command.
+     - High
+     - Fixed. The hand-off mask is ``allowed & ~copies``, and ``alternate
+       path available`` excludes copy holders.
+     - ``failover`` run, ``copy_holder_failover`` scenario (cancel of both
+       copies and the error CQE), and ``make model``.
+   * - F2
+     - In revision A1, a type-3 response from an older copy starts a second
+       failover while a reissue is live.
+     - Medium
+     - Fixed in the A1 rule. A1 reissues only when the responding path holds
+       the last copy, and otherwise marks the path down and clears its copy.
+     - ``make model`` (``model/command_life.m`` with A1 on). The A1 bench runs
+       wait for the patch in ``eco/``.
+   * - F3
+     - In revision A1, an expiry still queued 24 ticks after its scan passes
+       the slot check of a command reissued into that slot and expires it
+       early.
+     - Medium
+     - Fixed by the age rule. Every expiry is issued within 18 eligible
+       cycles of reaching the head of its queue.
+     - ``failover`` run, ``expiry_beside_full_completions`` scenario, and
+       ``make model``, which assumes the 24-tick bound.
+   * - F4
+     - A response, copy, reissue or timer delete that outlives 15 reuses of
+       its index (3 for a timer reference) is taken for a newer command.
+     - Medium
+     - Assumption, stated for the neighbours in ``doc/interface.rst``,
+       section 8.
+     - ``races`` run (``generation_reuse``, 20 reuses of one index with stale
+       responses of older generations).
+
+4 Faults found by the testbench
+===============================
+
+The testbench found the faults in the table below on the first RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix and status
+     - Covering test or run
+   * - B1
+     - A completion a few cycles after its command's handshake overtook the
+       command in intake. The decision read a free or older entry, found the
+       response late, discarded the CQE and sent a cancel, and the command
+       never retired.
+     - High
+     - Fixed. ``cmd_intake`` exports the indices that it holds unwritten, and
+       a completion on one of them waits at the head of its queue.
+     - ``onebank`` run, ``early_completion`` and ``early_completion_one_bank``
+       scenarios (completions 1 to 12 cycles after intake).
+   * - B2
+     - Intake reached exactly 500 commands per 1,000 cycles with no margin,
+       because a reservation grant came one cycle after its request and the
+       single reservation port filed at most one command every two cycles.
+     - High
+     - Fixed. Two intake reservation ports search alternately, so intake can
+       file up to one command per cycle.
+     - ``workload`` run (``FIGURE commands_per_kcycle``), and ``wheel`` run,
+       ``lap_burst`` scenario (a burst offered in every cycle).
+
+5 Timer reference format
 ========================
 
 The fix of L2 needs a lap bit in the timer reference. The reference changed

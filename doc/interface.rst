@@ -108,8 +108,12 @@ Ports                                      Input delay  Output delay Clock
 ``xp_*``                                   400 ps       400 ps       ``core_clk``
 ``hq_*``                                   500 ps       500 ps       ``core_clk``
 ``axi_*``                                  900 ps       900 ps       ``ctrl_clk``
-Resets, ``scan_*``, ``ctrl_clk_phase``     500 ps       500 ps       ``core_clk``
+``scan_*``, ``ctrl_clk_phase``             500 ps       500 ps       ``core_clk``
 ========================================== ============ ============ ==============
+
+The reset pins enter synchronizers. They carry only a bound of 500 ps (3.0 ns
+in ``shift``) on wire and buffer delay to the first synchronizer flop, and no
+hold check.
 
 No output depends on an input through logic alone. Every valid, ready and data
 output comes from a register.
@@ -139,20 +143,37 @@ samples and drives the ``axi_*`` ports at the ``core_clk`` edges at which
 
 The slave handles one transaction at a time. A write needs both its address and
 its data, and the slave accepts them together, with ``axi_awready`` and
-``axi_wready`` high in the same cycle. When a write and a read are both pending,
-the write goes first. A new transaction is accepted only after the response of
-the previous one has been taken. A read returns the value after every earlier
-write. Response codes are OKAY (``2'b00``) for a mapped address and SLVERR
-(``2'b10``) for an unmapped one.
+``axi_wready`` high in the same cycle. A read is not accepted while
+``axi_awvalid`` or ``axi_wvalid`` is high, so when a write and a read are both
+pending, the write goes first. Each ready is a flop, raised for one
+``ctrl_clk`` cycle one cycle after the valid is seen, and the response follows
+three ``ctrl_clk`` cycles after the valid. A write is applied to the register
+file at the ``ctrl_clk`` edge after its handshake. A new transaction is accepted
+only after the response of the previous one has been taken. A read returns the
+value after every earlier write.
+
+The response codes are given in the table below.
+
+============================================== ==================================================
+Transaction                                    Response
+============================================== ==================================================
+Mapped address                                 OKAY (``2'b00``)
+Write to a read-only register                  OKAY, the write is ignored
+Write with no strobe set                       OKAY, the register keeps its value
+Unmapped address                               SLVERR (``2'b10``), read data 0, a write ignored
+Response formed while the register file is     SLVERR, read data 0
+in a core reset
+============================================== ==================================================
 
 2.3 Clock phase
 ---------------
 
 ``ctrl_clk_phase`` alternates 1 and 0 in every core cycle while the block runs.
 It never skips or repeats a value while either reset is asserted alone. While
-both resets are asserted, it is 0 and ``ctrl_clk`` is stopped. After a reset of
-both domains it starts alternating again, and its phase against earlier cycles
-is free.
+both synchronized resets are asserted, it is 0 and ``ctrl_clk`` is stopped. If
+the two reset pins are low together at all, the phase may restart, and its
+phase against earlier cycles is then free. The AXI4-Lite master must align to
+``ctrl_clk_phase`` again after any overlap of the two resets.
 
 3 Data formats
 ==============
@@ -296,17 +317,20 @@ response and ``g`` the generation in its command ID. ``TIMEOUT``, ``TICK``,
 A command is accepted at a transfer on ``hq_cmd``. Its entry becomes live, with
 the issuing path, the allowed paths, attempt count 0, the generation, the
 reserved timer slot, the host tag, and a copy on the issuing path only. Its
-deadline is ``TIMEOUT[issuing path]`` ticks after the tick of its filing.
-Commands in consecutive cycles and commands on one bank are legal, and intake
-sustains one command every two cycles.
+deadline slot is ``NOW + TIMEOUT[issuing path]``, with ``TIMEOUT`` read when the
+command enters the reservation stage and ``NOW`` of a cycle after the
+handshake. Commands in consecutive cycles and commands on one bank are legal,
+and intake sustains one command every two cycles.
 
 4.2 Completion
 --------------
 
-Completions are decided one at a time, in their order on ``xp_cpl``. A response
-is valid when ``e`` is live or expired, its generation equals ``g`` and its
-copies include ``p``. A valid response has the following outcome in revision A0,
-whatever its status:
+A completion may arrive at any time after the handshake of its command on
+``hq_cmd``, but not in the same cycle. A completion whose command has not yet
+been written waits for it. Completions are decided one at a time, in their order
+on ``xp_cpl``. A response is valid when ``e`` is live or expired, its generation
+equals ``g`` and its copies include ``p``. A valid response has the following
+outcome in revision A0, whatever its status:
 
 * the CQE retires on ``hq_ret`` (section 3.4),
 * the entry becomes done, and ``p`` leaves its copies,
@@ -321,8 +345,9 @@ received, and the host tag and attempt count of the entry.
 
 The retirements of completions leave on ``hq_ret`` in the order of their
 completions on ``xp_cpl``. Error retirements (section 4.4) can come between
-them. With an empty completion FIFO, no bank stall and ``hq_ret_ready`` high,
-``hq_ret_valid`` rises 8 ``core_clk`` edges after the handshake on ``xp_cpl``.
+them. With an empty completion FIFO, no bank stall, no waiting intake and
+``hq_ret_ready`` high, ``hq_ret_valid`` rises 6 ``core_clk`` edges after the
+handshake on ``xp_cpl``.
 
 4.3 Expiry
 ----------
@@ -337,10 +362,23 @@ expiry that caused it and before the reissue leaves on ``xp_req``.
 
 An expiry can be later than that bound. A full slot spills to the next, a
 filing that wraps past the scanner waits one more lap, and the tick counter
-holds while the scanner lags. When the wheel has no spill and no lap filing,
-``SCAN_LAG`` stays 0 and ``xp_req_ready`` is high, the reissue or cancel of an
-expiry leaves on ``xp_req`` less than ``2 x TICK + 64`` core cycles after
-``NOW`` moves past the deadline slot.
+holds while the scanner lags. Without spill or lap filing, and with
+``xp_req_ready`` high, the reissue or cancel of an expiry leaves on ``xp_req``
+no later than the sum of the parts in the table below, counted from the filing.
+
+=============================================== ===================================
+Part                                            Bound
+=============================================== ===================================
+Deadline passed by ``NOW``                      ``(T + 1) x TICK`` core cycles
+Scanner lag at the deadline                     ``SCAN_LAG x TICK`` core cycles
+Pipeline from the scan to ``xp_req``            32 core cycles
+Arbitration wait of the expiry                  18 cycles with its credits available
+Arbitration wait of its reissue or cancel       17 cycles with its credits available
+=============================================== ===================================
+
+The two arbitration waits arise only when completions fill the decision slot.
+A filing that wraps past the scanner expires no later than
+``(1024 + T + 1) x TICK + 64`` core cycles after it.
 
 An expiry takes effect only when ``e`` is live, its generation bits match and
 its slot field equals the slot that was scanned. It then clears
@@ -351,9 +389,10 @@ command to the failover selector. Any other expiry has no visible effect.
 ------------
 
 The failover selector searches round-robin, from the path after the one it
-picked last (path 0 after a reset), for a path that is allowed for the command,
-enabled in ``PATH_ENABLE``, healthy in ``PATH_HEALTH``, and not the path that
-expired.
+picked last for a reissue, for a path that is allowed for the command, holds no
+copy of it, is enabled in ``PATH_ENABLE`` and healthy in ``PATH_HEALTH``, and is
+not the path that expired. After a reset the round-robin pointer is 7, so the
+first search starts at path 0. A dropped reissue still moves the pointer.
 
 * If such a path exists and the attempt count is below ``ATTEMPT_LIMIT``, the
   selector reserves a timer slot with that path's timeout and returns a reissue.
@@ -361,7 +400,9 @@ expired.
   becomes live on the new path with attempt count + 1, the reserved slot and the
   new path added to its copies. A reissue leaves on ``xp_req`` with the new path
   and attempt count.
-* Otherwise the selector returns a cancel. If the entry is still expired with
+* Otherwise (no such path, the attempt count at or above ``ATTEMPT_LIMIT``, or
+  no such path in the decision of the expiry) the selector returns a cancel.
+  If the entry is still expired with
   the same generation and attempt count, it becomes done. One cancel leaves on
   ``xp_req`` with the entry's copies as mask, and the error CQE leaves on
   ``hq_ret``.
@@ -381,10 +422,12 @@ command on one bank, the rate falls to at most one of each every three cycles.
 ===========
 
 The registers are listed in the table below, by byte offset. Address bits 1:0
-are ignored. Each byte of a write is applied when its strobe is set, and a clamp
-applies to the merged value. Bits beyond a register's fields read 0. A write to
-a read-only register is ignored with an OKAY response. A read of an unmapped
-address returns 0 with SLVERR, and a write to one is ignored with SLVERR.
+are ignored. Each byte of a write is applied when its strobe is set. Write bits
+above a register's field are dropped, and a clamp then applies to the merged
+field. Bits beyond a register's fields read 0. A write to a read-only register
+is ignored with an OKAY response. A read of an unmapped address (``0x024`` to
+``0x03C``, and ``0x080`` and above) returns 0 with SLVERR, and a write to one is
+ignored with SLVERR.
 
 ================ ================== ======== ============== ===========================================================
 Offset           Name               Access   Reset          Fields
@@ -393,22 +436,30 @@ Offset           Name               Access   Reset          Fields
 ``0x004``        ``STATUS``         RO       0              [0] memory clear done. [1] late-completion flag, 0 in A0
                                                             and write-one-to-clear in A1.
 ``0x008``        ``TICK``           RW       16             [15:0] core cycles per tick. A value below 16 stores 16.
-``0x00C``        ``ATTEMPT_LIMIT``  RW       3              [2:0] most reissues of one command
+``0x00C``        ``ATTEMPT_LIMIT``  RW       3              [2:0] most reissues of one command. 0 gives up at the
+                                                            first expiry.
 ``0x010``        ``PATH_ENABLE``    RW       ``0xFF``       [7:0] path ``p`` may be chosen for a reissue
 ``0x014``        ``PATH_HEALTH``    RO, W1S  ``0xFF``       [7:0] cleared by an expiry on path ``p``, set by writing 1
 ``0x018``        ``REF_COUNT``      RO       0              [12:0] timer references held, reservations included
 ``0x01C``        ``SCAN_LAG``       RO       0              [4:0] ticks that the scanner lags behind ``NOW``
 ``0x020``        ``NOW``            RO       0              [9:0] tick counter
-``0x040 + 4p``   ``TIMEOUT[p]``     RW       100            [9:0] ticks for path ``p``. 0 stores 1, above 1,000 stores
-                                                            1,000.
+``0x040 + 4p``   ``TIMEOUT[p]``     RW       100            [9:0] ticks for path ``p``. 0 stores 1, 1,001 to
+                                                            1,023 store 1,000.
 ``0x060 + 4p``   ``TYPE3_COUNT[p]`` RO       0              [15:0] valid responses from path ``p`` with SCT 3,
                                                             saturating
 ================ ================== ======== ============== ===========================================================
 
+The clamps act on the field alone, after the bits above it are dropped. A write
+of ``0x10020`` to ``TICK`` stores 32, and a write of ``0x10000`` stores 16.
+A write of 1,024 (``0x400``) to ``TIMEOUT[p]`` leaves 0 in the field and stores
+1, and a write of 2,000 (``0x7D0``) stores 976.
+
 A new value of ``TIMEOUT``, ``ATTEMPT_LIMIT`` or ``PATH_ENABLE`` applies to
 every filing or path choice that starts after the write's response. Those in
-progress at the response use the old or the new value. After a write to
-``TICK``, the tick in progress ends by the old or the new count.
+progress at the response use the old or the new value. A command takes its
+``TIMEOUT`` when it enters the reservation stage, and a reissue when its path is
+picked. A write to ``TICK`` takes effect one cycle after it is applied, and the
+tick in progress ends by the old or the new count.
 
 6 Resets
 ========
@@ -418,16 +469,16 @@ progress at the response use the old or the new value. After a write to
 
 No port accepts a transfer while the logic behind it is in reset. The table
 below gives the ports that each reset holds at 0, from the edge given until the
-reset ends.
+reset ends. The edges count from the fall of the pin and allow for a first
+synchronizer flop that resolves one cycle late.
 
 ================= ====================================================== ==============================================
-Reset             Ports at 0                                             From
+Reset             Ports at 0                                             After, at the latest
 ================= ====================================================== ==============================================
-``core_rst_n``    ``hq_cmd_ready``, ``xp_cpl_ready``, ``hq_ret_valid``,  The third rising ``core_clk`` edge after the
-                  ``xp_req_valid``                                       pin falls
-``core_rst_n``    ``axi_awready``, ``axi_wready``, ``axi_arready``       The second rising ``ctrl_clk`` edge after that
-``ctrl_rst_n``    Every AXI4-Lite ready and valid output                 The third rising ``ctrl_clk`` edge after the
-                                                                         pin falls
+``core_rst_n``    ``hq_cmd_ready``, ``xp_cpl_ready``, ``hq_ret_valid``,  The fourth rising ``core_clk`` edge
+                  ``xp_req_valid``
+``core_rst_n``    ``axi_awready``, ``axi_wready``, ``axi_arready``       The fifth rising ``core_clk`` edge
+``ctrl_rst_n``    Every AXI4-Lite ready and valid output                 The fifth rising ``ctrl_clk`` edge
 ================= ====================================================== ==============================================
 
 After a core reset, ``hq_cmd_ready`` and ``xp_cpl_ready`` stay 0 during the
@@ -440,8 +491,10 @@ from there. A ctrl reset leaves the streaming ports running.
 
 A core reset alone keeps ``ctrl_clk`` and its phase. A ctrl reset alone keeps
 every register value and all traffic. The minimum low time is 4 ``core_clk``
-cycles for ``core_rst_n``, 4 ``ctrl_clk`` cycles (8 ``core_clk`` cycles) for
-``ctrl_rst_n``, and 8 ``core_clk`` cycles for both together.
+cycles for ``core_rst_n`` and 4 ``ctrl_clk`` cycles (8 ``core_clk`` cycles) for
+``ctrl_rst_n``. A reset of both domains needs the two pins low together for at
+least 4 ``core_clk`` cycles. A shorter overlap may or may not restart the
+``ctrl_clk`` phase (section 2.3).
 
 6.2 Reset during a transfer
 ---------------------------
@@ -457,11 +510,12 @@ Interface      Reset          Outcome
                               and no cancel.
 ``hq_ret``     core           An offered retirement is withdrawn and lost. Every outstanding command is lost.
 ``xp_req``     core           An offered request is withdrawn and lost, along with every queued one.
-AXI4-Lite      core           A transaction already accepted is completed with its normal response. Its write
-                              is overwritten by the reset defaults, and its read returns the value before the
-                              reset or the reset value.
-AXI4-Lite      ctrl           A transaction in progress is dropped with no response. A write whose address
-                              and data were both accepted is applied completely or not at all.
+AXI4-Lite      core           A transaction already accepted is completed. Its response is SLVERR with read
+                              data 0 when it is formed while the register file is in reset, and otherwise the
+                              normal response. The registers return to their defaults either way.
+AXI4-Lite      ctrl           A transaction not yet applied to the register file is dropped with no response,
+                              and the registers keep their values. A write already applied keeps its effect
+                              and gets no response.
 Streaming      ctrl           No effect.
 ============== ============== ================================================================================
 
@@ -493,9 +547,11 @@ both           As after a core reset. The slave is ready only after the ctrl-dom
 ---------------
 
 Operations on one command take effect in the order in which they pass the
-decision slot. Completions go first among the operations waiting in one cycle,
-then reissues and cancels from the selector, then expiries. Each decision sees
-the result of the one before it, even in the next cycle. The outcomes of the
+decision slot. Among the operations waiting in one cycle, the slot takes a
+reissue or cancel that has been passed over in 16 cycles first, then such an
+expiry, then a completion, then a reissue or cancel, then an expiry. A
+completion whose command is still in intake waits, and the others may pass it.
+Each decision sees the result of the one before it, even in the next cycle. The outcomes of the
 orders that can occur are given in the table below. Only one completion can
 arrive in a cycle, so two responses for one command meet only in adjacent
 cycles.
@@ -574,6 +630,8 @@ The engine relies on the rules below.
 
 * The host reuses an index only after the retirement, or error retirement, of
   the previous command on it has been delivered on ``hq_ret``.
+* Transport sends a completion only for a command that the host has sent it,
+  which is never before the cycle after the command's handshake on ``hq_cmd``.
 * The host gives each new command on an index the next generation of that index
   (modulo 16).
 * After a path has accepted a cancel, it drops its copy of the command and sends
@@ -583,7 +641,12 @@ The engine relies on the rules below.
   ID.
 
 A response that a path sent before it accepted the cancel can still arrive. The
-engine finds it late and sends one more cancel, which the path ignores. A
-response can be taken for a newer command only if its cancel waits on
-``xp_req`` while its index is retired and reused 16 times, so ``xp_req`` must
-not be held for that long.
+engine finds it late and sends one more cancel, which the path ignores.
+
+The generation tells 16 commands on one index apart. A response, a copy held by
+a path, or a request waiting on ``xp_req`` must therefore not outlive 15 reuses
+of its command's index, or it can be taken for a newer command. Inside the
+engine, a timer reference and an expiry carry only generation bits 1:0, and
+the engine relies on neither outliving 3 reuses of its index. An expiry is
+decided within 18 eligible cycles of reaching the head of its queue, so this
+can fail only if an index is retired and reused three times in that wait.

@@ -32,7 +32,7 @@ mask of those paths leaves on ``xp_req``. The timer reference of the command is
 deleted at the same time.
 
 The engine sustains one command and one completion every two cycles, which is
-500 million of each per second. A completion reaches ``hq_ret`` eight cycles
+500 million of each per second. A completion reaches ``hq_ret`` six cycles
 after its handshake when its bank has room and the outputs are ready.
 
 1.2 Expiry and failover
@@ -41,8 +41,9 @@ after its handshake when its bank has room and the outputs are ready.
 A command that is still outstanding when the scanner passes its deadline slot
 expires. The expiry clears the health bit of the path that carried the command
 and hands the command to the failover selector, which picks the next healthy
-allowed path and returns a reissue. At the attempt limit, or with no such path,
-the selector returns a cancel instead, and the host receives an error completion.
+allowed path that holds no copy and returns a reissue. At the attempt limit, or
+with no such path, the selector returns a cancel instead, and the host receives
+an error completion.
 
 1.3 Units
 ---------
@@ -54,11 +55,11 @@ SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x64``,
 =================== =================================================================
 Unit                Function
 =================== =================================================================
-``cmd_intake``      East command FIFO, timer reservation, entry build, intake lane
+``cmd_intake``      East command FIFO, two timer reservation ports, entry build, lane
 ``cpl_match``       West completion FIFO, lookup request, CQE payload sent east
 ``cmd_pipe``        Issue arbiter, one-cycle decision, forwarding, decision actions
 ``bank_port`` (16)  One command-map bank with its write queue and registers
-``timer_wheel``     Four macros, slot counts, insert, delete and scan engine, tick
+``timer_wheel``     Four macros, slot counts, filing search, macro queues, scanner, tick
 ``failover_sel``    Path health, round-robin path choice, reissue reservation
 ``ret_out``         Pending payload queue, retirement FIFO, error CQE build
 ``req_out``         West FIFO for reissues and cancels
@@ -66,10 +67,52 @@ Unit                Function
 ``clk_rst``         ``ctrl_clk`` divider, reset synchronizers, phase signal
 =================== =================================================================
 
-Every port FIFO, bank write queue and decision output queue has ``FIFO_DEPTH``
-entries (8, with 4 to 12 accepted after trial synthesis). The pending payload
-queue has ``FIFO_DEPTH`` + 8. Each step of ``FIFO_DEPTH`` moves the size by
-about 3,500 cells, most of it in the sixteen bank write queues.
+1.4 Sizing
+----------
+
+``FIFO_DEPTH`` is 4, the smallest depth that the specification accepts. It sets
+the command and completion FIFOs and the sixteen bank write queues, and the
+pending payload queue has ``FIFO_DEPTH`` + 8 = 12 entries. The block is above
+its planned size at every depth, so the depth sits at its lower bound. The
+``workload`` run must hold the rated throughput at this depth.
+
+The four decision output queues (retirement, request, hand-off and timer
+operation) have 8 entries whatever ``FIFO_DEPTH`` is. A credit taken at issue
+returns about nine cycles later, at the decision when it is unused and from the
+consumer when it is used. At one completion every two cycles about 4.5 credits
+of each queue are therefore in flight, and a depth below five holds completions
+under the rated rate.
+
+ASAP7 has no flop with an enable, so every storage flop would otherwise need a
+hold multiplexer. Synthesis inserts clock gates instead: each register group
+with a common enable gets one ``ICGx1`` before flop mapping, with its test
+enable tied low, and the test enable is joined to ``scan_en`` after floorplan.
+
+The flops of the main storage at ``FIFO_DEPTH`` 4 are derived in the table
+below.
+
+===================================== ========================= ==========
+Storage                               Arithmetic                Flops
+===================================== ========================= ==========
+Bank write queues                     16 x 4 x (8 + 64)         4,608
+Bank request and read registers       16 x (8 + 64)             1,152
+Timer slot counts                     1,024 x 4                 4,096
+Pending payload queue                 12 x 112                  1,344
+Retirement FIFO                       8 x 128                   1,024
+Request FIFO                          8 x 64                    512
+Command and completion FIFOs          4 x 43 + 4 x 34           308
+Timer macro queues                    4 x 8 x 26                832
+Slot-word buffers                     4 x 2 x (8 + 64)          576
+Hand-off and timer operation queues   8 x 31 + 8 x 27           464
+Total                                                           14,916
+===================================== ========================= ==========
+
+Each step of ``FIFO_DEPTH`` adds 16 x 72 + 43 + 34 + 112 = 1,341 flops. The
+specification's size of about 50,000 placed cells is missed. The first
+synthesis without clock gates, at ``FIFO_DEPTH`` 8, gave 150,018 cells. With
+clock gates at ``FIFO_DEPTH`` 4, before the area work on the timer wheel and
+with output queues of 4, it gave about 84,600 cells and 11,096 um2 of standard
+cells. The floorplan is sized from that figure (section 7.1).
 
 2 Command map
 =============
@@ -83,8 +126,9 @@ allowed paths, the attempt count, the generation, the timer slot that holds its
 reference, the host tag, and the paths that hold a copy. These take 55 of the
 64 bits. The bit positions are given in ``doc/interface.rst``, section 3.
 
-A core reset clears every word to zero (free) in 256 cycles after the reset
-ends. Both ready outputs toward the host and the transport stay low until the
+A core reset starts a clear of every word to zero (free) in the 256 cycles after
+the reset ends, in which each bank and timer macro writes zeros through its own
+port. Both ready outputs toward the host and the transport stay low until the
 clear is done.
 
 2.1 Bank access
@@ -92,14 +136,19 @@ clear is done.
 
 Only the decision slot issues reads, one per cycle, so every read has the same
 latency and a read in flight never waits. A bank serves the read first and
-drains one queued write in each cycle without a read. The issue arbiter holds a
-credit count for each bank's write queue, including writes still in flight, and
-holds an operation before its read when the queue could fill. That is the only
-bank contention, and it delays an operation before its read, never after.
+drains one queued write in each cycle without a read.
 
-The request register matches the read address against the bank's queued writes,
-so the read register takes the newest queued data of its word. Writes queued
-after that point are caught by forwarding at the decision (section 3.2).
+A bank takes at most one write per cycle. An intake write is accepted only when
+its bank differs from the bank of the operation in the decision stage, whether
+or not that decision writes, because the write-back of that decision is
+registered at the same edge. One select in front of each queue therefore serves
+every entry, and each entry has one data source and one enable.
+
+The request register matches the read address against the bank's queued writes
+with a one-hot pointer, because only the newest write to a word keeps its
+latest flag. The read register takes the matched queue entry or the SRAM data
+under a registered select. Writes queued after the match are caught by
+forwarding at the decision (section 3.3).
 
 2.2 Bank load
 -------------
@@ -119,63 +168,134 @@ Total, decision slot fully used             2.5            0.156
 =========================================== ============== ==============
 
 Each bank is busy in at most 16% of cycles on average, so a write queue drains
-within a few cycles and the credit stall is rare. With every command on one bank, each
-command costs three accesses of that bank (intake write, read, write-back), so
-the rate falls to at most one command and one completion every three cycles.
+within a few cycles and the credit stall is rare. With every command on one
+bank, each command costs three accesses of that bank (intake write, read,
+write-back), so the rate falls to at most one command and one completion every
+three cycles.
 
 3 Decision pipeline
 ===================
 
 Every operation on an existing entry passes one decision slot in ``cmd_pipe``,
-which takes one operation a cycle. Completions have priority, then reissues and
-cancels from ``failover_sel``, then expiries. Intake does not use the slot. It
-writes its entry through a separate lane into the bank write queue and into the
-forwarding table, so intake and completions at full rate leave half of the slot
-for timer work.
+which takes one operation a cycle. Intake does not use the slot. It writes its
+entry through a separate lane into the bank write queue and into the
+forwarding history, so intake and completions at full rate leave half of the
+slot for timer work.
 
 3.1 Stages
 ----------
 
 The table below gives the stages of a completion, counted from its handshake at
-edge 0. Reissues, cancels and expiries enter at edge 2 from their own queues.
+edge 0. Reissues, cancels and expiries are issued from the heads of their own
+queues and follow the same stages from edge 1.
 
 ====== ====================================================================
 Edge   Stage
 ====== ====================================================================
-1      CQE in the west FIFO. The payload starts east in parallel.
-2      Issue register at the arbiter, next to ``cmd_pipe``.
-3      Request register in the bank's pin channel, with the queued-write match.
-4      The SRAM captures the address. Data out 240 ps after the clock (derated).
-5      Read register beside the macro.
-6      Decision register. Sixteen read registers reduced, forwarded, decided.
-7      Retire action in ``ret_out``, joined with the waiting payload.
-8      ``hq_ret_valid`` from the retirement FIFO output register.
+0      Completion in the west FIFO. The CQE is captured for the relay east.
+1      Issue register at the arbiter, next to ``cmd_pipe``.
+2      Request register in the bank's pin channel, with the queued-write match.
+       The CQE reaches the pending payload queue.
+3      The SRAM captures the address. Data out 240 ps after the clock (derated).
+4      Read register beside the macro.
+5      Decision register. Sixteen read registers reduced, forwarded, decided.
+6      Retirement FIFO output register, ``hq_ret_valid``.
 ====== ====================================================================
 
-An operation is issued only when each output queue that it may push to has a
-credit (retirement, request, hand-off and timer operation). A credit that the
-decision does not use is returned at the decision, so a full output stalls the
-slot before a read and never drops a result. Every completion pushes exactly one
-retirement action (retire or discard), so ``ret_out`` pops its payload queue in
-step with the decisions.
+3.2 Credits and arbitration
+---------------------------
 
-3.2 Forwarding window
+The issue arbiter holds a credit count for each bank write queue, writes in
+flight included, and for each decision output queue. Every decision operation
+takes one credit of its bank at issue, which returns one cycle after the
+decision when the decision writes nothing. Every intake write takes one credit
+of its bank, and the bank returns one credit for each write it drains. The
+intake lane has first claim on a bank's last credit, so the arbiter needs two
+credits for a bank that intake takes in the same cycle. A full queue therefore
+stalls an operation before its read, never after.
+
+The output credits that each operation takes at issue are given in the table
+below. A credit that the decision does not use returns one cycle after the
+decision, so a full output stalls the slot before a read and never drops a
+result.
+
+========================= =================================================
+Operation                 Output credits taken at issue
+========================= =================================================
+Completion                Retirement, request, timer operation, hand-off
+Reissue                   Request, timer operation
+Cancel (give-up)          Retirement, request
+Expiry                    Hand-off
+========================= =================================================
+
+A completion holds a hand-off credit that revision A0 always returns, so that
+revision A1 can hand a type-3 completion over without a change to the arbiter.
+Every completion pushes exactly one retirement action (retire or discard), so
+``ret_out`` pops its payload queue in step with the decisions.
+
+An operation is eligible when it is valid, its credits are available and the
+memory clear is done. The arbiter grants in the order below:
+
+#. an aged reissue or cancel,
+#. an aged expiry,
+#. a completion,
+#. a reissue or cancel,
+#. an expiry.
+
+A reissue, cancel or expiry is aged once it has been passed over in 16 eligible
+cycles. A reissue or cancel at the head of its queue is therefore issued within
+17 eligible cycles, and an expiry within 18, because an aged reissue or cancel
+can go ahead of it once more. Completions at one per cycle cannot starve the
+timer work, and every expiry is decided well within 24 ticks (384 cycles at a
+``TICK`` of 16) of its scan, as the protocol model requires (section 9.1, F3).
+
+3.3 Forwarding window
 ---------------------
 
-A write queued after the request register's match can still change the entry
-before the decision. These are the write-backs of the decisions and the intake
-writes made in the four cycles before the decision. The decision stage compares
-the command index with the writes of those four cycles and takes the newest
-match over the read data. Every comparison except the one against the previous
-cycle is made a cycle early and registered, so only one comparator and one
-select lie on the one-cycle path.
+The request register at edge 2 sees the write queue as it stood before edge 2.
+A bank enqueues a bus write one edge after the bus register, so the match
+covers every write-back and intake write registered on the buses by edge 0.
+The writes registered at edges 1 to 4, one write-back and one intake write at
+each, are caught at the decision instead. The table below gives where each of
+them is compared and the order in which matches are taken.
+
+========================= ============================================= ==========
+Bus registers at edge     Compared                                      Priority
+========================= ============================================= ==========
+4 (intake, write-back)    In the decision cycle. The index match is     1, 2
+                          registered at edge 4, only the valid bits
+                          are late.
+3, 2, 1                   One cycle early, newest first (intake before  3
+                          write-back at each edge), registered at edge
+                          4 as one result.
+0 and earlier             Queued-write match at the request register    4
+                          or SRAM data, in the read register.
+========================= ============================================= ==========
+
+The two buses of one edge never carry the same bank (section 2.1), so their
+order within an edge does not matter. Only one select lies on the one-cycle
+path after the read data: the forwarded entry comes from registers and is
+decided in parallel with the read data, and the match picks one of the two
+results.
 
 The forwarding makes the same command safe in back-to-back cycles. A
 completion, an expiry and a reissue of one command may reach the slot in
 consecutive cycles in any order, and each decision sees the result of the one
 before it.
 
-3.3 Decision actions
+3.4 Completions that overtake their intake
+------------------------------------------
+
+Transport can answer a command within a few cycles of its handshake on
+``hq_cmd``, before the command has left ``cmd_intake``. ``cmd_intake`` exports
+the index of every command that it holds and has not yet written (its FIFO
+slots, both reservation registers and both lane entries, ``FIFO_DEPTH`` + 4 in
+all). A completion whose index matches one of them waits at the head of the
+completion queue. Reissues, cancels and expiries may go ahead of it, and the
+order of retirements is kept. A completion may therefore arrive at any time
+after its command's handshake, but not in the same cycle.
+
+3.5 Decision actions
 --------------------
 
 The decision takes the entry, the operation and the path state, and gives the
@@ -186,16 +306,44 @@ drop an operation are given in ``doc/interface.rst``, section 4.
 ================= ==================== ===============================================================
 Operation         New state            Actions
 ================= ==================== ===============================================================
-Completion        done                 Retire the CQE, cancel other copies, delete the timer reference
+Completion        done                 Retire the CQE, clear the path's copy, cancel other copies,
+                                       delete the timer reference of a live entry
 Late completion   unchanged            Discard the payload, cancel the responding path's copy
 Expiry            expired              Clear the path's health bit, hand the command to the selector
-Reissue           live                 New path, attempt + 1, reserved slot committed, reissue sent
-Cancel (give up)  done                 Cancel every copy, error completion to the host
+Reissue           live                 New path and slot, attempt + 1, path added to copies, commit
+                                       the reservation, reissue sent
+Cancel (give-up)  done                 Cancel every copy, error completion to the host
 ================= ==================== ===============================================================
 
-A reissue or cancel from the selector that no longer matches the entry (state
+A completion and a failover operation compare all four generation bits. An
+expiry compares generation bits 1:0 and the slot it was scanned from. A
+reissue or cancel from the selector that no longer matches the entry (state
 not expired, or a different generation or attempt count) is dropped, and the
 reservation of a dropped reissue is released.
+
+The timer operations of the decision follow three rules:
+
+* A delete is sent only when a live entry retires. It carries the slot recorded
+  in the entry, the index and generation bits 1:0. An expired entry's reference
+  has already left the wheel with its scan, so its retirement deletes nothing.
+* An accepted reissue sends a commit, and a dropped reissue sends a release.
+  Both carry the slot and lap bit of the reservation.
+* A cancel from the selector sends no timer operation, because the expiry
+  already removed the reference.
+
+The hand-off to the selector carries the command ID, the attempt count, the
+issuing path and a mask of allowed paths that hold no copy (``allowed &
+~copies``). ``alternate path available`` is ``allowed & ~copies & healthy &
+~own path``, where the own path is the responding path for a completion and
+the issuing path otherwise. ``attempt limit reached`` is ``attempt >=
+ATTEMPT_LIMIT``. The hand-off is marked give-up when either says so in the
+decision cycle.
+
+A failover cancel uses the entry's copies as its mask and the lowest path of
+the mask as its path, and the entry keeps its copies when it goes done. A
+retirement keeps every field but the state and the responding path's copy bit.
+The health clear goes to the entry's issuing path, and ``TYPE3_COUNT`` is
+updated one cycle after the decision to keep its adder off the decision path.
 
 Revision A0 already brings the status code type of each completion to the
 decision register, counts type-3 responses for each path, and computes
@@ -209,75 +357,139 @@ The timer wheel holds one 16-bit reference for each outstanding command in 1,024
 slots of four lanes. The slots are 256 words of four ``fakeram_256x64`` macros,
 and slot ``s`` is word ``s[9:2]`` of macro ``s[1:0]``, so consecutive slots lie
 in different macros. A reference holds a valid bit, a lap bit, the command index
-and the two low generation bits.
+and generation bits 1:0.
 
-The tick counter ``now`` (10 bits) advances every ``TICK`` core cycles, with a
-``TICK`` of at least 16. A command filed in tick ``n`` with timeout ``T`` has
-the deadline slot ``(n + T) mod 1024``. Timeouts are 1 to 1,000 ticks. The
-scanner reads slot ``s`` after ``now`` has passed ``s`` and trails ``now`` by
-the scanner lag.
-
-4.1 Filing
-----------
-
-A count of the references in each slot (0 to 4) is held in flops, so a filing
-knows in its own cycle which slot has a free lane. A filing reserves the first
-slot at or after its deadline that has a free lane. A full slot therefore spills
-to the next, as far as needed, and a spilled deadline fires late, never early.
-Intake and the failover selector reserve before the entry is written, so the
-entry always records the slot that holds its reference.
-
-The search runs forward up to the slot before the scanner. If no lane is free in
-that window, it wraps past the scanner and files the reference with its lap bit
-set. The scanner's first visit to that slot clears the lap bit and keeps the
-reference, and the second visit expires it. A lane is always found, because the
-wheel has 4,096 lanes and never holds more than 4,096 references and
-reservations. Filing never waits for the scanner.
-
-A window that ended at the scanner would leave a long timeout almost no room. At
-a timeout of 1,000 ticks the window from the deadline to the scanner is about
-23 slots, which holds about 100 references, far short of 4,096 outstanding
-commands. The lap bit removes that limit.
-
-4.2 Tick and scanner
+4.1 Tick and scanner
 --------------------
 
-The scanner catches up when it falls behind, so a deadline is late but never
-lost. The tick counter holds while the scanner lags 16 ticks behind it. The
-deadlines then become later, and the lag can never grow far enough for a filing
-to land behind the scanner in the current lap.
+The tick counter ``NOW`` (10 bits) advances every ``TICK`` core cycles. A
+``TICK`` below 16 is taken as 16, and the tick length is registered, so a
+register write takes effect one cycle later. The counter and ``NOW`` hold during
+the memory clear.
 
-The scanner does not read a slot while a reservation in that slot has been
-neither filed nor released. Without this hold, the scanner could pass the slot
-of a reissue reserved by the selector but not yet committed by the decision, and
-the reference would then wait a full lap.
+The scanner position trails ``NOW``, and the scanner lag is their difference.
+Slot ``S`` is scanned once ``NOW`` has moved past it. The position advances
+when a scan is queued, and one scan is in flight at a time. The next scan waits
+until every expiry of the previous one has been taken by the issue arbiter and
+the slot count has stepped down for each. A slot with a count of zero is still
+read. The scanner does not read a slot that holds an outstanding reservation
+(section 4.2). Without that hold, the scanner could pass the slot of a reissue
+that the selector has reserved and the decision has not yet committed, and the
+reference would then wait a full lap.
 
-A scan reads the slot word, sends each valid reference without a lap bit to the
-expiry queue together with the slot number, clears those lanes, clears the lap
-bits of the others, and writes the word back. The number of references held
-(with reservations) and the scanner lag are the ``REF_COUNT`` and ``SCAN_LAG``
-registers.
+When the lag is 16 at the end of a tick, the tick counter waits at its last
+count, and ``NOW`` advances in the first cycle in which the lag is below 16.
+Deadlines then become later, the lag never exceeds 16, and filing never waits
+for the scanner.
 
-4.3 Memory work
+A scan reads the slot word, clears the lap bit of every valid reference that
+has one and keeps it, and sends every other valid reference to the expiry
+queue in lane order with the slot number. Those lanes are cleared and the word
+is written back.
+
+4.2 Filing
+----------
+
+A filing first reserves a slot and later commits its reference into it, so the
+entry always records the slot that holds the reference. Intake has two
+reservation ports (A and B) and the failover selector has one. Every grant
+returns the slot and the lap bit in the cycle of the grant.
+
+``cmd_intake`` loads successive commands alternately into two reservation
+registers, each of which drives one port with its deadline ``NOW + TIMEOUT``.
+The timeout of the command's issuing path is taken when the command enters its
+register, and the sum is formed again in every cycle from registers, so a
+request that waits uses ``NOW`` of the previous cycle. A later
+command's grant can come first, and it then waits in its register until the
+older command has moved on. The two-entry intake lane takes the commands in
+order, and its head offers the entry to ``cmd_pipe``. The commit pulses in the
+cycle in which the entry is accepted, so the entry write and the timer insert
+are committed together.
+
+The search runs in two stages. In each cycle, two searches take a snapshot of
+the slot counts, one for port A and one for port B or the failover selector.
+The second stage, one cycle later, makes the grant from the registered result,
+and it corrects for the grant made while the snapshot was taken. A port
+launched in one cycle learns its grant in the next, so it waits one cycle and
+the two intake ports alternate. Intake can therefore file up to one command
+per cycle, well above the rated one every two cycles. Intake has priority. The selector uses the second search in a cycle in
+which port B does not need it, and goes ahead of intake once it has waited
+eight cycles. The selector's deadline is registered from
+``NOW`` of a cycle in which its request was already valid.
+
+A search finds the first slot with a free lane at or after the deadline,
+going forward over all 1,024 slots. A full slot therefore spills to the next,
+as far as needed, and a spilled deadline fires late, never early. The grant
+carries the lap bit when the chosen slot lies between the scanner position and
+the deadline, because the scanner reaches that slot once before the deadline
+has passed. A grant into the slot that the scanner queues in the same cycle
+gets no lap bit, because the scanner has already left it. The scanner's first
+visit to a lap reference clears its lap bit, and the second expires it. When
+no slot has a free lane, there is no grant and the request waits. That cannot
+happen while fewer than 4,096 references and reservations are held.
+
+Without the lap bit the window from the deadline to the scanner would be the
+limit. At a timeout of 1,000 ticks that window is about 24 slots, which hold
+about 100 references, far short of 4,096 outstanding commands.
+
+A grant waits while any of the conditions below holds:
+
+* the reservation table is full,
+* no slot has a free lane,
+* for an intake port, the queue of the chosen slot's macro has no room for the
+  entry that the grant holds until its commit.
+
+4.3 Reservations and slot counts
+--------------------------------
+
+Every grant takes an entry in a table of 16 outstanding reservations, which
+holds the slot. An intake reservation is freed by its commit. A selector
+reservation is freed when the commit or release from the decision enters its
+macro queue. The scanner holds while its position matches a table entry.
+
+The number of references and reservations in each slot is held in flops as a
+thermometer code of four bits, so the top bit alone tells a full slot and
+every bit has an enable that synthesis turns into a clock gate. A count rises
+at the grant, and falls for a delete that removes a reference, for a release,
+and once per cycle for each expiry of a scan. An increment and a decrement of
+one slot in one cycle leave it unchanged, so a count moves by at most one a
+cycle. The memory clear steps every count down in each of its cycles, which
+empties them without a reset term.
+
+``REF_COUNT`` is the sum of grants less those decrements. It includes
+reservations and falls at scan time. ``SCAN_LAG`` is the scanner lag.
+
+4.4 Memory work
 ---------------
 
 Each insert, delete and scan is a read-modify-write, because the macro has no
-write mask. Each macro has its own in-order queue, which keeps a delete behind
-the insert of the same word. A small buffer of recently touched slot words merges
-filings of one slot into one read and one write.
+write mask. Each macro has an in-order queue of 8 operations, which keeps a
+delete behind the insert of the same word. The queue takes two pushes a cycle:
+the intake commit as an insert, and either a timer operation from the decision
+or a scan. Each intake grant holds one queue entry from the grant until its
+commit. A buffer of the two most recently written slot words of each macro lets
+an operation on one of them skip the read, so filings of one slot merge into
+fewer macro accesses.
 
-The retirement of a live entry deletes its reference from the slot recorded in
-the entry, removing only a lane that holds the same index and generation bits,
-and the slot count drops when the delete is issued. An expired entry's reference
-has already left the wheel with its scan, so its retirement deletes nothing.
+The operations change a slot word as follows:
+
+* an insert (intake commit, or a reissue commit) fills the lowest lane whose
+  valid bit is 0,
+* a delete clears the first valid lane that holds the same index and
+  generation bits 1:0, and changes nothing when no lane matches,
+* a release changes no word and only lowers the slot count,
+* a scan acts as given in section 4.1.
+
 Deletion at scan time alone would let stale references fill the wheel within
-microseconds at 500 million commands per second.
+microseconds at 500 million commands per second, so every retirement of a live
+entry deletes its reference.
 
-4.4 Port load
+4.5 Port load
 -------------
 
-The table below gives the timer port load at full rate with the shortest tick
-and one expiry in each tick, before any merge by the slot-word buffer.
+The table below gives the planned timer port load at full rate with the
+shortest tick and one expiry in each tick, before any merge by the slot-word
+buffer.
 
 ============================== =============== ================ =================
 Operation                      Per cycle       Port cycles each Port cycles
@@ -289,42 +501,53 @@ Insert of a reissue            0.0625          2                0.125
 Total over four macros                                          2.25 (56%)
 ============================== =============== ================ =================
 
-The four ports are loaded to about 60%. A full slot of four expiries in one tick
-raises the load to 66% for that tick.
+A full slot of four expiries in one tick raises the load to 66% for that tick.
+The slot-word buffer lowers these figures, and the measured load is recorded
+with the runs.
 
-4.5 Expiry
+4.6 Expiry
 ----------
 
 An expiry carries the index, the generation bits and the slot it was scanned
-from. It takes effect only if the entry is live, its generation bits match and
-its slot field equals the scanned slot. Any other expiry is dropped without a
-visible effect. The slot check rejects a stale expiry whose command has since
+from. It takes effect only if the entry is live, its generation bits 1:0 match
+and its slot field equals the scanned slot. Any other expiry is dropped without
+a visible effect. The slot check rejects a stale expiry whose command has since
 been reissued to another slot, which revision A1 makes possible within a few
 cycles (section 8).
 
-The slot check is also why two generation bits in a reference are enough. Every
+Two generation bits in a reference are enough because of the slot check. Every
 reference leaves the wheel by its scan or by the delete at retirement, so a
 stale reference can only be an expiry in the queue. It can meet a newer command
 on its index only if the index has been retired and reused four times while it
-waited, and the newer command's reference lies in the same slot.
+waited, and the newer command's reference lies in the same slot. The age rule
+(section 3.2) keeps that wait short, and the specification relies on it as an
+assumption (section 9.1, F4).
 
 5 Failover
 ==========
 
 The failover selector holds the health bit of each path (``PATH_HEALTH``). An
 expiry clears the bit of the path that carried the command, and a register
-write of 1 sets it again. For each command handed over, the selector searches
-round-robin from the path after the one it last picked for the next path that
-is allowed for the command, enabled (``PATH_ENABLE``), healthy, and not the path
-that expired. After a reset the search starts at path 0.
+write of 1 sets it again. A clear and a set of one bit in the same cycle leave
+it cleared.
 
-When it finds a path and the attempt count is below ``ATTEMPT_LIMIT``, the
-selector reserves a timer slot with that path's timeout and returns a reissue,
-so the slot is known when the entry is written. Otherwise it returns a cancel,
-and the decision gives the command up. Every copy is then cancelled, and the
-host receives an error completion (status code type 3, code 70h). Each hand-off
-carries the attempt count, and a reissue or cancel whose count no longer matches
-the entry is dropped.
+The selector takes the hand-offs in order from a queue of 8. For each, it
+searches round-robin from the path after the one it last picked for the next
+path that is in the hand-off mask (allowed and holding no copy), enabled
+(``PATH_ENABLE``), healthy, and not the path that expired. The round-robin
+pointer is 7 after a reset, so the first search starts at path 0, and it moves
+only when a path is picked for a reissue. The timeout of the picked path is
+taken at the pick.
+
+When the hand-off is not marked give-up, a path is found and the attempt count
+is below ``ATTEMPT_LIMIT``, the selector reserves a timer slot with that path's
+timeout and returns a reissue, so the slot is known when the entry is written.
+Otherwise it returns a cancel, and the decision gives the command up. Every
+copy is then cancelled, and the host receives an error completion (status code
+type 3, code 70h). Each operation carries the attempt count that was handed
+over, and a reissue or cancel whose count no longer matches the entry is
+dropped. The selector starts the next hand-off once its previous operation has
+been taken by the arbiter.
 
 Every expiry costs two decision operations, the expiry and its reissue or
 cancel. A full slot of four expiries therefore needs eight operations in one
@@ -341,15 +564,15 @@ tick, which fit in the half of the slot that completions leave only when
 placed. ``ctrl_clk`` is ``core_clk`` gated by one clock-gate cell whose enable
 flop toggles every cycle. The SDC defines it as a generated clock with the
 source edges 1, 2 and 5, so it is high for half a core cycle every two core
-cycles. The enable flop runs freely and is cleared only while both resets are
-asserted, so ``ctrl_clk`` runs through a reset of either domain alone and its
-phase never moves.
+cycles. The enable flop runs freely and is cleared only while both synchronized
+resets are asserted, so ``ctrl_clk`` runs through a reset of either domain
+alone and its phase never moves.
 
-``ctrl_clk_phase`` is driven by a flop of its own that toggles with the enable.
-It is 1 in each core cycle that ends with a ``ctrl_clk`` rising edge, so the
-AXI4-Lite master can align to it. Transfers between the two clocks are
-synchronous. A pulse from ``ctrl_clk`` into the core domain is taken once, in
-the core cycle marked by the phase.
+``ctrl_clk_phase`` is driven by a flop that takes the enable's next value, so it
+equals the enable. It is 1 in each core cycle that ends with a ``ctrl_clk``
+rising edge, and the AXI4-Lite master aligns to it. Transfers between the two
+clocks are synchronous. A request from ``ctrl_clk`` into the core domain is
+taken once, in the core cycle marked by the enable.
 
 Macros are clocked 50 to 100 ps ahead of their own request and read registers.
 This covers the macros' derated hold of 55 ps without buffer chains, and the
@@ -364,7 +587,8 @@ Clock         Period    Uncertainty (setup, hold)      Corners
 Shift         10.0 ns   30 ps, 8 ps                    SS, FF
 ============= ========= ============================== ====================
 
-Setup is timed at SS with 5% OCV, and hold at SS and FF.
+Setup is timed at SS with 5% OCV, and hold at SS and FF. The SRAM's own delays
+carry a further 10% each way, set on its library cell.
 
 6.2 Resets
 ----------
@@ -380,39 +604,50 @@ Reset                Resets                                                  Kee
 ==================== ======================================================= ==============================================
 ``core_rst_n`` alone The engine, every FIFO, the register file (defaults),    ``ctrl_clk`` and its phase, the AXI4-Lite
                      both memories (cleared in 256 cycles after the end)      slave, which holds its ready outputs low
-``ctrl_rst_n`` alone The AXI4-Lite slave. A transfer in progress is dropped. Register values, the engine, all traffic
+``ctrl_rst_n`` alone The AXI4-Lite slave. A transfer not yet applied is      Register values, the engine, all traffic
+                     dropped.
 Both (power-up)      All of the above, and the divider enable                Nothing
 ==================== ======================================================= ==============================================
 
-While both resets are asserted, ``ctrl_clk`` is stopped, so the ctrl-domain
-synchronizer cannot pass the reset. A counter on ``core_clk`` therefore holds
-the ctrl-domain reset until at least four ``ctrl_clk`` rising edges after the
-divider restarts. The AXI4-Lite slave is reset by those edges however the two
-reset pins are released.
+The AXI4-Lite slave takes its reset one ``ctrl_clk`` cycle after the
+synchronized ``ctrl_rst``, and the register file takes its reset two core
+cycles after the synchronized ``core_rst``. A ready is raised only when neither
+reset is asserted or on its way, so no ready overlaps a reset.
 
-The minimum low time of each reset is given in the table below. A pulse of four
-cycles reaches the internal reset as at least three cycles, whatever its phase
-against the clock. One edge of internal reset clears every control flop, valid
-bit and handshake, and the memories are cleared after the reset ends, so no
-pipeline needs a longer reset. The other cycles are margin for a first
-synchronizer flop that resolves late.
+The core domain also synchronizes ``ctrl_rst_n``, only to find both resets
+asserted together. While they are, ``ctrl_clk`` is stopped and the ctrl-domain
+synchronizer cannot pass the reset. A counter on ``core_clk`` then holds the
+ctrl-domain reset for 8 core cycles (four ``ctrl_clk`` rising edges) after the
+divider restarts. If the two resets overlap at all, the ``ctrl_clk`` phase
+restarts, and the AXI4-Lite master must align to ``ctrl_clk_phase`` again.
 
-================ ============================================
-Reset            Minimum low time
-================ ============================================
-``core_rst_n``   4 ``core_clk`` cycles
-``ctrl_rst_n``   4 ``ctrl_clk`` cycles (8 ``core_clk`` cycles)
-Both together    8 ``core_clk`` cycles
-================ ============================================
+The minimum low time of each reset is given in the table below. One edge of the
+synchronized reset clears every control flop, valid bit and handshake, and the
+memories are cleared after the reset ends, so no pipeline needs a longer reset.
+The RTL needs a pin pulse of 2 cycles of the reset's own clock to give that
+edge whatever the pulse's phase. The minimum doubles this, as margin for a
+first synchronizer flop that resolves late.
+
+================ ================================================= ==========================
+Reset            Minimum low time                                  RTL needs
+================ ================================================= ==========================
+``core_rst_n``   4 ``core_clk`` cycles                             2 ``core_clk`` cycles
+``ctrl_rst_n``   4 ``ctrl_clk`` cycles (8 ``core_clk`` cycles)     2 ``ctrl_clk`` cycles
+Both together    Low together for at least 4 ``core_clk`` cycles   2 ``core_clk`` cycles
+================ ================================================= ==========================
 
 6.3 Modes
 ---------
 
 The ``func`` mode holds ``scan_en`` at 0. The ``shift`` mode holds it at 1 and
 runs ``core_clk`` at 100 MHz. Every clock gate takes ``scan_en`` as its test
-enable, so ``ctrl_clk`` equals ``core_clk`` in shift. There are eight chains of
-about equal length, stitched by placement order and counting the spare flops.
-No chain ends on the first stage of a synchronizer.
+enable, so ``ctrl_clk`` equals ``core_clk`` in shift and is defined there with
+a division of 1. The implementation flow times ``scan_en`` free, so that shift
+paths get their hold repair with the functional paths, and sign-off holds it
+in each mode. Flops are swapped for scan flops after floorplan. There are to be
+eight chains of about equal length, stitched by placement order and counting the
+spare flops. No chain ends on the first stage of a synchronizer. Until the
+chains are stitched, ``scan_out`` is driven to 0.
 
 7 Floorplan
 ===========
@@ -421,73 +656,85 @@ No chain ends on the first stage of a synchronizer.
 -----------
 
 The outline is set by area and by the two macro rows. The table below derives
-it at 52% utilization with spare cells included. The standard-cell figure is an
-estimate that the trial synthesis replaces.
+it at 52% utilization with spare cells included. The standard-cell figure is
+the synthesis with clock gates (section 1.4) after the swap to scan flops.
 
 ============================================ ==================
 Item                                         Area (um2)
 ============================================ ==================
-Standard cells (estimate)                    9,000
-Spare islands, 3% (section 7.7)              290
+Standard cells with scan flops               12,500
+Spare islands, 3%                            375
 Macros, 20 x 16.72 x 42.00 um                14,045
-Total                                        23,335
-Core at 52% (23,335 / 0.52)                  44,875
+Total                                        26,920
+Core at 52% (26,920 / 0.52)                  51,769
 ============================================ ==================
 
-A rectangle twice as wide as tall with that area is 299.6 x 149.8 um. The core
-is 300 x 150 um (51.9% utilization), rounded by the script to the placement
-grid. The height is fixed by two macro rows of 42 um and a band of 66 um. A
-change of the standard-cell area therefore changes only the width, by about
-13 um for each 1,000 um2, and the gaps between the macro pairs take up the
-difference. The north row needs at least 273 um, with gaps of 2 um.
+The height is fixed by two macro rows of 42 um and a band of 75.84 um between
+them, 159.84 um in all. The width is then 51,769 / 159.84 = 323.9 um, rounded to
+324.0 um, a multiple of 0.432 um (placement sites and M4 tracks). The core is
+324.0 x 159.84 um (51,788 um2), inside a margin of 2.16 um, so the die is
+328.32 x 164.16 um. The margin and the height are multiples of 2.16 um, so
+macros flush with an edge sit on rows (0.27 um) and M4 tracks (0.048 um). A
+change of the standard-cell area changes only the width, by about 12 um for
+each 1,000 um2, and the gaps between the macro pairs take up the difference.
 
 7.2 Macro rows
 --------------
 
-All 20 macros stand in facing pairs, the left one mirrored, around a 10 um pin
-channel. Each macro has its 139 signal pins on one long edge on M4, with the read
-data at one end and the address and clock at the other. A pair is 43.44 um wide
-(16.72 + 10 + 16.72). The north row is flush with the north edge and the south
-row flush with the south edge, both oriented so that the read data pins face the
-band. The north pairs sit centered in six equal slots of 50 um. The south pairs
-leave a 70 um gap at the center and are spaced evenly on each side of it. The
-pairs and their positions are given in the table below.
+All 20 macros stand in facing pairs around a 10 um pin channel. Each macro has
+its 139 signal pins on one long edge on M4, with the read data at the lower end
+(0 to 18.2 um) and the address, controls and clock at the upper end. The left
+macro of each pair is mirrored (MY) and the right one is not (R0), in both rows.
+A pair is 43.44 um wide (16.72 + 10 + 16.72). The north row is flush with the
+north edge of the core and the south row flush with the south edge. The north
+pairs sit centered in six equal slots of 54.0 um. The south pairs leave a
+70 um gap at the center and are spaced evenly on each side of it. Every corner
+is rounded down to the 0.048 um grid, so every macro pin lands on an M4 track,
+and each pin channel is 9.97 um after rounding.
+
+The south row is not turned over (R180 and MX). A turned macro puts its pins
+half a track off the M4 grid, so the south read data face the south edge and
+their read registers sit at the south end of the pin channel. The pairs and
+their positions are given in the table below, in die coordinates.
 
 ======= ======================= =============== ===============================
 Row     Pair                    West edge (um)  Orientation, left / right
 ======= ======================= =============== ===============================
-North   Banks 0 and 1           3.28            MY / R0
-North   Banks 2 and 3           53.28           MY / R0
-North   Timer 0 and 1           103.28          MY / R0
-North   Timer 2 and 3           153.28          MY / R0
-North   Banks 4 and 5           203.28          MY / R0
-North   Banks 6 and 7           253.28          MY / R0
-South   Banks 8 and 9           14.06           R180 / MX
-South   Banks 10 and 11         71.56           R180 / MX
-South   Banks 12 and 13         185.00          R180 / MX
-South   Banks 14 and 15         242.50          R180 / MX
+North   Banks 0 and 1           7.440           MY / R0
+North   Banks 2 and 3           61.440          MY / R0
+North   Timer 0 and 1           115.440         MY / R0
+North   Timer 2 and 3           169.440         MY / R0
+North   Banks 4 and 5           223.440         MY / R0
+North   Banks 6 and 7           277.440         MY / R0
+South   Banks 8 and 9           22.176          MY / R0
+South   Banks 10 and 11         85.680          MY / R0
+South   Banks 12 and 13         199.152         MY / R0
+South   Banks 14 and 15         262.656         MY / R0
 ======= ======================= =============== ===============================
 
-The rows are symmetric about the center line. The channel widths follow from the
-300 um width and are given in the table below.
+The north row lies at y = 120.00 um and the south row at y = 2.16 um. The
+widths between the macros follow from the 324.0 um core and are given in the
+table below.
 
 ========================== ============ =====================================================
-Channel                    Width (um)   Contents
+Space                      Width (um)   Contents
 ========================== ============ =====================================================
-Pin channel                10.00        Request and read registers of both banks, one island
-North, between pairs       6.56         Power straps only (placement blockage)
-North row ends             3.28         Placement blockage
-South, between pairs       14.06        Placement blockage
-South row ends             14.06        Placement blockage
-South gap                  70.00        South pins, clock root, ``clk_rst``, ``axil_regs``
-Band (north to south)      66.00        Data flow from west to east
+Pin channel                9.97         Request and read registers of both banks, one island
+North, between pairs       10.56        Macro halos, no island
+North row ends             5.28         Macro halo, no island
+South, between pairs       20.06        No island
+South row ends             20.06        No island
+South gap                  70.06        South pins, clock root, ``clk_rst``, ``axil_regs``
+Band (north to south)      75.84        Data flow from west to east
 ========================== ============ =====================================================
 
-The north row has 260.64 um of pairs, which leaves 39.36 um, or 6.56 um for each
-of its six slots. The south row has 173.76 um of pairs and the 70 um gap, which
-leaves 56.24 um, or 14.06 um for each of its four spaces. The channels beside
-the backs of the macros and at the row ends carry no logic, because no pin faces
-them, and they are blocked so that no cell lands out of reach of a spare island.
+The north row has 260.64 um of pairs, which leaves 63.36 um, or 10.56 um for
+each of its six slots. The south row has 173.76 um of pairs and the 70 um gap,
+which leaves 80.24 um, or 20.06 um for each of its four spaces. The macros
+carry a placement halo of 2 um, and the standard-cell rows stop 1.08 um from
+them. No pin faces the spaces beside the macro backs and the row ends, and no
+island sits in them, so a cell placed there away from the band can be more than
+25 um from an island (section 7.7). No placement blockage holds them free yet.
 
 7.3 Placement of the units
 --------------------------
@@ -503,32 +750,37 @@ so four 64-bit buses reach the center instead of sixteen.
 7.4 Pins
 --------
 
-The west and east pins are kept to the band, where the edge FIFOs are, and
-alternate between M4 and M6. The south pins are kept to the south gap on M5,
-with ``core_clk`` at the middle, so that the AXI4-Lite, clock, reset and scan
-wires reach ``axil_regs`` and ``clk_rst`` without crossing a macro. The table
-below gives the pitch of each edge, over the whole edge and as placed.
+The west and east pins are kept to the band, where the edge FIFOs are, centered
+on its middle, and alternate between M4 and M6. The south pins are kept to the
+south gap on M5, with ``core_clk`` at the middle of the die, so that the
+AXI4-Lite, clock, reset and scan wires reach ``axil_regs`` and ``clk_rst``
+without crossing a macro. The table below gives the pitch of each edge, over
+the whole edge and as placed.
 
-======= ======== ====== ================== ============ ============ ======================
-Edge    Length   Pins   Pitch, whole edge  Span used    Pitch        Tracks per pin, layer
-======= ======== ====== ================== ============ ============ ======================
-West    150 um   204    0.735 um           58.5 um      0.288 um     12 on M4, 9 on M6
-East    150 um   196    0.765 um           56.2 um      0.288 um     12 on M4, 9 on M6
-South   300 um   127    2.36 um            60.5 um      0.480 um     10 on M5
-======= ======== ====== ================== ============ ============ ======================
+======= ========== ====== ================== ============ ============ ======================
+Edge    Length     Pins   Pitch, whole edge  Span used    Pitch        Tracks per pin, layer
+======= ========== ====== ================== ============ ============ ======================
+West    164.16 um  204    0.805 um           58.5 um      0.288 um     12 on M4, 9 on M6
+East    164.16 um  196    0.838 um           56.2 um      0.288 um     12 on M4, 9 on M6
+South   328.32 um  127    2.585 um           60.5 um      0.480 um     10 on M5
+======= ========== ====== ================== ============ ============ ======================
 
 Each layer of the west and east edges carries every second pin, at 0.576 um.
+The west and east spans fit the 75.84 um band, and the south span fits the
+70 um gap.
 
 7.5 Decision timing
 -------------------
 
 The decision must close in one cycle at SS with 30 ps uncertainty and 5% OCV,
 and its next-state path keeps 200 ps of setup slack in revision A0 for the
-revision A1 detour through a spare island. The farthest read registers (banks
-0, 1, 6 and 7) lie about 125 um east-west and 42 um north-south from the
-decision register, 167 um Manhattan, and the budget takes 190 um for the
-detours of the AND-OR chain and the buffers. Turning the south row so that its
-read pins face the band keeps the south banks within the same distance. The table below gives the budget.
+revision A1 detour through a spare island. The decision register sits at the
+middle of the band (164.2, 82.1 um). The farthest read registers of the north
+row (banks 0, 1, 6 and 7) lie about 135 um east-west and 47 um north-south from
+it, 182 um Manhattan. Those of the south row (banks 8, 9, 14 and 15) lie about
+120 um east-west and 71 um north-south, 191 um, because their read pins face
+the south edge. The budget takes 190 um for the AND-OR chain and its buffers,
+so the south read path uses the whole budget. The table below gives the budget.
 
 =========================================================== ==========
 Segment                                                     Budget
@@ -542,20 +794,35 @@ Margin                                                      100 ps
 Total                                                       1,000 ps
 =========================================================== ==========
 
-The SRAM read from edge 4 to edge 5 leaves 760 ps after the 240 ps of derated
+The SRAM read from edge 3 to edge 4 leaves 760 ps after the 240 ps of derated
 access for wire and setup, plus the 50 to 100 ps gained by the early macro
-clock. Only a typical view of the macro exists, so timing carries a 10% derate
-on it, and every figure that depends on it is an estimate. The port budgets are
-given in ``doc/interface.rst``, section 1. SLVT cells are at most 25% of all
-cells.
+clock. Only a typical view of the macro exists, so every figure that depends on
+it is an estimate. The port budgets are given in ``doc/interface.rst``, section
+1. SLVT cells are at most 25% of all cells, and the flow uses LVT cells first,
+then RVT, then SLVT.
 
 7.6 Power grid
 --------------
 
 The rails are M1 and M2 follow-pins. M5 and M6 straps run over the whole core,
-and the M5 straps cross each macro's M4 rails. M7 and M8 straps at a coarse
+and M5 straps over each macro cross its M4 rails. M7 and M8 straps at a coarse
 pitch join them, and the M8 straps are the block's supply pins, where the chip
-grid lands from above. Signals stay on M2 to M7.
+grid lands from above. Signals are routed up to M7. The straps are given in the
+table below.
+
+================= ========== ========== ========== ===========================================
+Layer             Width      Pitch      Offset     Role
+================= ========== ========== ========== ===========================================
+M1, M2            0.018 um   0.54 um    0          Follow-pins on every row
+M5                0.12 um    5.4 um     0.3 um     Core straps
+M6                0.288 um   5.4 um     0.513 um   Core straps
+M7                0.544 um   21.6 um    2.0 um     Join to M8
+M8                1.6 um     21.6 um    4.0 um     Block supply pins
+M5 over SRAMs     0.12 um    2.7 um     1.0 um     Cross the SRAM's M4 rails, join M6
+================= ========== ========== ========== ===========================================
+
+The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um, because the default via
+array puts cuts 34 nm apart, under the rule deck's 45 nm.
 
 The drops of the block grid and the chip grid add, so the specification's limit
 of 3% is divided between them. The table below gives the budget at the typical
@@ -579,19 +846,16 @@ sign-off is held to the 3% limit and reported against 1.5%.
 7.7 Spare cells
 ---------------
 
-The spare pool is 3% of the standard-cell area, about 290 um2, in 39 islands of
-about 7.4 um2. No cell may be more than 25 um from the nearest island, and the
-placed design is checked for it, by the straight-line distance from each cell's
-center to the nearest island. The flow places the islands after global
-placement, with their inputs tied low. The islands are placed as follows:
+The flow places the spare islands after global placement, with their inputs
+tied low, and the detailed placement legalizes them. No cell may be more than
+25 um from the nearest island. The islands are placed as follows:
 
-* two rows of twelve along the band, 15 um above and below its center line and
-  about 25.8 um apart along each row (a cell at the band edge is at most 22 um
-  from one),
-* one in each of the ten pin channels, at mid height (at most 21.6 um),
+* three rows along the band, at its center line and 35 um above and below it,
+  each of 25 islands about 13 um apart, from 4 um inside each core edge,
+* one in each of the ten pin channels, at mid height,
 * four in the south gap, 17.5 um each side of the center at a quarter and three
-  quarters of its height (at most 20.4 um),
-* one beside ``cmd_pipe``.
+  quarters of its height,
+* one beside ``cmd_pipe``, at the mean position of its cells.
 
 The contents of one island are given in the table below. ASAP7 has no 2:1 mux
 cell, so a select is built from an AO22 and an inverter. The four islands in the
@@ -616,11 +880,14 @@ Cell                        Count   Area (um2)
 Total                       54      7.36
 =========================== ======= ===========
 
-The pool is 39 x 7.36 um2 and eight ``ctrl_clk`` flops, 290 um2 or 3.2% of the
-estimated standard-cell area. The spare flops sit on clock leaves and in the
-scan chains. If the trial synthesis moves the standard-cell area, the island
-count stays at 39 for reach, and the gate count of each island is scaled to keep
-3%.
+The spare flops sit on clock leaves and are to join the scan chains. The band
+rows were set for a band of about 106 um. In the 75.84 um band they give 75
+islands, and the pool is 90 islands, about 662 um2 or 5.3% of 12,500 um2,
+against the specification's 3%. Two band rows of 18 islands, 19 um either side
+of the center line, keep every band cell within 22 um of an island and bring
+the pool to 51 islands, about 375 um2 (3.0%). Cells in the spaces beside the macro backs
+(section 7.2) would lie up to about 30 um from the nearest island, so those
+spaces must stay free of logic.
 
 8 Revision A1 readiness
 =======================
@@ -629,13 +896,20 @@ Revision A1 is a metal-only respin with two changes. A live command whose
 completion carries path-related status (status code type 3) is reissued instead
 of retired, when a healthy alternate path exists and the attempt limit allows,
 and the path is marked down. A sticky, write-one-to-clear late-completion flag
-is set when a response arrives for a command already retired or cancelled. Both changes together stay within 30 gates taken from the
-spare pool. No cell is added or moved, every layer through M1 matches A0, and
-the A1 database is proven equal to the A1 RTL. The change is a script on the
-routed A0 database, with the RTL change as a patch in ``eco/``. Running the flow
-again on the changed netlist is not an option, because a placer given a
-slightly changed netlist can return a very different placement (Stable
-Multiway Circuit Partitioning for ECO, Introduction).
+is set when a response arrives for a command already retired or cancelled. Both
+changes together stay within 30 gates taken from the spare pool. No cell is
+added or moved, every layer through M1 matches A0, and the A1 database is
+proven equal to the A1 RTL. The change is a script on the routed A0 database,
+with the RTL change as a patch in ``eco/``. Running the flow again on the
+changed netlist is not an option, because a placer given a slightly changed
+netlist can return a very different placement (Stable Multiway Circuit
+Partitioning for ECO, Introduction).
+
+The protocol model fixed the A1 rule (section 9.1, F2). A type-3 response
+reissues the command only when the responding path holds the last copy of a
+live entry. Otherwise it marks the path down and clears that path's copy bit,
+and a type-3 response for an entry that is already expired only marks the path
+down.
 
 Revision A0 already carries what the change needs. The table below lists it.
 
@@ -646,18 +920,19 @@ Status code type in the decision register           The type-3 condition
 Type-3 counter per path (``TYPE3_COUNT``)           Path-related status seen in the field
 ``alternate path available``, every operation       The condition, without new logic on the slow path
 ``attempt limit reached``, every operation          The condition
+Hand-off credit taken by every completion           The hand-off of a type-3 response
 Hand-off and health clear at expiry                 The reissue of a type-3 response
 Timer delete at retirement                          Removing the old reference of a type-3 reissue
 Slot check on every expiry                          Rejecting a stale expiry after a type-3 reissue
-Status register flop at bit 1                       The late flag, with a read term in front of it
+``STATUS`` bit 1, read as 0                         The late flag, with a read term in front of the
+                                                    slave's read-data flop of bit 1
 200 ps setup slack on the next-state path           The detour through a spare island
 Spare island beside ``cmd_pipe``                    The next-state select (AO22 and inverter)
 =================================================== =====================================================
 
 A1 adds the condition, the next-state select, the hand-off, the health-bit
 clear, a term on the timer delete so that the old reference goes, and the flag
-with its set, clear and read term, about 25 gates in all. A type-3 completion
-for an entry that is already expired only marks the path down. Revision A1 is
+with its set, clear and read term, about 25 gates in all. Revision A1 is
 signed off with ``signoff/mpce_a1.toml``, which includes the same limits, and a
 layer comparison shows that A1 changes only V1 and above.
 
@@ -667,26 +942,27 @@ layer comparison shows that A1 changes only V1 and above.
 9.1 Models
 ----------
 
-The ordering and replay rules are the block's main job, so two Murphi models are
-checked before ``cmd_pipe`` is written. ``make model`` runs both with Rumur,
-outside CI. Both carry the A1 rule as a switch, and each counterexample becomes
-a bench test.
+The ordering and replay rules are the block's main job, so two Murphi models were
+checked before ``cmd_pipe`` was written. ``make model`` runs both with Rumur,
+outside CI, each with the A1 rule off and on, with four threads. Every run
+finishes well inside five minutes and prints one verdict.
 
 =========================== ======================================================================
 Model                       Scope
 =========================== ======================================================================
-``model/command_life.m``    The messages of one command's life across two paths: intake, copies,
-                            completions, cancels, expiry, reissue, give-up and reuse of the index.
-                            A message that a state does not expect is an error.
-``model/decision_pipe.m``   The decision pipeline cycle by cycle, with two commands on one bank,
-                            the write queue, the forwarding window and only the stated stalls.
+``model/command_life.m``    The messages of one command index across two paths, reused by three
+                            commands with a one-bit generation: intake, copies, completions,
+                            cancels, expiry, reissue, give-up and reuse. A message that a state
+                            does not expect is an error.
+``model/decision_pipe.m``   The decision pipeline cycle by cycle, with two entries on one bank and
+                            one on another, write queues of two, the forwarding window of four
+                            cycles and only the stated stalls, against a golden entry table.
 =========================== ======================================================================
 
 The models check that each command retires exactly once, that the host sees the
 data of a valid response, that retirements keep completion order, and that no
-state deadlocks. A model that runs past five minutes is cut down. What each one
-leaves out is given in the table below, with the rules of the environment that
-it assumes.
+state deadlocks. What each one leaves out is given in the table below, with the
+rules of the environment that it assumes.
 
 =========================== =====================================================================
 Model                       Left out and assumed
@@ -694,10 +970,11 @@ Model                       Left out and assumed
 ``model/command_life.m``    One index only, so retirement order is checked among the commands
                             of that index. No tick, spill or lap (a deadline is any later
                             point). No ``TYPE3_COUNT``, late flag or ``PATH_ENABLE``, and no
-                            back-pressure beyond its queue sizes. It assumes that an index is
-                            not reused into a generation while anything of the command that
-                            last used it still exists, and that a new filing never lands in a
-                            slot whose expiries are still queued.
+                            back-pressure beyond its queue sizes. It assumes that the host sends
+                            a command to its path only after ``hq_cmd`` has taken it, that an
+                            index is not reused into a generation while anything of the command
+                            that last used it still exists (F4), and that a new filing never
+                            lands in a slot whose expiries are still queued (F3).
 ``model/decision_pipe.m``   No paths, copies or host tags, and an alternate path is always
                             available to A1. Output credits are always available. One timer
                             reference per entry, deleted at the decision, and no memory clear.
@@ -706,47 +983,87 @@ Model                       Left out and assumed
                             the slot of a queued expiry of the same entry.
 =========================== =====================================================================
 
+The models found the faults and forced the decisions in the table below. Each
+is a row of ``doc/design_review.rst`` with its covering test.
+
+===== ================================================================ ====================================================
+ID    Finding                                                          Change
+===== ================================================================ ====================================================
+F1    A reissue could go to a path that still holds a copy, which      The hand-off mask is ``allowed & ~copies``, and
+      then answers twice for one command.                              ``alternate path available`` excludes copy holders.
+F2    In A1, a type-3 response from an older copy starts a second      A1 reissues only when the responding path holds the
+      failover while a reissue is live.                                last copy. Otherwise it marks the path down and
+                                                                       clears the path's copy bit.
+F3    In A1, an expiry still queued when a new filing can target       The age rule of the arbiter (section 3.2) decides
+      its scanned slot (24 ticks after the scan, 1,024 slots less      every expiry within 18 eligible cycles, far inside
+      the longest timeout) passes the slot check of a command          24 ticks.
+      reissued into that slot and expires it early.
+F4    A response, copy, reissue or timer delete that outlives the      Stated as an assumption. No message of a command may
+      reuses of its index that its generation bits tell apart is       outlive 15 reuses of its index, and no timer
+      taken for a newer command.                                       reference or expiry 3 reuses (generation bits 1:0).
+===== ================================================================ ====================================================
 
 9.2 Testbench
 -------------
 
 The self-checking testbench is written from this specification and
 ``doc/interface.rst`` by an engineer other than the RTL author. It drives the
-ports only. Its runs are listed in the table below.
+ports only, checks every output against a reference model, and checks at every
+drain that ``REF_COUNT`` returns to 0 and that ``TYPE3_COUNT`` matches. Every
+expiry is checked against its timeout, so no run lets a command expire early.
+Each run is selected with ``+test=NAME`` and runs with seeds 1 to 8. The runs
+and their named scenarios are listed in the table below.
 
-================ ==================================================================================
-Run              Checks
-================ ==================================================================================
-``workload``     One command and one completion every two cycles with expiries and reissues,
-                 one common timeout. Prints ``FIGURE commands_per_kcycle`` and
-                 ``FIGURE completions_per_kcycle`` (at least 500 each) and gives the activity
-                 for power.
-``races``        Completion, expiry, reissue and cancel of one command in consecutive cycles in
-                 every order, duplicate and late responses, reuse of an index.
-``failover``     Round-robin choice, health and enable, failover to the attempt limit, give-up
-                 with no healthy path, error completions.
-``onebank``      Every command and completion on one bank at full rate.
-``wheel``        Spill, lap filing, 4,096 references, the longest timeout during an expiry burst,
-                 scanner lag and tick hold, ``REF_COUNT`` back to zero.
-``backpressure`` ``hq_ret_ready`` and ``xp_req_ready`` held low at random and for long periods.
-``regs``         Every register, write strobes, clamps, unmapped addresses, AW and AR together.
-``resets``       Each reset alone and together, at minimum length, from a random start, in
-                 mid-traffic, in each cycle of a transfer between clocks, and an access in the
-                 first cycle after each reset ends.
-================ ==================================================================================
+================ ===================================== ==========================================================
+Run              Scenarios                             Checks
+================ ===================================== ==========================================================
+``workload``                                           One command and one completion offered every two cycles
+                                                       with expiries, reissues, late and duplicate responses,
+                                                       one common timeout. Prints ``FIGURE commands_per_kcycle``
+                                                       and ``FIGURE completions_per_kcycle`` (at least 500
+                                                       each) over 16,000 cycles and gives the activity for
+                                                       power.
+``races``        ``generation_reuse``                  Completion, expiry, reissue and cancel of one command in
+                                                       neighbouring cycles at attempt limits 0, 1 and 3,
+                                                       responses on paths without a copy, duplicates, 20
+                                                       reuses of one index with stale responses, never-used
+                                                       indices.
+``failover``     ``copy_holder_failover``,             Failover to the attempt limit, round-robin choice with
+                 ``expiry_beside_full_completions``    health and enable, give-up with no usable path, a
+                                                       response just after its expiry, expiries beside
+                                                       completions at one per cycle.
+``onebank``      ``early_completion``,                 Completions 1 to 12 cycles after their intake, every
+                 ``early_completion_one_bank``         command on one bank.
+``wheel``        ``scanner_hold``, ``lap_burst``       Reissues held at the decision with reservations, a
+                                                       burst on the longest timeout, spill at eight filings a
+                                                       tick, 4,096 references, ``SCAN_LAG`` back to 0.
+``backpressure`` ``dead_path_backpressure``            ``hq_ret_ready`` and ``xp_req_ready`` low at random and
+                                                       for long periods, 400 expiries with ``xp_req_ready`` low.
+``regs``                                               Defaults, clamps, write strobes, read-only and unmapped
+                                                       addresses, a write and a read together, ``NOW`` rate,
+                                                       counters under traffic.
+``resets``                                             Each reset alone and both together at minimum length, in
+                                                       mid-traffic, with garbage at the inputs, in each cycle of
+                                                       an AXI4-Lite transfer, and an access in the first cycle
+                                                       after each reset ends.
+================ ===================================== ==========================================================
 
-The run names may still change. RTL assertions in ``cmd_pipe`` check that
-exactly one read register drives the reduction at each decision.
+RTL assertions check that exactly one read register drives the reduction at each
+decision, that a bank takes one write a cycle and never into a full queue, and
+that no slot count, timer queue or macro queue overflows.
 
 9.3 Other checks
 ----------------
 
 The four-state check in ``tests/xcheck`` simulates the block in Icarus from an
-unknown state and fails if any control output is unknown after reset. A scan
-shift simulation passes a pattern through every chain. The floorplan check
-(``make floorplan-check``) runs in CI on the placed design and holds it to
-utilization, keep-outs, pin sides, macro orientation, chains, routing layers,
-the spare area share and the 25 um island reach. ``signoff`` judges the rest: the bench on RTL and netlists,
-coverage, mutants, equivalence, crossings, timing in every mode, layout, power,
-IR drop, DRC and LVS. The placed and routed timing of the next-state path is
-reported against the 200 ps reserve.
+unknown state, for both power-up orders, and fails if any control output is
+unknown after reset. A scan shift simulation is to pass a pattern through every
+chain once the chains are stitched. The floorplan check (``make
+floorplan-check``) runs in CI on the placed design and holds it to utilization,
+keep-outs, pin sides, macro rows and orientation, macro pins on tracks, scan
+flops and routing layers. It reports the spare area share but does not yet hold
+it, and the 25 um island reach is not yet checked by a script. ``signoff``
+judges the rest: the bench on RTL and netlists, coverage, mutants, equivalence,
+crossings, timing in every mode, layout, power, IR drop, DRC and LVS. The placed
+and routed timing of the next-state path is reported against the 200 ps
+reserve.
