@@ -25,7 +25,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 # ---- stages ----------------------------------------------------------
 
 .PHONY: synth floorplan place cts route final early floorplan-check clean \
-        bench mutants xcheck model ci
+        bench mutants xcheck model ci picture
 
 synth:
 	$(ORFS) synth
@@ -56,6 +56,12 @@ floorplan-check: place
 	    tests/floorplan/check_floorplan.tcl \
 	    2>&1 | tee $(BUILD)/floorplan_check.log
 	@grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/floorplan_check.log
+
+# Layout picture of the placed design, for runs/ and the README.
+picture: place
+	MPCE_ODB=$(RESULTS)/3_place.odb MPCE_DEF=$(BUILD)/3_place.def \
+	    openroad -no_init -no_splash -exit flow/write_def.tcl
+	python3 flow/layout_png.py $(BUILD)/3_place.def $(BUILD)/3_place.png
 
 # ---- verification ----------------------------------------------------
 

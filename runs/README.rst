@@ -1,0 +1,33 @@
+========================
+Implementation run table
+========================
+
+Each row is one flow run that decided something. Timing is at the slow
+corner (SS, 0.63 V, 100 C) in functional mode (``scan_en`` held at 0), with
+the specification's 30 ps setup uncertainty and 5% OCV derates (10% on the
+typical-only SRAM view), ideal clocks and placement-estimated parasitics.
+Figures resting on the SRAM's typical-only model are estimates. Runs stop
+after placement, so hold, overflow and DRC columns are not yet measured.
+
+The table below lists the runs, newest last.
+
+===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
+Run   Commit    Stage       Synth      Placed    WNS (ps)     TNS (ps)  Hold     Ovfl   DRC    Core, utilization
+                            cells      cells
+===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
+p0    (a)       global pl.  150,018    156,777   -349.8       -227,978  n/m      n/m    n/m    359.9 x 190.1, 53.3%
+p1    a8db18f   placement   84,579     98,105    -584.2       -126,814  n/m      n/m    n/m    324.0 x 159.8, 55%
+p2    7aa9233   placement   75,801     80,837    -5.9         -28.0     n/m      n/m    n/m    324.0 x 159.8, 53%
+===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
+
+(a) Working tree of the first full RTL, before commit 702f3cd; not
+reproducible from a commit. n/m: not measured at this stage.
+
+Records
+=======
+
+- ``p0-first-placement.rst``: first synthesis and placement of the full RTL.
+- ``p1-clock-gating.rst``: clock gating in synthesis and FIFO_DEPTH 4.
+- ``p2-two-port-filing.rst``: timer wheel with two intake ports; timing
+  within 6 ps of the period at placement (``p2/report_place.txt``,
+  ``p2/layout.png``).
