@@ -117,7 +117,7 @@ module xcheck_tb;
       axi_responses++;
   end
 
-  // ---- core_clk helpers ------------------------------------------------
+  // ---- core_clk tasks --------------------------------------------------
 
   // Inputs change 100 ps after an edge. Outputs are sampled in the middle
   // of the cycle, which is the value the next edge takes.
