@@ -27,6 +27,9 @@ module mpce_tb;
   localparam int SYNC_CYCLES    = 4;
   localparam int CTRL_SYNC_EDGES = 5;
   localparam int AXI_CORE_SYNC   = 6;
+  localparam int AXI_CORE_RELEASE = 5;
+  localparam int BOTH_STOP_CYCLES = 4;
+  localparam int SWEEP_MARGIN     = 2;
   localparam int CLEAR_CYCLES   = 256;
 
   // ---- clock and run options ---------------------------------------
@@ -183,6 +186,7 @@ module mpce_tb;
   int        core_high;
   int        ctrl_low_edges;
   int        both_low_recent;
+  int        both_low_count;
   bit        garbage_inputs;
   bit        prev_phase;
   bit        prev_ret_valid;
@@ -232,7 +236,7 @@ module mpce_tb;
   bit [9:0]  shadow_timeout[8];
 
   // ======================================================================
-  // Helpers
+  // Tasks and functions
   // ======================================================================
 
   function automatic bit chance(int permille);
@@ -461,12 +465,17 @@ module mpce_tb;
     end
     if (!core_rst_n && !ctrl_rst_n) both_low_recent = 8;
     else if (both_low_recent > 0) both_low_recent--;
+    both_low_count = (!core_rst_n && !ctrl_rst_n) ? both_low_count + 1 : 0;
     core_in_reset = core_low >= SYNC_CYCLES;
 
     cmd_fire = hq_cmd_valid && hq_cmd_ready;
     cpl_fire = xp_cpl_valid && xp_cpl_ready;
     ret_fire = hq_ret_valid && hq_ret_ready;
     req_fire = xp_req_valid && xp_req_ready;
+
+    // divider stopped while both resets are held, power-up included
+    if (both_low_count > BOTH_STOP_CYCLES && ctrl_clk_phase)
+      model.fail(cycle, $sformatf("ctrl_clk_phase 1 after %0d cycles with both resets low", both_low_count));
 
     if (checking) begin
       // scan chains are not stitched yet
@@ -483,6 +492,11 @@ module mpce_tb;
         if (hq_ret_valid) model.fail(cycle, "hq_ret_valid high during core reset or memory clear");
         if (xp_req_valid) model.fail(cycle, "xp_req_valid high during core reset or memory clear");
       end
+      // The register file leaves reset two cycles after the core domain, and the
+      // slave raises a ready only at the ctrl_clk edge after that.
+      if (core_rst_n && core_high > 0 && core_high <= AXI_CORE_RELEASE && core_high < cycle
+          && (axi_awready || axi_wready || axi_arready))
+        model.fail(cycle, $sformatf("AXI ready high in core cycle %0d after a core reset", core_high));
       if (core_low >= AXI_CORE_SYNC && (axi_awready || axi_wready || axi_arready))
         model.fail(cycle, $sformatf("AXI ready high in core cycle %0d of a core reset (awready %0d wready %0d arready %0d)",
                                     core_low, axi_awready, axi_wready, axi_arready));
@@ -737,7 +751,7 @@ module mpce_tb;
   always @(posedge core_clk) step();
 
   // ======================================================================
-  // Sequence helpers
+  // Sequence tasks
   // ======================================================================
 
   task automatic cycles(int n);
@@ -935,7 +949,9 @@ module mpce_tb;
     while (host_directed.size() > 0 || hq_cmd_valid) @(posedge core_clk);
   endtask
 
-  // ---- scenario helpers ----------------------------------------------
+  // ---- scenario tasks ------------------------------------------------
+
+  string scenario_note;
 
   function automatic void scenario(string name, bit ok, string detail);
     $display("SCENARIO %s %s %s", name, ok ? "PASS" : "FAIL", detail);
@@ -1159,7 +1175,7 @@ module mpce_tb;
   endtask
 
   // ---- S2: completion a few cycles after its intake -----------------
-  task automatic scenario_early_completion(string name, int bank);
+  task automatic scenario_early_completion(string name, int bank, bit fast_reuse = 0);
     bit ok;
     string why;
     string seen;
@@ -1173,18 +1189,26 @@ module mpce_tb;
     for (int k = 1; k <= 12; k++) begin
       longint limit;
       clear_logs();
-      // cid 1002 first, then the following generations of index 2
+      // the following generations of the reserved index
       timed_offset = k;
-      timed_cid = {generation[2] + 4'd1, 12'd2};
+      timed_cid = {generation[reserved_index] + 4'd1, 12'(reserved_index)};
       timed_word = {5'b0, 3'(k % 8), make_cqe(16'(timed_cid))};
       timed_due = -1;
       timed_cmd_cycle = -1;
       timed_cpl_cycle = -1;
       timed_active = 1;
-      directed_command(2, 8'hFF, 3'(k % 8));
+      directed_command(reserved_index, 8'hFF, 3'(k % 8));
       limit = cycle + 3000;
       while (timed_active && cycle < limit) @(posedge core_clk);
-      cycles(80);
+      if (fast_reuse) begin
+        // next generation straight after the retirement, while the write-back may still be queued
+        limit = cycle + 80;
+        while (model.by_cid.exists(int'(timed_cid)) && model.tag_in_use(model.commands[model.by_cid[int'(timed_cid)]].tag)
+               && cycle < limit) @(posedge core_clk);
+        cycles(2);
+      end else begin
+        cycles(80);
+      end
       cid = 16'(timed_cid);
       tag = 0;
       foreach (cmd_log[i]) if (cmd_log[i].data[15:0] == cid) tag = cmd_log[i].data[31:16];
@@ -1197,9 +1221,9 @@ module mpce_tb;
         ok = 0;
         why = $sformatf("k %0d: cid %04h accepted at cycle %0d, completion at cycle %0d, %0d retirements, expected 1",
                         k, cid, timed_cmd_cycle, timed_cpl_cycle, retires);
-      end else if (ok && count_req(12'd2, timed_cmd_cycle - 1) != 0) begin
+      end else if (ok && count_req(12'(reserved_index), timed_cmd_cycle - 1) != 0) begin
         ok = 0;
-        foreach (req_log[i]) if (req_log[i].data[11:0] == 12'd2) why = $sformatf("%016h", req_log[i].data[63:0]);
+        foreach (req_log[i]) if (req_log[i].data[11:0] == 12'(reserved_index)) why = $sformatf("%016h", req_log[i].data[63:0]);
         why = $sformatf("k %0d: cid %04h accepted at cycle %0d, completion at cycle %0d, request %s, expected none",
                         k, cid, timed_cmd_cycle, timed_cpl_cycle, why);
       end
@@ -1536,6 +1560,20 @@ module mpce_tb;
     scenario_early_completion("early_completion_one_bank", 2);
     drain("early completion on one bank");
 
+    // the same on bank 15, the last queue of the bank array
+    reserved_index = 15;
+    traffic_defaults();
+    host_bank = 15;
+    rt_min = 10;
+    rt_max = 60;
+    host_gap = 3;
+    host_on = 1;
+    cycles(300);
+    scenario_early_completion("early_completion_bank_15", 15);
+    scenario_early_completion("early_reuse_bank_15", 15, 1);
+    drain("early completion on bank 15");
+    reserved_index = 2;
+
     configure(16, 3, 8'hFF, 30);
     traffic_defaults();
     host_bank = $urandom_range(15, 0);
@@ -1558,7 +1596,15 @@ module mpce_tb;
   endtask
 
   // ---- scanner hold at an unfiled reservation ------------------------
-  task automatic scenario_scanner_hold();
+  // Wait until NOW modulo 32 lies in [low, high]
+  task automatic wait_now_window(int low, int high);
+    bit [31:0] value;
+    longint limit;
+    limit = cycle + 2000;
+    do reg_read(ADDR_NOW, value); while ((value % 32 < low || value % 32 > high) && cycle < limit);
+  endtask
+
+  task automatic scenario_scanner_hold(string name, int now_low, int now_high);
     longint limit;
     longint worst;
     longint hold_start;
@@ -1574,6 +1620,7 @@ module mpce_tb;
     clear_logs();
     ok = 1;
     why = "";
+    if (now_low >= 0) wait_now_window(now_low, now_high);
 
     // 24 one-tick commands fill the request queue, so later reissues wait at the decision with reservations
     req_hold_low = 1;
@@ -1615,7 +1662,7 @@ module mpce_tb;
       ok = 0;
       why = $sformatf("only %0d reissues to measure", measured);
     end
-    scenario("scanner_hold", ok, ok ? $sformatf("xp_req_ready low %0d cycles, %0d reissues, latest expiry %0d cycles after its reissue",
+    scenario(name, ok, ok ? $sformatf("xp_req_ready low %0d cycles, %0d reissues, latest expiry %0d cycles after its reissue",
                                                 hold_end - hold_start, measured, worst)
                                     : why);
     log_on = 0;
@@ -1693,13 +1740,136 @@ module mpce_tb;
     drain("lap burst");
   endtask
 
+  // ---- one filing per deadline slot over a whole lap -----------------
+  // The first lap files four commands a tick, exactly filling every slot.
+  // The second files one every 17 cycles, so each slot takes a lone filing
+  // at a tick phase that moves by one cycle per command. With free lanes
+  // nothing spills, so every expiry falls within one tick of the others.
+  task automatic scenario_slot_sweep();
+    localparam int TIMEOUT_TICKS = 2;
+    localparam int SWEEP = 964;
+    longint limit;
+    longint earliest;
+    longint latest;
+    int measured;
+    bit ok;
+    string why;
+
+    configure(16, 0, 8'hFF, TIMEOUT_TICKS);
+    traffic_defaults();
+    dead_paths = 8'hFF;
+    model.late_bound = 16 + 32;
+    log_on = 1;
+    ok = 1;
+    why = "";
+    for (int i = 0; i < 4 * 1028; i++) begin
+      directed_command(-1, 8'hFF, 3'($urandom_range(7, 0)));
+      cycles(4);
+    end
+    clear_logs();
+    for (int i = 0; i < SWEEP; i++) begin
+      directed_command(-1, 8'hFF, 3'($urandom_range(7, 0)));
+      cycles(17);
+    end
+    limit = cycle + 2000;
+    while (model.live_count() != 0 && cycle < limit) cycles(16);
+
+    earliest = -1;
+    latest = 0;
+    measured = 0;
+    foreach (cmd_log[i]) begin
+      int end_at;
+      longint late;
+      end_at = find_ret(cmd_log[i].data[31:16], cmd_log[i].cycle);
+      if (end_at < 0) begin
+        if (ok) why = $sformatf("cid %04h accepted at cycle %0d never expired", cmd_log[i].data[15:0], cmd_log[i].cycle);
+        ok = 0;
+        continue;
+      end
+      late = ret_log[end_at].cycle - cmd_log[i].cycle - TIMEOUT_TICKS * 16;
+      measured++;
+      if (earliest < 0 || late < earliest) earliest = late;
+      if (late > latest) latest = late;
+    end
+    if (ok && measured < SWEEP - 4) begin
+      ok = 0;
+      why = $sformatf("only %0d of %0d expiries measured", measured, SWEEP);
+    end
+    if (ok && latest - earliest > 16 + SWEEP_MARGIN) begin
+      ok = 0;
+      why = $sformatf("expiries %0d to %0d cycles past the timeout, more than a tick apart", earliest, latest);
+    end
+    scenario("slot_sweep", ok, ok ? $sformatf("%0d lone filings, expiries %0d to %0d cycles past the timeout", measured, earliest, latest)
+                               : why);
+    log_on = 0;
+    dead_paths = 0;
+    model.late_bound = -1;
+    reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    drain("slot sweep");
+  endtask
+
+  // ---- a slot that loses a reference and is filled again ---------------
+  // Three filings at the top slot of the wheel, one deleted by its
+  // completion, then three more. Two of those fit and the third spills,
+  // so every command expires.
+  task automatic scenario_slot_refill();
+    localparam int SLOT = 1022;
+    bit [31:0] value;
+    longint limit;
+    bit [15:0] cid;
+    bit [15:0] tag;
+    longint at;
+    int timeout_ticks;
+
+    configure(16, 0, 8'hFF, 100);
+    traffic_defaults();
+    xp_auto = 0;
+    log_on = 1;
+    clear_logs();
+    limit = cycle + 20000;
+    do reg_read(ADDR_NOW, value); while ((value < SLOT - 30 || value > SLOT - 12) && cycle < limit);
+
+    // hold NOW while the deadlines are set and filed
+    reg_write(ADDR_TICK, 400);
+    reg_read(ADDR_NOW, value);
+    timeout_ticks = SLOT - int'(value);
+    reg_write(ADDR_TIMEOUT, timeout_ticks);
+    directed_one(-1, 8'h01, 3'd0, at, cid, tag);
+    directed_command(-1, 8'h01, 3'd0);
+    directed_command(-1, 8'h01, 3'd0);
+    wait_directed_sent();
+    cycles(20);
+    send_cpl(cid, 3'd0);
+    wait_live(2, 200);
+    cycles(20);
+    for (int i = 0; i < 3; i++) directed_command(-1, 8'h01, 3'd0);
+    wait_directed_sent();
+    reg_read(ADDR_NOW, value);
+    scenario_note = $sformatf("NOW %0d, timeout %0d ticks", value, timeout_ticks);
+    // The tick shortens under these commands, so their expiry time is not modelled.
+    foreach (model.by_tag[t]) model.commands[model.by_tag[t]].filing_cycle = -1;
+    reg_write(ADDR_TICK, 16);
+    limit = cycle + 1000 + 32 * timeout_ticks;
+    while (model.live_count() != 0 && cycle < limit) cycles(16);
+    scenario("slot_refill", model.live_count() == 0 && value + timeout_ticks == SLOT,
+             $sformatf("%s, %0d commands outstanding after the deadline", scenario_note, model.live_count()));
+    log_on = 0;
+    reg_write(ADDR_TIMEOUT, 100);
+    reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    drain("slot refill");
+  endtask
+
   task automatic test_wheel();
     bit [31:0] value;
     bit [31:0] peak;
     longint limit;
 
-    scenario_scanner_hold();
+    scenario_scanner_hold("scanner_hold", -1, -1);
+    // reservations held in slots with bit 4 set
+    scenario_scanner_hold("scanner_hold_upper", 13, 14);
     scenario_lap_burst();
+    scenario_slot_sweep();
+    scenario_slot_refill();
 
     // spilled slots: eight filings a tick into four-lane slots, all expiring
     configure(16, 3, 8'hFF, 8);
@@ -2098,6 +2268,7 @@ module mpce_tb;
       configure(16, 3, 8'hFF, 25);
       traffic_defaults();
       drop_permille = 40;
+      duplicate_permille = 300;
       ret_ready_percent = $urandom_range(100, 30);
       req_ready_percent = $urandom_range(100, 30);
       host_on = 1;
@@ -2158,6 +2329,7 @@ module mpce_tb;
     core_high = 0;
     ctrl_low_edges = 0;
     both_low_recent = 8;
+    both_low_count = 0;
     garbage_inputs = 0;
     prev_phase = 0;
     prev_ret_valid = 0;

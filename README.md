@@ -37,7 +37,7 @@ typical-only model, so they are estimates.
 | Static IR drop per rail | <= 3% (grid designed to 1.5%) | not measured | |
 | Spare cells | about 3% of cell area, <= 25 um reach | placed; share and reach not yet measured by the check | |
 | Line and branch coverage | >= 90% | 100% lines, 99.8% branches | signoff, 7aa9233 |
-| Mutants caught | 26 of 30, 14 of 20 control | 21 of 30, 13 of 20 (open) | signoff, 7aa9233 |
+| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30 (open), 15 of 20 | signoff, 7aa9233 RTL, `runs/mutants.rst` |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
 lines, the diagnosis and the before-and-after figures.
