@@ -60,6 +60,9 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY        = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 
+# Repair buffers get no supply pins until the final report connects them.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+
 # ---- timing repair ---------------------------------------------------
 
 export HOLD_SLACK_MARGIN  = 20

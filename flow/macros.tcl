@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# macros.tcl : SRAM rows and pin channels
+# macros.tcl : SRAM rows, pin channels and blockages
 # ----------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -87,4 +87,64 @@ foreach pair $pairs {
 
 foreach inst [dict values $srams] {
     $inst setPlacementStatus FIRM
+}
+
+# ---- blockages -------------------------------------------------------
+
+# The spaces between the backs of two pairs face no pin and hold no spare
+# island, so a cell placed there could lie more than 25 um from one. Each
+# gets a hard placement blockage. A space that block pins face (the south
+# gap) stays open, as do the pin channels between facing macros.
+proc faces_pins {x0 x1 edge} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {$x < $x0 || $x > $x1} continue
+            if {($edge eq "south" && [$box yMax] <= [$core yMin])
+                || ($edge eq "north" && [$box yMin] >= [$core yMax])} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# The rows will stop a halo short of each macro, rounded inward to a site,
+# and the tap cell step puts a tap at both ends of each row. A tap inside
+# a hard blockage fails the placement check, so the blockage spans only
+# the sites between the two taps.
+set row        [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_x0     [lindex [$row getOrigin] 0]
+set row_halo   [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set tap_width  [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
+
+set core_mid_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach edge {north south} {
+    set row_macros {}
+    foreach inst [dict values $srams] {
+        set box [$inst getBBox]
+        if {($edge eq "north") == ([$box yMin] > $core_mid_y)} {
+            lappend row_macros [list [$box xMin] $inst]
+        }
+    }
+    set row_macros [lmap item [lsort -integer -index 0 $row_macros] {lindex $item 1}]
+    foreach west [lrange $row_macros 0 end-1] east [lrange $row_macros 1 end] {
+        if {[$west getOrient] ne "R0" || [$east getOrient] ne "MY"} continue
+        set x0 [[$west getBBox] xMax]
+        set x1 [[$east getBBox] xMin]
+        if {[faces_pins $x0 $x1 $edge]} continue
+        set sites_west [expr {int(ceil(($x0 + $row_halo - $row_x0) / double($site_width)))}]
+        set sites_east [expr {int(floor(($x1 - $row_halo - $row_x0) / double($site_width)))}]
+        set block_x0 [expr {$row_x0 + $sites_west * $site_width + $tap_width}]
+        set block_x1 [expr {$row_x0 + $sites_east * $site_width - $tap_width}]
+        set y0 [expr {min([[$west getBBox] yMin], [[$east getBBox] yMin])}]
+        set y1 [expr {max([[$west getBBox] yMax], [[$east getBBox] yMax])}]
+        odb::dbBlockage_create $block $block_x0 $y0 $block_x1 $y1
+        puts [format "macros: %s blockage %.3f to %.3f um" $edge \
+            [expr {$block_x0 / double($dbu)}] [expr {$block_x1 / double($dbu)}]]
+    }
 }

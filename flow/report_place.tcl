@@ -34,7 +34,9 @@ report_design_area
 
 # ---- slow corner -----------------------------------------------------
 
-puts [format "REPORT wns_slow_ps %.1f" [sta::worst_slack_cmd max]]
+# worst_slack_cmd returns seconds, which print as -0.0 at this format.
+# worst_slack converts to the SDC's unit (ps).
+puts [format "REPORT wns_slow_ps %.1f" [sta::worst_slack -max -corner slow]]
 report_tns
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
     -format end -fields {slew cap}

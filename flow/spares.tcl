@@ -10,7 +10,6 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set center_x [expr {($core_x0 + $core_x1) / 2}]
 
 # ---- nets the spares join --------------------------------------------
 
@@ -37,79 +36,145 @@ set gate_mix {
 }
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
 set tie_master  [$db findMaster TIELOx1_ASAP7_75t_L]
-set island_width 4.32
-set row_height   0.27
+set row_height  0.27
+
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+
+set island_area [expr {[master_area $tie_master] + 8 * [master_area $flop_master]}]
+foreach {gate number} $gate_mix {
+    set island_area [expr {$island_area + $number * [master_area [$db findMaster ${gate}_ASAP7_75t_L]]}]
+}
+
+# ---- pool size -------------------------------------------------------
+
+# The pool is 3% of the logic area as placed here, before repair adds its
+# buffers. Taps and fill do not count.
+set logic_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match "CORE*" [$master getType]]
+        || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set logic_area [expr {$logic_area + [master_area $master]}]
+}
+set pool_share 0.03
+set pool_count [expr {round($pool_share * $logic_area / $island_area)}]
+
+# ---- macro rows ------------------------------------------------------
+
+set north {}
+set south {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set item [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+                   [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+                   [$inst getOrient]]
+    if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+        lappend north $item
+    } else {
+        lappend south $item
+    }
+}
+set north [lsort -real -index 0 $north]
+set south [lsort -real -index 0 $south]
+set north_bottom [tcl::mathfunc::min {*}[lmap item $north {lindex $item 2}]]
+set south_top    [tcl::mathfunc::max {*}[lmap item $south {lindex $item 3}]]
 
 # ---- island sites ----------------------------------------------------
 
+# Each site is the centre of an island, with its width and its number of
+# ctrl_clk flops.
+set reach        25.0
+set island_width 4.32
+set row_halo     1.08
 set sites {}
 
-# Rows along the band, ends included. The band is about 106 um high, so
-# three rows 35 um apart keep every cell within 25 um of an island, and
-# 25 islands a row bring the pool to about 3% of the standard-cell area.
-set north_bottom $core_y1
-set south_top    $core_y0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-    set box [$inst getBBox]
-    set y0 [expr {[$box yMin] / double($dbu)}]
-    set y1 [expr {[$box yMax] / double($dbu)}]
-    if {$y0 > ($core_y0 + $core_y1) / 2} {
-        set north_bottom [expr {min($north_bottom, $y0)}]
-    } else {
-        set south_top [expr {max($south_top, $y1)}]
-    }
-}
-set band_y     [expr {($north_bottom + $south_top) / 2}]
-set band_count 25
-set band_end   4.0
-set band_step  [expr {($core_x1 - $core_x0 - 2 * $band_end - $island_width) / ($band_count - 1)}]
-foreach dy {-35 0 35} {
-    for {set i 0} {$i < $band_count} {incr i} {
-        lappend sites [list band [expr {$core_x0 + $band_end + $i * $band_step}] [expr {$band_y + $dy}] 0]
+# one in every pin channel at mid height
+foreach row [list $north $south] {
+    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+        lassign $left  - left_x1 y0 y1 left_orient
+        lassign $right right_x0 - - - right_orient
+        if {$left_orient ne "MY" || $right_orient ne "R0"} continue
+        lappend sites [list channel [expr {($left_x1 + $right_x0) / 2}] [expr {($y0 + $y1) / 2}] $island_width 0]
     }
 }
 
-# one in every pin channel at mid height, between a mirrored macro and its partner
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-    if {[$inst getOrient] ne "MY"} continue
-    set box [$inst getBBox]
-    set x [expr {[$box xMax] / double($dbu) + 5.0 - $island_width / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    lappend sites [list channel $x $y 0]
-}
-
-# four in the south gap, each with two ctrl_clk flops
-foreach dx {-17.5 17.5} {
-    foreach y [list [expr {$core_y0 + ($south_top - $core_y0) * 0.25}] [expr {$core_y0 + ($south_top - $core_y0) * 0.75}]] {
-        lappend sites [list gap [expr {$center_x + $dx - $island_width / 2}] $y 2]
+# One at each end of both rows. The north row ends leave only about 4 um
+# of rows, so those islands are narrower and taller.
+foreach row [list $north $south] {
+    lassign [lindex $row 0]   west_x0 - y0 y1
+    lassign [lindex $row end] - east_x1
+    foreach {x0 x1} [list $core_x0 [expr {$west_x0 - $row_halo}] [expr {$east_x1 + $row_halo}] $core_x1] {
+        set width [expr {min($island_width, floor(($x1 - $x0 - 0.5) / 0.054) * 0.054)}]
+        lappend sites [list row_end [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $width 0]
     }
 }
 
-# one beside the decision stage
+# Four in the south gap, the widest space of the south row, at a quarter
+# of its width each side of its centre and at a quarter and three
+# quarters of its height. Each holds two ctrl_clk flops for axil_regs.
+set gap_x0 0.0
+set gap_x1 0.0
+foreach left [lrange $south 0 end-1] right [lrange $south 1 end] {
+    if {[lindex $right 0] - [lindex $left 1] > $gap_x1 - $gap_x0} {
+        set gap_x0 [lindex $left 1]
+        set gap_x1 [lindex $right 0]
+    }
+}
+set gap_center [expr {($gap_x0 + $gap_x1) / 2}]
+set gap_quarter [expr {($gap_x1 - $gap_x0) / 4}]
+foreach dx [list [expr {-$gap_quarter}] $gap_quarter] {
+    foreach share {0.25 0.75} {
+        lappend sites [list gap [expr {$gap_center + $dx}] [expr {$core_y0 + ($south_top - $core_y0) * $share}] $island_width 2]
+    }
+}
+
+# one beside the decision stage, east of the centroid of its cells
 set sum_x 0.0
 set sum_y 0.0
 set count 0
 foreach inst [$block getInsts] {
-    if {![string match "u_cmd_pipe*" [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    if {![string match "u_cmd_pipe.*" [$inst getName]]} continue
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
     incr count
 }
-if {$count > 0} {
-    lappend sites [list decision [expr {$sum_x / $count / $dbu + 3.0}] [expr {$sum_y / $count / $dbu}] 0]
-} else {
-    lappend sites [list decision [expr {$center_x + 3.0}] $band_y 0]
+if {$count == 0} {
+    error "no cell of u_cmd_pipe found"
+}
+lappend sites [list decision [expr {$sum_x / $count / $dbu + $island_width}] [expr {$sum_y / $count / $dbu}] $island_width 0]
+
+# Two rows along the band, 18 um either side of its centre line, take the
+# rest of the pool. The spacing along a row is also held to what keeps a
+# cell at the band's edge within reach of an island.
+set band_y      [expr {($north_bottom + $south_top) / 2}]
+set band_offset 18.0
+set band_end    [expr {4.0 + $island_width / 2}]
+set band_length [expr {$core_x1 - $core_x0 - 2 * $band_end}]
+set edge_dy     [expr {max($band_offset, ($north_bottom - $south_top) / 2 - $band_offset)}]
+if {$edge_dy >= $reach} {
+    error [format "band of %.1f um too high for two island rows" [expr {$north_bottom - $south_top}]]
+}
+set step_max    [expr {2 * sqrt($reach * $reach - $edge_dy * $edge_dy)}]
+set band_count  [expr {max(int(ceil($band_length / $step_max)) + 1,
+                           int(ceil(($pool_count - [llength $sites]) / 2.0)))}]
+set band_step   [expr {$band_length / ($band_count - 1)}]
+foreach dy [list [expr {-$band_offset}] $band_offset] {
+    for {set i 0} {$i < $band_count} {incr i} {
+        lappend sites [list band [expr {$core_x0 + $band_end + $i * $band_step}] [expr {$band_y + $dy}] $island_width 0]
+    }
 }
 
 # ---- build -----------------------------------------------------------
 
-# Cells are laid out in rows of island_width from the site's corner, and
-# detailed placement legalizes them. Inputs are tied low. Gates are
-# dont_touch. Flops stay free, because a dont_touch flop stops the clock
-# tree builder.
+# Cells are laid out in rows of the island's width around the site's
+# centre, and detailed placement legalizes them. Inputs are tied low.
+# Gates are dont_touch. Flops stay free, because a dont_touch flop stops
+# the clock tree builder.
 proc add_cell {master name x y tie_net} {
     set inst [odb::dbInst_create [ord::get_db_block] $master $name]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -125,20 +190,12 @@ proc add_cell {master name x y tie_net} {
 
 set island 0
 set spare_area 0.0
+set fixed {}
 foreach site $sites {
-    lassign $site kind x0 y0 ctrl_flops
-    set x $x0
-    set y $y0
+    lassign $site kind center_x center_y width ctrl_flops
     set prefix "spare_${island}"
 
-    set tie_net [odb::dbNet_create $block "${prefix}_lo"]
-    set tie [odb::dbInst_create $block $tie_master "${prefix}_tie"]
-    $tie setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $tie setPlacementStatus PLACED
-    [$tie findITerm L] connect $tie_net
-    $tie setDoNotTouch 1
-
-    set cells {}
+    set cells [list [list $tie_master "${prefix}_tie" tie core_clk]]
     foreach {gate number} $gate_mix {
         for {set n 0} {$n < $number} {incr n} {
             lappend cells [list [$db findMaster ${gate}_ASAP7_75t_L] "${prefix}_[string tolower $gate]_$n" gate core_clk]
@@ -151,26 +208,52 @@ foreach site $sites {
         lappend cells [list $flop_master "${prefix}_ctrl_flop_$n" flop ctrl_clk]
     }
 
-    set x [expr {$x + [$tie_master getWidth] / double($dbu)}]
+    # Offsets from the island's corner, then the corner from its height.
+    set x 0.0
+    set y 0.0
+    set offsets {}
     foreach cell $cells {
-        lassign $cell master name role clock
-        set width [expr {[$master getWidth] / double($dbu)}]
-        if {$x + $width > $x0 + $island_width} {
-            set x $x0
+        set cell_width [expr {[[lindex $cell 0] getWidth] / double($dbu)}]
+        if {$x > 0 && $x + $cell_width > $width} {
+            set x 0.0
             set y [expr {$y + $row_height}]
         }
-        set inst [add_cell $master $name $x $y $tie_net]
-        set x [expr {$x + $width}]
-        set spare_area [expr {$spare_area + $width * [$master getHeight] / double($dbu)}]
-        if {$role eq "gate"} {
-            $inst setDoNotTouch 1
-        } else {
-            [$inst findITerm CLK] connect [expr {$clock eq "core_clk" ? $core_clk_net : $ctrl_clk_net}]
-            [$inst findITerm SE] disconnect
-            [$inst findITerm SE] connect $scan_en_net
+        lappend offsets [list $x $y]
+        set x [expr {$x + $cell_width}]
+    }
+    set x0 [expr {$center_x - $width / 2}]
+    set y0 [expr {$center_y - ($y + $row_height) / 2}]
+
+    set tie_net [odb::dbNet_create $block "${prefix}_lo"]
+    foreach cell $cells offset $offsets {
+        lassign $cell master name role clock
+        lassign $offset dx dy
+        set inst [add_cell $master $name [expr {$x0 + $dx}] [expr {$y0 + $dy}] $tie_net]
+        set spare_area [expr {$spare_area + [master_area $master]}]
+        switch $role {
+            tie {
+                [$inst findITerm L] connect $tie_net
+                lappend fixed $inst
+            }
+            gate {
+                lappend fixed $inst
+            }
+            flop {
+                [$inst findITerm CLK] connect [expr {$clock eq "core_clk" ? $core_clk_net : $ctrl_clk_net}]
+                [$inst findITerm SE] disconnect
+                [$inst findITerm SE] connect $scan_en_net
+            }
         }
     }
     incr island
 }
 
-puts [format "spares: %d islands, %.1f um2" $island $spare_area]
+# Supplies are joined before dont_touch is set, because global_connect
+# skips dont_touch cells.
+global_connect
+foreach inst $fixed {
+    $inst setDoNotTouch 1
+}
+
+puts [format "spares: %d islands (%d in two band rows), %.1f um2 = %.2f%% of %.0f um2 of logic" \
+    $island [expr {2 * $band_count}] $spare_area [expr {100 * $spare_area / $logic_area}] $logic_area]

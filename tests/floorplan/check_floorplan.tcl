@@ -19,6 +19,11 @@ set keep_out           1.0
 set channel_width      10.0
 set south_gap_min      70.0
 set top_layer          M7
+set spare_share_min    2.5
+set spare_share_max    4.0
+set spare_reach        25.0
+set slvt_max           25.0
+set macro_pitch        0.048
 set north_row {bank0 bank1 bank2 bank3 timer0 timer1 timer2 timer3 bank4 bank5 bank6 bank7}
 set south_row {bank8 bank9 bank10 bank11 bank12 bank13 bank14 bank15}
 
@@ -92,9 +97,8 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 report_result utilization \
     [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
-    [format "%.1f%% (cells %.0f um2, spares %.0f um2 = %.1f%%, macros %.0f um2, core %.1f x %.1f um)" \
-        $utilization $cell_area $spare_area [expr {100.0 * $spare_area / $cell_area}] \
-        $macro_area [um [$core dx]] [um [$core dy]]]
+    [format "%.1f%% (cells %.0f um2 with %.0f um2 of spares, macros %.0f um2, core %.1f x %.1f um)" \
+        $utilization $cell_area $spare_area $macro_area [um [$core dx]] [um [$core dy]]]
 
 # ---- macro rows and orientation --------------------------------------
 
@@ -195,6 +199,135 @@ dict for {key sram} $srams {
 }
 report_result macro_keep_out [expr {![llength $intruders]}] \
     [expr {[llength $intruders] ? "[llength $intruders] cells within $keep_out um, first [lrange $intruders 0 2]" : "no cell within $keep_out um of an SRAM"}]
+
+# ---- macro legality --------------------------------------------------
+
+# Inside the core, fixed, apart, and on the manufacturing grid and the
+# 0.048 um grid of the M4 and M5 tracks.
+set illegal {}
+set macros [dict values $srams]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend illegal "[$inst getName] outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend illegal "[$inst getName] off the [um $grid] um manufacturing grid"
+    }
+    set pitch [expr {round($macro_pitch * $dbu)}]
+    if {[$box xMin] % $pitch || [$box yMin] % $pitch} {
+        lappend illegal "[$inst getName] off the $macro_pitch um track grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend illegal "[$inst getName] [$inst getPlacementStatus]"
+    }
+}
+foreach first $macros {
+    foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+            lappend illegal "[$first getName] overlaps [$second getName]"
+        }
+    }
+}
+report_result macro_legal [expr {![llength $illegal] && [llength $macros]}] \
+    [expr {[llength $illegal] ? "[llength $illegal] faults, first [lrange $illegal 0 2]" : "[llength $macros] SRAMs inside the core, on both grids, fixed, no overlap"}]
+
+# ---- supply pins -----------------------------------------------------
+
+set loose_supply {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        incr supply_pins
+        set net [$iterm getNet]
+        set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $expected || [$net getSigType] ne $type} {
+            lappend loose_supply "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+report_result supply_pins [expr {![llength $loose_supply] && $supply_pins}] \
+    [expr {[llength $loose_supply] ? "[llength $loose_supply] of $supply_pins not on VDD/VSS, first [lrange $loose_supply 0 2]" : "$supply_pins supply pins on VDD/VSS, 0 unconnected"}]
+
+# ---- spare islands ---------------------------------------------------
+
+# The share counts against logic cells, that is every standard cell other
+# than spares, taps and fill. An island's centre is the mean of its
+# cells' centres.
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
+set logic {}
+set logic_area 0.0
+set islands [dict create]
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match "ENDCAP*" [$master getType]]} continue
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> island]} {
+        dict lappend islands $island [center $inst]
+        continue
+    }
+    lappend logic $inst
+    set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set island_centers [lmap {island points} $islands {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}]
+
+set spare_share [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0.0}]
+report_result spare_share [expr {$spare_share >= $spare_share_min && $spare_share <= $spare_share_max}] \
+    [format "%.2f%% (%.0f um2 in %d islands, logic %.0f um2, limits %.1f%% to %.1f%%)" \
+        $spare_share $spare_area [dict size $islands] $logic_area $spare_share_min $spare_share_max]
+
+set worst_distance 0.0
+set worst_cell "none"
+if {[llength $island_centers]} {
+    foreach inst $logic {
+        lassign [center $inst] x y
+        set nearest 1e12
+        foreach island $island_centers {
+            lassign $island ix iy
+            set d [expr {($x - $ix) * ($x - $ix) + ($y - $iy) * ($y - $iy)}]
+            if {$d < $nearest} { set nearest $d }
+        }
+        if {$nearest > $worst_distance} {
+            set worst_distance $nearest
+            set worst_cell [format "%s at (%.1f, %.1f)" [$inst getName] $x $y]
+        }
+    }
+    set worst_distance [expr {sqrt($worst_distance)}]
+}
+report_result spare_reach [expr {[llength $island_centers] && $worst_distance <= $spare_reach}] \
+    [expr {[llength $island_centers]
+           ? [format "farthest logic cell %.1f um from an island centre (limit %.0f um), %s" \
+                 $worst_distance $spare_reach $worst_cell]
+           : "no spare island found"}]
+
+# ---- threshold voltage -----------------------------------------------
+
+set standard 0
+set slvt 0
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match "ENDCAP*" [$master getType]]} continue
+    incr standard
+    if {[string match "*_SL" [$master getName]]} { incr slvt }
+}
+set slvt_share [expr {$standard ? 100.0 * $slvt / $standard : 0.0}]
+report_result slvt_share [expr {$standard && $slvt_share <= $slvt_max}] \
+    [format "%.1f%% SLVT (%d of %d cells, limit %.0f%%)" $slvt_share $slvt $standard $slvt_max]
 
 # ---- pin sides -------------------------------------------------------
 
