@@ -69,7 +69,7 @@ bench:
 	signoff run signoff/mpce.toml --only lock,design,bench --out build/signoff_bench
 
 mutants:
-	signoff run signoff/mpce.toml --only lock,design,bench,mutants -j 8 --out build/signoff_mutants
+	signoff run signoff/mpce.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_mutants
 
 xcheck:
 	tests/xcheck/run.sh
