@@ -133,11 +133,13 @@ The faults found in the first design are given in the table below.
        70 x 42 um south gap with one island left cells 40 um from it. The
        island list named a 2:1 mux, which ASAP7 lacks.
      - High
-     - About 40 islands of about 7 um2, four of them in the south gap and one
-       beside ``cmd_pipe``. A select is built from an AO22 and an inverter.
-     - ``make floorplan-check`` reports the spare share. The 25 um reach is not
-       yet checked by a script, and the share as built is 5.3% (``doc/plan.rst``,
-       section 7.7).
+     - A pool of 3% of the logic area, measured after global placement, in
+       islands of about 7.4 um2. Two band rows, one island in each pin
+       channel and at each row end, four in the south gap and one beside
+       ``cmd_pipe``. Hard blockages keep logic out of the spaces between pair
+       backs. A select is built from an AO22 and an inverter.
+     - ``make floorplan-check`` on the placed design, items ``spare_share``
+       (2.5% to 4%) and ``spare_reach`` (at most 25 um).
    * - R12
      - A reserve of 100 ps on the decision cannot carry the A1 detour through a
        spare island (about 190 ps at SS with wire), and A0 did not bring the

@@ -720,10 +720,10 @@ table below.
 Space                      Width (um)   Contents
 ========================== ============ =====================================================
 Pin channel                9.97         Request and read registers of both banks, one island
-North, between pairs       10.56        Macro halos, no island
-North row ends             5.28         Macro halo, no island
-South, between pairs       20.06        No island
-South row ends             20.06        No island
+North, between pairs       10.56        Hard placement blockage, no island
+North row ends             5.28         One island, 3.67 um wide
+South, between pairs       20.06        Hard placement blockage, no island
+South row ends             20.06        One island
 South gap                  70.06        South pins, clock root, ``clk_rst``, ``axil_regs``
 Band (north to south)      75.84        Data flow from west to east
 ========================== ============ =====================================================
@@ -732,9 +732,17 @@ The north row has 260.64 um of pairs, which leaves 63.36 um, or 10.56 um for
 each of its six slots. The south row has 173.76 um of pairs and the 70 um gap,
 which leaves 80.24 um, or 20.06 um for each of its four spaces. The macros
 carry a placement halo of 2 um, and the standard-cell rows stop 1.08 um from
-them. No pin faces the spaces beside the macro backs and the row ends, and no
-island sits in them, so a cell placed there away from the band can be more than
-25 um from an island (section 7.7). No placement blockage holds them free yet.
+them, so about 4.2 um of rows remain at each end of the north row.
+
+The spaces between the backs of neighbouring pairs, five in the north row and
+two in the south row, face no pin and hold no island. A cell placed away
+from the band in one of them would lie up to about 34 um (north) or 38 um
+(south) from the nearest pin channel island, beyond the 25 um reach (section
+7.7). Each of these spaces therefore carries a hard placement blockage over the
+height of the macro row, so that no logic is placed where no island reaches. The tap step puts a
+tap cell at both ends of every row, and a tap inside a hard blockage fails the
+placement check, so the blockage covers only the sites between the two taps.
+The pin channels and the 70 um south gap, which the south pins face, stay open.
 
 7.3 Placement of the units
 --------------------------
@@ -843,23 +851,24 @@ Current per rail, 80 mW / 0.70 V                114 mA
 The block grid is designed for 1.5% from its own pins. The ``ir`` figure of
 sign-off is held to the 3% limit and reported against 1.5%.
 
+The grid is built before placement, so cells added later have no supply
+connection. The spare islands are joined as they are made, and
+``flow/supplies.tcl`` runs ``global_connect`` again after detailed placement to
+give the buffers of timing repair their supply pins.
+
 7.7 Spare cells
 ---------------
 
 The flow places the spare islands after global placement, with their inputs
-tied low, and the detailed placement legalizes them. No cell may be more than
-25 um from the nearest island. The islands are placed as follows:
-
-* three rows along the band, at its center line and 35 um above and below it,
-  each of 25 islands about 13 um apart, from 4 um inside each core edge,
-* one in each of the ten pin channels, at mid height,
-* four in the south gap, 17.5 um each side of the center at a quarter and three
-  quarters of its height,
-* one beside ``cmd_pipe``, at the mean position of its cells.
+tied low, and the detailed placement legalizes them. The pool is sized at that
+point to 3% of the logic area, which counts every standard cell other than
+spares, taps and fill, before timing repair adds its buffers. No logic cell may
+be more than 25 um from the center of the nearest island.
 
 The contents of one island are given in the table below. ASAP7 has no 2:1 mux
-cell, so a select is built from an AO22 and an inverter. The four islands in the
-south gap also hold two flops each on ``ctrl_clk``.
+cell, so a select is built from an AO22 and an inverter. The gates are
+dont_touch. The flops are not, because a dont_touch flop stops the clock tree
+builder.
 
 =========================== ======= ===========
 Cell                        Count   Area (um2)
@@ -880,14 +889,37 @@ Cell                        Count   Area (um2)
 Total                       54      7.36
 =========================== ======= ===========
 
-The spare flops sit on clock leaves and are to join the scan chains. The band
-rows were set for a band of about 106 um. In the 75.84 um band they give 75
-islands, and the pool is 90 islands, about 662 um2 or 5.3% of 12,500 um2,
-against the specification's 3%. Two band rows of 18 islands, 19 um either side
-of the center line, keep every band cell within 22 um of an island and bring
-the pool to 51 islands, about 375 um2 (3.0%). Cells in the spaces beside the macro backs
-(section 7.2) would lie up to about 30 um from the nearest island, so those
-spaces must stay free of logic.
+An island is 4.32 um wide unless noted. The islands are placed as follows:
+
+* one in each of the ten pin channels, at mid height,
+* one at each end of both macro rows, at mid height. The two at the north row
+  ends are 3.67 um wide, because only about 4.2 um of rows remain there,
+* four in the south gap, a quarter of its width each side of its center and at
+  a quarter and three quarters of its height. Each holds two more flops on
+  ``ctrl_clk`` for ``axil_regs``,
+* one 4.32 um east of the centroid of the cells of ``u_cmd_pipe``,
+* two rows along the band, 18 um above and below its center line, from 4 um
+  inside each core edge, which take the rest of the pool.
+
+The 19 islands outside the band are fixed in number, and the band rows share
+what the pool leaves. In the 324 um core, with the logic area of the
+development placement, this gives 17 islands in each row, about 19.5 um apart
+(311.7 um between the first and last centers over 16 steps). The spare flops
+sit on clock leaves with their SE on ``scan_en`` and are to join the scan
+chains.
+
+The reach follows from the band geometry. The two rows are 36 um apart, and
+each band edge lies 75.84 / 2 - 18 = 19.92 um beyond the nearer row. A cell in
+the band is therefore at most 19.9 um north-south and 9.75 um east-west from an
+island center, about 22 um, so the 25 um limit holds. The flow also keeps the
+spacing along a band row below 30.2 um, the most that still holds 25 um at the
+band edge, so a smaller pool cannot open a gap. A cell in a pin channel, a row
+end or the south gap lies within about 23 um of the island in its own space,
+and the spaces between the pair backs are blocked (section 7.2).
+
+On a placement in development the pool was 53 islands of 393 um2, 3.09% of the
+logic area, and the farthest logic cell lay 22.1 um from an island center. The
+run table in ``runs/`` gives the figures of each recorded run.
 
 8 Revision A1 readiness
 =======================
@@ -1058,12 +1090,40 @@ that no slot count, timer queue or macro queue overflows.
 The four-state check in ``tests/xcheck`` simulates the block in Icarus from an
 unknown state, for both power-up orders, and fails if any control output is
 unknown after reset. A scan shift simulation is to pass a pattern through every
-chain once the chains are stitched. The floorplan check (``make
-floorplan-check``) runs in CI on the placed design and holds it to utilization,
-keep-outs, pin sides, macro rows and orientation, macro pins on tracks, scan
-flops and routing layers. It reports the spare area share but does not yet hold
-it, and the 25 um island reach is not yet checked by a script. ``signoff``
-judges the rest: the bench on RTL and netlists, coverage, mutants, equivalence,
-crossings, timing in every mode, layout, power, IR drop, DRC and LVS. The placed
-and routed timing of the next-state path is reported against the 200 ps
-reserve.
+chain once the chains are stitched.
+
+The floorplan check (``make floorplan-check``) runs in CI on the placed design
+and fails on any of the items in the table below.
+
+==================================== ========================================================
+Item                                 Holds
+==================================== ========================================================
+``utilization``                      Standard cells and macros at 52% of the core, +-2 points
+``macro_count``, ``macro_placed``    20 SRAMs, each placed and fixed
+``north_row``, ``south_row``         12 SRAMs flush north and 8 flush south in their order,
+                                     each pair MY / R0 around a 10 um channel
+``south_gap``                        At least 70 um between banks 11 and 12
+``macro_tracks``                     Every SRAM signal pin on an M4 track
+``macro_keep_out``                   No standard cell within 1 um of an SRAM
+``macro_legal``                      Every SRAM inside the core, fixed, without overlap, on
+                                     the manufacturing grid and the 0.048 um track grid
+``supply_pins``                      Every supply pin on VDD or VSS
+``spare_share``                      Spare area 2.5% to 4% of the logic area
+``spare_reach``                      Every logic cell at most 25 um from an island center
+``slvt_share``                       SLVT cells at most 25% of the standard cells
+``pin_sides``                        ``xp_*`` pins west, ``hq_*`` pins east, the rest south
+``scan_flops``                       Every flop an ``SDFH`` scan flop, with SE reached from
+                                     ``scan_en`` through buffers only
+``clock_gates``                      Every clock gate's SE reached from ``scan_en`` through
+                                     buffers only
+``routing_layers``                   ``MAX_ROUTING_LAYER`` is M7, and no pin lies above M7
+==================================== ========================================================
+
+The row items were seen to fail on a copy with a rotated macro, and
+``macro_legal``, ``supply_pins``, ``spare_share``, ``spare_reach`` and
+``slvt_share`` and ``clock_gates`` each on a copy damaged for that item.
+
+``signoff`` judges the rest: the bench on RTL and netlists, coverage, mutants,
+equivalence, crossings, timing in every mode, layout, power, IR drop, DRC and
+LVS. The placed and routed timing of the next-state path is reported against
+the 200 ps reserve.

@@ -60,7 +60,8 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY        = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 
-# Repair buffers get no supply pins until the final report connects them.
+# Repair buffers come without supply pins, so they are connected after
+# detailed placement.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # ---- timing repair ---------------------------------------------------

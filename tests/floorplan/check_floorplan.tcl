@@ -405,6 +405,27 @@ report_result scan_flops [expr {![llength $plain] && ![llength $loose] && $flops
            ? "[llength $plain] plain flops, [llength $loose] SE not on scan_en, first [lrange [concat $plain $loose] 0 2]"
            : "$flops flops, all SDFH with SE on scan_en"}]
 
+# Every clock gate opens in shift, so its test enable must reach scan_en too.
+set gates 0
+set shut {}
+foreach inst $cells {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+    incr gates
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} {
+        lappend shut [$inst getName]
+        continue
+    }
+    if {![dict exists $checked [$net getName]]} {
+        dict set checked [$net getName] [from_scan_en $net]
+    }
+    if {![dict get $checked [$net getName]]} { lappend shut [$inst getName] }
+}
+report_result clock_gates [expr {![llength $shut] && $gates > 0}] \
+    [expr {[llength $shut]
+           ? "[llength $shut] of $gates clock gates with SE not on scan_en, first [lrange $shut 0 2]"
+           : "$gates clock gates, all with SE on scan_en"}]
+
 # ---- routing layers --------------------------------------------------
 
 set channel [open $settings]
