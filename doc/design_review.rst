@@ -211,7 +211,10 @@ the failover path and the resets, are given in the table below.
      - Fixed. A counter on ``core_clk`` holds the ctrl-domain reset for four
        ``ctrl_clk`` edges after the divider restarts.
      - ``resets`` run, joint reset in mid-traffic and an access in the first
-       cycle after it, and ``tests/xcheck`` for both power-up orders.
+       cycle after it, and the check in every run that ``ctrl_clk_phase``
+       stays 0 while both resets are held. ``tests/xcheck`` cannot show this
+       fault, because Icarus clocks the flops on the 0-to-X edges of the gated
+       clock, and it currently times out (``signoff/pending``).
    * - L5
      - In revision A1, an expiry still in the expiry queue when a type-3
        response reissues its command times out the new attempt and marks a

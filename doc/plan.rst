@@ -1089,7 +1089,9 @@ that no slot count, timer queue or macro queue overflows.
 
 The four-state check in ``tests/xcheck`` simulates the block in Icarus from an
 unknown state, for both power-up orders, and fails if any control output is
-unknown after reset. A scan shift simulation is to pass a pattern through every
+unknown after reset. A run that does not finish in 300 s fails. On the RTL
+since the two-port timer filing, Icarus stops advancing at simulation time 0,
+so the check fails and stays outside CI until the cause is found. A scan shift simulation is to pass a pattern through every
 chain once the chains are stitched.
 
 The floorplan check (``make floorplan-check``) runs in CI on the placed design

@@ -25,8 +25,13 @@ iverilog -g2012 -gsupported-assertions -o "$out_dir/xcheck.vvp" -s xcheck_tb \
 status=0
 for order in core_first together; do
   log="$out_dir/xcheck_$order.log"
-  vvp -n "$out_dir/xcheck.vvp" "+$order" > "$log" 2>&1 || true
+  # A run that does not finish is a failure, never a pass.
+  rc=0
+  timeout "${XCHECK_SECONDS:-300}" vvp -n "$out_dir/xcheck.vvp" "+$order" > "$log" 2>&1 || rc=$?
   echo "-- $order"
+  if [ "$rc" -eq 124 ]; then
+    echo "XCHECK FAIL time-out after ${XCHECK_SECONDS:-300} s" >> "$log"
+  fi
   grep '^XCHECK' "$log"
   if ! grep -q '^XCHECK PASS$' "$log" || grep -q '^XCHECK FAIL$' "$log"; then
     status=1

@@ -60,16 +60,20 @@ The project needs these installed tools. None is copied into the repository.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the testbench,
 coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`,
-the Icarus four-state check, the flow through placement, `signoff run --early`
-on the placed database and the floorplan check. It takes about 50 minutes on
-15 cores, more than the 20 minutes aimed at, because synthesis and placement
-of the full block take about 20 minutes and the mutant runs about 17.
+the flow through placement, `signoff run --early` on the placed database and
+the floorplan check. It takes about 45 minutes on 15 cores, more than the 20
+minutes aimed at, because synthesis and placement of the full block take
+about 20 minutes and the mutant runs about 16.
+
+The Icarus four-state check (`make xcheck`) is outside CI for now: on the
+RTL since commit 7aa9233 Icarus stops advancing at simulation time 0 and the
+run times out, which counts as a failure (`signoff/pending`, key `xcheck`).
 
 | Command | What it does |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | bench, coverage and mutants |
-| `make xcheck` | `tests/xcheck/run.sh`: no control output unknown after reset (Icarus, four-state) |
+| `make xcheck` | `tests/xcheck/run.sh`: no control output unknown after reset (Icarus, four-state); currently times out |
 | `make model` | both Murphi models, A1 off and on (about five minutes, outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each saves its database under `build/flow` |
 | `make early` | `signoff run --early` on `3_place.odb` |
