@@ -18,6 +18,7 @@ Run   Commit    Stage       Synth      Placed    WNS (ps)     TNS (ps)  Hold    
 p0    (a)       global pl.  150,018    156,777   -349.8       -227,978  n/m      n/m    n/m    359.9 x 190.1, 53.3%
 p1    a8db18f   placement   84,579     98,105    -584.2       -126,814  n/m      n/m    n/m    324.0 x 159.8, 55%
 p2    7aa9233   placement   75,801     80,837    -5.9         -28.0     n/m      n/m    n/m    324.0 x 159.8, 53%
+p3    54fdb91   placement   75,801     78,862    -39.3        -3,908.6  n/m      n/m    n/m    324.0 x 159.8, 52.9%
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -31,3 +32,7 @@ Records
 - ``p2-two-port-filing.rst``: timer wheel with two intake ports; timing
   within 6 ps of the period at placement (``p2/report_place.txt``,
   ``p2/layout.png``).
+- ``p3-spare-reach.rst``: spares sized from the placed logic and blockages
+  between pair backs; every logic cell within 22.1 um of an island, and the
+  next-state path 34.6 ps short of its reserve (``p3/``).
+- ``mutants.rst``: the mutant runs and their survivors.

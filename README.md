@@ -10,7 +10,7 @@ timer-wheel macros, all `fakeram_256x64`), spare cells for a metal-only
 revision A1, and a designed floorplan with the macros in two rows of facing
 pairs.
 
-![Placed layout, run p2](runs/p2/layout.png)
+![Placed layout, run p3](runs/p3/layout.png)
 
 The design is **not signed off**. It has been placed; clock tree, routing,
 GDS and the full `signoff run` are the next stage. Revision A1 is not built.
@@ -24,18 +24,18 @@ typical-only model, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | worst slack -5.9 ps, TNS -28.0 ps (placement) | p2, 7aa9233 |
-| Next-state path reserve for A1 | >= 200 ps slack | 210.4 ps (placement) | p2, 7aa9233 |
+| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | worst slack -39.3 ps, TNS -3,908.6 ps (placement) | p3, 54fdb91 |
+| Next-state path reserve for A1 | >= 200 ps slack | 165.4 ps at placement (missed; 210.4 ps in p2 before the spare blockages) | p3, 54fdb91 |
 | Hold, 8 ps uncertainty, SS and FF | slack >= 0 | not measured (no clock tree yet) | |
-| ctrl_clk | 500 MHz, divided, synchronous | generated clock on the divider's gate; met at placement | p2, 7aa9233 |
+| ctrl_clk | 500 MHz, divided, synchronous | generated clock on the divider's gate; +404.8 ps at placement | p3, 54fdb91 |
 | Scan shift mode | 100 MHz | constrained (`constraints/mpce_shift.sdc`); chains not stitched | |
-| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | in the SDC by `at_mean_arrival`; `signoff --early` sdc PASS | p2, 7aa9233 |
+| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | in the SDC by `at_mean_arrival`; `signoff --early` sdc and constrained PASS | p3, 54fdb91 |
 | Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | bench, 7aa9233 |
-| Utilization, spares included | 52% | 53% | p2, 7aa9233 |
-| SLVT share of cells | <= 25% | 9.7% | p2, 7aa9233 |
-| Placed cells | about 50,000 | 80,837 (missed; FIFO_DEPTH at its lower bound 4) | p2, 7aa9233 |
+| Utilization, spares included | 52% | 52.9% | p3, 54fdb91 |
+| SLVT share of cells | <= 25% | 9.9% | p3, 54fdb91 |
+| Placed cells | about 50,000 | 78,862 (missed; FIFO_DEPTH at its lower bound 4) | p3, 54fdb91 |
 | Static IR drop per rail | <= 3% (grid designed to 1.5%) | not measured | |
-| Spare cells | about 3% of cell area, <= 25 um reach | placed; share and reach not yet measured by the check | |
+| Spare cells | about 3% of cell area, <= 25 um reach | 3.09% in 53 islands, farthest logic cell 22.1 um | p3, 54fdb91 |
 | Line and branch coverage | >= 90% | 100% lines, 99.8% branches | signoff, 7aa9233 |
 | Mutants caught | 26 of 30, 14 of 20 control | 25 of 30 (open), 15 of 20 | signoff, 7aa9233 RTL, `runs/mutants.rst` |
 
@@ -103,5 +103,6 @@ repeat.
 
 Every miss that the sign-off command judges stands in `signoff/pending`; a
 figure that it does not judge stands there under a key without a colon.
-The main open items are the placed cell count, the mutant score, the
-spare-reach measurement, and everything from clock tree synthesis onwards.
+The main open items are the placed cell count, the next-state reserve, the
+mutant score, the four-state check, and everything from clock tree
+synthesis onwards.
