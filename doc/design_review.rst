@@ -149,7 +149,9 @@ The faults found in the first design are given in the table below.
        beside ``cmd_pipe``, and counts type-3 completions for each path at the
        decision.
      - The placed timing report of the next-state path in A0 (slack at least
-       200 ps at SS), then its routed timing and that of A1 in ``signoff``.
+       200 ps at SS; ``flow/report_place.tcl``), then its routed timing and
+       that of A1 in ``signoff``. Open: 165.4 ps in run p3, listed in
+       ``signoff/pending``.
    * - R13
      - The drops of the chip grid and the block grid add, so a block grid that
        takes the whole 3% leaves the chip grid nothing.
