@@ -907,8 +907,8 @@ module timer_wheel
         end
       end
 
-      // issue: the port is shared by the read of the head and the write of
-      // the stage, so a head that misses the word buffer waits for a free port
+      // The head's read and the stage's write use the one macro port, so a
+      // head that misses the word buffer waits for a cycle without a write.
       assign stage_writes    = stage_valid[m] && stage_kind[m] != MOP_RELEASE;
       assign head_needs_port = head_kind != MOP_RELEASE;
 
