@@ -61,9 +61,10 @@ The project needs these installed tools. None is copied into the repository.
 The test command is `make ci`, which `.ci/run` calls. It runs the testbench,
 coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database and
-the floorplan check. It takes about 45 minutes on 15 cores, more than the 20
-minutes aimed at, because synthesis and placement of the full block take
-about 20 minutes and the mutant runs about 16.
+the floorplan check. A run in a fresh clone with an empty HOME took 31
+minutes on 15 cores (commit 4c58e8e), more than the 20 minutes aimed at,
+because synthesis and placement of the full block take about 15 minutes and
+the mutant step about 14.
 
 The Icarus four-state check (`make xcheck`) is outside CI for now: on the
 RTL since commit 7aa9233 Icarus stops advancing at simulation time 0 and the
