@@ -170,7 +170,11 @@ in a core reset
 
 ``ctrl_clk_phase`` alternates 1 and 0 in every core cycle while the block runs.
 It never skips or repeats a value while either reset is asserted alone. While
-both synchronized resets are asserted, it is 0 and ``ctrl_clk`` is stopped. If
+both synchronized resets are asserted, it is 0 and ``ctrl_clk`` is stopped
+from the second core cycle after they are first both asserted at the latest.
+The one further ``ctrl_clk`` rising edge that this allows is taken only when
+the AXI4-Lite slave is not idle, and it clears the slave's handshakes before
+the stop. If
 the two reset pins are low together at all, the phase may restart, and its
 phase against earlier cycles is then free. The AXI4-Lite master must align to
 ``ctrl_clk_phase`` again after any overlap of the two resets.

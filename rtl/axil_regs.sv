@@ -8,6 +8,8 @@ module axil_regs (
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic         ctrl_rise,
+  input  logic         both_rst,
+  output logic         slave_idle,
 
   input  logic         axi_awvalid,
   output logic         axi_awready,
@@ -115,13 +117,16 @@ module axil_regs (
   // ---- handshakes ------------------------------------------------------
 
   assign idle = ~(write_accept | read_accept | write_request | read_request | bvalid | rvalid);
+  assign slave_idle = idle;
   assign write_pending = axi_awvalid | axi_wvalid;
   assign access_error = ~word_mapped | file_rst;
 
   // A write needs AW and W together, and a read waits while either write
-  // channel is valid, so a write goes first when both are pending.
+  // channel is valid, so a write goes first when both are pending. The
+  // handshakes also clear on both_rst, because ctrl_clk stops in a reset of
+  // both domains before slave_rst can rise.
   always_ff @(posedge ctrl_clk) begin
-    if (slave_rst) begin
+    if (slave_rst | both_rst) begin
       write_accept  <= 1'b0;
       read_accept   <= 1'b0;
       write_request <= 1'b0;

@@ -7,11 +7,13 @@ module clk_rst (
   input  logic core_rst_n,
   input  logic ctrl_rst_n,
   input  logic scan_en,
+  input  logic slave_idle,
   output logic ctrl_clk,
   output logic ctrl_clk_phase,
   output logic ctrl_rise,
   output logic core_rst,
-  output logic ctrl_rst
+  output logic ctrl_rst,
+  output logic both_rst
 );
 
   // ---- reset synchronizers ---------------------------------------------
@@ -40,13 +42,15 @@ module clk_rst (
 
   // ---- divider ---------------------------------------------------------
 
-  logic both_rst;
   logic divider_enable;
   logic divider_next;
   logic phase;
 
+  // The divider stops only once the AXI4-Lite slave is idle. Its handshake
+  // flops clear on both_rst at the next ctrl_clk edge, which a random start
+  // state or a transfer in flight may otherwise never get before the stop.
   assign both_rst = core_rst & ctrl_rst_in_core;
-  assign divider_next = ~both_rst & ~divider_enable;
+  assign divider_next = ~(both_rst & slave_idle) & ~divider_enable;
 
   always_ff @(posedge core_clk) begin
     divider_enable <= divider_next;

@@ -60,16 +60,20 @@ module mpce
   logic core_rst;
   logic ctrl_rst;
   logic ctrl_rise;
+  logic both_rst;
+  logic slave_idle;
 
   clk_rst u_clk_rst (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ctrl_rst_n     (ctrl_rst_n),
     .scan_en        (scan_en),
+    .slave_idle     (slave_idle),
     .ctrl_clk       (ctrl_clk),
     .ctrl_clk_phase (ctrl_clk_phase),
     .core_rst       (core_rst),
     .ctrl_rst       (ctrl_rst),
+    .both_rst       (both_rst),
     .ctrl_rise      (ctrl_rise)
   );
 
@@ -94,6 +98,8 @@ module mpce
     .core_clk          (core_clk),
     .core_rst          (core_rst),
     .ctrl_rise         (ctrl_rise),
+    .both_rst          (both_rst),
+    .slave_idle        (slave_idle),
     .axi_awvalid       (axi_awvalid),
     .axi_awready       (axi_awready),
     .axi_awaddr        (axi_awaddr),

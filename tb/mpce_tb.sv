@@ -675,10 +675,12 @@ module mpce_tb;
       if (ctrl_rst_n && axi_rvalid && !(axi_busy && axi_current.kind != 0 && axi_ar_done && !axi_r_done))
         model.fail(cycle, "rvalid with no read outstanding");
     end
-    prev_bvalid = axi_bvalid;
+    // A response seen in a ctrl reset is no promise: the start state shows
+    // until the reset acts, and the transaction is dropped anyway.
+    prev_bvalid = axi_bvalid && !in_reset;
     prev_bready = axi_bready;
     prev_bresp = axi_bresp;
-    prev_rvalid = axi_rvalid;
+    prev_rvalid = axi_rvalid && !in_reset;
     prev_rready = axi_rready;
     prev_rdata = axi_rdata;
     prev_rresp = axi_rresp;
