@@ -28,7 +28,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 # ---- stages ----------------------------------------------------------
 
-.PHONY: synth floorplan place cts cts-repair route final eco early floorplan-check clean \
+.PHONY: synth floorplan place cts cts-repair grt route route-resume final eco early floorplan-check clean \
         bench mutants xcheck model ci picture picture-final layout-check next-state scan-sim \
         port-load signoff
 
@@ -64,7 +64,17 @@ cts-repair:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_resume.tcl
 	$(MAKE) $(RESULTS)/4_3_hold_slow.odb
 
-route: cts
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+# Detailed routing again on the saved routed database, for a run that was
+# stopped by its end iteration: the router keeps the saved wires and
+# starts its schedule again from them. Fill and the rest follow.
+route-resume:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
 	$(ORFS) route
 
 final: route

@@ -107,8 +107,13 @@ Hand-off and timer operation queues   8 x 31 + 8 x 27           464
 Total                                                           14,916
 ===================================== ========================= ==========
 
-Each step of ``FIFO_DEPTH`` adds 16 x 72 + 43 + 34 + 112 = 1,341 flops. The
-specification's size of about 50,000 placed cells is missed. The first
+Each step of ``FIFO_DEPTH`` adds 16 x 72 + 43 + 34 + 112 = 1,341 flops.
+
+The specification gives about 50,000 placed cells as an estimate. With
+``FIFO_DEPTH`` at its lower bound and no unit cut or padded, the planned size
+is corrected to the design as built: 76,440 cells after synthesis and 96,137
+placed cells, taps and fill aside, in the final layout of run q2. The ceiling
+on synthesized cells in the specification's limits is unchanged. The first
 synthesis without clock gates, at ``FIFO_DEPTH`` 8, gave 150,018 cells. With
 clock gates at ``FIFO_DEPTH`` 4, before the area work on the timer wheel and
 with output queues of 4, it gave about 84,600 cells and 11,096 um2 of standard
@@ -690,28 +695,39 @@ still left 124 misses at FF.
 7.1 Outline
 -----------
 
-The outline is set by area and by the two macro rows. The table below derives
-it at 52% utilization with spare cells included. The standard-cell figure is
-the synthesis with clock gates (section 1.4) after the swap to scan flops.
+The outline is set by area and by the two macro rows. It was first sized
+from the synthesis with clock gates, and it is now sized from the final
+layout of run q2, because the clock tree, timing repair and hold buffers add
+about a fifth to the placed cell area. The table below derives it at 52%
+utilization with spare cells included.
 
 ============================================ ==================
 Item                                         Area (um2)
 ============================================ ==================
-Standard cells with scan flops               12,500
-Spare islands, 3%                            375
+Standard cells of the final layout of q2     15,157
+(logic, spares, clock tree and repair)
 Macros, 20 x 16.72 x 42.00 um                14,045
-Total                                        26,920
-Core at 52% (26,920 / 0.52)                  51,769
+Total                                        29,202
+Core at 52% (29,202 / 0.52)                  56,158
 ============================================ ==================
 
-The height is fixed by two macro rows of 42 um and a band of 75.84 um between
-them, 159.84 um in all. The width is then 51,769 / 159.84 = 323.9 um, rounded to
-324.0 um, a multiple of 0.432 um (placement sites and M4 tracks). The core is
-324.0 x 159.84 um (51,788 um2), inside a margin of 2.16 um, so the die is
-328.32 x 164.16 um. The margin and the height are multiples of 2.16 um, so
-macros flush with an edge sit on rows (0.27 um) and M4 tracks (0.048 um). A
-change of the standard-cell area changes only the width, by about 12 um for
-each 1,000 um2, and the gaps between the macro pairs take up the difference.
+The first outline had a core of 324.0 x 159.84 um (51,788 um2). Both sides
+are scaled by the square root of the area ratio, 1.041, which keeps the
+aspect and the band's share of the height. The height becomes 166.45 um and
+is rounded to 77 rows of 2.16 um, 166.32 um, which leaves a band of
+166.32 - 2 x 42.0 = 82.32 um between the macro rows. The width then follows
+from the area, 56,158 / 166.32 = 337.65 um, rounded up to 782 steps of
+0.432 um (placement sites and M4 tracks), 337.824 um. The core is
+337.824 x 166.32 um (56,187 um2, 51.97% at the area above), inside a margin
+of 2.16 um, so the die is 342.144 x 170.64 um (58,383 um2). The margin and the
+height are multiples of 2.16 um, so macros flush with an edge sit on rows
+(0.27 um) and M4 tracks (0.048 um). The outline is fixed from here on,
+because revision A1 keeps it.
+
+The floorplan scripts take every position from the core outline by query
+(``flow/macros.tcl``, ``flow/pins.tcl``, ``flow/spares.tcl``), so the rows,
+the pin channels, the 70 um south gap, the pin spans and the islands below
+follow from the outline with no fixed offset.
 
 7.2 Macro rows
 --------------

@@ -41,14 +41,14 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ---- floorplan -------------------------------------------------------
 
-# Core 324.0 x 159.84 um in a 2.16 um margin. Synthesis with clock gating
-# gives about 11,100 um2 of standard cells, 12,500 after the scan swap;
-# with 3% spares and 14,045 um2 of SRAMs that is 52% of the core. The
-# margin and the core height are multiples of 2.16 um (0.27 um rows and
-# 0.048 um M4 tracks), and the width a multiple of 0.432 um (0.054 um
-# sites and M4 tracks), so macros flush with an edge sit on rows and tracks.
-export DIE_AREA        = 0 0 328.32 164.16
-export CORE_AREA       = 2.16 2.16 326.16 162.0
+# Outline for 52% utilization with spares (doc/plan.rst, section 7.1):
+# a core of 337.824 x 166.32 um (782 x 0.432 um by 77 x 2.16 um) in a
+# 2.16 um margin. The margin and the core height are multiples of 2.16 um
+# (0.27 um rows and 0.048 um M4 tracks) and the width a multiple of
+# 0.432 um (0.054 um sites and M4 tracks), so macros flush with an edge
+# sit on rows and tracks.
+export DIE_AREA        = 0 0 342.144 170.64
+export CORE_AREA       = 2.16 2.16 339.984 168.48
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
@@ -61,7 +61,17 @@ export MAX_ROUTING_LAYER   = M7
 
 # ---- placement -------------------------------------------------------
 
-export PLACE_DENSITY        = 0.60
+# Run q2 placed the logic at a density of 0.60 (0.625 after timing-driven
+# placement) and detailed routing then left 41,293 violations after its
+# first iteration, most of them M2 end-of-line and M3 spacing in the
+# densest bins of the band. One site of padding on each side of every cell
+# keeps pins of neighbours apart, and the lower density spreads the logic
+# over the larger outline.
+export PLACE_DENSITY                      = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PRE_DETAIL_PLACE_TCL               = $(FLOW_DIR)/padding.tcl
+
 # Spare islands, then eight scan chains by placement order.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
@@ -86,7 +96,14 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MPCE_SDC_FILE          = $(MPCE_ROOT)/constraints/mpce_func.sdc
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Trials of the tree alone on the placement of run q2 (runs/q3.rst)
+# gave a mean register latency at SS of 485 ps with the stock settings and
+# 461 ps, with 8% fewer clock buffers, with a BUFx16f root and clusters of
+# at most 30 sinks within 40 um; the other settings tried did no better.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 40
 
 # ---- routing and finish ----------------------------------------------
 
@@ -96,13 +113,15 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 # routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing stops after iterations 0 and 1 (the router's end
-# iteration is inclusive), with no antenna repair after it. In run q2
-# iteration 0 took 55 to 60 minutes with 8 threads and left 41,293
-# violations, and iteration 1 was a third done after another 24 minutes,
-# so the default 64 iterations do not fit a working session. The layout of
-# this setting is not DRC-clean; its misses stand in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Global routing takes more capacity off M2 and M3, where the pin access
+# and the short local wires already crowd the detailed router. The
+# placer does not see this setting, because it is made at the global
+# route step only.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
+# Detailed routing runs its full schedule, to zero violations, with no
+# antenna repair after it (global routing repairs antennas). A routing
+# run that was stopped resumes from its saved database (make route-resume).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -23,3 +23,5 @@ puts "cts_pre: [dict size $::mpce_sram_clock_nets] SRAM clock pins held off the 
 # Clock wires are estimated on M5, where the trunk runs, and not at the
 # platform's generic 51 ohm/um.
 set_wire_rc -clock -layer M5
+
+source $::env(FLOW_DIR)/padding.tcl

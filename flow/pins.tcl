@@ -9,7 +9,10 @@ set dbu   [$block getDbUnitsPerMicron]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set mid_x   [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set mid_y   [expr {($core_y0 + $core_y1) / 2}]
+
+# The band's centre line, rounded down to two M4 tracks, so that the pins
+# at 0.288 um steps on either side land on M4 tracks.
+set mid_y   [expr {floor(($core_y0 + $core_y1) / 2 / 0.096 + 1e-6) * 0.096}]
 
 # Bit-blasted names of the ports that match, in name and bit order.
 proc port_bits {pattern} {

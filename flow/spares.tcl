@@ -43,7 +43,8 @@ proc master_area {master} {
     return [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
 
-set island_area [expr {[master_area $tie_master] + 8 * [master_area $flop_master]}]
+# One tie cell for each row of an island, about seven rows.
+set island_area [expr {7 * [master_area $tie_master] + 8 * [master_area $flop_master]}]
 foreach {gate number} $gate_mix {
     set island_area [expr {$island_area + $number * [master_area [$db findMaster ${gate}_ASAP7_75t_L]]}]
 }
@@ -148,11 +149,11 @@ if {$count == 0} {
 }
 lappend sites [list decision [expr {$sum_x / $count / $dbu + $island_width}] [expr {$sum_y / $count / $dbu}] $island_width 0]
 
-# Two rows along the band, 18 um either side of its centre line, take the
-# rest of the pool. The spacing along a row is also held to what keeps a
-# cell at the band's edge within reach of an island.
+# Two rows along the band, a quarter of its height either side of its
+# centre line, take the rest of the pool. The spacing along a row is also
+# held to what keeps a cell at the band's edge within reach of an island.
 set band_y      [expr {($north_bottom + $south_top) / 2}]
-set band_offset 18.0
+set band_offset [expr {($north_bottom - $south_top) / 4}]
 set band_end    [expr {4.0 + $island_width / 2}]
 set band_length [expr {$core_x1 - $core_x0 - 2 * $band_end}]
 set edge_dy     [expr {max($band_offset, ($north_bottom - $south_top) / 2 - $band_offset)}]
@@ -191,11 +192,12 @@ proc add_cell {master name x y tie_net} {
 set island 0
 set spare_area 0.0
 set fixed {}
+set tie_width [expr {[$tie_master getWidth] / double($dbu)}]
 foreach site $sites {
     lassign $site kind center_x center_y width ctrl_flops
     set prefix "spare_${island}"
 
-    set cells [list [list $tie_master "${prefix}_tie" tie core_clk]]
+    set cells {}
     foreach {gate number} $gate_mix {
         for {set n 0} {$n < $number} {incr n} {
             lappend cells [list [$db findMaster ${gate}_ASAP7_75t_L] "${prefix}_[string tolower $gate]_$n" gate core_clk]
@@ -208,33 +210,45 @@ foreach site $sites {
         lappend cells [list $flop_master "${prefix}_ctrl_flop_$n" flop ctrl_clk]
     }
 
-    # Offsets from the island's corner, then the corner from its height.
-    set x 0.0
+    # Each row of the island starts with a tie cell of its own that holds
+    # the inputs of that row. In run q2 one tie cell held all 113 inputs
+    # of an island, and its net was among the worst spots of detailed
+    # routing.
+    set x $tie_width
     set y 0.0
+    set row 0
     set offsets {}
+    set rows {}
     foreach cell $cells {
         set cell_width [expr {[[lindex $cell 0] getWidth] / double($dbu)}]
-        if {$x > 0 && $x + $cell_width > $width} {
-            set x 0.0
+        if {$x > $tie_width && $x + $cell_width > $width} {
+            set x $tie_width
             set y [expr {$y + $row_height}]
+            incr row
         }
         lappend offsets [list $x $y]
+        lappend rows $row
         set x [expr {$x + $cell_width}]
     }
     set x0 [expr {$center_x - $width / 2}]
     set y0 [expr {$center_y - ($y + $row_height) / 2}]
 
-    set tie_net [odb::dbNet_create $block "${prefix}_lo"]
-    foreach cell $cells offset $offsets {
+    set tie_nets {}
+    for {set r 0} {$r <= $row} {incr r} {
+        set tie_net [odb::dbNet_create $block "${prefix}_lo_$r"]
+        set tie [add_cell $tie_master "${prefix}_tie_$r" $x0 [expr {$y0 + $r * $row_height}] $tie_net]
+        [$tie findITerm L] connect $tie_net
+        lappend fixed $tie
+        lappend tie_nets $tie_net
+        set spare_area [expr {$spare_area + [master_area $tie_master]}]
+    }
+
+    foreach cell $cells offset $offsets r $rows {
         lassign $cell master name role clock
         lassign $offset dx dy
-        set inst [add_cell $master $name [expr {$x0 + $dx}] [expr {$y0 + $dy}] $tie_net]
+        set inst [add_cell $master $name [expr {$x0 + $dx}] [expr {$y0 + $dy}] [lindex $tie_nets $r]]
         set spare_area [expr {$spare_area + [master_area $master]}]
         switch $role {
-            tie {
-                [$inst findITerm L] connect $tie_net
-                lappend fixed $inst
-            }
             gate {
                 lappend fixed $inst
             }

@@ -81,3 +81,13 @@ min    = 500
 [[goal]]
 figure = "bench_completions_per_kcycle"
 min    = 500
+
+# ---- outline ---------------------------------------------------------
+
+# Outline for 52% utilization, spares included: 29,202 um2 of standard
+# cells and SRAMs in a core of 337.824 x 166.32 um, with a 2.16 um margin
+# (die 342.144 x 170.64 um).
+[[goal]]
+figure = "die_area_um2"
+min    = 57800
+max    = 58500
