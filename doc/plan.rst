@@ -738,7 +738,7 @@ its 139 signal pins on one long edge on M4, with the read data at the lower end
 macro of each pair is mirrored (MY) and the right one is not (R0), in both rows.
 A pair is 43.44 um wide (16.72 + 10 + 16.72). The north row is flush with the
 north edge of the core and the south row flush with the south edge. The north
-pairs sit centered in six equal slots of 54.0 um. The south pairs leave a
+pairs sit centered in six equal slots of 56.30 um. The south pairs leave a
 70 um gap at the center and are spaced evenly on each side of it. Every corner
 is rounded down to the 0.048 um grid, so every macro pin lands on an M4 track,
 and each pin channel is 9.97 um after rounding.
@@ -751,39 +751,39 @@ their positions are given in the table below, in die coordinates.
 ======= ======================= =============== ===============================
 Row     Pair                    West edge (um)  Orientation, left / right
 ======= ======================= =============== ===============================
-North   Banks 0 and 1           7.440           MY / R0
-North   Banks 2 and 3           61.440          MY / R0
-North   Timer 0 and 1           115.440         MY / R0
-North   Timer 2 and 3           169.440         MY / R0
-North   Banks 4 and 5           223.440         MY / R0
-North   Banks 6 and 7           277.440         MY / R0
-South   Banks 8 and 9           22.176          MY / R0
-South   Banks 10 and 11         85.680          MY / R0
-South   Banks 12 and 13         199.152         MY / R0
-South   Banks 14 and 15         262.656         MY / R0
+North   Banks 0 and 1           8.592           MY / R0
+North   Banks 2 and 3           64.896          MY / R0
+North   Timer 0 and 1           121.200         MY / R0
+North   Timer 2 and 3           177.504         MY / R0
+North   Banks 4 and 5           233.808         MY / R0
+North   Banks 6 and 7           290.112         MY / R0
+South   Banks 8 and 9           25.632          MY / R0
+South   Banks 10 and 11         92.592          MY / R0
+South   Banks 12 and 13         206.064         MY / R0
+South   Banks 14 and 15         273.024         MY / R0
 ======= ======================= =============== ===============================
 
-The north row lies at y = 120.00 um and the south row at y = 2.16 um. The
-widths between the macros follow from the 324.0 um core and are given in the
+The north row lies at y = 126.48 um and the south row at y = 2.16 um. The
+widths between the macros follow from the 337.824 um core and are given in the
 table below.
 
 ========================== ============ =====================================================
 Space                      Width (um)   Contents
 ========================== ============ =====================================================
 Pin channel                9.97         Request and read registers of both banks, one island
-North, between pairs       10.56        Hard placement blockage, no island
-North row ends             5.28         One island, 3.67 um wide
-South, between pairs       20.06        Hard placement blockage, no island
-South row ends             20.06        One island
-South gap                  70.06        South pins, clock root, ``clk_rst``, ``axil_regs``
-Band (north to south)      75.84        Data flow from west to east
+North, between pairs       12.90        Hard placement blockage, no island
+North row ends             6.43         One island
+South, between pairs       23.50        Hard placement blockage, no island
+South row ends             23.47        One island
+South gap                  70.02        South pins, clock root, ``clk_rst``, ``axil_regs``
+Band (north to south)      82.32        Data flow from west to east
 ========================== ============ =====================================================
 
-The north row has 260.64 um of pairs, which leaves 63.36 um, or 10.56 um for
+The north row has 260.64 um of pairs, which leaves 77.18 um, or 12.86 um for
 each of its six slots. The south row has 173.76 um of pairs and the 70 um gap,
-which leaves 80.24 um, or 20.06 um for each of its four spaces. The macros
+which leaves 94.06 um, or 23.52 um for each of its four spaces. The macros
 carry a placement halo of 2 um, and the standard-cell rows stop 1.08 um from
-them, so about 4.2 um of rows remain at each end of the north row.
+them, so about 5.3 um of rows remain at each end of the north row.
 
 The spaces between the backs of neighbouring pairs, five in the north row and
 two in the south row, face no pin and hold no island. A cell placed away
@@ -819,14 +819,15 @@ the whole edge and as placed.
 ======= ========== ====== ================== ============ ============ ======================
 Edge    Length     Pins   Pitch, whole edge  Span used    Pitch        Tracks per pin, layer
 ======= ========== ====== ================== ============ ============ ======================
-West    164.16 um  204    0.805 um           58.5 um      0.288 um     12 on M4, 9 on M6
-East    164.16 um  196    0.838 um           56.2 um      0.288 um     12 on M4, 9 on M6
-South   328.32 um  127    2.585 um           60.5 um      0.480 um     10 on M5
+West    170.64 um  204    0.836 um           58.5 um      0.288 um     12 on M4, 9 on M6
+East    170.64 um  196    0.871 um           56.2 um      0.288 um     12 on M4, 9 on M6
+South   342.14 um  127    2.694 um           60.5 um      0.480 um     10 on M5
 ======= ========== ====== ================== ============ ============ ======================
 
 Each layer of the west and east edges carries every second pin, at 0.576 um.
-The west and east spans fit the 75.84 um band, and the south span fits the
-70 um gap.
+The west and east spans fit the 82.32 um band, and the south span fits the
+70 um gap. The band's centre line is rounded down to two M4 tracks (0.096 um)
+so that every west and east pin lands on a track.
 
 7.5 Decision timing
 -------------------
@@ -1215,3 +1216,15 @@ Icarus runs the four-state check; Yosys proved the old and new module
 equivalent (21,777 of 21,777 points). After the freeze, every RTL change
 needs a reason from a report, a review or a failing test, given in its commit
 message and in the run record under ``runs/`` that shows it.
+
+The changes after the freeze are listed in the table below.
+
+========== ============================================= ==============================================
+Commit     Change                                        Reason
+========== ============================================= ==============================================
+1392ca8    A reset of both domains clears the AXI4-Lite  Gate simulation of run q2 from a random start
+           handshakes, and the divider stops only once   state: with the divider enable at 0, the
+           the slave is idle                             ready and valid outputs stayed frozen through
+                                                         the reset and showed for two ``ctrl_clk``
+                                                         edges after it (``runs/q3.rst``)
+========== ============================================= ==============================================

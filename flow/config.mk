@@ -70,7 +70,7 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY                      = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-export PRE_DETAIL_PLACE_TCL               = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL               = $(FLOW_DIR)/detail_place_pre.tcl
 
 # Spare islands, then eight scan chains by placement order.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl

@@ -19,6 +19,7 @@ report_tns
 # ---- repair ----------------------------------------------------------
 
 repair_timing_helper -setup
+source $::env(FLOW_DIR)/unblock.tcl
 detailed_placement
 check_placement -verbose
 global_connect

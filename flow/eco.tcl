@@ -88,7 +88,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-source $::env(FLOW_DIR)/padding.tcl
+source $::env(FLOW_DIR)/detail_place_pre.tcl
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -14,8 +14,14 @@ set settings [expr {[info exists ::env(MPCE_FLOW_CONFIG)] ? $::env(MPCE_FLOW_CON
 
 # ---- targets ---------------------------------------------------------
 
+# The outline is sized for 52% on the final layout. Before the clock tree
+# the placed cells lie below that by what the tree, timing repair and
+# hold buffers add, 3.9 points from placement to the final layout in
+# run q2.
 set target_utilization 52.0
-set utilization_band   2.0
+set utilization_band   1.0
+set placed_growth      3.9
+set placed_band        2.0
 set keep_out           1.0
 set channel_width      10.0
 set south_gap_min      70.0
@@ -164,10 +170,17 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {[dict size $tree] > 0} {
+    set expected $target_utilization
+    set band     $utilization_band
+} else {
+    set expected [expr {$target_utilization - $placed_growth}]
+    set band     $placed_band
+}
 report_result utilization \
-    [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
-    [format "%.1f%% (cells %.0f um2 with %.0f um2 of spares and %.0f um2 of clock tree, macros %.0f um2, core %.1f x %.1f um)" \
-        $utilization $cell_area $spare_area $tree_area $macro_area [um [$core dx]] [um [$core dy]]]
+    [expr {abs($utilization - $expected) <= $band}] \
+    [format "%.1f%% against %.1f +/- %.1f%% (cells %.0f um2 with %.0f um2 of spares and %.0f um2 of clock tree, macros %.0f um2, core %.1f x %.1f um)" \
+        $utilization $expected $band $cell_area $spare_area $tree_area $macro_area [um [$core dx]] [um [$core dy]]]
 
 # ---- macro rows and orientation --------------------------------------
 
