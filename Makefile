@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 BUILD     := $(CURDIR)/build/flow
 RESULTS   := $(BUILD)/results/asap7/mpce/base
 
@@ -109,17 +110,19 @@ floorplan-check: place
 	    2>&1 | tee $(BUILD)/floorplan_check.log
 	@grep -q "^FLOORPLAN CHECK PASS" $(BUILD)/floorplan_check.log
 
-# Layout picture of the placed design, for runs/ and the README.
+# Layout picture of the placed design, for runs/ and the README: SRAMs
+# grey, flops coloured by unit, gates dark grey, clock tree and clock
+# gates cyan, spare islands white.
 picture: place
-	MPCE_ODB=$(RESULTS)/3_place.odb MPCE_DEF=$(BUILD)/3_place.def \
-	    openroad -no_init -no_splash -exit flow/write_def.tcl
-	python3 flow/layout_png.py $(BUILD)/3_place.def $(BUILD)/3_place.png
+	MPCE_ODB=$(RESULTS)/3_place.odb MPCE_MAP=$(BUILD)/3_place.map \
+	    openroad -no_init -no_splash -exit flow/layout_map.tcl
+	$(PYTHON_EXE) flow/layout_png.py $(BUILD)/3_place.map $(BUILD)/3_place.png
 
 # The same of the final layout.
 picture-final: final
-	MPCE_ODB=$(FINAL_ODB) MPCE_DEF=$(BUILD)/6_final.def \
-	    openroad -no_init -no_splash -exit flow/write_def.tcl
-	python3 flow/layout_png.py $(BUILD)/6_final.def $(BUILD)/6_final.png
+	MPCE_ODB=$(FINAL_ODB) MPCE_MAP=$(BUILD)/6_final.map \
+	    openroad -no_init -no_splash -exit flow/layout_map.tcl
+	$(PYTHON_EXE) flow/layout_png.py $(BUILD)/6_final.map $(BUILD)/6_final.png
 
 # ---- verification ----------------------------------------------------
 
