@@ -332,3 +332,66 @@ at retirement, so a stale reference can only be an expiry waiting in the expiry
 queue. Such an expiry passes the checks only if its index has been retired and
 reused four times while it waited, and the newest command's reference was filed
 in the same slot.
+
+6 Joint reset and the ``ctrl_clk`` stop
+=======================================
+
+Commit 1392ca8 clears the AXI4-Lite handshakes on ``both_rst`` and stops the
+divider only once the slave is idle. It was worked through a unit simulation of
+``clk_rst`` and ``axil_regs`` under Icarus, which is not kept in the repository.
+Every flop starts at a random value, the clock-gate latch and all three
+synchronizers included, and both resets are then applied in one of three
+power-up orders. Each later case starts an AXI4-Lite write or read, with the
+response taken at once or two edges late, and applies a reset at each of 16
+core cycles after its start. The resets are both together, the core reset
+inside the ctrl reset, either one first with a 4-cycle overlap, an overlap of
+1 to 3 cycles, a long joint reset, and each reset alone, all at the minimum
+lengths of ``doc/interface.rst``, section 6.1. The first access after every
+reset writes ``TICK`` and reads it back. The result is given in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix and status
+     - Covering test or run
+   * - J1
+     - No fault found. In every case the divider stopped by the second core
+       cycle of ``both_rst`` and took its further ``ctrl_clk`` edge only for a
+       busy slave. Every ready and valid output was 0 while ``ctrl_clk`` was
+       stopped, and the divider restarted in the first cycle without
+       ``both_rst`` and alternated from then on. ``ctrl_rst`` was held for the
+       first four edges after every restart, and no ready or valid rose there.
+       ``ctrl_clk_phase`` equalled the divider enable, and a reset of either
+       domain alone never skipped a phase. ``bvalid`` and ``rvalid`` never
+       fell before their ready outside a reset, and every first access after a
+       reset read back its write. With ``scan_en`` at 1 and both resets held,
+       ``ctrl_clk`` rose at every core edge, and it stopped again once
+       ``scan_en`` fell. The new paths run between the same flops as the
+       existing ones (synchronized core reset to the handshake flops, handshake
+       flops to the divider flop), at one ``core_clk`` period each way. In run
+       q2 those flops had 524.6 ps of setup slack into the handshake flops and
+       701.3 ps into the divider flop at SS, and at least 12.2 ps of hold slack
+       at FF on the handshake flops.
+     - None
+     - None needed. The timing of the new paths is first measured in the next
+       sign-off run, because run q2 predates the change.
+     - Review simulation: 2,000 power-ups from random start states, 149,504
+       reset cases over 292 seeds, and 200 shift runs, all without a failure.
+       Reverting either half of the change (the divider term or the
+       ``both_rst`` clear) failed in 20 of 20 seeds.
+   * - J2
+     - The bench applies both resets together only three times, at a
+       ``ctrl_clk`` edge in mid-traffic, and never during an AXI4-Lite
+       transfer. The case that 1392ca8 fixes (a busy slave when ``both_rst``
+       rises) is reached there only from the random start of the gate
+       simulation.
+     - Medium
+     - Open. The ``resets`` run is to apply both resets at each core cycle of
+       a write and of a read, with the response taken late, and check the
+       bound of ``doc/interface.rst``, section 2.3.
+     - ``resets`` run, once extended. Until then, the review simulation of J1.
