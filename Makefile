@@ -41,17 +41,22 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
-# The tree stage repairs setup; hold is then repaired in a session of
+# The tree stage repairs setup. The scan chains are then re-ordered along
+# the tree (flow/scan_reorder.tcl), and hold is repaired in a session of
 # the fast corner alone and then of the slow corner alone
-# (flow/hold_corner.tcl), and the last database becomes 4_cts.odb.
+# (flow/hold_corner.tcl). The last database becomes 4_cts.odb.
 cts: place
 	$(ORFS) cts
 	$(MAKE) $(RESULTS)/4_3_hold_slow.odb
 
-$(RESULTS)/4_2_hold_fast.odb: $(RESULTS)/4_1_cts.odb flow/hold_corner.tcl
+$(RESULTS)/4_1_scan.odb: $(RESULTS)/4_1_cts.odb flow/scan_reorder.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_reorder.tcl RUN_LOG_NAME_STEM=4_1_scan \
+	    MPCE_SCAN_IN=4_1_cts.odb MPCE_SCAN_OUT=4_1_scan.odb
+
+$(RESULTS)/4_2_hold_fast.odb: $(RESULTS)/4_1_scan.odb flow/hold_corner.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_corner.tcl \
 	    RUN_LOG_NAME_STEM=4_2_hold_fast MPCE_HOLD_CORNER=fast \
-	    MPCE_HOLD_IN=4_1_cts.odb MPCE_HOLD_OUT=4_2_hold_fast.odb
+	    MPCE_HOLD_IN=4_1_scan.odb MPCE_HOLD_OUT=4_2_hold_fast.odb
 
 $(RESULTS)/4_3_hold_slow.odb: $(RESULTS)/4_2_hold_fast.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_corner.tcl \
