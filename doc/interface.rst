@@ -165,6 +165,8 @@ Response formed while the register file is     SLVERR, read data 0
 in a core reset
 ============================================== ==================================================
 
+No other code is returned, so ``axi_bresp[0]`` and ``axi_rresp[0]`` are always 0.
+
 2.3 Clock phase
 ---------------
 
@@ -448,6 +450,10 @@ Offset           Name               Access   Reset          Fields
 ``0x060 + 4p``   ``TYPE3_COUNT[p]`` RO       0              [15:0] valid responses from path ``p`` with SCT 3,
                                                             saturating
 ================ ================== ======== ============== ===========================================================
+
+``ID`` is the only register with a field above bit 15, and its upper half is
+``0x4D50``. Bits 16 to 19, 21, 23, 25, 28, 29 and 31 of ``axi_rdata`` are
+therefore 0 in every response.
 
 The clamps act on the field alone, after the bits above it are dropped. A write
 of ``0x10020`` to ``TICK`` stores 32, and a write of ``0x10000`` stores 16.
