@@ -99,9 +99,3 @@ scheme = "synchroniser"
 from   = ["core_rst_n", "ctrl_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each taken by two-flop synchronizers"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ctrl_rst_n"]
-modes  = ["shift"]
-reason = "in shift the synchronizer flops are chain stages and load their scan inputs"
