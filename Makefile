@@ -158,7 +158,21 @@ signoff: layout-check next-state scan-sim port-load
 
 # ---- continuous integration -------------------------------------------
 
-ci: xcheck mutants early floorplan-check
+# The function checks and the flow to placement share no file, so they run
+# side by side, each in a make of its own to keep the flow's stages serial.
+# Placement uses under two cores on average. The function checks' output
+# is held in build/ci_function.log and printed once both are done, and the
+# target fails if either failed.
+CI_FUNCTION_LOG := build/ci_function.log
+
+ci:
+	mkdir -p build
+	{ $(MAKE) xcheck && $(MAKE) mutants; } > $(CI_FUNCTION_LOG) 2>&1 & function=$$!; \
+	$(MAKE) early floorplan-check; layout=$$?; \
+	wait $$function; function_status=$$?; \
+	cat $(CI_FUNCTION_LOG); \
+	echo "CI: function checks exit $$function_status, flow and layout checks exit $$layout"; \
+	test $$function_status -eq 0 && test $$layout -eq 0
 
 clean:
 	rm -rf $(BUILD)
