@@ -64,13 +64,34 @@ The project needs these installed tools. None is copied into the repository.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the Icarus
 four-state check, the testbench, coverage and mutants through
-`signoff run --only lock,design,bench,coverage,mutants`, the flow through
-placement, `signoff run --early` on the placed database and the floorplan
-check. A run in a fresh clone with an empty HOME took 31 minutes on 15 cores
-at commit 4c58e8e, more than the 20 minutes aimed at, because synthesis and
-placement of the full block take about 15 minutes and the mutant step about
-16. It has not been timed again since the four-state check, the `pressure`
-bench run and the scan stitching joined it.
+`signoff run --only lock,design,bench,coverage,mutants`, and beside them the
+flow through placement, `signoff run --early` on the placed database and the
+floorplan check. The target fails when either side fails.
+
+A run in a fresh clone with an empty HOME took 16.4 minutes on 15 cores at
+commit a68fea5, against 29.1 minutes at commit fe2f77f with the same steps
+one after another, while other flows shared the machine. The times of each
+step are given in the table below.
+
+| Step | fe2f77f, in series | a68fea5, side by side |
+|---|---|---|
+| apt-get and tool check | under 0.1 min | under 0.1 min |
+| four-state check | 0.2 min | 0.2 min, function side |
+| bench, coverage and mutants | 12.0 min | 11.9 min, function side |
+| synthesis | 2.9 min | 2.8 min, flow side |
+| floorplan | 1.8 min | 1.8 min, flow side |
+| placement | 10.7 min | 10.4 min, flow side |
+| `signoff run --early` | 1.2 min | 1.2 min, flow side |
+| floorplan check | 0.3 min | 0.3 min, flow side |
+| whole run | 29.1 min | 16.4 min |
+
+The flow side, at 16.4 minutes, now sets the time, and the function side
+took 12.1. In the run of fe2f77f the mutants had all been simulated after 4
+of the mutant step's 12 minutes, and the rest went to its two Yosys proofs,
+which grow until the kernel stops them for want of memory (21 and 41 GB in
+the run of a68fea5, with no memory left free on the machine). The step then
+notes that the survivors were not tried, and passes on the mutants that the
+benches catch.
 
 `make signoff` rebuilds every stage to GDS from a clean checkout, runs the
 project's own checks (each through `tests/run_check.sh`, which lets a miss
@@ -143,5 +164,6 @@ The main open items:
   chains break, so gate simulation, power and IR drop fail on the final
   netlist; gate simulation of the synthesized netlist with flops started at
   ones fails at cycle 15 (`bvalid`), cause not found.
-- The CI run has not been timed again since the four-state check, the
-  `pressure` run and the scan stitching joined it.
+- The mutant step's proofs in `make ci` take every free byte of memory until
+  the kernel stops them, so CI must not share a machine with a long routing
+  run.
