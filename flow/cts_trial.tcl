@@ -16,18 +16,20 @@ puts "TRIAL args: $::env(TRIAL_ARGS)"
 clock_tree_synthesis {*}$::env(TRIAL_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set n 0; set sum 0.0; set mn 1e9; set mx -1e9
-set icg_gap {}
+set arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_cells -of_objects $pin]
-  set ref [get_property $cell ref_name]
-  if {[string match "SDFH*" $ref] || [string match "DFF*" $ref]} {
-    set a [get_property $pin arrival_max_rise]
-    if {$a eq ""} continue
-    incr n; set sum [expr {$sum + $a}]; set mn [expr {min($mn,$a)}]; set mx [expr {max($mx,$a)}]
-  }
+  if {![string match "SDFH*" [get_property $cell ref_name]]} continue
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "core_clk"} continue
+  set a [get_property $pin arrival_max_rise]
+  if {$a ne ""} { lappend arrivals $a }
 }
-puts [format "TRIAL flops %d mean %.1f min %.1f max %.1f ps" $n [expr {$sum/$n}] $mn $mx]
+set arrivals [lsort -real $arrivals]
+set n [llength $arrivals]
+puts [format "TRIAL core_clk flops %d mean %.1f min %.1f p5 %.1f p95 %.1f max %.1f ps" $n \
+    [expr {[tcl::mathop::+ {*}$arrivals] / $n}] [lindex $arrivals 0] \
+    [lindex $arrivals [expr {$n / 20}]] [lindex $arrivals [expr {$n * 19 / 20}]] [lindex $arrivals end]]
 set gaps {}
 foreach icg [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set a [get_property [get_pins [get_full_name $icg]/CLK] arrival_max_rise]
