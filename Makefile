@@ -89,10 +89,14 @@ final: route
 # Timing ECO on the routed database (flow/eco.tcl): setup and hold at SS,
 # then hold at FF with detailed routing of the changed nets and fill,
 # each corner in a session of its own. The result is the flow variant
-# eco, which is finished to GDS like the base.
+# eco, which is finished to GDS like the base and is the layout that
+# sign-off judges.
 ECO_RESULTS := $(BUILD)/results/asap7/mpce/eco
 
 eco: route
+	$(MAKE) $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_slow \
 	    MPCE_ECO_CORNER=slow MPCE_ECO_IN=$(RESULTS)/5_2_route.odb \
@@ -124,7 +128,7 @@ picture: place
 	$(PYTHON_EXE) flow/layout_png.py $(BUILD)/3_place.map $(BUILD)/3_place.png
 
 # The same of the final layout.
-picture-final: final
+picture-final: eco
 	MPCE_ODB=$(FINAL_ODB) MPCE_MAP=$(BUILD)/6_final.map \
 	    openroad -no_init -no_splash -exit flow/layout_map.tcl
 	$(PYTHON_EXE) flow/layout_png.py $(BUILD)/6_final.map $(BUILD)/6_final.png
@@ -150,22 +154,22 @@ model:
 # miss through only while it is listed in signoff/pending. The sign-off
 # command then judges everything else; SIGNOFF OPEN (misses all pending)
 # exits 0 and SIGNOFF FAIL stops the target.
-FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 CHECKS    := build/checks
 
-layout-check: final
+layout-check: eco
 	tests/run_check.sh $(CHECKS)/layout.log \
 	    env MPCE_PLACED=$(FINAL_ODB) openroad -no_splash -no_init -exit -threads 4 \
 	    tests/floorplan/check_floorplan.tcl
 
-next-state: final
+next-state: eco
 	tests/run_check.sh $(CHECKS)/next_state.log \
 	    env MPCE_ODB=$(FINAL_ODB) MPCE_CHECK_DIR=$(CHECKS) \
 	    openroad -no_splash -no_init -exit -threads 4 tests/timing/next_state.tcl
 
-scan-sim: final
+scan-sim: eco
 	tests/run_check.sh $(CHECKS)/scan_sim.log \
-	    env MPCE_NETLIST=$(RESULTS)/6_final.v tests/scan/run.sh
+	    env MPCE_NETLIST=$(ECO_RESULTS)/6_final.v tests/scan/run.sh
 
 port-load:
 	tests/run_check.sh $(CHECKS)/port_load.log \

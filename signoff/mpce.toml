@@ -8,7 +8,7 @@ design  = "design.json"
 # The flow variant whose layout is judged: base, or eco after the timing
 # ECO on the routed database (make eco). Synthesis is the base's.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/mpce/base/1_2_yosys.v"
