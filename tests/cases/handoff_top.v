@@ -1,0 +1,86 @@
+// ----------------------------------------------------------------------
+// handoff_top.v : one mpce instance for reading back its views
+// ----------------------------------------------------------------------
+
+module handoff_top (
+    input          core_clk,
+    input          core_rst_n,
+    input          ctrl_rst_n,
+    output         ctrl_clk_phase,
+    input          scan_en,
+    input  [7:0]   scan_in,
+    output [7:0]   scan_out,
+
+    input          xp_cpl_valid,
+    output         xp_cpl_ready,
+    input  [135:0] xp_cpl_data,
+    output         xp_req_valid,
+    input          xp_req_ready,
+    output [63:0]  xp_req_data,
+
+    input          hq_cmd_valid,
+    output         hq_cmd_ready,
+    input  [63:0]  hq_cmd_data,
+    output         hq_ret_valid,
+    input          hq_ret_ready,
+    output [127:0] hq_ret_data,
+
+    input          axi_awvalid,
+    output         axi_awready,
+    input  [11:0]  axi_awaddr,
+    input          axi_wvalid,
+    output         axi_wready,
+    input  [31:0]  axi_wdata,
+    input  [3:0]   axi_wstrb,
+    output         axi_bvalid,
+    input          axi_bready,
+    output [1:0]   axi_bresp,
+    input          axi_arvalid,
+    output         axi_arready,
+    input  [11:0]  axi_araddr,
+    output         axi_rvalid,
+    input          axi_rready,
+    output [31:0]  axi_rdata,
+    output [1:0]   axi_rresp
+);
+
+    mpce u_mpce (
+        .core_clk       (core_clk),
+        .core_rst_n     (core_rst_n),
+        .ctrl_rst_n     (ctrl_rst_n),
+        .ctrl_clk_phase (ctrl_clk_phase),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .xp_cpl_valid   (xp_cpl_valid),
+        .xp_cpl_ready   (xp_cpl_ready),
+        .xp_cpl_data    (xp_cpl_data),
+        .xp_req_valid   (xp_req_valid),
+        .xp_req_ready   (xp_req_ready),
+        .xp_req_data    (xp_req_data),
+        .hq_cmd_valid   (hq_cmd_valid),
+        .hq_cmd_ready   (hq_cmd_ready),
+        .hq_cmd_data    (hq_cmd_data),
+        .hq_ret_valid   (hq_ret_valid),
+        .hq_ret_ready   (hq_ret_ready),
+        .hq_ret_data    (hq_ret_data),
+        .axi_awvalid    (axi_awvalid),
+        .axi_awready    (axi_awready),
+        .axi_awaddr     (axi_awaddr),
+        .axi_wvalid     (axi_wvalid),
+        .axi_wready     (axi_wready),
+        .axi_wdata      (axi_wdata),
+        .axi_wstrb      (axi_wstrb),
+        .axi_bvalid     (axi_bvalid),
+        .axi_bready     (axi_bready),
+        .axi_bresp      (axi_bresp),
+        .axi_arvalid    (axi_arvalid),
+        .axi_arready    (axi_arready),
+        .axi_araddr     (axi_araddr),
+        .axi_rvalid     (axi_rvalid),
+        .axi_rready     (axi_rready),
+        .axi_rdata      (axi_rdata),
+        .axi_rresp      (axi_rresp)
+    );
+
+endmodule
