@@ -1,0 +1,413 @@
+==================================
+Cheddar-MPCE integration notes
+==================================
+
+``mpce`` is a hard block of the DPU, placed four times, once for each NVMe-oF
+queue group. It sits in a row between two neighbours, with the transport
+engines on its west edge, the host queue manager on its east edge, and
+AXI4-Lite, clock, resets and scan on its south edge. It closes at 1.0 GHz on
+ASAP7 and is delivered in two revisions, A0 and A1, with one outline and one
+set of pins. The behaviour at the ports and registers is specified in
+``doc/interface.rst``, and the design behind it in ``doc/plan.rst``.
+
+1 Outline
+=========
+
+The outline follows from 52% utilization, spare cells included, on the cell
+area of the first full pass (15,157 um2 of standard cells and 14,045 um2 of
+SRAMs). The core is 782 placement sites of 0.432 um wide and 77 units of
+2.16 um high, inside a margin of 2.16 um on every side. Its dimensions are
+given in the table below. They are locked, and revision A1 keeps them.
+
+============================== ===================== ==============
+Item                           Size                  Area
+============================== ===================== ==============
+Die                            342.144 x 170.640 um  58,383 um2
+Core                           337.824 x 166.320 um  56,187 um2
+Margin, each side              2.160 um
+Origin                         Lower left die corner
+============================== ===================== ==============
+
+The block routes its signals on M1 to M7 and carries its supply pins on M8.
+The LEF abstract obstructs M1 to M8 over the whole block, so chip wiring may
+cross it on M9 only. The views of run q2 still have the earlier outline of
+328.32 x 164.16 um and serve only for trial integration.
+
+2 Pins
+======
+
+2.1 Signal pins
+---------------
+
+Every signal pin is a rectangle 0.3 um deep from the die edge, as wide as
+the minimum width of its layer (0.024 um on M4 and M5, 0.032 um on M6). The
+west and east pins are centered on the core's mid-height, where the edge
+FIFOs sit, and alternate between M4 and M6, so each layer carries every second
+pin at 0.576 um. The south pins sit on M5 in the gap of the south macro row,
+with ``core_clk`` at the middle of the die. The table below gives each edge on
+the locked outline, as ``flow/pins.tcl`` places it. Coordinates are in die
+coordinates, along the edge.
+
+======= ============================================ ====== ======= ========= =======================
+Edge    Ports                                        Pins   Layers  Pitch     Span
+======= ============================================ ====== ======= ========= =======================
+West    ``xp_cpl_*``, ``xp_req_*``                   204    M4, M6  0.288 um  y 56.088 to 114.552 um
+East    ``hq_cmd_*``, ``hq_ret_*``                   196    M4, M6  0.288 um  y 57.240 to 113.400 um
+South   ``axi_*``, clock, resets, scan, phase        127    M5      0.480 um  x 138.912 to 199.392 um
+North   none
+======= ============================================ ====== ======= ========= =======================
+
+The order along each edge is given in the table below, from the lowest
+coordinate. Within a bus the bits rise with the coordinate from bit 0.
+
+======= ==================================================================================
+Edge    Order
+======= ==================================================================================
+West    ``xp_cpl_valid``, ``xp_cpl_ready``, ``xp_cpl_data``, ``xp_req_valid``,
+        ``xp_req_ready``, ``xp_req_data``. The first pin is on M4.
+East    ``hq_cmd_valid``, ``hq_cmd_ready``, ``hq_cmd_data``, ``hq_ret_valid``,
+        ``hq_ret_ready``, ``hq_ret_data``. The first pin is on M4.
+South   ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``core_rst_n``, ``ctrl_rst_n``, ``scan_en``,
+        ``scan_in``, ``core_clk`` (x 171.072 um), ``ctrl_clk_phase``, ``scan_out``,
+        ``axi_ar*``, ``axi_r*``
+======= ==================================================================================
+
+The LEF of run q2 holds 102 pins on M4 and 102 on M6 on the west edge, 98 and
+98 on the east edge and 127 on M5 on the south edge, as placed by the same
+script on the earlier outline.
+
+2.2 Supply pins
+---------------
+
+The rails are M1 and M2 follow-pins, joined by M5 and M6 straps over the
+whole core and by M7 and M8 straps at a coarse pitch. The M8 straps are the
+block's supply pins ``VDD`` and ``VSS``, on which the chip grid lands from M9.
+They run east to west over the full core width. The straps are given in the
+table below.
+
+================= ========== ========== ========== ===========================================
+Layer             Width      Pitch      Offset     Role
+================= ========== ========== ========== ===========================================
+M1, M2            0.018 um   0.54 um    0          Follow-pins on every row
+M5                0.12 um    5.4 um     0.3 um     Core straps
+M6                0.288 um   5.4 um     0.513 um   Core straps
+M7                0.544 um   21.6 um    2.0 um     Join to M8
+M8                1.6 um     21.6 um    4.0 um     Supply pins, ``VDD`` and ``VSS``
+================= ========== ========== ========== ===========================================
+
+In run q2 each net has eight M8 straps. The ``VSS`` straps lie at
+y = 5.36 + 21.6k um and the ``VDD`` straps 2 um above them, so a pair of one
+``VDD`` and one ``VSS`` strap repeats every 21.6 um. The number of straps on
+the locked outline is a figure from the final run. The chip grid must put its
+M8 to M9 vias on the pin shapes themselves, because the abstract obstructs the
+rest of M8.
+
+3 Clocks
+========
+
+``core_clk`` is the only clock pin. It runs at 1.0 GHz and enters at the middle
+of the south edge, where the block's clock tree starts. ``ctrl_clk`` is made
+inside the block by one clock gate whose enable toggles every cycle, so it
+runs at 500 MHz and rises at every second rising edge of ``core_clk``. It runs
+through a reset of either domain alone and stops only while both resets are
+asserted.
+
+``ctrl_clk_phase`` is 1 in each core cycle that ends with a rising edge of
+``ctrl_clk``. The AXI4-Lite master must be clocked by a 500 MHz clock aligned
+to it, and must sample and drive the ``axi_*`` pins at the ``core_clk`` edges
+that end a cycle with ``ctrl_clk_phase`` at 1. After the two reset pins have
+been low together, the phase may restart and the master must align again.
+In ``shift`` mode every clock gate is open and ``ctrl_clk`` equals
+``core_clk``.
+
+The block's own tree delay from the ``core_clk`` pin is given in the table
+below, as carried by the Liberty models of run q2 (minimum and maximum clock
+tree path, rising edge). The chip's tree must deliver
+``core_clk`` to the pin early by about this delay, so that the block's
+registers and the chip's own registers are clocked together.
+
+======== ================= ================= ====================
+Corner   Earliest (ps)     Latest (ps)       Run
+======== ================= ================= ====================
+SS       266.5             415.8             q2
+TT       199.2             309.8             q2
+FF       160.3             253.4             q2
+======== ================= ================= ====================
+
+4 Resets
+========
+
+Both reset pins are active low and asynchronous at the pin. Each passes a
+two-flop synchronizer on its own clock and is synchronous inside. The pins
+carry a bound of 500 ps (3.0 ns in ``shift``) from the pin to the first
+synchronizer flop and no hold check. The minimum low time of each reset and
+the effect of a reset of one domain alone are given in the table below.
+
+================== ================================= ===================================== =====================================
+Reset              Minimum low time                  Resets                                Keeps
+================== ================================= ===================================== =====================================
+``core_rst_n``     4 ``core_clk`` cycles             The engine, every FIFO, the register  ``ctrl_clk`` and its phase, and the
+alone                                                file (defaults), both memories        AXI4-Lite slave, which holds its
+                                                     (cleared in 256 cycles after the      ready outputs low
+                                                     end). Every outstanding command is
+                                                     lost.
+``ctrl_rst_n``     4 ``ctrl_clk`` cycles             The AXI4-Lite slave. A transaction    Register values, the engine and all
+alone              (8 ``core_clk`` cycles)           not yet applied is dropped with no    streaming traffic
+                                                     response.
+Both               Low together for at least 4       All of the above and the clock        Nothing
+                   ``core_clk`` cycles               divider, so ``ctrl_clk_phase``
+                                                     may restart
+================== ================================= ===================================== =====================================
+
+No port accepts a transfer while the logic behind it is in reset. After a
+core reset, ``hq_cmd_ready`` and ``xp_cpl_ready`` rise within 264
+``core_clk`` cycles of its end, together with ``STATUS[0]``. The AXI4-Lite
+slave raises its ready outputs within 8 ``ctrl_clk`` cycles after a reset of
+either domain ends. The neighbours on both streaming edges must treat a core
+reset as the loss of every outstanding command. The full rules, including
+the edges at which each port falls, are in ``doc/interface.rst``, section 6.
+
+5 Timing
+========
+
+5.1 Port budgets
+----------------
+
+The block is built for the external delays in the table below, given as the
+part of the clock period taken outside the block. The minimum delay of every
+port is 0. Every input is assumed driven by ``BUFx2_ASAP7_75t_R``, and every
+output drives 5 fF.
+
+========================================== ============ ============ ==============
+Ports                                      Input delay  Output delay Clock
+========================================== ============ ============ ==============
+``xp_*`` (west)                            400 ps       400 ps       ``core_clk``
+``hq_*`` (east)                            500 ps       500 ps       ``core_clk``
+``axi_*`` (south)                          900 ps       900 ps       ``ctrl_clk``
+``scan_*``, ``ctrl_clk_phase``             500 ps       500 ps       ``core_clk``
+All ports in ``shift`` (10 ns period)      3.0 ns       3.0 ns       ``core_clk``
+========================================== ============ ============ ==============
+
+The delays count from the mean clock arrival at the block's own registers, not
+from the ``core_clk`` pin. The hand-off SDC therefore names a register clock
+pin as the reference pin of each input and output delay. Every valid, ready
+and data output comes from a register, and no output depends on an input
+through logic alone.
+
+5.2 Liberty models
+------------------
+
+One timing model is delivered for each corner in the table below. Each is
+written in an OpenROAD session that has only that corner loaded, because with
+several corners loaded the fast model takes the slow corner's clock-to-output
+delay.
+
+======== ===================================== ========= ============ ===============
+Model    Standard-cell views                   Voltage   Temperature  SRAM view
+======== ===================================== ========= ============ ===============
+SS       ``WC_NLDM`` (SS)                      0.63 V    100 C        Typical
+TT       ``TC_NLDM`` (TT)                      0.70 V    25 C         Typical
+FF       ``BC_NLDM`` (FF)                      0.77 V    0 C          Typical
+======== ===================================== ========= ============ ===============
+
+The models describe functional mode with ``scan_en`` at 0, which has no arc.
+They are written from ``constraints/mpce_model.sdc``, without an input driver,
+port delays or derates, so the chip applies its own OCV. The tool makes arcs
+only against clocks defined on pins, so the model SDC leaves ``ctrl_clk``
+undefined and the ``axi_*`` arcs relate to ``core_clk`` with the clock gate's
+delay included. The chip timing must give every path to and from an ``axi_*``
+pin the two-cycle ``ctrl_clk`` period (a multicycle of 2 for setup and 1 for
+hold, against the edges marked by ``ctrl_clk_phase``).
+
+The pins below have no arc, because the logic ignores them or drives them
+constant:
+
+* ``hq_cmd_data[63:43]``, ``xp_cpl_data[135:131]``, ``axi_araddr[1:0]``,
+  ``axi_awaddr[1:0]``, ``axi_wdata[31:16]`` and ``axi_wstrb[3:2]``,
+* ``xp_req_data[63:48]``, ``axi_bresp[0]``, ``axi_rresp[0]`` and the bits of
+  ``axi_rdata`` that every register reads as 0.
+
+With zero external delay and a propagated chip clock, the models of run q2
+give a worst hold slack of -354.2 ps (SS), -261.4 ps (TT) and -207.6 ps (FF)
+at ``hq_cmd_data`` inputs. That is the block's tree delay, and it is met once
+the chip clocks the pin early by that delay (section 3).
+
+5.3 Parasitics and constraints
+------------------------------
+
+The SPEF is extracted with OpenRCX and the platform's extraction rules, in the
+same session as each corner's model. The platform has one set of rules, so
+the three SPEF files are equal past their date line, and for run q2 equal to
+the flow's own ``6_final.spef``. The SDC of each mode (``func`` and ``shift``)
+is the project's constraint file as read on the routed block with the SS
+views and the SS parasitics, written out by ``write_sdc``.
+
+Read back into OpenSTA on the netlist, one corner a session, the views of run
+q2 give the slacks in the table below. The SS setup and the hold figures
+equal those of the run's sign-off (-140.3, -17.4, -13.5 and -15.0 ps). They are
+misses of run q2, open in its sign-off, and are replaced by figures from the
+final run.
+
+============================ ============ ============ ============
+Figure, ``func``, run q2     SS           TT           FF
+============================ ============ ============ ============
+Worst setup slack            -140.26 ps   +58.16 ps    +122.72 ps
+Worst hold slack             -17.35 ps    -13.47 ps    -14.97 ps
+============================ ============ ============ ============
+
+In ``shift``, OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1, so 15,360 endpoints behind the gates are unclocked in a
+plain OpenSTA session. Sign-off times them. Shift timing of the block is
+therefore taken from sign-off, and the chip needs it only at the scan pins.
+
+6 Power and IR drop
+===================
+
+The specification limits the static drop to 3% of 0.70 V on each rail at the
+typical corner. The drops of the block grid and of the chip grid add, so the
+limit is shared between them as given in the table below.
+
+=============================================== ========================
+Item                                            Value
+=============================================== ========================
+Limit per rail, 3% of 0.70 V                    21 mV
+Block grid, from its M8 pins to the cells       10.5 mV (1.5%)
+Chip grid, to the block's M8 pins               10.5 mV (1.5%)
+SRAMs, 20 x 2.5 mW                              50 mW (estimate)
+Logic                                           30 mW (estimate)
+Current per rail, 80 mW / 0.70 V                114 mA (estimate)
+=============================================== ========================
+
+The chip grid must keep the drop at every M8 supply pin within 10.5 mV of
+the supply, at 114 mA a rail spread along the straps. In run q2 the flow's
+own analysis, with the SS views, its default sources and its own power
+estimate rather than the conditions above, gave 10.2 mV on ``VDD`` and
+11.7 mV on ``VSS``, and the sign-off drop analysis did not run. The block's
+drop from its own pins is a figure from the final run.
+
+7 Scan
+======
+
+The block has eight scan chains. Chain ``c`` runs from ``scan_in[c]`` to
+``scan_out[c]`` through the scan flops of the ``c``-th of eight slices of the
+core, counted from the west, and starts and ends near the south pins. Each
+``scan_in`` and ``scan_out`` pin has a buffer beside it. ``scan_en`` selects
+the scan input of every flop and is the test enable of every clock gate. It is
+0 in ``func`` and 1 in ``shift``, and shift runs at 100 MHz. Every stage
+inverts, because the ASAP7 scan flop has only an inverted output, so the
+pattern tool must take each chain's polarity from the netlist. The spare flops
+are in the chains, and no chain ends on the first stage of a synchronizer.
+
+The chain lengths of run q2 are given in the table below, from the scan
+stitch output of that run. The chains of the final run are stitched again on
+the locked outline, with its own number of spare islands, so their lengths
+are figures from the final run.
+
+========= ========= ========= ========= ========= ========= ========= ========= ==========
+Chain     0         1         2         3         4         5         6         7
+========= ========= ========= ========= ========= ========= ========= ========= ==========
+Flops     2,287     2,287     2,287     2,288     2,287     2,287     2,287     2,288
+========= ========= ========= ========= ========= ========= ========= ========= ==========
+
+The chains of run q2 hold 18,298 flops in all.
+
+8 Spare cells
+=============
+
+Spare cells for metal-only changes stand in islands, each holding eight scan
+flops on ``core_clk`` leaves and 46 gates (NAND2, NOR2, inverters, AND2, OR2,
+AOI21, OAI21, AO22, AOI22, XOR2, buffers and a tie cell), 7.36 um2 in all.
+The gates have their inputs tied low and are ``dont_touch``. The islands are
+placed as follows:
+
+* one in each of the ten SRAM pin channels, at mid height,
+* one at each end of both SRAM rows,
+* four in the south gap, which hold two more flops each on ``ctrl_clk``,
+* one beside the decision pipeline (``cmd_pipe``) at the center of the band,
+* two rows along the band, 18 um above and below its center line, which take
+  the rest of the pool.
+
+No logic cell is more than 25 um from the center of an island. In run q2 the
+pool was 53 islands, 3.09% of the logic area, and the farthest logic cell lay
+22.4 um from an island. The island count on the locked outline is a figure
+from the final run.
+
+9 Revisions A0 and A1
+=====================
+
+Revision A1 is a metal-only respin of A0. It has the same outline, pins,
+supply pins, cells and placement, and every layer through M1 is equal to A0,
+so the LEF abstract serves both. Each revision has its own timing models,
+SPEF and netlist. The differences at the ports and registers are given in the
+table below.
+
+================================= ================================== ==========================================
+Case                              A0                                 A1
+================================= ================================== ==========================================
+``STATUS[1]``                     Reads 0, a write is ignored        Late-completion flag. Set when a response
+                                                                     arrives for a command already retired or
+                                                                     cancelled, kept until a write of 1 clears
+                                                                     it (sticky, write-one-to-clear).
+Valid completion with status      Retires on ``hq_ret``, cancels     When the responding path holds the last
+code type 3 (path-related)        the other copies and adds one to   copy, a healthy alternate path exists and
+                                  ``TYPE3_COUNT[p]``                 the attempt limit allows, the path is
+                                                                     marked down in ``PATH_HEALTH``, the
+                                                                     command is reissued on ``xp_req`` and
+                                                                     nothing leaves on ``hq_ret``. When other
+                                                                     copies remain, the path is marked down and
+                                                                     loses its copy. Otherwise as in A0.
+Type-3 response for an expired    As any valid response              Only marks the path down
+entry
+Ports, widths, resets, timing     Equal                              Equal
+budgets
+================================= ================================== ==========================================
+
+``TYPE3_COUNT`` counts type-3 responses in both revisions. Both revisions fit
+the same floorplan, so the chip can take either.
+
+10 Estimates
+============
+
+The SRAMs (``fakeram_256x64``) have a typical view only, which is used at
+every corner with a derate of 10% each way on their own delays. The figures in
+the table below rest on it and are estimates.
+
+================================================= ===============================================
+Figure                                            Reason
+================================================= ===============================================
+Internal slack through an SRAM at SS and FF       SRAM delays from the typical view
+(read path, decision path)
+SRAM hold at its inputs (55 ps derated)           SRAM checks from the typical view
+Power of the SRAMs, 20 x 2.5 mW                   No characterized power
+Block power and current per rail (section 6)      Include the SRAM estimate
+IR drop of the block grid                         Fed by the power estimate
+================================================= ===============================================
+
+The arcs at the block's pins do not pass through an SRAM, because every port
+is registered, so the Liberty models at the pins do not rest on it.
+
+11 Hand-off views
+=================
+
+``make handoff`` builds the views of revision A0 from its final database and,
+once the database of A1 exists, those of A1 (``make handoff REVISION=a1``
+builds A1 alone). Each view is then read back by the tool that consumes it,
+and a missing or unreadable view stops the target. The views of each revision
+are written to ``build/handoff/<revision>/`` and are listed in the table
+below.
+
+============================ ====================================================== ========================
+File                         Content                                                Read back by
+============================ ====================================================== ========================
+``mpce.gds``                 Final layout (SRAMs as empty cells)                    KLayout
+``mpce.lef``                 Abstract, pins and obstructions                        OpenROAD
+``mpce_ss.lib`` and others   Timing models at SS, TT and FF                         OpenROAD, one-instance
+                                                                                    top
+``mpce.v``                   Netlist without physical-only cells                    OpenSTA
+``mpce_ss.spef`` and others  Extracted parasitics at SS, TT and FF                  OpenSTA
+``mpce_func.sdc``            Functional mode constraints                            OpenSTA
+``mpce_shift.sdc``           Scan shift constraints                                 OpenSTA
+============================ ====================================================== ========================
+
+The SRAMs are empty cells in the GDS, so the chip must merge the SRAM layout
+of the memory provider.
