@@ -29,8 +29,10 @@ Origin                         Lower left die corner
 ============================== ===================== ==============
 
 The block routes its signals on M1 to M7 and carries its supply pins on M8.
-The LEF abstract obstructs M1 to M8 over the whole block, so chip wiring may
-cross it on M9 only. The views of run q2 still have the earlier outline of
+The LEF abstract obstructs M1 to M8 over the extent of the block's own shapes,
+which in run q2 is the full width and the height up to 1.876 um below the
+north edge. Chip wiring may cross the block on M9 only and must keep out of
+its margin. The views of run q2 still have the earlier outline of
 328.32 x 164.16 um and serve only for trial integration.
 
 2 Pins
