@@ -198,3 +198,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/handoff.mk
