@@ -2,11 +2,11 @@
 # handoff.mk : hand-off views of a finished revision
 # ----------------------------------------------------------------------
 
-# Revision a0 is the flow's base variant unless A0_VARIANT names another
-# (eco, once the timing ECO is taken), and a1 the variant of the metal ECO.
+# Revision a0 is the timing-ECO variant that sign-off judges unless
+# A0_VARIANT names another, and a1 the variant of the metal ECO.
 # 'make handoff' builds a0 and, once its database exists, a1.
 REVISION   ?=
-A0_VARIANT ?= base
+A0_VARIANT ?= eco
 HANDOFF_VARIANT := $(if $(filter a0,$(REVISION)),$(A0_VARIANT),$(REVISION))
 HANDOFF_RESULTS := $(BUILD)/results/asap7/mpce/$(HANDOFF_VARIANT)
 HANDOFF_DIR     := $(CURDIR)/build/handoff/$(REVISION)
