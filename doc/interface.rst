@@ -29,8 +29,14 @@ Port                 Dir   Width  Clock      Function
 ``scan_out``         out   8                 Scan chain outputs
 ==================== ===== ====== ========== ============================================================
 
-Until the chains are stitched, ``scan_in`` is unused and ``scan_out`` is driven
-to 0.
+Every flop is a scan flop on one of eight chains, which are stitched after
+placement. With ``scan_en`` at 1, chain ``c`` shifts from ``scan_in[c]`` to
+``scan_out[c]`` at each ``core_clk`` edge. With ``scan_en`` at 0, ``scan_in``
+is ignored, and ``scan_out[c]`` still shows the last flop of chain ``c``,
+inverted because the ASAP7 scan flop has only an inverted output. Its value in
+``func`` therefore follows the internal state and carries no function. Until
+the chains are stitched (the RTL and the synthesized netlist), ``scan_in`` is
+unused and ``scan_out`` is driven to 0.
 
 1.2 West edge, transport
 ------------------------

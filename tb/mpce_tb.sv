@@ -480,9 +480,6 @@ module mpce_tb;
       model.fail(cycle, $sformatf("ctrl_clk_phase 1 after %0d cycles with both resets low", both_low_count));
 
     if (checking) begin
-      // scan chains are not stitched yet
-      if (!scan_en && scan_out != 0) model.fail(cycle, $sformatf("scan_out %02h in functional mode", scan_out));
-
       // divided clock phase
       if (both_low_recent == 0 && ctrl_clk_phase == prev_phase)
         model.fail(cycle, $sformatf("ctrl_clk_phase did not alternate (stays %0d)", ctrl_clk_phase));
@@ -639,6 +636,11 @@ module mpce_tb;
     // sinks
     hq_ret_ready <= !ret_hold_low && ($urandom_range(99, 0) < ret_ready_percent);
     xp_req_ready <= !req_hold_low && ($urandom_range(99, 0) < req_ready_percent);
+
+    // scan_in is ignored in func. scan_out shows the last flop of each chain
+    // once the chains are stitched, so its value is not checked. An LFSR keeps
+    // the other stimulus on its own random sequence.
+    scan_in <= {scan_in[6:0], scan_in[7] ^ scan_in[5] ^ scan_in[4] ^ scan_in[3]};
 
     if (ctrl_edge) axi_step();
   endtask
@@ -2567,7 +2569,7 @@ module mpce_tb;
     reset_agents();
 
     scan_en = 0;
-    scan_in = 0;
+    scan_in = 8'hA5;
     core_rst_n = 0;
     ctrl_rst_n = 0;
     hq_cmd_valid = 0;
