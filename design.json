@@ -56,7 +56,8 @@
       "+test=backpressure +seed=6",
       "+test=regs +seed=7",
       "+test=resets +seed=8",
-      "+test=pressure +seed=9"
+      "+test=pressure +seed=9",
+      "+test=jointreset +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -32,6 +32,19 @@ module mpce_tb;
   localparam int SWEEP_MARGIN     = 2;
   localparam int CLEAR_CYCLES   = 256;
 
+  // Joint reset at its minimum length, counted in core cycles from the fall
+  // of both pins. With a first synchronizer flop that may resolve one cycle
+  // late, the synchronized resets are both asserted from cycle 4 at the
+  // latest, and still so in cycle BOTH_HELD_CYCLES. ctrl_clk_phase is 0
+  // from cycle 5 with the slave idle, or from cycle 6 after its one further
+  // edge, and the ctrl domain holds its reset for four edges after the restart.
+  localparam int BOTH_RESET_MIN     = 4;
+  localparam int BOTH_HELD_CYCLES   = BOTH_RESET_MIN + 2;
+  localparam int BOTH_STOP_IDLE     = 5;
+  localparam int BOTH_STOP_BUSY     = 6;
+  localparam int RESTART_HOLD_EDGES = 4;
+  localparam int AXI_READY_EDGES    = 8;
+
   // ---- clock and run options ---------------------------------------
   real   period_ns;
   string test_name;
@@ -230,6 +243,36 @@ module mpce_tb;
   bit        prev_rready;
   bit [31:0] prev_rdata;
   bit [1:0]  prev_rresp;
+
+  // joint reset sweep, with its own master and the reset pins
+  localparam int SWEEP_IDLE  = 0;
+  localparam int SWEEP_START = 1;
+  localparam int SWEEP_CUT   = 2;
+  localparam int SWEEP_RESET = 3;
+  localparam int SWEEP_FIRST = 4;
+  localparam int SWEEP_DONE  = 5;
+
+  localparam int SWEEP_MASTER_QUIET  = 0;
+  localparam int SWEEP_MASTER_RANDOM = 1;
+  localparam int SWEEP_MASTER_HOLD   = 2;
+
+  int        sweep_state;
+  int        sweep_kind;
+  int        sweep_offset;
+  int        sweep_master;
+  bit [31:0] sweep_data;
+  longint    sweep_valid_cycle;
+  longint    sweep_fall_cycle;
+  longint    sweep_release_cycle;
+  bit        sweep_cut_answered;
+  bit [1:0]  sweep_cut_resp;
+  bit [31:0] sweep_cut_rdata;
+  bit        sweep_idle_at_fall;
+  bit        sweep_first_taken;
+  int        sweep_restart_edges;
+  int        sweep_ready_edge;
+  bit [1:0]  sweep_resp;
+  bit [31:0] sweep_rdata;
 
   // register shadow
   bit [15:0] shadow_tick;
@@ -642,7 +685,8 @@ module mpce_tb;
     // the other stimulus on its own random sequence.
     scan_in <= {scan_in[6:0], scan_in[7] ^ scan_in[5] ^ scan_in[4] ^ scan_in[3]};
 
-    if (ctrl_edge) axi_step();
+    if (sweep_state != SWEEP_IDLE) sweep_step(ctrl_edge);
+    else if (ctrl_edge) axi_step();
   endtask
 
   // ---- AXI4-Lite master, one ctrl_clk edge ---------------------------
@@ -753,6 +797,159 @@ module mpce_tb;
       end
       axi_bready <= ($urandom_range(99, 0) < axi_ready_percent);
       axi_rready <= ($urandom_range(99, 0) < axi_ready_percent);
+    end
+  endtask
+
+  // ---- joint reset sweep, one core edge ------------------------------
+  // A register access is cut by both resets, low together for the minimum
+  // length, at a chosen core cycle from its valid on. While the pins are
+  // low, the master is quiet, drives random inputs, or holds what it drove.
+  // A second access is offered in the first cycle after the reset and held
+  // until taken.
+  task automatic sweep_step(bit ctrl_edge);
+    bit slave_busy;
+    int since;
+
+    slave_busy = axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid;
+
+    // stop, hold and restart
+    if (sweep_state == SWEEP_RESET || sweep_state == SWEEP_FIRST) begin
+      since = int'(cycle - sweep_fall_cycle);
+      if (ctrl_edge && since > BOTH_HELD_CYCLES) sweep_restart_edges++;
+      if (ctrl_edge && since >= (sweep_idle_at_fall ? BOTH_STOP_IDLE : BOTH_STOP_BUSY)
+          && since <= BOTH_HELD_CYCLES)
+        model.fail(cycle, $sformatf("ctrl_clk_phase 1 in core cycle %0d of a joint reset (offset %0d, slave %s)",
+                                    since, sweep_offset, sweep_idle_at_fall ? "idle" : "busy"));
+      if (since >= BOTH_STOP_BUSY && sweep_restart_edges <= RESTART_HOLD_EDGES + 1 && slave_busy)
+        model.fail(cycle, $sformatf("AXI outputs active in core cycle %0d of a joint reset, ctrl edge %0d after the restart (offset %0d: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
+                                    since, sweep_restart_edges, sweep_offset, axi_awready, axi_wready,
+                                    axi_arready, axi_bvalid, axi_rvalid));
+    end
+
+    // access to be cut, offered at a ctrl_clk edge
+    if (sweep_state == SWEEP_START && ctrl_edge) begin
+      sweep_valid_cycle = cycle;
+      sweep_cut_answered = 0;
+      sweep_first_taken = 0;
+      sweep_restart_edges = 0;
+      sweep_ready_edge = -1;
+      if (sweep_kind == 0) begin
+        axi_awvalid <= 1'b1;
+        axi_wvalid <= 1'b1;
+        axi_awaddr <= ADDR_TICK;
+        axi_wdata <= 1000 + sweep_offset;
+        axi_wstrb <= 4'hF;
+      end else begin
+        axi_arvalid <= 1'b1;
+        axi_araddr <= ADDR_TICK;
+      end
+      axi_bready <= 1'b0;
+      axi_rready <= 1'b0;
+      sweep_state = SWEEP_CUT;
+    end else if (sweep_state == SWEEP_CUT && ctrl_edge) begin
+      if (axi_awvalid && axi_awready && axi_wready) begin
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+      end
+      if (axi_arvalid && axi_arready) begin
+        axi_arvalid <= 1'b0;
+      end
+      // each response waits one ctrl_clk cycle for its ready
+      if (axi_bvalid && axi_bready) begin
+        sweep_cut_answered = 1;
+        sweep_cut_resp = axi_bresp;
+        axi_bready <= 1'b0;
+      end else if (axi_bvalid) begin
+        axi_bready <= 1'b1;
+      end
+      if (axi_rvalid && axi_rready) begin
+        sweep_cut_answered = 1;
+        sweep_cut_resp = axi_rresp;
+        sweep_cut_rdata = axi_rdata;
+        axi_rready <= 1'b0;
+      end else if (axi_rvalid) begin
+        axi_rready <= 1'b1;
+      end
+    end
+
+    // both pins fall at the offset and rise after the minimum length
+    if (sweep_state == SWEEP_CUT && cycle == sweep_valid_cycle + sweep_offset) begin
+      core_rst_n <= 1'b0;
+      ctrl_rst_n <= 1'b0;
+      sweep_fall_cycle = cycle;
+      sweep_idle_at_fall = sweep_cut_answered;
+      sweep_state = SWEEP_RESET;
+    end
+    if (sweep_state == SWEEP_RESET && cycle == sweep_fall_cycle + BOTH_RESET_MIN) begin
+      core_rst_n <= 1'b1;
+      ctrl_rst_n <= 1'b1;
+      sweep_release_cycle = cycle;
+      if (sweep_kind == 0) begin
+        axi_awvalid <= 1'b1;
+        axi_wvalid <= 1'b1;
+        axi_awaddr <= ADDR_PATH_ENABLE;
+        axi_wdata <= sweep_data;
+        axi_wstrb <= 4'hF;
+        axi_arvalid <= 1'b0;
+      end else begin
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+        axi_arvalid <= 1'b1;
+        axi_araddr <= ADDR_TICK;
+      end
+      axi_bready <= 1'b0;
+      axi_rready <= 1'b0;
+      sweep_state = SWEEP_FIRST;
+    end else if (sweep_state == SWEEP_RESET && sweep_master != SWEEP_MASTER_HOLD) begin
+      // master in reset: quiet, or random inputs
+      axi_awvalid <= sweep_master == SWEEP_MASTER_RANDOM && 1'($urandom);
+      axi_wvalid <= sweep_master == SWEEP_MASTER_RANDOM && 1'($urandom);
+      axi_arvalid <= sweep_master == SWEEP_MASTER_RANDOM && 1'($urandom);
+      axi_bready <= sweep_master == SWEEP_MASTER_RANDOM && 1'($urandom);
+      axi_rready <= sweep_master == SWEEP_MASTER_RANDOM && 1'($urandom);
+      axi_awaddr <= 12'($urandom);
+      axi_araddr <= 12'($urandom);
+      axi_wdata <= $urandom;
+      axi_wstrb <= 4'($urandom);
+    end
+
+    // first access after the reset
+    if (sweep_state == SWEEP_FIRST && ctrl_edge && cycle > sweep_release_cycle) begin
+      if (axi_awready != axi_wready)
+        model.fail(cycle, $sformatf("awready %0d and wready %0d differ", axi_awready, axi_wready));
+      if (sweep_kind == 0 && axi_arready) model.fail(cycle, "arready with no read offered after a joint reset");
+      if (sweep_kind == 1 && axi_awready) model.fail(cycle, "awready with no write offered after a joint reset");
+      if (!sweep_first_taken && (axi_bvalid || axi_rvalid))
+        model.fail(cycle, $sformatf("response before the first access after a joint reset was taken (bvalid %0d rvalid %0d)",
+                                    axi_bvalid, axi_rvalid));
+      if (sweep_kind == 0 && axi_rvalid) model.fail(cycle, "rvalid for a write after a joint reset");
+      if (sweep_kind == 1 && axi_bvalid) model.fail(cycle, "bvalid for a read after a joint reset");
+
+      if (!sweep_first_taken && ((sweep_kind == 0 && axi_awready && axi_wready) || (sweep_kind == 1 && axi_arready))) begin
+        sweep_first_taken = 1;
+        sweep_ready_edge = sweep_restart_edges;
+        if (sweep_restart_edges > RESTART_HOLD_EDGES + AXI_READY_EDGES + 1)
+          model.fail(cycle, $sformatf("first access after a joint reset taken at ctrl edge %0d after the restart", sweep_restart_edges));
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+        axi_arvalid <= 1'b0;
+        axi_bready <= sweep_kind == 0;
+        axi_rready <= sweep_kind == 1;
+      end else if (sweep_first_taken && axi_bvalid && axi_bready) begin
+        sweep_resp = axi_bresp;
+        axi_bready <= 1'b0;
+        sweep_state = SWEEP_DONE;
+      end else if (sweep_first_taken && axi_rvalid && axi_rready) begin
+        sweep_resp = axi_rresp;
+        sweep_rdata = axi_rdata;
+        axi_rready <= 1'b0;
+        sweep_state = SWEEP_DONE;
+      end
+    end
+    if (sweep_state == SWEEP_FIRST && cycle > sweep_release_cycle + 400) begin
+      model.fail(cycle, $sformatf("first access after a joint reset not completed (offset %0d, taken %0d, %0d ctrl edges after the restart)",
+                                  sweep_offset, sweep_first_taken, sweep_restart_edges));
+      sweep_state = SWEEP_DONE;
     end
   endtask
 
@@ -2511,6 +2708,79 @@ module mpce_tb;
     end
   endtask
 
+  // ---- joint reset in every cycle of a register access ------------------
+  // Each access is cut at every core cycle from its valid until two cuts
+  // fall after its response, so every state of the slave meets the reset.
+  task automatic sweep_one(int kind, int offset, int master);
+    longint limit;
+    sweep_kind = kind;
+    sweep_offset = offset;
+    sweep_master = master;
+    sweep_data = {24'b0, 8'($urandom_range(254, 0))};
+    sweep_state = SWEEP_START;
+    limit = cycle + 1000;
+    while (sweep_state != SWEEP_DONE && cycle < limit) @(posedge core_clk);
+    if (sweep_state != SWEEP_DONE) model.fail(cycle, $sformatf("joint reset sweep stuck at offset %0d", offset));
+    sweep_state = SWEEP_IDLE;
+    prev_bvalid = 0;
+    prev_rvalid = 0;
+  endtask
+
+  task automatic test_jointreset();
+    int idle_cuts;
+    int cuts;
+    int latest_ready;
+
+    cuts = 0;
+    latest_ready = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int master = SWEEP_MASTER_QUIET; master <= SWEEP_MASTER_HOLD; master++) begin
+        idle_cuts = 0;
+        for (int offset = 0; idle_cuts < 2 && offset < 40; offset++) begin
+          if (kind == 1) reg_write(ADDR_TICK, 2000 + offset);
+          sweep_one(kind, offset, master);
+          cuts++;
+          if (sweep_ready_edge > latest_ready) latest_ready = sweep_ready_edge;
+          if (sweep_idle_at_fall) idle_cuts++;
+
+          // a response taken before the reset is the normal one
+          if (sweep_cut_answered && sweep_cut_resp != 2'b00)
+            model.fail(cycle, $sformatf("response %0d to an access answered before a joint reset", sweep_cut_resp));
+          if (sweep_cut_answered && kind == 1 && sweep_cut_rdata != 2000 + offset)
+            model.fail(cycle, $sformatf("TICK read %0d before a joint reset, written %0d", sweep_cut_rdata, 2000 + offset));
+
+          // First access: a read gives the default, a write is kept. STATUS is
+          // read only where the read is surely formed inside the memory clear.
+          if (kind == 0) begin
+            if (sweep_resp != 2'b00) model.fail(cycle, $sformatf("write response %0d in the first cycle after a joint reset", sweep_resp));
+            shadow_enable = sweep_data[7:0];
+            push_shadow();
+            if (cycle - sweep_release_cycle < CLEAR_CYCLES - 64) reg_expect(ADDR_STATUS, 0, "STATUS during the memory clear after a joint reset");
+            reg_expect(ADDR_PATH_ENABLE, sweep_data, "PATH_ENABLE written in the first cycle after a joint reset");
+            reg_expect(ADDR_TICK, 16, $sformatf("TICK after a write cut by a joint reset at offset %0d", offset));
+          end else begin
+            if (sweep_resp != 2'b00 || sweep_rdata != 16)
+              model.fail(cycle, $sformatf("TICK read in the first cycle after a joint reset: %0d, response %0d (offset %0d)",
+                                          sweep_rdata, sweep_resp, offset));
+            if (cycle - sweep_release_cycle < CLEAR_CYCLES - 64) reg_expect(ADDR_STATUS, 0, "STATUS during the memory clear after a joint reset");
+          end
+        end
+        if (idle_cuts < 2) model.fail(cycle, $sformatf("%s was never answered before the reset", kind == 0 ? "write" : "read"));
+      end
+    end
+    $display("mpce_tb: %0d joint resets in register accesses, first access taken by ctrl edge %0d after the restart",
+             cuts, latest_ready);
+
+    // the engine runs normally afterwards
+    wait_ready();
+    reg_write(ADDR_PATH_ENABLE, 32'hFF);
+    check_defaults("register defaults after the joint reset sweep");
+    traffic_defaults();
+    host_on = 1;
+    cycles(600);
+    drain("after the joint reset sweep");
+  endtask
+
   // ======================================================================
   // Main
   // ======================================================================
@@ -2550,6 +2820,7 @@ module mpce_tb;
     total_completions = 0;
     cmd_stalls = 0;
     cpl_stalls = 0;
+    sweep_state = SWEEP_IDLE;
     axi_busy = 0;
     axi_issued = 0;
     axi_finished = 0;
@@ -2610,6 +2881,7 @@ module mpce_tb;
       "pressure":     test_pressure();
       "regs":         test_regs();
       "resets":       test_resets();
+      "jointreset":   test_jointreset();
       default:        model.fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
 
