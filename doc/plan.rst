@@ -918,8 +918,10 @@ spares, taps and fill, before timing repair adds its buffers. No logic cell may
 be more than 25 um from the center of the nearest island.
 
 The contents of one island are given in the table below. ASAP7 has no 2:1 mux
-cell, so a select is built from an AO22 and an inverter. The gates are
-dont_touch. The flops are not, because a dont_touch flop stops the clock tree
+cell, so a select is built from an AO22 and an inverter. Each row of an island
+starts with a tie cell that holds the inputs of that row, about 16, because a
+single tie cell for all 113 inputs of an island made one of the worst spots of
+detailed routing in run q2. The gates are dont_touch. The flops are not, because a dont_touch flop stops the clock tree
 builder.
 
 =========================== ======= ===========
@@ -937,40 +939,40 @@ Cell                        Count   Area (um2)
 ``AOI22x1``                 3       0.44
 ``XOR2x1``                  2       0.35
 ``BUFx2``                   2       0.15
-``TIELOx1``                 1       0.04
-Total                       54      7.36
+``TIELOx1``, one a row       7       0.31
+Total                       60      7.63
 =========================== ======= ===========
 
 An island is 4.32 um wide unless noted. The islands are placed as follows:
 
 * one in each of the ten pin channels, at mid height,
-* one at each end of both macro rows, at mid height. The two at the north row
-  ends are 3.67 um wide, because only about 4.2 um of rows remain there,
+* one at each end of both macro rows, at mid height,
 * four in the south gap, a quarter of its width each side of its center and at
   a quarter and three quarters of its height. Each holds two more flops on
   ``ctrl_clk`` for ``axil_regs``,
 * one 4.32 um east of the centroid of the cells of ``u_cmd_pipe``,
-* two rows along the band, 18 um above and below its center line, from 4 um
-  inside each core edge, which take the rest of the pool.
+* two rows along the band, a quarter of the band's height (20.58 um) above and
+  below its center line, from 4 um inside each core edge, which take the rest
+  of the pool.
 
 The 19 islands outside the band are fixed in number, and the band rows share
-what the pool leaves. In the 324 um core, with the logic area of the
-development placement, this gives 17 islands in each row, about 19.5 um apart
-(311.7 um between the first and last centers over 16 steps). The spare flops
+what the pool leaves. In the 337.824 um core, with the logic area of run q3,
+this gives 16 islands in each row, 21.7 um apart (325.5 um between the first
+and last centers over 15 steps). The spare flops
 sit on clock leaves with their SE on ``scan_en`` and are to join the scan
 chains.
 
-The reach follows from the band geometry. The two rows are 36 um apart, and
-each band edge lies 75.84 / 2 - 18 = 19.92 um beyond the nearer row. A cell in
-the band is therefore at most 19.9 um north-south and 9.75 um east-west from an
-island center, about 22 um, so the 25 um limit holds. The flow also keeps the
-spacing along a band row below 30.2 um, the most that still holds 25 um at the
-band edge, so a smaller pool cannot open a gap. A cell in a pin channel, a row
+The reach follows from the band geometry. The two rows are 41.16 um apart, and
+each band edge lies 82.32 / 2 - 20.58 = 20.58 um beyond the nearer row. A cell
+in the band is therefore at most 20.6 um north-south and 10.9 um east-west from
+an island center, about 23.3 um, so the 25 um limit holds. The flow also keeps
+the spacing along a band row below 28.4 um, the most that still holds 25 um at
+the band edge, so a smaller pool cannot open a gap. A cell in a pin channel, a row
 end or the south gap lies within about 23 um of the island in its own space,
 and the spaces between the pair backs are blocked (section 7.2).
 
-On a placement in development the pool was 53 islands of 393 um2, 3.09% of the
-logic area, and the farthest logic cell lay 22.1 um from an island center. The
+In run q3 the pool was 51 islands of 392 um2, 3.03% of the logic area, and the
+farthest logic cell lay 23.5 um from an island center. The
 run table in ``runs/`` gives the figures of each recorded run.
 
 8 Revision A1 readiness
