@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------
+# a1.mk : revision A1 sources, bench and mutant runs
+# ----------------------------------------------------------------------
+
+# The A1 change stays a patch, so rtl/ and tb/ keep revision A0 and make
+# rebuilds the frozen database. The patched copies live in build/a1.
+A1_DIR     := build/a1
+A1_PATCHES := eco/a1_rtl.patch eco/a1_tb.patch
+A1_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+
+.PHONY: a1
+
+$(A1_DIR)/applied: $(A1_PATCHES) $(A1_SOURCES)
+	rm -rf $(A1_DIR)
+	mkdir -p $(A1_DIR)
+	cp -r rtl tb $(A1_DIR)/
+	for patch in $(A1_PATCHES); do \
+	  patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(A1_DIR) < $$patch || exit 1; \
+	done
+	touch $@
+
+a1: $(A1_DIR)/applied
