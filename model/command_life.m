@@ -19,7 +19,11 @@
 -- Decision rules that the interface specification now carries:
 --   * a hand-off offers only allowed paths that hold no copy
 --   * A1 reissues only when the type-3 response comes from the last copy,
---     otherwise the response marks its path down and clears its copy bit
+--     otherwise the response marks its path down and clears its copy bit,
+--     and for an entry already expired it only marks the path down
+--   * after an A1 reissue has taken the last copy, a give-up leaves no
+--     copy to cancel; the engine then sends a cancel with an empty mask,
+--     which no path acts on, and the model sends none
 --   * a cancel is sent only when its mask is not empty
 --
 -- Environment rules that the model assumes:
@@ -634,7 +638,9 @@ begin
       entry.state := EXPIRED;
       SendHandoff(entry.gen, entry.attempt, r.path, entry.inst);
       SendTimer(DELETE, entry.gen, entry.slot, 0, entry.inst);
-    elsif A1 & r.status = PATHERR & (entry.state = EXPIRED | !LastCopy(r.path)) then
+    elsif A1 & r.status = PATHERR & entry.state = EXPIRED then
+      healthy[r.path] := false;
+    elsif A1 & r.status = PATHERR & !LastCopy(r.path) then
       healthy[r.path] := false;
       entry.copies[r.path] := false;
     else
