@@ -8,7 +8,7 @@ A1_DIR     := build/a1
 A1_PATCHES := eco/a1_rtl.patch eco/a1_tb.patch
 A1_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 
-.PHONY: a1
+.PHONY: a1 a1-bench a1-mutants
 
 $(A1_DIR)/applied: $(A1_PATCHES) $(A1_SOURCES)
 	rm -rf $(A1_DIR)
@@ -20,3 +20,12 @@ $(A1_DIR)/applied: $(A1_PATCHES) $(A1_SOURCES)
 	touch $@
 
 a1: $(A1_DIR)/applied
+
+a1-bench: a1
+	signoff run signoff/mpce_a1.toml --only lock,design,bench --out build/signoff_a1_bench
+
+# Yosys needs up to 20 GB for each mutant job here, so two run at a time.
+a1-mutants: a1
+	signoff run signoff/mpce_a1.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff_a1_mutants
+
+ci: a1-bench
