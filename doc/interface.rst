@@ -650,3 +650,96 @@ engine, a timer reference and an expiry carry only generation bits 1:0, and
 the engine relies on neither outliving 3 reuses of its index. An expiry is
 decided within 18 eligible cycles of reaching the head of its queue, so this
 can fail only if an index is retired and reused three times in that wait.
+
+9 Revision A1
+=============
+
+This section applies to revision A1 only. Revision A1 is built from the A0
+sources with the patches in ``eco/`` (``make a1``). Everything in sections 1
+to 8 holds for A1 except where this section says otherwise.
+
+9.1 Path-related status
+-----------------------
+
+In A1 a valid response (section 4.2) with SCT 3 is not always retired. Its
+outcome depends on the entry's state at its decision, on whether ``p`` holds
+the last copy (the copies are exactly ``p``), and on the two conditions of the
+decision below.
+
+* An alternate path is available when some path other than ``p`` is allowed,
+  holds no copy, is enabled in ``PATH_ENABLE`` and is healthy in
+  ``PATH_HEALTH``.
+* The attempt limit allows a reissue when the attempt count is below
+  ``ATTEMPT_LIMIT``.
+
+The outcomes are given in the table below. "Path down" means that the bit of
+``p`` in ``PATH_HEALTH`` is cleared. A response with SCT 3 adds one to
+``TYPE3_COUNT[p]`` in every case, as in A0.
+
+==================================== ===========================================================================
+Entry and response                   Outcome in A1
+==================================== ===========================================================================
+Live, ``p`` holds the last copy,     Path down. The entry becomes expired and ``p`` leaves its copies. Its
+alternate available, limit allows    timer reference is deleted, and the command is handed to the failover
+                                     selector as after an expiry, with ``p`` as the path that failed. Nothing
+                                     leaves on ``hq_ret``, and no cancel is sent.
+Live, ``p`` holds the last copy,     As in A0: the CQE retires with its status, the entry becomes done, and
+no alternate or limit reached        ``PATH_HEALTH`` is unchanged.
+Live, other copies remain            Path down, and ``p`` leaves the copies. The entry stays live with its
+                                     timer reference. Nothing leaves on ``hq_ret`` or ``xp_req``.
+Expired                              Path down. The entry is unchanged, ``p`` keeps its copy, and the
+                                     failover already started goes on. Nothing leaves on ``hq_ret`` or
+                                     ``xp_req``.
+==================================== ===========================================================================
+
+The failover selector then treats the command as in section 4.4, with ``p`` as
+the path that expired. It searches again at its own time, so a health bit
+cleared or a register written in between can still turn the reissue into a
+give-up. When that happens after the first row, no copy is left, and the
+give-up cancel leaves with an empty mask (bits 47:40 zero, path field 0). A
+path holds nothing to drop for it.
+
+A response that is not valid is late, exactly as in A0, whatever its status.
+
+9.2 Late-completion flag
+------------------------
+
+``STATUS`` bit 1 is the late-completion flag in A1. It is set in the core cycle
+after the decision of any late response (section 4.2). A type-3 response that
+is not retired under section 9.1 is not late and does not set it. The flag
+stays set until it is cleared by a write of 1 to ``STATUS`` bit 1 with
+``axi_wstrb[0]`` set. A write of 0, or a write whose byte 0 is not strobed,
+leaves it unchanged. A core reset clears it, and a ctrl reset keeps it. The
+A1 entry for ``STATUS`` is given in the table below. Every other bit of
+``STATUS`` stays read-only, and the write response is OKAY.
+
+================ ================== ============ ============== =========================================
+Offset           Name               Access       Reset          Fields
+================ ================== ============ ============== =========================================
+``0x004``        ``STATUS``         RO, bit 1    0              [0] memory clear done. [1] late-completion
+                                    W1C                         flag.
+================ ================== ============ ============== =========================================
+
+9.3 Requests that meet in A1
+----------------------------
+
+The orders of section 7.1 that involve a type-3 response change as given in
+the table below. Every other order keeps its A0 outcome.
+
+============================================ ==================================================================
+Order in the decision slot                   Outcome in A1
+============================================ ==================================================================
+Type-3 response (last copy), expiry          The response hands the command over and deletes its reference.
+                                             The expiry, already scanned, finds the entry expired and has no
+                                             effect. Exactly one reissue or give-up follows.
+Type-3 response (last copy), reissue,        The stale expiry finds the entry live on another timer slot and
+stale expiry                                 has no effect.
+Expiry, type-3 response, reissue             The response only marks its path down. The reissue leaves, and
+                                             the copy of ``p`` is cancelled when the command retires.
+Expiry, reissue, type-3 response (older      The response marks the older path down and drops its copy. The
+path)                                        command stays live on the new path.
+============================================ ==================================================================
+
+A late response and a clearing write of ``STATUS`` in the same core cycle leave
+the flag set. A read of ``STATUS`` returns the flag of one core cycle during
+the transaction.
