@@ -118,7 +118,9 @@ The faults found in the first design are given in the table below.
        cancel whose count no longer matches is dropped. A type-3 completion for
        an expired entry only marks the path down.
      - ``make model`` (both models with A1 on), and the ``races`` run in A0.
-       The A1 bench runs wait for the patch in ``eco/``.
+       In A1 (``signoff/mpce_a1.toml``), the ``a1`` run, scenarios
+       ``a1_expired_entry`` and ``a1_stale_expiry`` (80 response offsets
+       across the expiry, exactly one reissue at each).
    * - R10
      - In revision A1, a type-3 reissue overwrites the deadline without
        deleting the first reference, which later expires the command on its
@@ -126,8 +128,10 @@ The faults found in the first design are given in the table below.
      - Medium
      - The A1 change includes a term on the timer delete, counted in its gate
        estimate.
-     - ``make model`` (``model/command_life.m`` with A1 on). The ``failover``
-       run in A1 waits for the patch in ``eco/``.
+     - ``make model`` (``model/command_life.m`` with A1 on). In A1, the
+       ``a1`` run, scenario ``a1_last_copy_reissue`` (no request in three
+       timeouts after the type-3 reissue), and ``REF_COUNT`` back to 0 at
+       every drain.
    * - R11
      - The spare pool was about 103 um2 (1.1%) against about 270 um2 (3%). The
        70 x 42 um south gap with one island left cells 40 um from it. The
@@ -224,8 +228,9 @@ the failover path and the resets, are given in the table below.
      - Medium
      - Fixed in A0. An expiry carries its scanned slot and is dropped unless
        the entry is live and records that slot.
-     - ``make model`` (both models with A1 on). The ``races`` run in A1 waits
-       for the patch in ``eco/``.
+     - ``make model`` (both models with A1 on). In A1, the ``a1`` run,
+       scenario ``a1_stale_expiry``, which fails on a copy of the RTL
+       without the expiry's slot check.
    * - L6
      - The scanner can pass a slot reserved for a reissue before the decision
        files the reference. The reissued command then waits a full lap of
@@ -265,8 +270,8 @@ the table below.
      - Medium
      - Fixed in the A1 rule. A1 reissues only when the responding path holds
        the last copy, and otherwise marks the path down and clears its copy.
-     - ``make model`` (``model/command_life.m`` with A1 on). The A1 bench runs
-       wait for the patch in ``eco/``.
+     - ``make model`` (``model/command_life.m`` with A1 on). In A1, the
+       ``a1`` run, scenarios ``a1_older_copy`` and ``a1_newer_copy``.
    * - F3
      - In revision A1, an expiry still queued 24 ticks after its scan passes
        the slot check of a command reissued into that slot and expires it

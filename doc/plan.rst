@@ -1003,6 +1003,60 @@ with its set, clear and read term, about 25 gates in all. Revision A1 is
 signed off with ``signoff/mpce_a1.toml``, which includes the same limits, and a
 layer comparison shows that A1 changes only V1 and above.
 
+8.1 A1 logic
+------------
+
+The patch ``eco/a1_rtl.patch`` applies the rule after the select between the
+forwarded and the read decision, so it reads the decision's own outputs and
+is built once. For a valid completion the A0 timer delete is sent exactly
+when the entry is live, and the A0 cancel exactly when other copies remain, so
+these two outputs stand for "live" and "not the last copy". The A0 delete of a
+live retirement also removes the old reference of a type-3 reissue, so the
+timer term only withholds the delete when other copies remain. An entry that
+is already expired is not written at all.
+
+The estimate in the table below counts two-input gates, with AO22, AOI21 and
+an inverter counted as one each, and takes every A0 net that it names as
+free.
+
+=============================================== ======= =======================================
+Function                                        Gates   Built from
+=============================================== ======= =======================================
+Condition (reissue, not retired)                8       type3, timer, req, give_up
+Next-state select (state bits 1:0, write)       4       entry bits 1:0, write
+Retirement kind, cancel and timer terms         3       ret_kind[0], req, timer
+Hand-off                                        1       handoff
+Health clear, valid and path select             4       handoff, entry_path, deciding path
+Late pulse                                      1       ret, ret_kind[0]
+``STATUS`` word decode                          3       access_word
+Flag clear, hold and reset                      4       write_take, byte_merged[1], file_rst
+Flag read term                                  2       read_value[1]
+Total                                           30
+=============================================== ======= =======================================
+
+The change needs three spare flops: the late pulse (``late_seen``), the flag
+(``late_flag``) and ``health_clear_valid``, which synthesis merged with
+``handoff_valid`` in A0 and which A1 drives differently. The total is 5 gates
+above the plan's 25 and equal to the specification's 30, with no margin. It
+falls to 27 if the final netlist keeps a decode of ``access_word[9:3]`` equal
+to zero that the ``STATUS`` decode can share.
+
+The registers whose input A1 changes are listed in the table below by their
+A0 netlist names (``1_2_yosys.v``), which the ECO script can find by query.
+
+============================================================= ================================================
+A0 register                                                   A1 input
+============================================================= ================================================
+``u_cmd_pipe.wb_valid``                                       Not written for an expired entry
+``u_cmd_pipe.wb_data[0]``, ``wb_data[1]``                     State expired or live instead of done
+``u_cmd_pipe.ret_kind[0]``                                    Discard when not retired
+``u_cmd_pipe.req_valid``                                      No cancel for a type-3 response
+``u_cmd_pipe.timer_op_valid``                                 No delete when other copies remain
+``u_cmd_pipe.handoff_valid``                                  Also a type-3 reissue
+``u_cmd_pipe.handoff_path[2:0]`` (also ``health_clear_path``) Responding path (``deciding[32:30]``) for type 3
+``u_axil_regs.axi_rdata[1]`` (``read_data[1]``)               Flag when ``STATUS`` is read
+============================================================= ================================================
+
 9 Verification
 ==============
 
