@@ -240,7 +240,7 @@
    endtask
  
    // Periodic W1S of every health bit, as a host driver would do
-@@ -2508,6 +2519,444 @@
+@@ -2508,6 +2519,462 @@
    endtask
  
    // ======================================================================
@@ -335,6 +335,12 @@
 +    if (ok && value != count_before + 1) begin
 +      ok = 0;
 +      why = $sformatf("TYPE3_COUNT[2] %0d, expected %0d", value, count_before + 1);
++    end
++    // a response that is not retired is not late
++    reg_read(ADDR_STATUS, value);
++    if (ok && value != 32'h1) begin
++      ok = 0;
++      why = $sformatf("STATUS %08h after the type-3 reissue", value);
 +    end
 +    // past the first deadline (8 ticks) no expiry may follow
 +    t = cycle;
@@ -444,12 +450,13 @@
 +    bit [2:0]  type3_path;
 +    bit [2:0]  other;
 +    bit [31:0] value;
++    int        where;
 +    longint    t;
 +    bit        ok;
 +    string     why;
 +
-+    for (int round = 0; round < 2; round++) begin
-+      configure(16, 3, 8'hFF, 1000);
++    for (int round = 0; round < 3; round++) begin
++      configure(16, 3, 8'hFF, round == 2 ? 12 : 1000);
 +      reg_write(ADDR_TIMEOUT + 4 * 1, 2);
 +      traffic_defaults();
 +      xp_auto = 0;
@@ -466,8 +473,8 @@
 +      end
 +      newer = req_log[k.reissue_at].data[18:16];
 +      reg_write(ADDR_PATH_HEALTH, 32'hFF);
-+      type3_path = round == 0 ? older : newer;
-+      other = round == 0 ? newer : older;
++      type3_path = round == 1 ? newer : older;
++      other = round == 1 ? older : newer;
 +      t = cycle;
 +      cpl_fifo.push_back(status_word(k.cid, type3_path, 1));
 +      a1_observe(k, t, 60);
@@ -476,6 +483,17 @@
 +        ok = 0;
 +        why = $sformatf("%0d requests, %s, PATH_HEALTH %02h after the type-3 response of path %0d",
 +                        k.requests, said(k.ret_at >= 0, "retired", "not retired"), value, type3_path);
++      end
++      // the entry stays live on its own timer: unanswered, it expires again
++      if (round == 2) begin
++        t = cycle;
++        wait_req(k.cid, 2'b00, t, 14 * 16 + 200, where);
++        scenario("a1_older_copy_timer", where >= 0,
++                 $sformatf("cid %04h: %s after the older copy's type-3 response", k.cid,
++                           said(where >= 0, "the newer copy expired", "no expiry")));
++        reg_write(ADDR_PATH_HEALTH, 32'hFF);
++        drain("a1 two copies, timer kept");
++        continue;
 +      end
 +      answer = status_word(k.cid, other, 0);
 +      t = cycle;
@@ -490,8 +508,8 @@
 +      t = cycle;
 +      cpl_fifo.push_back(status_word(k.cid, type3_path, 0));
 +      cycles(40);
-+      value = find_req(k.cid, 2'b10, t);
-+      if (ok && (value < 0 || req_log[value].data[47:40] != 8'(1) << type3_path)) begin
++      where = find_req(k.cid, 2'b10, t);
++      if (ok && (where < 0 || req_log[where].data[47:40] != 8'(1) << type3_path)) begin
 +        ok = 0;
 +        why = "a repeat from the type-3 path got no cancel";
 +      end
@@ -685,7 +703,7 @@
    // Main
    // ======================================================================
  
-@@ -2587,6 +3036,7 @@
+@@ -2587,6 +3054,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("trace=%h", trace_cid)) trace_cid = -1;
@@ -693,7 +711,7 @@
      void'($urandom(seed));
      tag_next = 16'($urandom);
      watchdog_cycles = 400000;
-@@ -2606,6 +3056,7 @@
+@@ -2606,6 +3074,7 @@
        "pressure":     test_pressure();
        "regs":         test_regs();
        "resets":       test_resets();
