@@ -240,7 +240,7 @@
    endtask
  
    // Periodic W1S of every health bit, as a host driver would do
-@@ -2508,6 +2519,462 @@
+@@ -2508,6 +2519,476 @@
    endtask
  
    // ======================================================================
@@ -538,6 +538,8 @@
 +    int        bad;
 +    int        first_kept;
 +    int        last_kept;
++    int        last_pick;
++    int        expect_pick;
 +    longint    t;
 +    string     name;
 +    string     why;
@@ -548,6 +550,7 @@
 +    bad = 0;
 +    first_kept = -1;
 +    last_kept = -1;
++    last_pick = -1;
 +    why = "";
 +    configure(16, 3, 8'hFF, 1000);
 +    reg_write(ADDR_TIMEOUT + 4 * 6, 4);
@@ -577,6 +580,17 @@
 +        bad++;
 +        if (why == "") why = $sformatf("offset %0d: %0d requests, %s", offset, k.requests, said(k.ret_at >= 0, "retired", "not retired"));
 +      end else begin
++        // A second hand-off of one command would move the round-robin pointer twice.
++        expect_pick = -1;
++        if (last_pick >= 0)
++          for (int step = 1; step <= 8 && expect_pick < 0; step++)
++            if ((last_pick + step) % 8 != 6) expect_pick = (last_pick + step) % 8;
++        if (expect_pick >= 0 && int'(k.reissue_path) != expect_pick) begin
++          bad++;
++          if (why == "") why = $sformatf("offset %0d: reissue on path %0d, round robin after %0d expects %0d",
++                                         offset, k.reissue_path, last_pick, expect_pick);
++        end
++        last_pick = k.reissue_path;
 +        answer = status_word(k.cid, k.reissue_path, 0);
 +        t = cycle;
 +        cpl_fifo.push_back(answer);
@@ -703,7 +717,7 @@
    // Main
    // ======================================================================
  
-@@ -2587,6 +3054,7 @@
+@@ -2587,6 +3068,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("trace=%h", trace_cid)) trace_cid = -1;
@@ -711,7 +725,7 @@
      void'($urandom(seed));
      tag_next = 16'($urandom);
      watchdog_cycles = 400000;
-@@ -2606,6 +3074,7 @@
+@@ -2606,6 +3088,7 @@
        "pressure":     test_pressure();
        "regs":         test_regs();
        "resets":       test_resets();
