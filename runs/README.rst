@@ -47,3 +47,5 @@ Records
 - ``q2-first-full-pass.rst``: the frozen RTL to GDS and the first full
   sign-off run, both modes (``q2/``).
 - ``mutants.rst``: the mutant runs and their survivors.
+- ``a1-bench.rst``: the revision A1 patch, its bench, mutant and model
+  runs.
