@@ -39,8 +39,9 @@ The ``a1`` run printed these lines:
    SCENARIO a1_expired_entry PASS 80 offsets: 8 with the copy kept (expired entry, offsets 73 to 91), 72 with it dropped, 0 wrong
    SCENARIO a1_stale_expiry PASS 80 offsets: 15 with the copy kept (expired entry, offsets 70 to 112), 65 with it dropped, 0 wrong
 
-The A1 bench fails on the A0 RTL in every ``a1`` scenario except the three
-no-alternate ones and the attempt limit of 0, whose outcome A1 keeps. The
+Run on the A0 RTL before the later checks were added, the A1 bench failed
+every ``a1`` scenario except the three no-alternate ones and the attempt
+limit of 0, whose outcome A1 keeps. The
 A0 bench fails on the A1 RTL (early expiries and missing late cancels), so
 it cannot stand for the A1 bench. ``a1_stale_expiry`` failed 2 of 80
 offsets on a copy of the A1 RTL without the expiry's slot check, which shows
