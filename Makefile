@@ -200,3 +200,4 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/handoff.mk
+include eco/a1.mk
