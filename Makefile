@@ -162,3 +162,5 @@ ci: xcheck mutants early floorplan-check
 
 clean:
 	rm -rf $(BUILD)
+
+include eco/a1_eco.mk

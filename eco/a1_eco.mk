@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------
+# a1_eco.mk : metal-only A1 revision on the routed A0 database
+# ----------------------------------------------------------------------
+
+A1_RESULTS := $(BUILD)/results/asap7/mpce/a1
+A1_MAP     ?= eco/a1_map.tcl
+
+.PHONY: a1-eco
+
+# ---- ECO and finish --------------------------------------------------
+
+# flow/a1_eco.tcl writes the variant's 6_1_fill.odb, and the stock
+# finish steps of ORFS make 6_final.odb, the netlist, SPEF and GDS.
+a1-eco: final
+	@test -f $(A1_MAP) || { echo "a1-eco: no gate map $(A1_MAP)"; exit 1; }
+	mkdir -p $(A1_RESULTS)
+	$(ORFS) FLOW_VARIANT=a1 run RUN_SCRIPT=$(CURDIR)/flow/a1_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_a1_eco MPCE_A1_MAP=$(abspath $(A1_MAP)) \
+	    MPCE_A1_IN=$(FINAL_ODB) MPCE_A1_OUT=$(A1_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=a1 do-6_report do-gds
