@@ -4,8 +4,9 @@
 
 A1_RESULTS := $(BUILD)/results/asap7/mpce/a1
 A1_MAP     ?= eco/a1_map.tcl
+A1_CHECKS  := build/checks/a1
 
-.PHONY: a1-eco
+.PHONY: a1-eco a1-spares
 
 # ---- ECO and finish --------------------------------------------------
 
@@ -20,3 +21,10 @@ a1-eco: final
 	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=a1 do-6_report do-gds
+
+# ---- checks ----------------------------------------------------------
+
+a1-spares:
+	tests/run_check.sh $(A1_CHECKS)/spares.log \
+	    env MPCE_A0_ODB=$(FINAL_ODB) MPCE_A1_ODB=$(A1_RESULTS)/6_final.odb \
+	    openroad -no_splash -no_init -exit -threads 4 eco/spare_count.tcl
