@@ -6,7 +6,7 @@ A1_RESULTS := $(BUILD)/results/asap7/mpce/a1
 A1_MAP     ?= eco/a1_map.tcl
 A1_CHECKS  := build/checks/a1
 
-.PHONY: a1-eco a1-spares
+.PHONY: a1-eco a1-spares a1-layers
 
 # ---- ECO and finish --------------------------------------------------
 
@@ -28,3 +28,10 @@ a1-spares:
 	tests/run_check.sh $(A1_CHECKS)/spares.log \
 	    env MPCE_A0_ODB=$(FINAL_ODB) MPCE_A1_ODB=$(A1_RESULTS)/6_final.odb \
 	    openroad -no_splash -no_init -exit -threads 4 eco/spare_count.tcl
+
+# The Python here needs the klayout module.
+PYTHON_EXE ?= python3
+
+a1-layers:
+	tests/run_check.sh $(A1_CHECKS)/layers.log \
+	    $(PYTHON_EXE) eco/layer_compare.py $(RESULTS)/6_final.gds $(A1_RESULTS)/6_final.gds
