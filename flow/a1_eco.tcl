@@ -164,6 +164,8 @@ global_route -start_incremental
 
 set used    {}
 set touched {}
+set gained  {}
+set lost    {}
 foreach {name cell inputs output takes} $a1_gates {
     set master_name ${cell}_ASAP7_75t_L
     if {[[ord::get_db] findMaster $master_name] eq "NULL"} {
@@ -246,6 +248,8 @@ foreach {name cell inputs output takes} $a1_gates {
         $iterm connect $net
         dict set touched [$tie getName] $tie
         dict set touched [$net getName] $net
+        dict lappend lost [$tie getName] $iterm
+        dict set gained [$net getName] $net
     }
 
     # output, and the loads it takes over
@@ -261,11 +265,13 @@ foreach {name cell inputs output takes} $a1_gates {
     }
     dict set made $output $net
     dict set touched [$net getName] $net
+    dict set gained [$net getName] $net
     foreach iterm $loads {
         set old [$iterm getNet]
         $iterm disconnect
         $iterm connect $net
         dict set touched [$old getName] $old
+        dict lappend lost [$old getName] $iterm
     }
     $inst setDoNotTouch $keep
 
@@ -273,19 +279,156 @@ foreach {name cell inputs output takes} $a1_gates {
         $name $cell [$inst getName] $island $distance [llength $loads]]
 }
 
+# ---- wires -----------------------------------------------------------
+
+# getRect returns its values through arguments, which Tcl cannot take,
+# so a patch's four offsets are read from the wire's data after its opcode.
+proc rect_deltas {wire decoder} {
+    set index [$decoder getJunctionId]
+    return [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+}
+
+# A wire as a list of paths, each a list of items that name layers and
+# vias, so that it can be compared, pruned and written into another
+# database. Points and vias keep the junction number of the source.
+proc wire_paths {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths {}
+    set path {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set id [$decoder getJunctionId]
+        switch $op \
+            $odb::dbWireDecoder_PATH {
+                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                    error "a1_eco: [[$wire getNet] getName] has a non-default rule"
+                }
+                if {$path ne {}} {lappend paths $path}
+                set path [list [list path [[$decoder getLayer] getName] [$decoder getWireType]]]
+            } \
+            $odb::dbWireDecoder_JUNCTION {
+                if {$path ne {}} {lappend paths $path}
+                set path [list [list junction [$decoder getJunctionValue] [$decoder getWireType]]]
+            } \
+            $odb::dbWireDecoder_POINT     {lappend path [list point {*}[$decoder getPoint] $id]} \
+            $odb::dbWireDecoder_POINT_EXT {lappend path [list point {*}[$decoder getPoint_ext] $id]} \
+            $odb::dbWireDecoder_VIA       {lappend path [list via [[$decoder getVia] getName] block $id]} \
+            $odb::dbWireDecoder_TECH_VIA  {lappend path [list via [[$decoder getTechVia] getName] tech $id]} \
+            $odb::dbWireDecoder_RECT      {lappend path [list rect {*}[rect_deltas $wire $decoder]]} \
+            default {
+                error "a1_eco: [[$wire getNet] getName]: wire opcode $op not handled"
+            }
+    }
+    if {$path ne {}} {lappend paths $path}
+    return $paths
+}
+
+# Junction numbers differ between the two wires, so each new path starts
+# from the number that the encoder gave the same point.
+proc write_paths {net paths source_block} {
+    set block [$net getBlock]
+    set tech  [[$block getDataBase] getTech]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set junction {}
+    foreach path $paths {
+        foreach item $path {
+            set values [lrange $item 1 end]
+            switch [lindex $item 0] {
+                path     {$encoder newPath [$tech findLayer [lindex $values 0]] [lindex $values 1]}
+                junction {$encoder newPath [dict get $junction [lindex $values 0]] [lindex $values 1]}
+                point    {dict set junction [lindex $values end] [$encoder addPoint {*}[lrange $values 0 end-1]]}
+                rect     {$encoder addRect {*}$values}
+                via {
+                    lassign $values name kind id
+                    if {$kind eq "tech"} {
+                        dict set junction $id [$encoder addTechVia [$tech findVia $name]]
+                        continue
+                    }
+                    set via [$block findVia $name]
+                    if {$via eq "NULL"} {
+                        set via [odb::dbVia_copy $block [$source_block findVia $name]]
+                    }
+                    dict set junction $id [$encoder addVia $via]
+                }
+            }
+        }
+    }
+    $encoder end
+}
+
+proc path_text {paths} {
+    return [lmap path $paths {lmap item $path {
+        expr {[lindex $item 0] in {point via} ? [lrange $item 0 end-1] : $item}
+    }}]
+}
+
+# A net that only loses pins keeps its wire, less the V1 vias on those
+# pins and any path left with nothing else, so its other vias and their
+# M1 enclosures stay as in A0.
+proc prune_wire {net lost_pins} {
+    set tech [[[$net getBlock] getDataBase] getTech]
+    set boxes [lmap iterm $lost_pins {$iterm getBBox}]
+    set kept {}
+    set dropped {}
+    set point {}
+    foreach path [wire_paths [$net getWire]] {
+        set items {}
+        foreach item $path {
+            if {[lindex $item 0] eq "point"} {
+                set point [lrange $item 1 2]
+            }
+            if {[lindex $item 0] eq "via" && [lindex $item 2] eq "tech"
+                && [[[$tech findVia [lindex $item 1]] getBottomLayer] getName] eq "M1"} {
+                lassign $point x y
+                set on_lost 0
+                foreach box $boxes {
+                    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                        set on_lost 1
+                    }
+                }
+                if {$on_lost} {
+                    lappend dropped [lindex $item end]
+                    continue
+                }
+            }
+            lappend items $item
+        }
+        if {[llength [lsearch -all -not -index 0 $items point]] == 1 && [llength $items] <= 2} {
+            lappend dropped {*}[lmap item $items {lindex $item end}]
+            continue
+        }
+        lappend kept $items
+    }
+    foreach path $kept {
+        set first [lindex $path 0]
+        if {[lindex $first 0] eq "junction" && [lindex $first 1] in $dropped} {
+            error "a1_eco: [$net getName]: a kept path starts on a removed via"
+        }
+    }
+    odb::dbWire_destroy [$net getWire]
+    write_paths $net $kept [$net getBlock]
+    return [expr {[llength $dropped] > 0}]
+}
+
 # ---- global route ----------------------------------------------------
 
-# Each touched net loses its whole wire: a tie net would otherwise keep a
-# branch onto a pin that now sits on another net. The routing layers, M2
-# to M7, are those that FASTROUTE_TCL sets.
+# A net that gains a pin loses its whole wire and is routed again. A net
+# that only loses pins (a tie net, or the old net of a moved load) keeps
+# its wire less the vias on those pins. The routing layers, M2 to M7, are
+# those that FASTROUTE_TCL sets.
+set pruned {}
 foreach {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {[$net getWire] eq "NULL"} continue
+    if {[dict exists $gained $name]} {
+        odb::dbWire_destroy [$net getWire]
+    } elseif {[prune_wire $net [dict get $lost $name]]} {
+        lappend pruned $name
     }
 }
 global_route -end_incremental
-puts "a1_eco: [dict size $used] spares used, [dict size $touched] nets to route: [lsort [dict keys $touched]]"
+puts "a1_eco: [dict size $used] spares used, [dict size $gained] nets to route: [lsort [dict keys $gained]]"
+puts "a1_eco: [llength $pruned] nets keep their wires less the vias on lost pins: [lsort $pruned]"
 
 set edited $::env(MPCE_A1_OUT).edit
 odb::write_db [ord::get_db] $edited
@@ -355,6 +498,12 @@ puts [format "a1_eco: routing window of %d tiles of 5 um, %d instances kept" [di
 # treats a database with wires as incremental then. Later iterations
 # would also move wires of untouched nets, which are not copied back, so
 # the route stops after iteration 2.
+#
+# A VIA12 placed at the end of an M1 pin reaches up to 11 nm past it on
+# M1, so a new or removed via there changes M1. Holding vias inside the
+# pins (-via_in_pin_bottom_layer M1) leaves some NAND2 and BUF output pins
+# of untouched nets without an access point (DRT-1231), and taking those
+# pins off their nets let the router grow past 15 GB, so it is not set.
 set route_start [clock seconds]
 set drc_report $::env(REPORTS_DIR)/a1_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 2 \
@@ -394,85 +543,12 @@ foreach marker $own_markers {
 
 # ---- wires into the edited database ----------------------------------
 
-# getRect returns its values through arguments, which Tcl cannot take,
-# so a patch's four offsets are read from the wire's data after its opcode.
-proc rect_deltas {wire decoder} {
-    set index [$decoder getJunctionId]
-    return [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
-}
-
-proc wire_text {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set text {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        switch $op \
-            $odb::dbWireDecoder_PATH     {lappend text path [[$decoder getLayer] getName] [$decoder getWireType]} \
-            $odb::dbWireDecoder_JUNCTION {lappend text junction [[$decoder getLayer] getName]} \
-            $odb::dbWireDecoder_POINT    {lappend text point {*}[$decoder getPoint]} \
-            $odb::dbWireDecoder_POINT_EXT {lappend text point {*}[$decoder getPoint_ext]} \
-            $odb::dbWireDecoder_VIA      {lappend text via [[$decoder getVia] getName]} \
-            $odb::dbWireDecoder_TECH_VIA {lappend text via [[$decoder getTechVia] getName]} \
-            $odb::dbWireDecoder_RECT     {lappend text rect {*}[rect_deltas $wire $decoder]} \
-            default                      {lappend text op$op}
-    }
-    return $text
-}
-
-# Junction numbers differ between the two wires, so each new path starts
-# from the number that the encoder gave the same point.
-proc copy_wire {source target} {
-    set block [$target getBlock]
-    set tech  [[$block getDataBase] getTech]
-    set decoder [odb::dbWireDecoder]
-    set encoder [odb::dbWireEncoder]
-    $decoder begin [$source getWire]
-    $encoder begin [odb::dbWire_create $target]
-    set junction {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        switch $op \
-            $odb::dbWireDecoder_PATH {
-                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
-                    error "a1_eco: [$source getName] has a non-default rule"
-                }
-                $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
-            } \
-            $odb::dbWireDecoder_JUNCTION {
-                $encoder newPath [dict get $junction [$decoder getJunctionValue]] [$decoder getWireType]
-            } \
-            $odb::dbWireDecoder_POINT {
-                dict set junction [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
-            } \
-            $odb::dbWireDecoder_POINT_EXT {
-                dict set junction [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
-            } \
-            $odb::dbWireDecoder_VIA {
-                set via [$block findVia [[$decoder getVia] getName]]
-                if {$via eq "NULL"} {
-                    set via [odb::dbVia_copy $block [$decoder getVia]]
-                }
-                dict set junction [$decoder getJunctionId] [$encoder addVia $via]
-            } \
-            $odb::dbWireDecoder_TECH_VIA {
-                dict set junction [$decoder getJunctionId] \
-                    [$encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]]
-            } \
-            $odb::dbWireDecoder_RECT {
-                $encoder addRect {*}[rect_deltas [$source getWire] $decoder]
-            } \
-            default {
-                error "a1_eco: [$source getName]: wire opcode $op not copied"
-            }
-    }
-    $encoder end
-}
-
 set result [odb::dbDatabase_create]
 odb::read_db $result $edited
 set result_block [[$result getChip] getBlock]
 
 set open_nets {}
-foreach {name net} $touched {
+foreach {name net} $gained {
     set target [$result_block findNet $name]
     if {[$net getWire] eq "NULL"} {
         if {[llength [$target getITerms]] + [llength [$target getBTerms]] > 1} {
@@ -480,8 +556,9 @@ foreach {name net} $touched {
         }
         continue
     }
-    copy_wire $net $target
-    if {[wire_text [$target getWire]] ne [wire_text [$net getWire]]} {
+    set paths [wire_paths [$net getWire]]
+    write_paths $target $paths $block
+    if {[path_text [wire_paths [$target getWire]]] ne [path_text $paths]} {
         error "a1_eco: wire of $name differs after the copy"
     }
 }
