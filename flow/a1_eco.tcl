@@ -366,7 +366,7 @@ proc path_text {paths} {
 # A net that only loses pins keeps its wire, less the V1 vias on those
 # pins and any path left with nothing else, so its other vias and their
 # M1 enclosures stay as in A0.
-proc prune_wire {net lost_pins} {
+proc pruned_paths {net lost_pins} {
     set tech [[[$net getBlock] getDataBase] getTech]
     set boxes [lmap iterm $lost_pins {$iterm getBBox}]
     set kept {}
@@ -406,9 +406,7 @@ proc prune_wire {net lost_pins} {
             error "a1_eco: [$net getName]: a kept path starts on a removed via"
         }
     }
-    odb::dbWire_destroy [$net getWire]
-    write_paths $net $kept [$net getBlock]
-    return [expr {[llength $dropped] > 0}]
+    return $kept
 }
 
 # ---- global route ----------------------------------------------------
@@ -417,18 +415,28 @@ proc prune_wire {net lost_pins} {
 # that only loses pins (a tie net, or the old net of a moved load) keeps
 # its wire less the vias on those pins. The routing layers, M2 to M7, are
 # those that FASTROUTE_TCL sets.
+#
+# The global router drops the wire of every net whose pins changed, so a
+# pruned wire is worked out before it ends and written after.
 set pruned {}
 foreach {name net} $touched {
     if {[$net getWire] eq "NULL"} continue
     if {[dict exists $gained $name]} {
         odb::dbWire_destroy [$net getWire]
-    } elseif {[prune_wire $net [dict get $lost $name]]} {
-        lappend pruned $name
+    } else {
+        dict set pruned $name [pruned_paths $net [dict get $lost $name]]
     }
 }
 global_route -end_incremental
+dict for {name paths} $pruned {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    write_paths $net $paths $block
+}
 puts "a1_eco: [dict size $used] spares used, [dict size $gained] nets to route: [lsort [dict keys $gained]]"
-puts "a1_eco: [llength $pruned] nets keep their wires less the vias on lost pins: [lsort $pruned]"
+puts "a1_eco: [dict size $pruned] nets keep their wires less the vias on lost pins: [lsort [dict keys $pruned]]"
 
 set edited $::env(MPCE_A1_OUT).edit
 odb::write_db [ord::get_db] $edited
@@ -560,6 +568,12 @@ foreach {name net} $gained {
     write_paths $target $paths $block
     if {[path_text [wire_paths [$target getWire]]] ne [path_text $paths]} {
         error "a1_eco: wire of $name differs after the copy"
+    }
+}
+foreach {name net} $touched {
+    set target [$result_block findNet $name]
+    if {[$target getWire] eq "NULL" && [llength [$target getITerms]] + [llength [$target getBTerms]] > 1} {
+        lappend open_nets $name
     }
 }
 
