@@ -201,3 +201,4 @@ clean:
 
 include flow/handoff.mk
 include eco/a1.mk
+include eco/a1_eco.mk
