@@ -10,16 +10,17 @@ A1_CHECKS  := build/checks/a1
 
 # ---- ECO and finish --------------------------------------------------
 
+# The A0 database is the timing-ECO variant that sign-off judges.
 # flow/a1_eco.tcl writes the variant's 6_1_fill.odb, and the stock
 # finish steps of ORFS make 6_final.odb, the netlist, SPEF and GDS.
-a1-eco: final
+a1-eco: eco
 	@test -f $(A1_MAP) || { echo "a1-eco: no gate map $(A1_MAP)"; exit 1; }
 	mkdir -p $(A1_RESULTS)
 	$(ORFS) FLOW_VARIANT=a1 run RUN_SCRIPT=$(CURDIR)/flow/a1_eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_a1_eco MPCE_A1_MAP=$(abspath $(A1_MAP)) \
 	    MPCE_A1_IN=$(FINAL_ODB) MPCE_A1_OUT=$(A1_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/6_final.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(A1_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(A1_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=a1 do-6_report do-gds
 
 # ---- checks ----------------------------------------------------------
@@ -29,9 +30,6 @@ a1-spares:
 	    env MPCE_A0_ODB=$(FINAL_ODB) MPCE_A1_ODB=$(A1_RESULTS)/6_final.odb \
 	    openroad -no_splash -no_init -exit -threads 4 eco/spare_count.tcl
 
-# The Python here needs the klayout module.
-PYTHON_EXE ?= python3
-
 a1-layers:
 	tests/run_check.sh $(A1_CHECKS)/layers.log \
-	    $(PYTHON_EXE) eco/layer_compare.py $(RESULTS)/6_final.gds $(A1_RESULTS)/6_final.gds
+	    $(PYTHON_EXE) eco/layer_compare.py $(ECO_RESULTS)/6_final.gds $(A1_RESULTS)/6_final.gds
