@@ -97,10 +97,10 @@ M7                0.544 um   21.6 um    2.0 um     Join to M8
 M8                1.6 um     21.6 um    4.0 um     Supply pins, ``VDD`` and ``VSS``
 ================= ========== ========== ========== ===========================================
 
-In run q2 each net has eight M8 straps. The ``VSS`` straps lie at
-y = 5.36 + 21.6k um and the ``VDD`` straps 2 um above them, so a pair of one
-``VDD`` and one ``VSS`` strap repeats every 21.6 um. The number of straps on
-the locked outline is a figure from the final run. The chip grid must put its
+Each net has eight M8 straps on the locked outline (run q3, the same count
+as in run q2). The ``VSS`` straps lie at y = 5.36 + 21.6k um (k = 0 to 7) and
+the ``VDD`` straps 2 um above them, so a pair of one ``VDD`` and one ``VSS``
+strap repeats every 21.6 um. The chip grid must put its
 M8 to M9 vias on the pin shapes themselves, because the abstract obstructs the
 rest of M8.
 
@@ -301,9 +301,9 @@ pattern tool must take each chain's polarity from the netlist. The spare flops
 are in the chains, and no chain ends on the first stage of a synchronizer.
 
 The chain lengths of run q2 are given in the table below, from the scan
-stitch output of that run. The chains of the final run are stitched again on
-the locked outline, with its own number of spare islands, so their lengths
-are figures from the final run.
+stitch output of that run. On the locked outline (run q3) the 18,282 flops
+form chains of 2,285 or 2,286, and the chains are re-ordered along the clock
+tree after it is built, with the same lengths.
 
 ========= ========= ========= ========= ========= ========= ========= ========= ==========
 Chain     0         1         2         3         4         5         6         7
@@ -329,10 +329,9 @@ placed as follows:
 * two rows along the band, 18 um above and below its center line, which take
   the rest of the pool.
 
-No logic cell is more than 25 um from the center of an island. In run q2 the
-pool was 53 islands, 3.09% of the logic area, and the farthest logic cell lay
-22.4 um from an island. The island count on the locked outline is a figure
-from the final run.
+No logic cell is more than 25 um from the center of an island. On the locked
+outline (run q3) the pool is 51 islands, 3.03% of the logic area, and the
+farthest logic cell lies 23.5 um from an island center at placement.
 
 9 Revisions A0 and A1
 =====================
