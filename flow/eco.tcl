@@ -80,7 +80,10 @@ report_tns -min
 
 # ---- repair ----------------------------------------------------------
 
+# Slew and capacitance first: in run q2 sign-off found 107 pins over the
+# slew limit at SS, behind long nets and weak drivers.
 if {$corner eq "slow"} {
+    repair_design -verbose
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
