@@ -1076,6 +1076,56 @@ A0 register                                                   A1 input
 ``u_axil_regs.axi_rdata[1]`` (``read_data[1]``)               Flag when ``STATUS`` is read
 ============================================================= ================================================
 
+The gate map ``eco/a1_map.tcl`` builds the change from 28 spare gates and
+2 spare flops, 30 spare cells in all, which is exactly the limit of
+``eco/spare_count.tcl``. Of the A0 nets that the estimate takes as free, only
+register inputs and outputs exist in the layout under a name.
+``write_take``, ``byte_merged[1]`` and the decode of ``access_word[9:2]``
+equal to zero are found by their function of named registers, and the rest
+of the ``STATUS`` decode and the read term are built from register outputs.
+``health_clear_valid`` needs no flop of its own, because
+``handoff_valid | (type3_seen & !timer_op_valid)`` holds its A1 value in every
+cycle, and each state bit is one XOR with state done, which every type-3
+decision writes. The map is given by function in the table below.
+
+=============================================== ======= ======= =======================================
+Function                                        Gates   Flops   Cells
+=============================================== ======= ======= =======================================
+Type-3 terms (keep, last copy, reissue)         6               INV, NAND2 (2), AND2 (2), XOR2
+Valid, timer, cancel and retirement kind        5               AND2 (2), AO22 (2), OR2
+State bits 1:0                                  2               XOR2 (2)
+Hand-off and health clear path select           3               AO22 (3)
+Health clear from register outputs              2               AO22, AOI21
+Late pulse (``late_seen``)                      1       1       AND2, SDFH
+``STATUS`` word decode                          3               NOR2, AND2, NAND2
+Flag clear, hold and reset (``late_flag``)      4       1       NAND2, NOR2, OAI21, AND2, SDFH
+Flag read term                                  2               INV, OAI21
+Total                                           28      2
+=============================================== ======= ======= =======================================
+
+``eco/a1_map_check.py`` applies the map to an A0 database with
+``eco/a1_map_apply.tcl`` and proves the next state of each changed register,
+of the path health register and of the flag against the synthesized A1 RTL.
+On the database 5_1_grt.odb of run q3 all 48 points are proven. Seven
+registers without reset are equal only under a condition, as given in the
+table below. A mutant map with a wrong state gate and a wrong flag clear
+fails the check.
+
+=============================================== ================================================================
+Registers                                       Condition
+=============================================== ================================================================
+``ret_kind[0]``, ``handoff_path[2:0]``          ``core_rst`` low. In a reset cycle they keep the A0 value while
+                                                their valid registers load 0.
+``ret_kind[1]``, ``wb_data[1:0]``               ``core_rst`` low, and the decision register holds at most one of
+                                                completion, failover and expiry. The check proves that the
+                                                issue terms exclude each other and that each pipeline stage
+                                                copies the one before.
+=============================================== ================================================================
+
+Sign-off compares the next state of every register without such
+conditions, and it has not been run on an A1 database yet, so these seven
+registers are an open point of the A1 equivalence.
+
 9 Verification
 ==============
 

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 """eco/a1_map_check.py A0_ODB A1_NETLIST WORK_DIR
 
-A1_NETLIST is the synthesized A1 RTL (1_2_yosys.v of make a1). Registers
+A1_NETLIST is the A1 RTL of make a1 after the flow's synthesis. Registers
 are matched by RTL name, their inputs are cut at registers, macros and
 ports, and the Yosys SAT prover compares the two cones.
 """
