@@ -40,7 +40,7 @@ proc is_free {inst tie} {
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ne "INPUT"} continue
         if {[[$iterm getMTerm] getName] in $::clock_pins} continue
-        if {[$iterm getNet] ne $tie} {
+        if {[$iterm getNet] ni $tie} {
             return 0
         }
     }
@@ -85,7 +85,7 @@ dict for {island members} $islands {
         lappend xs $x
         lappend ys $y
         if {[string match "TIE*" [[$inst getMaster] getName]]} {
-            dict set tie_net $island [[output_iterm $inst] getNet]
+            dict lappend tie_net $island [[output_iterm $inst] getNet]
         }
     }
     dict set centre $island [list \
@@ -244,6 +244,7 @@ foreach {name cell inputs output takes} $a1_gates {
         }
         if {$ref eq "0"} continue
         set net [find_net $ref]
+        set tie [$iterm getNet]
         $iterm disconnect
         $iterm connect $net
         dict set touched [$tie getName] $tie
