@@ -21,6 +21,7 @@ p2    7aa9233   placement   75,801     80,837    -5.9         -28.0     n/m     
 p3    54fdb91   placement   75,801     78,862    -39.3        -3,908.6  n/m      n/m    n/m    324.0 x 159.8, 52.9%
 q1    74708d1   global rt.  n/m        96,753    -101.9 (b)   -10,320   n/m      0      n/m    324.0 x 159.8, 56% (c)
 q2    5688208   sign-off    76,420     96,137    -140.3 (d)   n/m       -17.4    0      482 sh 324.0 x 159.8, 56.4%
+q3    16460a2   sign-off    76,259     93,705    -170.0 (d)   n/m       -25.4    0      3,384  337.8 x 166.3, 52.9%
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -46,6 +47,9 @@ Records
   detailed routing was cut off by a machine shutdown (``q1/``).
 - ``q2-first-full-pass.rst``: the frozen RTL to GDS and the first full
   sign-off run, both modes (``q2/``).
+- ``q3.rst``: the locked outline, placement and island changes against
+  the detailed-routing hot spots of q2, scan chains re-ordered along the
+  tree, two routing iterations, sign-off of the base layout (``q3/``).
 - ``mutants.rst``: the mutant runs and their survivors.
 - ``a1-bench.rst``: the revision A1 patch, its bench, mutant and model
   runs.

@@ -10,38 +10,48 @@ timer-wheel macros, all `fakeram_256x64`), spare cells for a metal-only
 revision A1, and a designed floorplan with the macros in two rows of facing
 pairs.
 
-![Final layout, run q2](runs/q2/layout.png)
+![Final layout of run q3: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q3/layout.png)
 
-The design is **not signed off**: `signoff run signoff/mpce.toml` ends in
-SIGNOFF FAIL on run q2, with every failing item listed in `signoff/pending`.
-The RTL is frozen at commit 538b35d (`doc/plan.rst`, section 10). Run q2 took
-the frozen RTL through scan stitching, clock tree, repair, global and
-detailed routing, fill and GDS, and ran the full sign-off in both modes.
-Detailed routing is limited to two iterations (`flow/config.mk`), so the
-layout is not DRC-clean. Revision A1 is not built.
+The design is **not signed off**. `signoff run signoff/mpce.toml` on the
+layout of run q3 ends in SIGNOFF FAIL, and every miss stands in
+`signoff/pending` with its figure. Run q3 took the RTL of commit 1392ca8
+(the frozen RTL with one joint-reset fix, `doc/plan.rst` section 10) to GDS
+on the locked outline of 342.144 x 170.64 um. Its detailed routing ran two
+iterations (`DETAILED_ROUTE_END_ITERATION=1` for the session), so the layout
+is not DRC-clean, and setup misses at SS. Revision A1 exists as an RTL and
+bench patch that passes its bench, and as a gate map of 28 spare gates and
+2 spare flops whose edits are proven against the A1 synthesis; its
+metal-only layout has not been built and is not signed off. Release 1.0 has
+not been made.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Sign-off timing is
-extracted, one corner a run, and rests on the SRAM's typical-only model.
+extracted, one corner a run, and rests on the SRAM's typical-only model, so
+timing, power and IR figures are estimates. Run q3's layout comes from the
+flow of commit 16460a2; its sign-off ran at commit eea5137 (`runs/q3.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | -140.3 ps, 598 of 38,875 endpoints (missed) | q2 sign-off, 5688208 |
-| Next-state path reserve for A1 | >= 200 ps slack | 215.8 ps (`make next-state`, routed, extracted) | q2, 5688208 |
-| Hold, 8 ps uncertainty, SS and FF | slack >= 0 | -17.4 ps SS, -15.0 ps FF, 332 endpoints at FF (missed) | q2 sign-off, 5688208 |
-| Scan shift mode | 100 MHz | hold as func (missed); eight chains shift correctly in simulation of the final netlist | q2, 5688208 |
-| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | `signoff --early` sdc and constrained PASS | q2, 52f177a |
-| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | q2 sign-off bench, 5688208 |
-| Utilization, spares included | 52% | 56.4% (missed) | q2 layout check, 5688208 |
-| SLVT share of cells | <= 25% | 8.2% | q2 layout check, 5688208 |
-| Placed cells | about 50,000 | 96,137 (missed) | q2 layout check, 5688208 |
-| Static IR drop per rail | <= 3% (grid designed to 1.5%) | sign-off `ir` did not run (no activity); flow's report 1.6% VDD, 1.9% VSS | q2, 5688208 |
-| Spare cells | about 3% of cell area, <= 25 um reach | 2.71% in 53 islands, farthest logic cell 22.4 um | q2 layout check, 5688208 |
-| Routing | no overflow, DRC-clean | global route 0 overflow; after two detailed iterations 482 shorts, 241 LVS shorts (missed) | q2, 5688208 |
-| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | signoff, c7b3521 (frozen RTL) |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff, c7b3521 (frozen RTL), `runs/mutants.rst` |
+| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | -170.0 ps, 888 of 38,862 endpoints (missed) | q3 sign-off, base layout |
+| Next-state path reserve for A1 | >= 200 ps slack | 167.6 ps (`make next-state`, routed, extracted; missed) | q3, base layout |
+| Hold, SS, TT and FF | slack >= 0 | -4.2 ps SS, -12.7 ps TT, -25.4 ps FF, 162 endpoints at FF (missed) | q3 sign-off |
+| Scan shift mode | 100 MHz | setup +2.90 ns; hold as func (missed); eight chains shift correctly in simulation of the final netlist | q3 |
+| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc and constrained PASS; port skew 52.6 ps against 50 ps on 6 of 1,651 port registers (missed) | q3 sign-off |
+| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | q3 sign-off bench |
+| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | q3 sign-off |
+| Utilization, spares included | 52% +/- 1 | 52.9% | q3 layout check |
+| SLVT share of cells | <= 25% | 8.3% | q3 layout check |
+| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 93,705 | q3 sign-off |
+| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.6 mV, 1.37% | q3 sign-off `ir` |
+| Power, workload at TT | (no limit) | 136.5 mW, of which 106.5 mW SRAM estimates | q3 sign-off `power` |
+| Spare cells | about 3% of cell area, <= 25 um reach | 2.61% of the final cells in 51 islands, farthest logic cell 23.5 um | q3 layout check |
+| Routing | no overflow, DRC-clean | global route 0 overflow; after two detailed iterations 3,384 router violations, 110 LVS shorts (missed) | q3 |
+| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | q3 sign-off |
+| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | signoff, RTL of 1392ca8 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff, c7b3521 (frozen RTL), `runs/mutants.rst`; not rerun after the reset fix |
+| Revision A1 within 30 spare gates | <= 30 | 28 gates and 2 flops in the map (`eco/a1_map.tcl`); not yet applied to a routed A0 | map check at 70e83e3 |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
 lines, the diagnosis and the before-and-after figures.
@@ -104,8 +114,12 @@ through only while its item stands in `signoff/pending`) and then
 | `make mutants` | bench, coverage and mutants |
 | `make xcheck` | `tests/xcheck/run.sh`: no control output unknown after reset (Icarus, four-state) |
 | `make model` | both Murphi models, A1 off and on (about five minutes, outside CI) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages; each saves its database under `build/flow` |
-| `make eco` | timing ECO on the routed database (`flow/eco.tcl`), finished to GDS as the flow variant `eco`; `signoff run signoff/mpce.toml -D variant=eco` judges it |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages; each saves its database under `build/flow` |
+| `make eco` | timing ECO on the routed database (`flow/eco.tcl`), finished to GDS as the flow variant `eco`, which `signoff/mpce.toml` and the own checks judge by default (`-D variant=base` judges the base layout) |
+| `make route-resume` | detailed routing again on the saved routed database, for a route stopped by its end iteration |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of A0 (and A1 once built), each read back (`flow/handoff.mk`) |
+| `make a1`, `make a1-bench`, `make a1-mutants` | the A1 patches applied to a copy under `build/a1`, and its sign-off bench and mutant runs (`eco/a1.mk`) |
+| `make a1-eco`, `make a1-spares`, `make a1-layers` | the metal-only A1 ECO on the A0 layout with `eco/a1_map.tcl`, its spare count and its layer comparison (`eco/a1_eco.mk`) |
 | `make cts-repair` | the repair after the clock tree, restarted from the saved tree (`4_1_cts_built.odb`) |
 | `make early` | `signoff run --early` on `3_place.odb` |
 | `make floorplan-check` | `tests/floorplan/check_floorplan.tcl` on the placed design |
@@ -114,7 +128,7 @@ through only while its item stands in `signoff/pending`) and then
 | `make scan-sim` | `tests/scan/run.sh`: traces the eight chains in `6_final.v` and shifts patterns through them (Verilator) |
 | `make port-load` | `tests/port_load/run.sh`: timer macro port load in the workload run |
 | `make signoff` | all of the above on the final layout, then the full `signoff run` |
-| `make picture`, `make picture-final` | `build/flow/3_place.png`, `build/flow/6_final.png` |
+| `make picture`, `make picture-final` | `build/flow/3_place.png`, `build/flow/6_final.png`: SRAMs, flops by unit, clock cells and spare islands |
 
 `build/` is a link to a folder under `/var/cache` on the development machine
 and an ordinary folder in a clean checkout. Stages rebuild when their inputs'
@@ -146,24 +160,33 @@ Every miss that the sign-off command judges stands in `signoff/pending`; a
 figure that it does not judge stands there under a key without a colon.
 The main open items:
 
-- Setup at SS misses by 140.3 ps at sign-off (87 ps on the global routes). The worst paths
-  are the timer wheel's clock-gate enables, whose gates sit about 190 ps
-  earlier on the tree than the registers that decode the enables, a RVT
-  NAND2 of drive 1 behind a fanout of 25 in the timer wheel's failover
-  search, and the return FIFO behind the input port `hq_ret_ready`
-  (`runs/q2-first-full-pass.rst`). At placement, ABC's mapping of the
-  frozen RTL put an OR chain of drive 1 into `cpl_match` (-164.2 ps).
-- Detailed routing: iteration 0 takes about an hour with 8 threads and
-  leaves 41,293 violations, iteration 1 82 minutes and leaves 6,157. Each spare island ties 113
-  inputs to one tie cell within 7.4 um2; the busiest 5 um bins of the
-  placement are largely islands. Not yet proved to be the cause.
-- The placed cell count is about twice the specification's 50,000.
-- The timing ECO on the routed database (`make eco`) is written and was
-  tried on the global routes only.
-- The bench checks `scan_out == 0` in functional mode, which the stitched
-  chains break, so gate simulation, power and IR drop fail on the final
-  netlist; gate simulation of the synthesized netlist with flops started at
-  ones fails at cycle 15 (`bvalid`), cause not found.
-- The mutant step's proofs in `make ci` take every free byte of memory until
-  the kernel stops them, so CI must not share a machine with a long routing
-  run.
+- Setup at SS misses by 170.0 ps on the q3 base layout. The worst class runs
+  from the timer wheel's slot registers through the pop select of the
+  command FIFO of `cmd_intake` (about 900 ps of logic), then the timer
+  wheel's SRAM inputs and reservation slots and the clock-gate enables
+  (`runs/q3.rst`). The next-state reserve is missed too (167.6 ps). These
+  need a placement or RTL change with the report as its reason.
+- The timing ECO (`make eco`) ran on the routed q3 database: its SS session
+  took the global-route worst slack from -158.2 to -135.7 ps and its FF
+  session added 751 hold buffers; its layout was not finished and not
+  signed off in this session.
+- Detailed routing: two iterations leave 3,384 violations (6,157 in q2),
+  still twice as dense at clock gates and spare islands as elsewhere. The
+  full schedule did not fit a session (iteration 0 46 minutes, iteration 1
+  75 minutes, 40 GB with 8 threads); `make route-resume` restarts the
+  router on the saved routed database and has not been tried.
+- The clock tree keeps about 485 ps of insertion delay at SS; settings of
+  the tree builder did not lower it, and a tree designed from the floorplan
+  is not built. Two SRAMs (banks 0 and 3) lead their registers by less than
+  50 ps.
+- Revision A1: the metal-only ECO script leaves 5 M1 shapes different on a
+  trial (via enclosures reaching past spare pins), so the layer rule fails;
+  the real map has not been routed; seven registers of the map match the A1
+  RTL only with the core reset low; `signoff/mpce_a1.toml` has not judged a
+  layout. Hand-off views build and read back for A0 (`make handoff`), on
+  run q2 when last run.
+- `rtl`: the sign-off check cannot read this RTL within the machine's
+  47 GB (a tool limit, listed with the checks that stand in).
+- The mutant step's proofs take every free byte of memory until the kernel
+  stops them, so CI must not share a machine with a routing run, and the
+  survivors are not tried for equivalence.
