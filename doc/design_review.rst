@@ -154,7 +154,8 @@ The faults found in the first design are given in the table below.
        decision.
      - The placed timing report of the next-state path in A0 (slack at least
        200 ps at SS; ``flow/report_place.tcl``), then its routed timing and
-       that of A1 in ``signoff``. Open: 165.4 ps in run p3, listed in
+       that of A1 in ``signoff``. Open: 167.6 ps routed and extracted on
+       the base layout of run q3 (215.8 ps in q2), listed in
        ``signoff/pending``.
    * - R13
      - The drops of the chip grid and the block grid add, so a block grid that
