@@ -187,9 +187,13 @@ Timing ECO
 buffers and 1,181 setup endpoints with 24 buffers and 465 resized cells:
 worst setup slack -158.2 to -135.7 ps, TNS -44,400 to -21,154 ps. Its FF
 session found 564 hold endpoints (worst -15.6 ps) and added 751 buffers.
-The detailed route of the changed nets and the finish of the variant ran
-past the end of this session's work, so sign-off below judges the base
-layout, without the ECO.
+Its detailed route of the changed nets then started a full iteration 0 over
+the block (17.6 GB after 2.5 minutes with 8 threads) and was stopped by the
+kernel for want of memory while the sign-off run and another routing job
+shared the machine (exit 137). The ECO layout was therefore not finished,
+and sign-off below judges the base layout, without the ECO. The ECO's
+detailed route needs the machine to itself, or a routing window cut down to
+the changed nets as the A1 script does.
 
 Sign-off
 ========

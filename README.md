@@ -168,8 +168,9 @@ The main open items:
   need a placement or RTL change with the report as its reason.
 - The timing ECO (`make eco`) ran on the routed q3 database: its SS session
   took the global-route worst slack from -158.2 to -135.7 ps and its FF
-  session added 751 hold buffers; its layout was not finished and not
-  signed off in this session.
+  session added 751 hold buffers; its detailed route was stopped by the
+  kernel for want of memory, so the ECO layout is not finished or signed
+  off.
 - Detailed routing: two iterations leave 3,384 violations (6,157 in q2),
   still twice as dense at clock gates and spare islands as elsewhere. The
   full schedule did not fit a session (iteration 0 46 minutes, iteration 1
