@@ -5,35 +5,50 @@ Cheddar-MPCE integration notes
 ``mpce`` is a hard block of the DPU, placed four times, once for each NVMe-oF
 queue group. It sits in a row between two neighbours, with the transport
 engines on its west edge, the host queue manager on its east edge, and
-AXI4-Lite, clock, resets and scan on its south edge. It closes at 1.0 GHz on
-ASAP7 and is delivered in two revisions, A0 and A1, with one outline and one
-set of pins. The behaviour at the ports and registers is specified in
-``doc/interface.rst``, and the design behind it in ``doc/plan.rst``.
+AXI4-Lite, clock, resets and scan on its south edge. It is built for 1.0 GHz on
+ASAP7 and is delivered in two revisions, A0 and A1, with one outline, one set
+of pins and one abstract. The behaviour at the ports and registers is
+specified in ``doc/interface.rst``, and the design behind it in
+``doc/plan.rst``.
+
+The figures in these notes are those of run q5 unless another run is named.
+Run q5 took the RTL of commit 9913f80 through the flow of commit cb72504 to a
+routed layout, and the threshold-swap ECO of commit b6f9adc mended its timing
+in place (``runs/q5.rst``). Revision A1 is the metal-only ECO on that layout.
+The hand-off views of both revisions were built from those layouts by
+``make handoff`` and were read for these notes at commit d42e4e4. Neither
+revision is signed off yet. The open items are listed in section 10, and a
+figure that an open item touches says so where it is given.
 
 1 Outline
 =========
 
-The outline follows from 52% utilization, spare cells included, on the cell
-area of the first full pass (15,157 um2 of standard cells and 14,045 um2 of
-SRAMs). The core is 782 placement sites of 0.432 um wide and 77 units of
-2.16 um high, inside a margin of 2.16 um on every side. Its dimensions are
-given in the table below. They are locked, and revision A1 keeps them.
+The block is a rectangle about twice as wide as tall. Its sizes are given in
+the table below, as the LEF abstract and the sign-off of run q5 give them.
+They are locked, and revision A1 keeps them.
 
-============================== ===================== ==============
-Item                           Size                  Area
-============================== ===================== ==============
-Die                            342.144 x 170.640 um  58,383 um2
-Core                           337.824 x 166.320 um  56,187 um2
+============================== ======================== ==============
+Item                           Size                     Area
+============================== ======================== ==============
+Die                            342.144 x 170.640 um     58,383 um2
+Core                           337.824 x 166.320 um     56,187 um2
 Margin, each side              2.160 um
 Origin                         Lower left die corner
-============================== ===================== ==============
+============================== ======================== ==============
+
+The core is 782 placement sites of 0.432 um wide and 77 units of 2.16 um
+high. Its size follows from 52% utilization, spare cells included, on the
+cell area of the first full pass. In run q5 the core holds 15,690 um2 of
+standard cells (392 um2 of spares and 1,735 um2 of clock tree included) and
+14,045 um2 of SRAMs in 94,558 placed cells, which is 52.9% of the core
+(``make layout-check``).
 
 The block routes its signals on M1 to M7 and carries its supply pins on M8.
-The LEF abstract obstructs M1 to M8 over the extent of the block's own shapes,
-which in run q2 is the full width and the height up to 1.876 um below the
-north edge. Chip wiring may cross the block on M9 only and must keep out of
-its margin. The views of run q2 still have the earlier outline of
-328.32 x 164.16 um and serve only for trial integration.
+The LEF abstract of run q5 obstructs M1 to M8 and the threshold-implant layers
+over the full width, from the south edge up to y = 168.851 um, which is
+1.789 um below the north edge. Chip wiring may cross the block on M9 only and
+must keep out of its margin. The LEF files of A0 and A1 are identical, and
+the GDS of each revision has the outline of the LEF (read back by KLayout).
 
 2 Pins
 ======
@@ -41,23 +56,22 @@ its margin. The views of run q2 still have the earlier outline of
 2.1 Signal pins
 ---------------
 
-Every signal pin is a rectangle 0.3 um deep from the die edge, as wide as
-the minimum width of its layer (0.024 um on M4 and M5, 0.032 um on M6). The
-west and east pins are centered on the core's mid-height, where the edge
-FIFOs sit, and alternate between M4 and M6, so each layer carries every second
-pin at 0.576 um. The south pins sit on M5 in the gap of the south macro row,
-with ``core_clk`` at the middle of the die. The table below gives each edge on
-the locked outline, as ``flow/pins.tcl`` places it. Coordinates are in die
-coordinates, along the edge.
+Every signal pin is a rectangle 0.3 um deep from the die edge, as wide as the
+minimum width of its layer (0.024 um on M4 and M5, 0.032 um on M6). The west
+and east pins are centred on the core's mid-height, where the edge FIFOs sit.
+They alternate between M4 and M6, and each layer carries every second pin on
+its own tracks at a pitch of 0.576 um. The south pins sit on M5 in the gap of
+the south macro row. The table below gives each edge as the LEF of run q5
+holds it, with the pin centres along the edge in die coordinates.
 
-======= ============================================ ====== ======= ========= =======================
-Edge    Ports                                        Pins   Layers  Pitch     Span
-======= ============================================ ====== ======= ========= =======================
-West    ``xp_cpl_*``, ``xp_req_*``                   204    M4, M6  0.288 um  y 56.088 to 114.552 um
-East    ``hq_cmd_*``, ``hq_ret_*``                   196    M4, M6  0.288 um  y 57.240 to 113.400 um
-South   ``axi_*``, clock, resets, scan, phase        127    M5      0.480 um  x 138.912 to 199.392 um
+======= ===================================== ====== ================ ======== =========================
+Edge    Ports                                 Pins   Layers           Pitch    Pin centres
+======= ===================================== ====== ================ ======== =========================
+West    ``xp_cpl_*``, ``xp_req_*``            204    M4 102, M6 102   0.576 um y 56.028 to 114.512 um
+East    ``hq_cmd_*``, ``hq_ret_*``            196    M4 98, M6 98     0.576 um y 57.180 to 113.360 um
+South   ``axi_*``, clock, resets, scan, phase 127    M5 127           0.480 um x 138.924 to 199.404 um
 North   none
-======= ============================================ ====== ======= ========= =======================
+======= ===================================== ====== ================ ======== =========================
 
 The order along each edge is given in the table below, from the lowest
 coordinate. Within a bus the bits rise with the coordinate from bit 0.
@@ -65,18 +79,14 @@ coordinate. Within a bus the bits rise with the coordinate from bit 0.
 ======= ==================================================================================
 Edge    Order
 ======= ==================================================================================
-West    ``xp_cpl_valid``, ``xp_cpl_ready``, ``xp_cpl_data``, ``xp_req_valid``,
-        ``xp_req_ready``, ``xp_req_data``. The first pin is on M4.
-East    ``hq_cmd_valid``, ``hq_cmd_ready``, ``hq_cmd_data``, ``hq_ret_valid``,
-        ``hq_ret_ready``, ``hq_ret_data``. The first pin is on M4.
+West    ``xp_cpl_valid`` (M4, y 56.028 um), ``xp_cpl_ready``, ``xp_cpl_data``,
+        ``xp_req_valid`` (y 95.772 um), ``xp_req_ready``, ``xp_req_data``
+East    ``hq_cmd_valid`` (M4, y 57.180 um), ``hq_cmd_ready``, ``hq_cmd_data``,
+        ``hq_ret_valid`` (y 76.188 um), ``hq_ret_ready``, ``hq_ret_data``
 South   ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``core_rst_n``, ``ctrl_rst_n``, ``scan_en``,
-        ``scan_in``, ``core_clk`` (x 171.072 um), ``ctrl_clk_phase``, ``scan_out``,
+        ``scan_in``, ``core_clk`` (x 171.084 um), ``ctrl_clk_phase``, ``scan_out``,
         ``axi_ar*``, ``axi_r*``
 ======= ==================================================================================
-
-The LEF of run q2 holds 102 pins on M4 and 102 on M6 on the west edge, 98 and
-98 on the east edge and 127 on M5 on the south edge, as placed by the same
-script on the earlier outline.
 
 2.2 Supply pins
 ---------------
@@ -84,8 +94,7 @@ script on the earlier outline.
 The rails are M1 and M2 follow-pins, joined by M5 and M6 straps over the
 whole core and by M7 and M8 straps at a coarse pitch. The M8 straps are the
 block's supply pins ``VDD`` and ``VSS``, on which the chip grid lands from M9.
-They run east to west over the full core width. The straps are given in the
-table below.
+The straps of ``flow/pdn.tcl`` are given in the table below.
 
 ================= ========== ========== ========== ===========================================
 Layer             Width      Pitch      Offset     Role
@@ -95,14 +104,15 @@ M5                0.12 um    5.4 um     0.3 um     Core straps
 M6                0.288 um   5.4 um     0.513 um   Core straps
 M7                0.544 um   21.6 um    2.0 um     Join to M8
 M8                1.6 um     21.6 um    4.0 um     Supply pins, ``VDD`` and ``VSS``
+M5 over SRAMs     0.12 um    2.7 um     1.0 um     Cross the SRAM's M4 rails, join M6
 ================= ========== ========== ========== ===========================================
 
-Each net has eight M8 straps on the locked outline (run q3, the same count
-as in run q2). The ``VSS`` straps lie at y = 5.36 + 21.6k um (k = 0 to 7) and
-the ``VDD`` straps 2 um above them, so a pair of one ``VDD`` and one ``VSS``
-strap repeats every 21.6 um. The chip grid must put its
-M8 to M9 vias on the pin shapes themselves, because the abstract obstructs the
-rest of M8.
+The LEF of run q5 holds eight M8 pin shapes for each net, 1.6 um high, from
+x = 2.16 to 339.984 um over the full core width. The lower edges of the
+``VSS`` shapes lie at y = 5.36 + 21.6k um (k = 0 to 7), and the ``VDD``
+shapes 2 um above them, so a pair of one ``VDD`` and one ``VSS`` strap repeats
+every 21.6 um. The chip grid must put its M8 to M9 vias on the pin shapes
+themselves, because the abstract obstructs the rest of M8.
 
 3 Clocks
 ========
