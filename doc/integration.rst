@@ -117,12 +117,14 @@ themselves, because the abstract obstructs the rest of M8.
 3 Clocks
 ========
 
-``core_clk`` is the only clock pin. It runs at 1.0 GHz and enters at the middle
-of the south edge, where the block's clock tree starts. ``ctrl_clk`` is made
-inside the block by one clock gate whose enable toggles every cycle, so it
-runs at 500 MHz and rises at every second rising edge of ``core_clk``. It runs
-through a reset of either domain alone and stops only while both resets are
-asserted.
+``core_clk`` is the only clock pin. It runs at 1.0 GHz and enters at the
+middle of the south edge, where the block's clock tree starts. ``ctrl_clk`` is
+made inside the block by one clock gate whose enable toggles every cycle, so
+it runs at 500 MHz and rises at every second rising edge of ``core_clk``. The
+hand-off SDC defines it on the gate output
+(``u_clk_rst.u_ctrl_clk_gate.u_icg/GCLK``) as a generated clock with the
+source edges 1, 2 and 5. It runs through a reset of either domain alone and
+stops only while both resets are asserted.
 
 ``ctrl_clk_phase`` is 1 in each core cycle that ends with a rising edge of
 ``ctrl_clk``. The AXI4-Lite master must be clocked by a 500 MHz clock aligned
@@ -133,18 +135,28 @@ In ``shift`` mode every clock gate is open and ``ctrl_clk`` equals
 ``core_clk``.
 
 The block's own tree delay from the ``core_clk`` pin is given in the table
-below, as carried by the Liberty models of run q2 (minimum and maximum clock
-tree path, rising edge). The chip's tree must deliver
-``core_clk`` to the pin early by about this delay, so that the block's
-registers and the chip's own registers are clocked together.
+below, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+``core_clk`` in the A0 Liberty models of run q5 (``mpce_ss.lib``,
+``mpce_tt.lib`` and ``mpce_ff.lib``). The models carry no derate. Those of A1
+differ by at most 1.6 ps. The chip's tree must deliver ``core_clk`` to the
+pin early by about this delay, so that the block's registers and the chip's
+own registers are clocked together.
 
-======== ================= ================= ====================
-Corner   Earliest (ps)     Latest (ps)       Run
-======== ================= ================= ====================
-SS       266.5             415.8             q2
-TT       199.2             309.8             q2
-FF       160.3             253.4             q2
-======== ================= ================= ====================
+======== ============== ============== ============== ==============
+Corner   Min, rise      Max, rise      Min, fall      Max, fall
+======== ============== ============== ============== ==============
+SS       247.1 ps       387.3 ps       260.2 ps       418.3 ps
+TT       192.6 ps       300.5 ps       200.5 ps       320.0 ps
+FF       160.9 ps       255.0 ps       165.4 ps       267.2 ps
+======== ============== ============== ============== ==============
+
+Sign-off of run q5 (A0, extracted, 5% OCV) puts the mean clock arrival at the
+port registers at 424.7 ps (SS), 313.0 ps (TT) and 252.1 ps (FF) for
+``core_clk``, and at 405.5, 290.6 and 227.9 ps for ``ctrl_clk``. The 886
+``core_clk`` port registers lie within 35.3 ps of their mean at SS (limit
+50 ps) and the 53 ``ctrl_clk`` port registers within 1.3 ps (limit 100 ps).
+The clock slew at 15 of the 18,417 register clock pins is 72.5 ps at TT
+against the limit of 60 ps, an open item of both revisions (section 10).
 
 4 Resets
 ========
@@ -152,8 +164,10 @@ FF       160.3             253.4             q2
 Both reset pins are active low and asynchronous at the pin. Each passes a
 two-flop synchronizer on its own clock and is synchronous inside. The pins
 carry a bound of 500 ps (3.0 ns in ``shift``) from the pin to the first
-synchronizer flop and no hold check. The minimum low time of each reset and
-the effect of a reset of one domain alone are given in the table below.
+synchronizer flop and no hold check. In the A0 views of run q5 the worse of
+the two paths (``ctrl_rst_n``) takes 72.6 ps at SS and has 402.0 ps of slack
+against that bound. The minimum low time of each reset and the effect of a
+reset of one domain alone are given in the table below.
 
 ================== ================================= ===================================== =====================================
 Reset              Minimum low time                  Resets                                Keeps
@@ -171,13 +185,15 @@ Both               Low together for at least 4       All of the above and the cl
                                                      may restart
 ================== ================================= ===================================== =====================================
 
-No port accepts a transfer while the logic behind it is in reset. After a
-core reset, ``hq_cmd_ready`` and ``xp_cpl_ready`` rise within 264
-``core_clk`` cycles of its end, together with ``STATUS[0]``. The AXI4-Lite
-slave raises its ready outputs within 8 ``ctrl_clk`` cycles after a reset of
-either domain ends. The neighbours on both streaming edges must treat a core
-reset as the loss of every outstanding command. The full rules, including
-the edges at which each port falls, are in ``doc/interface.rst``, section 6.
+The minimum lengths are twice what the RTL needs, as margin for a first
+synchronizer flop that resolves late (``doc/plan.rst``, section 6.2). No port
+accepts a transfer while the logic behind it is in reset. After a core reset,
+``hq_cmd_ready`` and ``xp_cpl_ready`` rise within 264 ``core_clk`` cycles of
+its end, together with ``STATUS[0]``. The AXI4-Lite slave raises its ready
+outputs within 8 ``ctrl_clk`` cycles after a reset of either domain ends.
+The neighbours on both streaming edges must treat a core reset as the loss of
+every outstanding command. The full rules, including the edges at which each
+port falls, are in ``doc/interface.rst``, section 6.
 
 5 Timing
 ========
@@ -204,7 +220,13 @@ The delays count from the mean clock arrival at the block's own registers, not
 from the ``core_clk`` pin. The hand-off SDC therefore names a register clock
 pin as the reference pin of each input and output delay. Every valid, ready
 and data output comes from a register, and no output depends on an input
-through logic alone.
+through logic alone. In the sign-off of run q5 (A0) every port path meets
+setup at every corner. The worst setup slack of the block, +3.2 ps at SS,
+lies on an input path (``xp_req_ready`` into ``u_req_out``), and the worst
+output setup slack is 167.9 ps at SS (``scan_out[1]``). Every output meets
+hold, with 33.3 ps or more at FF. One input misses hold. At FF the path from
+``scan_in[1]`` through its pin buffer into ``gen_bank[9]`` has -1.1 ps with
+the minimum input delay of 0, an open item (section 10).
 
 5.2 Liberty models
 ------------------
@@ -231,46 +253,91 @@ delay included. The chip timing must give every path to and from an ``axi_*``
 pin the two-cycle ``ctrl_clk`` period (a multicycle of 2 for setup and 1 for
 hold, against the edges marked by ``ctrl_clk_phase``).
 
-The pins below have no arc, because the logic ignores them or drives them
-constant:
+The input constraints of the A0 models of run q5 are given in the table below,
+as setup and hold in ps. Each is the largest constraint of any pin of the
+group, rising or falling, read from the timing groups of ``mpce_ss.lib``,
+``mpce_tt.lib`` and ``mpce_ff.lib``. Every arc relates to the rising edge of
+``core_clk`` at the pin and includes the block's tree delay. A negative setup
+lets the input change after the edge. The reset pins carry the 500 ps bound of
+section 4 as a setup arc and have no hold arc.
+
+==================================== ================ ================ ================
+Inputs, setup / hold (ps)            SS               TT               FF
+==================================== ================ ================ ================
+``xp_cpl_valid``, ``xp_cpl_data``    12.5 / 262.5     -22.5 / 210.7    -39.9 / 181.5
+``xp_req_ready``                     100.8 / 221.2    54.0 / 185.1     35.9 / 168.2
+``hq_cmd_valid``, ``hq_cmd_data``    -1.2 / 268.2     -13.7 / 192.5    -21.5 / 155.0
+``hq_ret_ready``                     23.0 / 222.7     -6.2 / 185.4     -22.1 / 164.9
+``axi_*`` inputs                     -171.6 / 275.0   -138.6 / 210.1   -118.9 / 175.4
+``scan_in``                          -144.9 / 295.1   -135.6 / 227.0   -120.5 / 191.0
+``core_rst_n``                       -286.3 / none    -229.4 / none    -196.8 / none
+``ctrl_rst_n``                       -251.1 / none    -195.3 / none    -162.8 / none
+==================================== ================ ================ ================
+
+The clock-to-output delays of the same models are given in the table below.
+Each is the range over the pins of the group, rising and falling, at a load of
+5 fF interpolated in the model's load table.
+
+==================================== ================ ================ ================
+Outputs, clock to output (ps)        SS               TT               FF
+==================================== ================ ================ ================
+``xp_cpl_ready``                     562.7 to 563.9   422.7 to 423.5   343.0 to 343.9
+``xp_req_valid``, ``xp_req_data``    512.1 to 569.7   383.2 to 419.1   310.9 to 335.6
+``hq_cmd_ready``                     626.1 to 629.0   482.2 to 488.5   397.3 to 406.1
+``hq_ret_valid``, ``hq_ret_data``    449.5 to 527.7   337.3 to 394.3   272.7 to 319.5
+``axi_*`` outputs                    463.3 to 624.2   336.9 to 451.6   264.9 to 356.0
+``ctrl_clk_phase``                   522.0 to 527.7   393.7 to 394.6   320.1 to 320.6
+``scan_out``                         481.6 to 641.7   357.5 to 472.5   287.7 to 384.9
+==================================== ================ ================ ================
+
+The A1 models differ from these by at most 1.6 ps in any figure of the two
+tables (``xp_req_data`` at SS). The pins below have no arc in either revision,
+because the logic ignores them or drives them constant:
 
 * ``hq_cmd_data[63:43]``, ``xp_cpl_data[135:131]``, ``axi_araddr[1:0]``,
   ``axi_awaddr[1:0]``, ``axi_wdata[31:16]`` and ``axi_wstrb[3:2]``,
-* ``xp_req_data[63:48]``, ``axi_bresp[0]``, ``axi_rresp[0]`` and the bits of
-  ``axi_rdata`` that every register reads as 0.
+* ``xp_req_data[63:48]``, ``axi_bresp[0]``, ``axi_rresp[0]`` and the ten bits
+  of ``axi_rdata`` that every register reads as 0 (16 to 19, 21, 23, 25, 28,
+  29 and 31).
 
-With zero external delay and a propagated chip clock, the models of run q2
-give a worst hold slack of -354.2 ps (SS), -261.4 ps (TT) and -207.6 ps (FF)
-at ``hq_cmd_data`` inputs. That is the block's tree delay, and it is met once
-the chip clocks the pin early by that delay (section 3).
+The hold constraints are the block's tree delay. Read back around a
+one-instance top with zero external delay and a propagated chip clock, the A0
+models give a worst hold slack of -295.1 ps (SS), -227.0 ps (TT) and
+-191.0 ps (FF), at ``scan_in[1]`` in each case. That is met once the chip
+clocks the pin early by the tree delay (section 3).
 
 5.3 Parasitics and constraints
 ------------------------------
 
 The SPEF is extracted with OpenRCX and the platform's extraction rules, in the
 same session as each corner's model. The platform has one set of rules, so
-the three SPEF files are equal past their date line, and for run q2 equal to
+the three SPEF files of run q5 are equal past their date line, and equal to
 the flow's own ``6_final.spef``. The SDC of each mode (``func`` and ``shift``)
 is the project's constraint file as read on the routed block with the SS
 views and the SS parasitics, written out by ``write_sdc``.
 
-Read back into OpenSTA on the netlist, one corner a session, the views of run
-q2 give the slacks in the table below. The SS setup and the hold figures
-equal those of the run's sign-off (-140.3, -17.4, -13.5 and -15.0 ps). They are
-misses of run q2, open in its sign-off, and are replaced by figures from the
-final run.
+Read back into OpenSTA on the netlist, one corner a session, the ``func``
+views of run q5 give the worst slacks in the table below. The SS figures and
+every hold figure equal those of sign-off. At TT and FF the setup slack of
+the views is 2.7 to 4.0 ps below that of sign-off (+139.9 and +209.7 ps for
+A0, +138.8 and +208.3 ps for A1). The A0 hold miss at FF and the A1 setup miss at SS are open
+items (section 10).
 
 ============================ ============ ============ ============
-Figure, ``func``, run q2     SS           TT           FF
+Worst slack, ``func``        SS           TT           FF
 ============================ ============ ============ ============
-Worst setup slack            -140.26 ps   +58.16 ps    +122.72 ps
-Worst hold slack             -17.35 ps    -13.47 ps    -14.97 ps
+A0 setup                     +3.23 ps     +136.46 ps   +205.72 ps
+A0 hold                      +6.64 ps     +2.05 ps     -4.66 ps
+A1 setup                     -148.57 ps   +136.12 ps   +205.12 ps
+A1 hold                      +7.20 ps     +2.05 ps     -4.66 ps
 ============================ ============ ============ ============
 
 In ``shift``, OpenSTA passes no clock edge through a clock gate whose test
-enable is held at 1, so 15,360 endpoints behind the gates are unclocked in a
-plain OpenSTA session. Sign-off times them. Shift timing of the block is
-therefore taken from sign-off, and the chip needs it only at the scan pins.
+enable is held at 1, so 15,329 endpoints behind the gates are unclocked in a
+plain OpenSTA session, and the hold figures of such a session are not those
+of the block. Sign-off times shift in full. In run q5 it gives +2.902 ns of
+setup slack at SS and the hold figures of ``func`` in both revisions. The
+chip needs shift timing only at the scan pins.
 
 6 Power and IR drop
 ===================
