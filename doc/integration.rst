@@ -344,71 +344,136 @@ chip needs shift timing only at the scan pins.
 
 The specification limits the static drop to 3% of 0.70 V on each rail at the
 typical corner. The drops of the block grid and of the chip grid add, so the
-limit is shared between them as given in the table below.
+limit is shared between them. The shares and the block's own drop in run q5
+are given in the table below.
 
-=============================================== ========================
+=============================================== ================================
 Item                                            Value
-=============================================== ========================
+=============================================== ================================
 Limit per rail, 3% of 0.70 V                    21 mV
-Block grid, from its M8 pins to the cells       10.5 mV (1.5%)
-Chip grid, to the block's M8 pins               10.5 mV (1.5%)
-SRAMs, 20 x 2.5 mW                              50 mW (estimate)
-Logic                                           30 mW (estimate)
-Current per rail, 80 mW / 0.70 V                114 mA (estimate)
-=============================================== ========================
+Block grid share, from its M8 pins to the cells 10.5 mV (1.5%)
+Chip grid share, to the block's M8 pins         10.5 mV (1.5%)
+Block drop, ``VSS``, run q5                     9.82 mV (1.40%), estimate
+Block drop, ``VDD``, run q5                     8.71 mV (1.24%), estimate
+Block power, ``workload`` run at TT, run q5     134.8 mW, estimate
+Current per rail, 134.8 mW / 0.70 V             193 mA, estimate
+=============================================== ================================
+
+The block drops are the sign-off ``ir`` figures of A0 (static, with every
+M8 pin shape held at the ideal supply). Those of A1 are 9.82 mV and 8.71 mV
+as well. The worst point of both rails is the clock buffer of timer SRAM 0,
+near the north edge at x = 139.5 um. The power behind them is sign-off's
+``power`` figure of the ``workload`` bench run, of which 106.6 mW are the 20
+SRAMs. Each SRAM counts there at about 5.3 mW, which is the 2.8 mW of its
+typical Liberty view and the 2.5 mW that the specification gives it, added
+together. The other 28.3 mW are the standard cells.
 
 The chip grid must keep the drop at every M8 supply pin within 10.5 mV of
-the supply, at 114 mA a rail spread along the straps. In run q2 the flow's
-own analysis, with the SS views, its default sources and its own power
-estimate rather than the conditions above, gave 10.2 mV on ``VDD`` and
-11.7 mV on ``VSS``, and the sign-off drop analysis did not run. The block's
-drop from its own pins is a figure from the final run.
+the supply, at about 193 mA a rail spread along the straps. The drops then add
+to at most 20.3 mV on ``VSS`` and 19.2 mV on ``VDD`` in run q5, within the
+21 mV of the specification.
 
 7 Scan
 ======
 
 The block has eight scan chains. Chain ``c`` runs from ``scan_in[c]`` to
 ``scan_out[c]`` through the scan flops of the ``c``-th of eight slices of the
-core, counted from the west, and starts and ends near the south pins. Each
-``scan_in`` and ``scan_out`` pin has a buffer beside it. ``scan_en`` selects
+core, counted from the west, in the order of the clock tree. Each ``scan_in``
+and ``scan_out`` pin has a buffer beside it. ``scan_en`` selects
 the scan input of every flop and is the test enable of every clock gate. It is
-0 in ``func`` and 1 in ``shift``, and shift runs at 100 MHz. Every stage
-inverts, because the ASAP7 scan flop has only an inverted output, so the
-pattern tool must take each chain's polarity from the netlist. The spare flops
+0 in ``func`` and 1 in ``shift``, and shift runs at 100 MHz. The spare flops
 are in the chains, and no chain ends on the first stage of a synchronizer.
 
-The chain lengths of run q2 are given in the table below, from the scan
-stitch output of that run. On the locked outline (run q3) the 18,282 flops
-form chains of 2,285 or 2,286, and the chains are re-ordered along the clock
-tree after it is built, with the same lengths.
+The chain lengths of run q5 are given in the table below. They were traced
+from the final netlist of each revision (``6_final.v``) with
+``tests/scan/trace_chains.py``, and A1 has the chains of A0. The chains hold
+all 18,417 scan flops, the 416 spare flops included. They were stitched by
+slice after placement and re-ordered along the clock tree after it was built,
+each keeping its flops.
 
-========= ========= ========= ========= ========= ========= ========= ========= ==========
-Chain     0         1         2         3         4         5         6         7
-========= ========= ========= ========= ========= ========= ========= ========= ==========
-Flops     2,287     2,287     2,287     2,288     2,287     2,287     2,287     2,288
-========= ========= ========= ========= ========= ========= ========= ========= ==========
+========= ======= ======= ======= ======= ======= ======= ======= =======
+Chain     0       1       2       3       4       5       6       7
+========= ======= ======= ======= ======= ======= ======= ======= =======
+Flops     2,302   2,302   2,302   2,302   2,302   2,302   2,302   2,303
+Output    true    true    true    true    true    true    true    inverted
+========= ======= ======= ======= ======= ======= ======= ======= =======
 
-The chains of run q2 hold 18,298 flops in all.
+Every stage inverts, because the ASAP7 scan flop has only an inverted output,
+and no chain holds a further inverter. A chain of an even length therefore
+shows at ``scan_out[c]`` the bits shifted in, and chain 7 shows them
+inverted. The shift simulation of the A0 netlist (``make scan-sim``) passed
+75,247 comparisons with the resets released and as many with them asserted.
+Shift timing meets setup. Its hold is that of ``func`` and misses at FF on
+three scan inputs, one of them fed from ``scan_in[1]`` (section 10).
 
 8 Spare cells
 =============
 
-Spare cells for metal-only changes stand in islands, each holding eight scan
-flops on ``core_clk`` leaves and 46 gates (NAND2, NOR2, inverters, AND2, OR2,
-AOI21, OAI21, AO22, AOI22, XOR2, buffers and a tie cell), 7.36 um2 in all.
-The gates have their inputs tied low and are ``dont_touch``. The islands are
-placed as follows:
+Spare cells for metal-only changes stand in 51 islands. Each island holds 45
+gates (6 NAND2, 6 NOR2, 6 inverters, 4 AND2, 4 OR2, 4 AOI21, 4 OAI21, 4 AO22,
+3 AOI22, 2 XOR2 and 2 buffers), eight scan flops on ``core_clk`` leaves and
+one tie cell for each of its rows (seven, or eight in the south gap). The gate
+inputs are tied low to the island's own tie nets (``spare_N_lo_*``), and the
+gates are ``dont_touch``. The four islands of the south gap hold two more
+flops each on ``ctrl_clk``. The island kinds and their places are given in
+the table below. The centres are the mean of the cell origins in the A1 DEF,
+rounded to 1 um.
 
-* one in each of the ten SRAM pin channels, at mid height,
-* one at each end of both SRAM rows,
-* four in the south gap, which hold two more flops each on ``ctrl_clk``,
-* one beside the decision pipeline (``cmd_pipe``) at the center of the band,
-* two rows along the band, 18 um above and below its center line, which take
-  the rest of the pool.
+=========== ============================================ =====================================
+Islands     Place                                        Centres
+=========== ============================================ =====================================
+0 to 5      North SRAM pin channels, mid height          y 147 um
+6 to 9      South SRAM pin channels, mid height          y 22 um
+10 to 13    Ends of the north and south SRAM rows        y 147 and 23 um
+14 to 17    South gap, with the ``ctrl_clk`` flops       x 153 and 188 um, y 12 and 33 um
+18          Beside the decision pipeline (``cmd_pipe``)  x 107 um, y 63 um
+19 to 34    Band row below the centre line, west to east x 8 to 333 um, y 64 um
+35 to 50    Band row above the centre line, west to east x 8 to 333 um, y 105 um
+=========== ============================================ =====================================
 
-No logic cell is more than 25 um from the center of an island. On the locked
-outline (run q3) the pool is 51 islands, 3.03% of the logic area, and the
-farthest logic cell lies 23.5 um from an island center at placement.
+The pool is 392 um2, 2.61% of the standard-cell area of run q5, and no logic
+cell lies more than 23.7 um from an island centre (``make layout-check``,
+limit 25 um).
+
+The A1 change of run q5 used 28 gates and 2 flops of the pool, in the islands
+given in the table below. They were counted from ``6_final.v`` of A1. A spare
+is counted as used when any of its data inputs (every input of a gate, ``D``
+of a flop) is on a net other than its island's tie nets. In A0 every data
+input of all 2,711 spare gates and flops is on a tie net, and the count agrees
+with ``eco/spare_count.tcl`` (``runs/q5/a1_eco.txt``).
+
+======= ================================= ====== ====== ==================================================
+Island  Place                             Gates  Flops  Cells used
+======= ================================= ====== ====== ==================================================
+14      South gap, x 153 um, y 12 um      8      1      2 AND2, 2 NAND2, 2 NOR2, 1 inverter, 1 OAI21, 1 flop
+15      South gap, x 153 um, y 33 um      1             1 OAI21
+18      Beside ``cmd_pipe``               4      1      1 AND2, 2 AO22, 1 XOR2, 1 flop
+23      Lower band row, x 94 um           13            4 AND2, 3 AO22, 2 NAND2, 2 XOR2, 1 inverter, 1 OR2
+24      Lower band row, x 116 um          2             1 AO22, 1 AOI21
+All                                       28     2
+======= ================================= ====== ====== ==================================================
+
+Every other island is untouched. The cells left for a later change are given
+in the table below, by type, for the whole pool.
+
+=================== ========= ============= ===========
+Cell                In pool   Used in A1    Left
+=================== ========= ============= ===========
+NAND2               306       4             302
+NOR2                306       2             304
+Inverter            306       2             304
+AND2                204       7             197
+OR2                 204       1             203
+AOI21               204       1             203
+OAI21               204       2             202
+AO22                204       6             198
+AOI22               153       0             153
+XOR2                102       3             99
+Buffer              102       0             102
+Gates in all        2,295     28            2,267
+Flops, ``core_clk`` 408       2             406
+Flops, ``ctrl_clk`` 8         0             8
+=================== ========= ============= ===========
 
 9 Revisions A0 and A1
 =====================
