@@ -300,7 +300,8 @@ because the logic ignores them or drives them constant:
   of ``axi_rdata`` that every register reads as 0 (16 to 19, 21, 23, 25, 28,
   29 and 31).
 
-The hold constraints are the block's tree delay. Read back around a
+The hold constraints are large because they include the block's tree delay.
+Read back around a
 one-instance top with zero external delay and a propagated chip clock, the A0
 models give a worst hold slack of -295.1 ps (SS), -227.0 ps (TT) and
 -191.0 ps (FF), at ``scan_in[1]`` in each case. That is met once the chip
@@ -320,8 +321,8 @@ Read back into OpenSTA on the netlist, one corner a session, the ``func``
 views of run q5 give the worst slacks in the table below. The SS figures and
 every hold figure equal those of sign-off. At TT and FF the setup slack of
 the views is 2.7 to 4.0 ps below that of sign-off (+139.9 and +209.7 ps for
-A0, +138.8 and +208.3 ps for A1). The A0 hold miss at FF and the A1 setup miss at SS are open
-items (section 10).
+A0, +138.8 and +208.3 ps for A1). The hold miss at FF and the A1 setup miss
+at SS are open items (section 10).
 
 ============================ ============ ============ ============
 Worst slack, ``func``        SS           TT           FF
@@ -379,10 +380,10 @@ to at most 20.3 mV on ``VSS`` and 19.2 mV on ``VDD`` in run q5, within the
 The block has eight scan chains. Chain ``c`` runs from ``scan_in[c]`` to
 ``scan_out[c]`` through the scan flops of the ``c``-th of eight slices of the
 core, counted from the west, in the order of the clock tree. Each ``scan_in``
-and ``scan_out`` pin has a buffer beside it. ``scan_en`` selects
-the scan input of every flop and is the test enable of every clock gate. It is
-0 in ``func`` and 1 in ``shift``, and shift runs at 100 MHz. The spare flops
-are in the chains, and no chain ends on the first stage of a synchronizer.
+and ``scan_out`` pin has a buffer beside it. ``scan_en`` selects the scan
+input of every flop and is the test enable of every clock gate. It is 0 in
+``func`` and 1 in ``shift``, and shift runs at 100 MHz. The spare flops are in
+the chains, and no chain ends on the first stage of a synchronizer.
 
 The chain lengths of run q5 are given in the table below. They were traced
 from the final netlist of each revision (``6_final.v``) with
@@ -480,17 +481,20 @@ Flops, ``ctrl_clk`` 8         0             8
 
 Revision A1 is a metal-only respin of A0. It has the same outline, pins,
 supply pins, cells and placement, and every layer through M1 is equal to A0,
-so the LEF abstract serves both. Each revision has its own timing models,
-SPEF and netlist. The differences at the ports and registers are given in the
-table below.
+so the LEF abstract serves both. In run q5 the layer comparison of the two
+GDS files (``eco/layer_compare.py``) finds only V1 and above changed. Each
+revision has its own timing models, SPEF and netlist. The differences at the
+ports and registers are given in the table below (``doc/interface.rst``,
+section 9, and ``eco/a1_rtl.patch``).
 
 ================================= ================================== ==========================================
 Case                              A0                                 A1
 ================================= ================================== ==========================================
 ``STATUS[1]``                     Reads 0, a write is ignored        Late-completion flag. Set when a response
                                                                      arrives for a command already retired or
-                                                                     cancelled, kept until a write of 1 clears
-                                                                     it (sticky, write-one-to-clear).
+                                                                     cancelled, kept until a write of 1 with
+                                                                     ``axi_wstrb[0]`` clears it. A core reset
+                                                                     clears it, and a ctrl reset keeps it.
 Valid completion with status      Retires on ``hq_ret``, cancels     When the responding path holds the last
 code type 3 (path-related)        the other copies and adds one to   copy, a healthy alternate path exists and
                                   ``TYPE3_COUNT[p]``                 the attempt limit allows, the path is
@@ -506,9 +510,59 @@ budgets
 ================================= ================================== ==========================================
 
 ``TYPE3_COUNT`` counts type-3 responses in both revisions. Both revisions fit
-the same floorplan, so the chip can take either.
+the same floorplan and pins, so the chip can take either. At the pins their
+Liberty models differ by at most 1.6 ps (section 5.2). Inside the block, A1
+misses setup at SS by 148.6 ps on the decision path (section 10).
 
-10 Estimates
+10 Sign-off status
+==================
+
+Neither revision is signed off. The sign-off of run q5 ends in SIGNOFF FAIL
+for both, and each miss stands in ``signoff/pending`` with its figure. The
+open items of A0 are given in the table below. The A0 sign-off ran every
+check but ``rtl`` and mutants, at commit b6f9adc.
+
+=============================== ============================================================
+Item                            Figure of run q5, A0
+=============================== ============================================================
+Hold at FF, both modes          -4.7 ps on 3 scan inputs, worst ``spare_13_flop_2/SI``
+                                from a bank flop, the others -1.4 ps from an
+                                ``axil_regs`` flop and -1.1 ps from the ``scan_in[1]`` pin
+Slew at SS, both modes          5 pins over 320 ps, worst 341.7 ps (``scan_out_buf_1/A``)
+Clock slew at TT, both modes    72.5 ps on 15 of 18,417 register clock pins (limit 60 ps)
+``rtl`` check                   Cannot read this RTL within the machine's 47 GB (a tool
+                                limit), with equivalence and gate simulation standing in
+=============================== ============================================================
+
+Setup in both modes, IR drop, gate simulation and the project's own checks
+pass for A0, and routing, DRC and LVS find no fault. Their rows failed only on
+entries of ``signoff/pending`` that have since been removed. The first three
+items need buffers and the routing of their nets.
+
+The open items of A1 are given in the table below. The A1 sign-off ran every
+check but ``rtl`` and mutants, at commit c770bb4.
+
+=============================== ============================================================
+Item                            Figure of run q5, A1
+=============================== ============================================================
+Setup at SS, ``func``           -148.6 ps on 10 endpoints into ``u_cmd_pipe.handoff_valid``
+Next-state reserve              -134.6 ps into ``u_cmd_pipe.wb_data`` against 200 ps
+LVS and routing                 2 M2 shorts and 1 M2 corner spacing where the A1 wiring
+                                meets held A0 wiring
+Equivalence                     3,958 of 16,963 registers' next states differ from the A1
+                                synthesis, cause not yet known
+Hold, slew and clock slew       As in A0
+Frozen layers, M1               71 new VIA12s on spare pins counted as M1 changes (a tool
+                                limit), with the layer comparison standing in
+=============================== ============================================================
+
+The A1 decision logic sits in spare gates of drive 1, up to 19.6 um from its
+logic, and the detour takes about 357 ps against the 200 ps reserve. The
+structure check of that run also failed, because the A1 configuration then
+lacked the ``[[allow]]`` entries of A0. They have since been copied, and the
+check has not been run again. A fix of any A1 item changes the A1 views.
+
+11 Estimates
 ============
 
 The SRAMs (``fakeram_256x64``) have a typical view only, which is used at
@@ -518,18 +572,19 @@ the table below rest on it and are estimates.
 ================================================= ===============================================
 Figure                                            Reason
 ================================================= ===============================================
-Internal slack through an SRAM at SS and FF       SRAM delays from the typical view
-(read path, decision path)
+Internal slack of paths to and from an SRAM, at   SRAM delays from the typical view
+every corner
 SRAM hold at its inputs (55 ps derated)           SRAM checks from the typical view
-Power of the SRAMs, 20 x 2.5 mW                   No characterized power
-Block power and current per rail (section 6)      Include the SRAM estimate
-IR drop of the block grid                         Fed by the power estimate
+SRAM power, 106.6 mW in run q5                    Typical view's power and the specification's
+                                                  2.5 mW each, no characterized power
+Block power and current per rail (section 6)      Include the SRAM power
+IR drop of the block grid (section 6)             Fed by that power
 ================================================= ===============================================
 
 The arcs at the block's pins do not pass through an SRAM, because every port
 is registered, so the Liberty models at the pins do not rest on it.
 
-11 Hand-off views
+12 Hand-off views
 =================
 
 ``make handoff`` builds the views of revision A0 from its final database and,
@@ -537,7 +592,8 @@ once the database of A1 exists, those of A1 (``make handoff REVISION=a1``
 builds A1 alone). Each view is then read back by the tool that consumes it,
 and a missing or unreadable view stops the target. The views of each revision
 are written to ``build/handoff/<revision>/`` and are listed in the table
-below.
+below. Those of run q5 were built from the A0 layout after the threshold-swap
+ECO and from the A1 layout, and every read-back passed.
 
 ============================ ====================================================== ========================
 File                         Content                                                Read back by
@@ -552,5 +608,7 @@ File                         Content                                            
 ``mpce_shift.sdc``           Scan shift constraints                                 OpenSTA
 ============================ ====================================================== ========================
 
-The SRAMs are empty cells in the GDS, so the chip must merge the SRAM layout
-of the memory provider.
+The read-back of run q5 found 527 signal pins in the LEF and in the Liberty
+of each corner, and a GDS outline equal to that of the LEF. The SRAMs are
+empty cells in the GDS, so the chip must merge the SRAM layout of the memory
+provider.
