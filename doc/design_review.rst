@@ -154,9 +154,13 @@ The faults found in the first design are given in the table below.
        decision.
      - The placed timing report of the next-state path in A0 (slack at least
        200 ps at SS; ``flow/report_place.tcl``), then its routed timing and
-       that of A1 in ``signoff``. Open: 165.1 ps routed and extracted on
-       the base layout of run q4 (167.6 ps in q3, 215.8 ps in q2), listed
-       in ``signoff/pending``.
+       that of A1 in ``signoff``. A0 meets it in run q5 with 222.6 ps,
+       routed and extracted on the eco layout (``make next-state``, after
+       165.1 ps in q4, 167.6 ps in q3 and 215.8 ps in q2). Open for A1: on
+       the same layout the A1 ECO reads -134.6 ps, and sign-off misses setup
+       at SS by 148.6 ps, because the A1 logic in spare gates of drive 1, up
+       to 19.6 um from its logic, took about 357 ps. Both stand in
+       ``signoff/pending``.
    * - R13
      - The drops of the chip grid and the block grid add, so a block grid that
        takes the whole 3% leaves the chip grid nothing.
