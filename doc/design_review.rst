@@ -388,8 +388,11 @@ below.
        701.3 ps into the divider flop at SS, and at least 12.2 ps of hold slack
        at FF on the handshake flops.
      - None
-     - None needed. The timing of the new paths is first measured in the next
-       sign-off run, because run q2 predates the change.
+     - None needed. Run q5 is the first layout with the change. Its A0
+       hand-off views, read into OpenSTA with the ``func`` SDC, give the new
+       paths 523.3 ps of setup slack into the handshake flops and 617.7 ps
+       into the divider flop at SS, and 38.3 ps and 19.9 ps of hold slack at
+       FF. The worst SS and hold slacks of those views equal sign-off's.
      - Review simulation: 2,000 power-ups from random start states, 149,504
        reset cases over 292 seeds, and 200 shift runs, all without a failure.
        Reverting either half of the change (the divider term or the
@@ -584,12 +587,16 @@ ten bench runs of ``signoff/mpce.toml`` (seeds 1 to 10).
      - Revision A1
      - Neither patch in ``eco/`` needs fuzz, and the A1 bench passes. The
        decision and its next-state path are unchanged, so the 200 ps reserve
-       stays as measured in run q3 (167.6 ps, R12). The changes add about
-       130 flops, in the timer wheel and intake, which no layout has placed.
-     - The A1 bench (13 of 13, 500 of each). The next-state slack, the spare
-       reach and the utilization after these changes were not checked,
-       because no layout has been built from them.
-     - Not checked
+       stood as measured in run q3 (167.6 ps, R12). The changes add about
+       130 flops, in the timer wheel and intake, which no layout had placed
+       at the review.
+     - The A1 bench (13 of 13, 500 of each). Run q5 is the first layout with
+       these changes (RTL of 9913f80). On its eco layout the next-state slack
+       is 222.6 ps, the farthest logic cell lies 23.7 um from a spare island
+       and the utilization is 52.9% (``make next-state`` and
+       ``make layout-check``). The A1 ECO on that layout reads -134.6 ps
+       (R12).
+     - A0 meets in run q5. A1 misses the reserve (R12)
    * - T11
      - Bench strength at the reservation table
      - Mutant M3 frees the new entry on a selector free. It passes all ten
@@ -676,8 +683,12 @@ ten bench runs of ``signoff/mpce.toml`` (seeds 1 to 10).
        port B entry come from flops. The enable of the retirement output
        register follows ``hq_ret_ready`` (603.0 ps unplaced, section 10.1),
        and its required time at the gate is earlier than at a flop.
-     - Reasoning only. No layout or clock tree exists for these changes.
-     - Not checked
+     - Reasoning at the review. In run q5 this enable was the worst setup
+       path of the base layout, -46.4 ps at SS in sign-off, through three
+       hold buffers on ``hq_ret_ready``. After the threshold-swap ECO it
+       has +4.9 ps at SS in the A0 hand-off views, read into OpenSTA with
+       the ``func`` SDC, and sign-off meets setup at SS with +3.2 ps.
+     - Met in run q5 after the ECO
 
 7.2 Hand mutants
 ----------------
