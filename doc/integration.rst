@@ -256,10 +256,10 @@ hold, against the edges marked by ``ctrl_clk_phase``).
 The input constraints of the A0 models of run q5 are given in the table below,
 as setup and hold in ps. Each is the largest constraint of any pin of the
 group, rising or falling, read from the timing groups of ``mpce_ss.lib``,
-``mpce_tt.lib`` and ``mpce_ff.lib``. Every arc relates to the rising edge of
-``core_clk`` at the pin and includes the block's tree delay. A negative setup
-lets the input change after the edge. The reset pins carry the 500 ps bound of
-section 4 as a setup arc and have no hold arc.
+``mpce_tt.lib`` and ``mpce_ff.lib`` in ``build/handoff/a0/``. Every arc
+relates to the rising edge of ``core_clk`` at the pin and includes the block's
+tree delay. A negative setup lets the input change after the edge. The reset
+pins carry the 500 ps bound of section 4 as a setup arc and have no hold arc.
 
 ==================================== ================ ================ ================
 Inputs, setup / hold (ps)            SS               TT               FF
