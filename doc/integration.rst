@@ -5,35 +5,50 @@ Cheddar-MPCE integration notes
 ``mpce`` is a hard block of the DPU, placed four times, once for each NVMe-oF
 queue group. It sits in a row between two neighbours, with the transport
 engines on its west edge, the host queue manager on its east edge, and
-AXI4-Lite, clock, resets and scan on its south edge. It closes at 1.0 GHz on
-ASAP7 and is delivered in two revisions, A0 and A1, with one outline and one
-set of pins. The behaviour at the ports and registers is specified in
-``doc/interface.rst``, and the design behind it in ``doc/plan.rst``.
+AXI4-Lite, clock, resets and scan on its south edge. It is built for 1.0 GHz on
+ASAP7 and is delivered in two revisions, A0 and A1, with one outline, one set
+of pins and one abstract. The behaviour at the ports and registers is
+specified in ``doc/interface.rst``, and the design behind it in
+``doc/plan.rst``.
+
+The figures in these notes are those of run q5 unless another run is named.
+Run q5 took the RTL of commit 9913f80 through the flow of commit cb72504 to a
+routed layout, and the threshold-swap ECO of commit b6f9adc mended its timing
+in place (``runs/q5.rst``). Revision A1 is the metal-only ECO on that layout.
+The hand-off views of both revisions were built from those layouts by
+``make handoff`` and were read for these notes at commit d42e4e4. Neither
+revision is signed off yet. The open items are listed in section 10, and a
+figure that an open item touches says so where it is given.
 
 1 Outline
 =========
 
-The outline follows from 52% utilization, spare cells included, on the cell
-area of the first full pass (15,157 um2 of standard cells and 14,045 um2 of
-SRAMs). The core is 782 placement sites of 0.432 um wide and 77 units of
-2.16 um high, inside a margin of 2.16 um on every side. Its dimensions are
-given in the table below. They are locked, and revision A1 keeps them.
+The block is a rectangle about twice as wide as tall. Its sizes are given in
+the table below, as the LEF abstract and the sign-off of run q5 give them.
+They are locked, and revision A1 keeps them.
 
-============================== ===================== ==============
-Item                           Size                  Area
-============================== ===================== ==============
-Die                            342.144 x 170.640 um  58,383 um2
-Core                           337.824 x 166.320 um  56,187 um2
+============================== ======================== ==============
+Item                           Size                     Area
+============================== ======================== ==============
+Die                            342.144 x 170.640 um     58,383 um2
+Core                           337.824 x 166.320 um     56,187 um2
 Margin, each side              2.160 um
 Origin                         Lower left die corner
-============================== ===================== ==============
+============================== ======================== ==============
+
+The core is 782 placement sites of 0.432 um wide and 77 units of 2.16 um
+high. Its size follows from 52% utilization, spare cells included, on the
+cell area of the first full pass. In run q5 the core holds 15,690 um2 of
+standard cells (392 um2 of spares and 1,735 um2 of clock tree included) and
+14,045 um2 of SRAMs in 94,558 placed cells, which is 52.9% of the core
+(``make layout-check``).
 
 The block routes its signals on M1 to M7 and carries its supply pins on M8.
-The LEF abstract obstructs M1 to M8 over the extent of the block's own shapes,
-which in run q2 is the full width and the height up to 1.876 um below the
-north edge. Chip wiring may cross the block on M9 only and must keep out of
-its margin. The views of run q2 still have the earlier outline of
-328.32 x 164.16 um and serve only for trial integration.
+The LEF abstract of run q5 obstructs M1 to M8 and the threshold-implant layers
+over the full width, from the south edge up to y = 168.851 um, which is
+1.789 um below the north edge. Chip wiring may cross the block on M9 only and
+must keep out of its margin. The LEF files of A0 and A1 are identical, and
+the GDS of each revision has the outline of the LEF (read back by KLayout).
 
 2 Pins
 ======
@@ -41,23 +56,22 @@ its margin. The views of run q2 still have the earlier outline of
 2.1 Signal pins
 ---------------
 
-Every signal pin is a rectangle 0.3 um deep from the die edge, as wide as
-the minimum width of its layer (0.024 um on M4 and M5, 0.032 um on M6). The
-west and east pins are centered on the core's mid-height, where the edge
-FIFOs sit, and alternate between M4 and M6, so each layer carries every second
-pin at 0.576 um. The south pins sit on M5 in the gap of the south macro row,
-with ``core_clk`` at the middle of the die. The table below gives each edge on
-the locked outline, as ``flow/pins.tcl`` places it. Coordinates are in die
-coordinates, along the edge.
+Every signal pin is a rectangle 0.3 um deep from the die edge, as wide as the
+minimum width of its layer (0.024 um on M4 and M5, 0.032 um on M6). The west
+and east pins are centred on the core's mid-height, where the edge FIFOs sit.
+They alternate between M4 and M6, and each layer carries every second pin on
+its own tracks at a pitch of 0.576 um. The south pins sit on M5 in the gap of
+the south macro row. The table below gives each edge as the LEF of run q5
+holds it, with the pin centres along the edge in die coordinates.
 
-======= ============================================ ====== ======= ========= =======================
-Edge    Ports                                        Pins   Layers  Pitch     Span
-======= ============================================ ====== ======= ========= =======================
-West    ``xp_cpl_*``, ``xp_req_*``                   204    M4, M6  0.288 um  y 56.088 to 114.552 um
-East    ``hq_cmd_*``, ``hq_ret_*``                   196    M4, M6  0.288 um  y 57.240 to 113.400 um
-South   ``axi_*``, clock, resets, scan, phase        127    M5      0.480 um  x 138.912 to 199.392 um
+======= ===================================== ====== ================ ======== =========================
+Edge    Ports                                 Pins   Layers           Pitch    Pin centres
+======= ===================================== ====== ================ ======== =========================
+West    ``xp_cpl_*``, ``xp_req_*``            204    M4 102, M6 102   0.576 um y 56.028 to 114.512 um
+East    ``hq_cmd_*``, ``hq_ret_*``            196    M4 98, M6 98     0.576 um y 57.180 to 113.360 um
+South   ``axi_*``, clock, resets, scan, phase 127    M5 127           0.480 um x 138.924 to 199.404 um
 North   none
-======= ============================================ ====== ======= ========= =======================
+======= ===================================== ====== ================ ======== =========================
 
 The order along each edge is given in the table below, from the lowest
 coordinate. Within a bus the bits rise with the coordinate from bit 0.
@@ -65,18 +79,14 @@ coordinate. Within a bus the bits rise with the coordinate from bit 0.
 ======= ==================================================================================
 Edge    Order
 ======= ==================================================================================
-West    ``xp_cpl_valid``, ``xp_cpl_ready``, ``xp_cpl_data``, ``xp_req_valid``,
-        ``xp_req_ready``, ``xp_req_data``. The first pin is on M4.
-East    ``hq_cmd_valid``, ``hq_cmd_ready``, ``hq_cmd_data``, ``hq_ret_valid``,
-        ``hq_ret_ready``, ``hq_ret_data``. The first pin is on M4.
+West    ``xp_cpl_valid`` (M4, y 56.028 um), ``xp_cpl_ready``, ``xp_cpl_data``,
+        ``xp_req_valid`` (y 95.772 um), ``xp_req_ready``, ``xp_req_data``
+East    ``hq_cmd_valid`` (M4, y 57.180 um), ``hq_cmd_ready``, ``hq_cmd_data``,
+        ``hq_ret_valid`` (y 76.188 um), ``hq_ret_ready``, ``hq_ret_data``
 South   ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``core_rst_n``, ``ctrl_rst_n``, ``scan_en``,
-        ``scan_in``, ``core_clk`` (x 171.072 um), ``ctrl_clk_phase``, ``scan_out``,
+        ``scan_in``, ``core_clk`` (x 171.084 um), ``ctrl_clk_phase``, ``scan_out``,
         ``axi_ar*``, ``axi_r*``
 ======= ==================================================================================
-
-The LEF of run q2 holds 102 pins on M4 and 102 on M6 on the west edge, 98 and
-98 on the east edge and 127 on M5 on the south edge, as placed by the same
-script on the earlier outline.
 
 2.2 Supply pins
 ---------------
@@ -84,8 +94,7 @@ script on the earlier outline.
 The rails are M1 and M2 follow-pins, joined by M5 and M6 straps over the
 whole core and by M7 and M8 straps at a coarse pitch. The M8 straps are the
 block's supply pins ``VDD`` and ``VSS``, on which the chip grid lands from M9.
-They run east to west over the full core width. The straps are given in the
-table below.
+The straps of ``flow/pdn.tcl`` are given in the table below.
 
 ================= ========== ========== ========== ===========================================
 Layer             Width      Pitch      Offset     Role
@@ -95,24 +104,27 @@ M5                0.12 um    5.4 um     0.3 um     Core straps
 M6                0.288 um   5.4 um     0.513 um   Core straps
 M7                0.544 um   21.6 um    2.0 um     Join to M8
 M8                1.6 um     21.6 um    4.0 um     Supply pins, ``VDD`` and ``VSS``
+M5 over SRAMs     0.12 um    2.7 um     1.0 um     Cross the SRAM's M4 rails, join M6
 ================= ========== ========== ========== ===========================================
 
-Each net has eight M8 straps on the locked outline (run q3, the same count
-as in run q2). The ``VSS`` straps lie at y = 5.36 + 21.6k um (k = 0 to 7) and
-the ``VDD`` straps 2 um above them, so a pair of one ``VDD`` and one ``VSS``
-strap repeats every 21.6 um. The chip grid must put its
-M8 to M9 vias on the pin shapes themselves, because the abstract obstructs the
-rest of M8.
+The LEF of run q5 holds eight M8 pin shapes for each net, 1.6 um high, from
+x = 2.16 to 339.984 um over the full core width. The lower edges of the
+``VSS`` shapes lie at y = 5.36 + 21.6k um (k = 0 to 7), and the ``VDD``
+shapes 2 um above them, so a pair of one ``VDD`` and one ``VSS`` strap repeats
+every 21.6 um. The chip grid must put its M8 to M9 vias on the pin shapes
+themselves, because the abstract obstructs the rest of M8.
 
 3 Clocks
 ========
 
-``core_clk`` is the only clock pin. It runs at 1.0 GHz and enters at the middle
-of the south edge, where the block's clock tree starts. ``ctrl_clk`` is made
-inside the block by one clock gate whose enable toggles every cycle, so it
-runs at 500 MHz and rises at every second rising edge of ``core_clk``. It runs
-through a reset of either domain alone and stops only while both resets are
-asserted.
+``core_clk`` is the only clock pin. It runs at 1.0 GHz and enters at the
+middle of the south edge, where the block's clock tree starts. ``ctrl_clk`` is
+made inside the block by one clock gate whose enable toggles every cycle, so
+it runs at 500 MHz and rises at every second rising edge of ``core_clk``. The
+hand-off SDC defines it on the gate output
+(``u_clk_rst.u_ctrl_clk_gate.u_icg/GCLK``) as a generated clock with the
+source edges 1, 2 and 5. It runs through a reset of either domain alone and
+stops only while both resets are asserted.
 
 ``ctrl_clk_phase`` is 1 in each core cycle that ends with a rising edge of
 ``ctrl_clk``. The AXI4-Lite master must be clocked by a 500 MHz clock aligned
@@ -123,18 +135,28 @@ In ``shift`` mode every clock gate is open and ``ctrl_clk`` equals
 ``core_clk``.
 
 The block's own tree delay from the ``core_clk`` pin is given in the table
-below, as carried by the Liberty models of run q2 (minimum and maximum clock
-tree path, rising edge). The chip's tree must deliver
-``core_clk`` to the pin early by about this delay, so that the block's
-registers and the chip's own registers are clocked together.
+below, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+``core_clk`` in the A0 Liberty models of run q5 (``mpce_ss.lib``,
+``mpce_tt.lib`` and ``mpce_ff.lib``). The models carry no derate. Those of A1
+differ by at most 1.6 ps. The chip's tree must deliver ``core_clk`` to the
+pin early by about this delay, so that the block's registers and the chip's
+own registers are clocked together.
 
-======== ================= ================= ====================
-Corner   Earliest (ps)     Latest (ps)       Run
-======== ================= ================= ====================
-SS       266.5             415.8             q2
-TT       199.2             309.8             q2
-FF       160.3             253.4             q2
-======== ================= ================= ====================
+======== ============== ============== ============== ==============
+Corner   Min, rise      Max, rise      Min, fall      Max, fall
+======== ============== ============== ============== ==============
+SS       247.1 ps       387.3 ps       260.2 ps       418.3 ps
+TT       192.6 ps       300.5 ps       200.5 ps       320.0 ps
+FF       160.9 ps       255.0 ps       165.4 ps       267.2 ps
+======== ============== ============== ============== ==============
+
+Sign-off of run q5 (A0, extracted, 5% OCV) puts the mean clock arrival at the
+port registers at 424.7 ps (SS), 313.0 ps (TT) and 252.1 ps (FF) for
+``core_clk``, and at 405.5, 290.6 and 227.9 ps for ``ctrl_clk``. The 886
+``core_clk`` port registers lie within 35.3 ps of their mean at SS (limit
+50 ps) and the 53 ``ctrl_clk`` port registers within 1.3 ps (limit 100 ps).
+The clock slew at 15 of the 18,417 register clock pins is 72.5 ps at TT
+against the limit of 60 ps, an open item of both revisions (section 10).
 
 4 Resets
 ========
@@ -142,8 +164,10 @@ FF       160.3             253.4             q2
 Both reset pins are active low and asynchronous at the pin. Each passes a
 two-flop synchronizer on its own clock and is synchronous inside. The pins
 carry a bound of 500 ps (3.0 ns in ``shift``) from the pin to the first
-synchronizer flop and no hold check. The minimum low time of each reset and
-the effect of a reset of one domain alone are given in the table below.
+synchronizer flop and no hold check. In the A0 views of run q5 the worse of
+the two paths (``ctrl_rst_n``) takes 72.6 ps at SS and has 402.0 ps of slack
+against that bound. The minimum low time of each reset and the effect of a
+reset of one domain alone are given in the table below.
 
 ================== ================================= ===================================== =====================================
 Reset              Minimum low time                  Resets                                Keeps
@@ -161,13 +185,15 @@ Both               Low together for at least 4       All of the above and the cl
                                                      may restart
 ================== ================================= ===================================== =====================================
 
-No port accepts a transfer while the logic behind it is in reset. After a
-core reset, ``hq_cmd_ready`` and ``xp_cpl_ready`` rise within 264
-``core_clk`` cycles of its end, together with ``STATUS[0]``. The AXI4-Lite
-slave raises its ready outputs within 8 ``ctrl_clk`` cycles after a reset of
-either domain ends. The neighbours on both streaming edges must treat a core
-reset as the loss of every outstanding command. The full rules, including
-the edges at which each port falls, are in ``doc/interface.rst``, section 6.
+The minimum lengths are twice what the RTL needs, as margin for a first
+synchronizer flop that resolves late (``doc/plan.rst``, section 6.2). No port
+accepts a transfer while the logic behind it is in reset. After a core reset,
+``hq_cmd_ready`` and ``xp_cpl_ready`` rise within 264 ``core_clk`` cycles of
+its end, together with ``STATUS[0]``. The AXI4-Lite slave raises its ready
+outputs within 8 ``ctrl_clk`` cycles after a reset of either domain ends.
+The neighbours on both streaming edges must treat a core reset as the loss of
+every outstanding command. The full rules, including the edges at which each
+port falls, are in ``doc/interface.rst``, section 6.
 
 5 Timing
 ========
@@ -194,7 +220,13 @@ The delays count from the mean clock arrival at the block's own registers, not
 from the ``core_clk`` pin. The hand-off SDC therefore names a register clock
 pin as the reference pin of each input and output delay. Every valid, ready
 and data output comes from a register, and no output depends on an input
-through logic alone.
+through logic alone. In the sign-off of run q5 (A0) every port path meets
+setup at every corner. The worst setup slack of the block, +3.2 ps at SS,
+lies on an input path (``xp_req_ready`` into ``u_req_out``), and the worst
+output setup slack is 167.9 ps at SS (``scan_out[1]``). Every output meets
+hold, with 33.3 ps or more at FF. One input misses hold. At FF the path from
+``scan_in[1]`` through its pin buffer into ``gen_bank[9]`` has -1.1 ps with
+the minimum input delay of 0, an open item (section 10).
 
 5.2 Liberty models
 ------------------
@@ -221,134 +253,248 @@ delay included. The chip timing must give every path to and from an ``axi_*``
 pin the two-cycle ``ctrl_clk`` period (a multicycle of 2 for setup and 1 for
 hold, against the edges marked by ``ctrl_clk_phase``).
 
-The pins below have no arc, because the logic ignores them or drives them
-constant:
+The input constraints of the A0 models of run q5 are given in the table below,
+as setup and hold in ps. Each is the largest constraint of any pin of the
+group, rising or falling, read from the timing groups of ``mpce_ss.lib``,
+``mpce_tt.lib`` and ``mpce_ff.lib`` in ``build/handoff/a0/``. Every arc
+relates to the rising edge of ``core_clk`` at the pin and includes the block's
+tree delay. A negative setup lets the input change after the edge. The reset
+pins carry the 500 ps bound of section 4 as a setup arc and have no hold arc.
+
+==================================== ================ ================ ================
+Inputs, setup / hold (ps)            SS               TT               FF
+==================================== ================ ================ ================
+``xp_cpl_valid``, ``xp_cpl_data``    12.5 / 262.5     -22.5 / 210.7    -39.9 / 181.5
+``xp_req_ready``                     100.8 / 221.2    54.0 / 185.1     35.9 / 168.2
+``hq_cmd_valid``, ``hq_cmd_data``    -1.2 / 268.2     -13.7 / 192.5    -21.5 / 155.0
+``hq_ret_ready``                     23.0 / 222.7     -6.2 / 185.4     -22.1 / 164.9
+``axi_*`` inputs                     -171.6 / 275.0   -138.6 / 210.1   -118.9 / 175.4
+``scan_in``                          -144.9 / 295.1   -135.6 / 227.0   -120.5 / 191.0
+``core_rst_n``                       -286.3 / none    -229.4 / none    -196.8 / none
+``ctrl_rst_n``                       -251.1 / none    -195.3 / none    -162.8 / none
+==================================== ================ ================ ================
+
+The clock-to-output delays of the same models are given in the table below.
+Each is the range over the pins of the group, rising and falling, at a load of
+5 fF interpolated in the model's load table.
+
+==================================== ================ ================ ================
+Outputs, clock to output (ps)        SS               TT               FF
+==================================== ================ ================ ================
+``xp_cpl_ready``                     562.7 to 563.9   422.7 to 423.5   343.0 to 343.9
+``xp_req_valid``, ``xp_req_data``    512.1 to 569.7   383.2 to 419.1   310.9 to 335.6
+``hq_cmd_ready``                     626.1 to 629.0   482.2 to 488.5   397.3 to 406.1
+``hq_ret_valid``, ``hq_ret_data``    449.5 to 527.7   337.3 to 394.3   272.7 to 319.5
+``axi_*`` outputs                    463.3 to 624.2   336.9 to 451.6   264.9 to 356.0
+``ctrl_clk_phase``                   522.0 to 527.7   393.7 to 394.6   320.1 to 320.6
+``scan_out``                         481.6 to 641.7   357.5 to 472.5   287.7 to 384.9
+==================================== ================ ================ ================
+
+The A1 models differ from these by at most 1.6 ps in any figure of the two
+tables (``xp_req_data`` at SS). The pins below have no arc in either revision,
+because the logic ignores them or drives them constant:
 
 * ``hq_cmd_data[63:43]``, ``xp_cpl_data[135:131]``, ``axi_araddr[1:0]``,
   ``axi_awaddr[1:0]``, ``axi_wdata[31:16]`` and ``axi_wstrb[3:2]``,
-* ``xp_req_data[63:48]``, ``axi_bresp[0]``, ``axi_rresp[0]`` and the bits of
-  ``axi_rdata`` that every register reads as 0.
+* ``xp_req_data[63:48]``, ``axi_bresp[0]``, ``axi_rresp[0]`` and the ten bits
+  of ``axi_rdata`` that every register reads as 0 (16 to 19, 21, 23, 25, 28,
+  29 and 31).
 
-With zero external delay and a propagated chip clock, the models of run q2
-give a worst hold slack of -354.2 ps (SS), -261.4 ps (TT) and -207.6 ps (FF)
-at ``hq_cmd_data`` inputs. That is the block's tree delay, and it is met once
-the chip clocks the pin early by that delay (section 3).
+The hold constraints are large because they include the block's tree delay.
+Read back around a
+one-instance top with zero external delay and a propagated chip clock, the A0
+models give a worst hold slack of -295.1 ps (SS), -227.0 ps (TT) and
+-191.0 ps (FF), at ``scan_in[1]`` in each case. That is met once the chip
+clocks the pin early by the tree delay (section 3).
 
 5.3 Parasitics and constraints
 ------------------------------
 
 The SPEF is extracted with OpenRCX and the platform's extraction rules, in the
 same session as each corner's model. The platform has one set of rules, so
-the three SPEF files are equal past their date line, and for run q2 equal to
+the three SPEF files of run q5 are equal past their date line, and equal to
 the flow's own ``6_final.spef``. The SDC of each mode (``func`` and ``shift``)
 is the project's constraint file as read on the routed block with the SS
 views and the SS parasitics, written out by ``write_sdc``.
 
-Read back into OpenSTA on the netlist, one corner a session, the views of run
-q2 give the slacks in the table below. The SS setup and the hold figures
-equal those of the run's sign-off (-140.3, -17.4, -13.5 and -15.0 ps). They are
-misses of run q2, open in its sign-off, and are replaced by figures from the
-final run.
+Read back into OpenSTA on the netlist, one corner a session, the ``func``
+views of run q5 give the worst slacks in the table below. The SS figures and
+every hold figure equal those of sign-off. At TT and FF the setup slack of
+the views is 2.7 to 4.0 ps below that of sign-off (+139.9 and +209.7 ps for
+A0, +138.8 and +208.3 ps for A1). The hold miss at FF and the A1 setup miss
+at SS are open items (section 10).
 
 ============================ ============ ============ ============
-Figure, ``func``, run q2     SS           TT           FF
+Worst slack, ``func``        SS           TT           FF
 ============================ ============ ============ ============
-Worst setup slack            -140.26 ps   +58.16 ps    +122.72 ps
-Worst hold slack             -17.35 ps    -13.47 ps    -14.97 ps
+A0 setup                     +3.23 ps     +136.46 ps   +205.72 ps
+A0 hold                      +6.64 ps     +2.05 ps     -4.66 ps
+A1 setup                     -148.57 ps   +136.12 ps   +205.12 ps
+A1 hold                      +7.20 ps     +2.05 ps     -4.66 ps
 ============================ ============ ============ ============
 
 In ``shift``, OpenSTA passes no clock edge through a clock gate whose test
-enable is held at 1, so 15,360 endpoints behind the gates are unclocked in a
-plain OpenSTA session. Sign-off times them. Shift timing of the block is
-therefore taken from sign-off, and the chip needs it only at the scan pins.
+enable is held at 1, so 15,329 endpoints behind the gates are unclocked in a
+plain OpenSTA session, and the hold figures of such a session are not those
+of the block. Sign-off times shift in full. In run q5 it gives +2.902 ns of
+setup slack at SS and the hold figures of ``func`` in both revisions. The
+chip needs shift timing only at the scan pins.
 
 6 Power and IR drop
 ===================
 
 The specification limits the static drop to 3% of 0.70 V on each rail at the
 typical corner. The drops of the block grid and of the chip grid add, so the
-limit is shared between them as given in the table below.
+limit is shared between them. The shares and the block's own drop in run q5
+are given in the table below.
 
-=============================================== ========================
+=============================================== ================================
 Item                                            Value
-=============================================== ========================
+=============================================== ================================
 Limit per rail, 3% of 0.70 V                    21 mV
-Block grid, from its M8 pins to the cells       10.5 mV (1.5%)
-Chip grid, to the block's M8 pins               10.5 mV (1.5%)
-SRAMs, 20 x 2.5 mW                              50 mW (estimate)
-Logic                                           30 mW (estimate)
-Current per rail, 80 mW / 0.70 V                114 mA (estimate)
-=============================================== ========================
+Block grid share, from its M8 pins to the cells 10.5 mV (1.5%)
+Chip grid share, to the block's M8 pins         10.5 mV (1.5%)
+Block drop, ``VSS``, run q5                     9.82 mV (1.40%), estimate
+Block drop, ``VDD``, run q5                     8.71 mV (1.24%), estimate
+Block power, ``workload`` run at TT, run q5     134.8 mW, estimate
+Current per rail, 134.8 mW / 0.70 V             193 mA, estimate
+=============================================== ================================
+
+The block drops are the sign-off ``ir`` figures of A0 (static, with every
+M8 pin shape held at the ideal supply). Those of A1 are 9.82 mV and 8.71 mV
+as well. The worst point of both rails is the clock buffer of timer SRAM 0,
+near the north edge at x = 139.5 um. The power behind them is sign-off's
+``power`` figure of the ``workload`` bench run, of which 106.6 mW are the 20
+SRAMs. Each SRAM counts there at about 5.3 mW, which is the 2.8 mW of its
+typical Liberty view and the 2.5 mW that the specification gives it, added
+together. The other 28.3 mW are the standard cells.
 
 The chip grid must keep the drop at every M8 supply pin within 10.5 mV of
-the supply, at 114 mA a rail spread along the straps. In run q2 the flow's
-own analysis, with the SS views, its default sources and its own power
-estimate rather than the conditions above, gave 10.2 mV on ``VDD`` and
-11.7 mV on ``VSS``, and the sign-off drop analysis did not run. The block's
-drop from its own pins is a figure from the final run.
+the supply, at about 193 mA a rail spread along the straps. The drops then add
+to at most 20.3 mV on ``VSS`` and 19.2 mV on ``VDD`` in run q5, within the
+21 mV of the specification.
 
 7 Scan
 ======
 
 The block has eight scan chains. Chain ``c`` runs from ``scan_in[c]`` to
 ``scan_out[c]`` through the scan flops of the ``c``-th of eight slices of the
-core, counted from the west, and starts and ends near the south pins. Each
-``scan_in`` and ``scan_out`` pin has a buffer beside it. ``scan_en`` selects
-the scan input of every flop and is the test enable of every clock gate. It is
-0 in ``func`` and 1 in ``shift``, and shift runs at 100 MHz. Every stage
-inverts, because the ASAP7 scan flop has only an inverted output, so the
-pattern tool must take each chain's polarity from the netlist. The spare flops
-are in the chains, and no chain ends on the first stage of a synchronizer.
+core, counted from the west, in the order of the clock tree. Each ``scan_in``
+and ``scan_out`` pin has a buffer beside it. ``scan_en`` selects the scan
+input of every flop and is the test enable of every clock gate. It is 0 in
+``func`` and 1 in ``shift``, and shift runs at 100 MHz. The spare flops are in
+the chains, and no chain ends on the first stage of a synchronizer.
 
-The chain lengths of run q2 are given in the table below, from the scan
-stitch output of that run. On the locked outline (run q3) the 18,282 flops
-form chains of 2,285 or 2,286, and the chains are re-ordered along the clock
-tree after it is built, with the same lengths.
+The chain lengths of run q5 are given in the table below. They were traced
+from the final netlist of each revision (``6_final.v``) with
+``tests/scan/trace_chains.py``, and A1 has the chains of A0. The chains hold
+all 18,417 scan flops, the 416 spare flops included. They were stitched by
+slice after placement and re-ordered along the clock tree after it was built,
+each keeping its flops.
 
-========= ========= ========= ========= ========= ========= ========= ========= ==========
-Chain     0         1         2         3         4         5         6         7
-========= ========= ========= ========= ========= ========= ========= ========= ==========
-Flops     2,287     2,287     2,287     2,288     2,287     2,287     2,287     2,288
-========= ========= ========= ========= ========= ========= ========= ========= ==========
+========= ======= ======= ======= ======= ======= ======= ======= =======
+Chain     0       1       2       3       4       5       6       7
+========= ======= ======= ======= ======= ======= ======= ======= =======
+Flops     2,302   2,302   2,302   2,302   2,302   2,302   2,302   2,303
+Output    true    true    true    true    true    true    true    inverted
+========= ======= ======= ======= ======= ======= ======= ======= =======
 
-The chains of run q2 hold 18,298 flops in all.
+Every stage inverts, because the ASAP7 scan flop has only an inverted output,
+and no chain holds a further inverter. A chain of an even length therefore
+shows at ``scan_out[c]`` the bits shifted in, and chain 7 shows them
+inverted. The shift simulation of the A0 netlist (``make scan-sim``) passed
+75,247 comparisons with the resets released and as many with them asserted.
+Shift timing meets setup. Its hold is that of ``func`` and misses at FF on
+three scan inputs, one of them fed from ``scan_in[1]`` (section 10).
 
 8 Spare cells
 =============
 
-Spare cells for metal-only changes stand in islands, each holding eight scan
-flops on ``core_clk`` leaves and 46 gates (NAND2, NOR2, inverters, AND2, OR2,
-AOI21, OAI21, AO22, AOI22, XOR2, buffers and a tie cell), 7.36 um2 in all.
-The gates have their inputs tied low and are ``dont_touch``. The islands are
-placed as follows:
+Spare cells for metal-only changes stand in 51 islands. Each island holds 45
+gates (6 NAND2, 6 NOR2, 6 inverters, 4 AND2, 4 OR2, 4 AOI21, 4 OAI21, 4 AO22,
+3 AOI22, 2 XOR2 and 2 buffers), eight scan flops on ``core_clk`` leaves and
+one tie cell for each of its rows (seven, or eight in the south gap). The gate
+inputs are tied low to the island's own tie nets (``spare_N_lo_*``), and the
+gates are ``dont_touch``. The four islands of the south gap hold two more
+flops each on ``ctrl_clk``. The island kinds and their places are given in
+the table below. The centres are the mean of the cell origins in the A1 DEF,
+rounded to 1 um.
 
-* one in each of the ten SRAM pin channels, at mid height,
-* one at each end of both SRAM rows,
-* four in the south gap, which hold two more flops each on ``ctrl_clk``,
-* one beside the decision pipeline (``cmd_pipe``) at the center of the band,
-* two rows along the band, 18 um above and below its center line, which take
-  the rest of the pool.
+=========== ============================================ =====================================
+Islands     Place                                        Centres
+=========== ============================================ =====================================
+0 to 5      North SRAM pin channels, mid height          y 147 um
+6 to 9      South SRAM pin channels, mid height          y 22 um
+10 to 13    Ends of the north and south SRAM rows        y 147 and 23 um
+14 to 17    South gap, with the ``ctrl_clk`` flops       x 153 and 188 um, y 12 and 33 um
+18          Beside the decision pipeline (``cmd_pipe``)  x 107 um, y 63 um
+19 to 34    Band row below the centre line, west to east x 8 to 333 um, y 64 um
+35 to 50    Band row above the centre line, west to east x 8 to 333 um, y 105 um
+=========== ============================================ =====================================
 
-No logic cell is more than 25 um from the center of an island. On the locked
-outline (run q3) the pool is 51 islands, 3.03% of the logic area, and the
-farthest logic cell lies 23.5 um from an island center at placement.
+The pool is 392 um2, 2.61% of the standard-cell area of run q5, and no logic
+cell lies more than 23.7 um from an island centre (``make layout-check``,
+limit 25 um).
+
+The A1 change of run q5 used 28 gates and 2 flops of the pool, in the islands
+given in the table below. They were counted from ``6_final.v`` of A1. A spare
+is counted as used when any of its data inputs (every input of a gate, ``D``
+of a flop) is on a net other than its island's tie nets. In A0 every data
+input of all 2,711 spare gates and flops is on a tie net, and the count agrees
+with ``eco/spare_count.tcl`` (``runs/q5/a1_eco.txt``).
+
+======= ================================= ====== ====== ==================================================
+Island  Place                             Gates  Flops  Cells used
+======= ================================= ====== ====== ==================================================
+14      South gap, x 153 um, y 12 um      8      1      2 AND2, 2 NAND2, 2 NOR2, 1 inverter, 1 OAI21, 1 flop
+15      South gap, x 153 um, y 33 um      1             1 OAI21
+18      Beside ``cmd_pipe``               4      1      1 AND2, 2 AO22, 1 XOR2, 1 flop
+23      Lower band row, x 94 um           13            4 AND2, 3 AO22, 2 NAND2, 2 XOR2, 1 inverter, 1 OR2
+24      Lower band row, x 116 um          2             1 AO22, 1 AOI21
+All                                       28     2
+======= ================================= ====== ====== ==================================================
+
+Every other island is untouched. The cells left for a later change are given
+in the table below, by type, for the whole pool.
+
+=================== ========= ============= ===========
+Cell                In pool   Used in A1    Left
+=================== ========= ============= ===========
+NAND2               306       4             302
+NOR2                306       2             304
+Inverter            306       2             304
+AND2                204       7             197
+OR2                 204       1             203
+AOI21               204       1             203
+OAI21               204       2             202
+AO22                204       6             198
+AOI22               153       0             153
+XOR2                102       3             99
+Buffer              102       0             102
+Gates in all        2,295     28            2,267
+Flops, ``core_clk`` 408       2             406
+Flops, ``ctrl_clk`` 8         0             8
+=================== ========= ============= ===========
 
 9 Revisions A0 and A1
 =====================
 
 Revision A1 is a metal-only respin of A0. It has the same outline, pins,
 supply pins, cells and placement, and every layer through M1 is equal to A0,
-so the LEF abstract serves both. Each revision has its own timing models,
-SPEF and netlist. The differences at the ports and registers are given in the
-table below.
+so the LEF abstract serves both. In run q5 the layer comparison of the two
+GDS files (``eco/layer_compare.py``) finds only V1 and above changed. Each
+revision has its own timing models, SPEF and netlist. The differences at the
+ports and registers are given in the table below (``doc/interface.rst``,
+section 9, and ``eco/a1_rtl.patch``).
 
 ================================= ================================== ==========================================
 Case                              A0                                 A1
 ================================= ================================== ==========================================
 ``STATUS[1]``                     Reads 0, a write is ignored        Late-completion flag. Set when a response
                                                                      arrives for a command already retired or
-                                                                     cancelled, kept until a write of 1 clears
-                                                                     it (sticky, write-one-to-clear).
+                                                                     cancelled, kept until a write of 1 with
+                                                                     ``axi_wstrb[0]`` clears it. A core reset
+                                                                     clears it, and a ctrl reset keeps it.
 Valid completion with status      Retires on ``hq_ret``, cancels     When the responding path holds the last
 code type 3 (path-related)        the other copies and adds one to   copy, a healthy alternate path exists and
                                   ``TYPE3_COUNT[p]``                 the attempt limit allows, the path is
@@ -364,9 +510,59 @@ budgets
 ================================= ================================== ==========================================
 
 ``TYPE3_COUNT`` counts type-3 responses in both revisions. Both revisions fit
-the same floorplan, so the chip can take either.
+the same floorplan and pins, so the chip can take either. At the pins their
+Liberty models differ by at most 1.6 ps (section 5.2). Inside the block, A1
+misses setup at SS by 148.6 ps on the decision path (section 10).
 
-10 Estimates
+10 Sign-off status
+==================
+
+Neither revision is signed off. The sign-off of run q5 ends in SIGNOFF FAIL
+for both, and each miss stands in ``signoff/pending`` with its figure. The
+open items of A0 are given in the table below. The A0 sign-off ran every
+check but ``rtl`` and mutants, at commit b6f9adc.
+
+=============================== ============================================================
+Item                            Figure of run q5, A0
+=============================== ============================================================
+Hold at FF, both modes          -4.7 ps on 3 scan inputs, worst ``spare_13_flop_2/SI``
+                                from a bank flop, the others -1.4 ps from an
+                                ``axil_regs`` flop and -1.1 ps from the ``scan_in[1]`` pin
+Slew at SS, both modes          5 pins over 320 ps, worst 341.7 ps (``scan_out_buf_1/A``)
+Clock slew at TT, both modes    72.5 ps on 15 of 18,417 register clock pins (limit 60 ps)
+``rtl`` check                   Cannot read this RTL within the machine's 47 GB (a tool
+                                limit), with equivalence and gate simulation standing in
+=============================== ============================================================
+
+Setup in both modes, IR drop, gate simulation and the project's own checks
+pass for A0, and routing, DRC and LVS find no fault. Their rows failed only on
+entries of ``signoff/pending`` that have since been removed. The first three
+items need buffers and the routing of their nets.
+
+The open items of A1 are given in the table below. The A1 sign-off ran every
+check but ``rtl`` and mutants, at commit c770bb4.
+
+=============================== ============================================================
+Item                            Figure of run q5, A1
+=============================== ============================================================
+Setup at SS, ``func``           -148.6 ps on 10 endpoints into ``u_cmd_pipe.handoff_valid``
+Next-state reserve              -134.6 ps into ``u_cmd_pipe.wb_data`` against 200 ps
+LVS and routing                 2 M2 shorts and 1 M2 corner spacing where the A1 wiring
+                                meets held A0 wiring
+Equivalence                     3,958 of 16,963 registers' next states differ from the A1
+                                synthesis, cause not yet known
+Hold, slew and clock slew       As in A0
+Frozen layers, M1               71 new VIA12s on spare pins counted as M1 changes (a tool
+                                limit), with the layer comparison standing in
+=============================== ============================================================
+
+The A1 decision logic sits in spare gates of drive 1, up to 19.6 um from its
+logic, and the detour takes about 357 ps against the 200 ps reserve. The
+structure check of that run also failed, because the A1 configuration then
+lacked the ``[[allow]]`` entries of A0. They have since been copied, and the
+check has not been run again. A fix of any A1 item changes the A1 views.
+
+11 Estimates
 ============
 
 The SRAMs (``fakeram_256x64``) have a typical view only, which is used at
@@ -376,18 +572,19 @@ the table below rest on it and are estimates.
 ================================================= ===============================================
 Figure                                            Reason
 ================================================= ===============================================
-Internal slack through an SRAM at SS and FF       SRAM delays from the typical view
-(read path, decision path)
+Internal slack of paths to and from an SRAM, at   SRAM delays from the typical view
+every corner
 SRAM hold at its inputs (55 ps derated)           SRAM checks from the typical view
-Power of the SRAMs, 20 x 2.5 mW                   No characterized power
-Block power and current per rail (section 6)      Include the SRAM estimate
-IR drop of the block grid                         Fed by the power estimate
+SRAM power, 106.6 mW in run q5                    Typical view's power and the specification's
+                                                  2.5 mW each, no characterized power
+Block power and current per rail (section 6)      Include the SRAM power
+IR drop of the block grid (section 6)             Fed by that power
 ================================================= ===============================================
 
 The arcs at the block's pins do not pass through an SRAM, because every port
 is registered, so the Liberty models at the pins do not rest on it.
 
-11 Hand-off views
+12 Hand-off views
 =================
 
 ``make handoff`` builds the views of revision A0 from its final database and,
@@ -395,7 +592,8 @@ once the database of A1 exists, those of A1 (``make handoff REVISION=a1``
 builds A1 alone). Each view is then read back by the tool that consumes it,
 and a missing or unreadable view stops the target. The views of each revision
 are written to ``build/handoff/<revision>/`` and are listed in the table
-below.
+below. Those of run q5 were built from the A0 layout after the threshold-swap
+ECO and from the A1 layout, and every read-back passed.
 
 ============================ ====================================================== ========================
 File                         Content                                                Read back by
@@ -410,5 +608,7 @@ File                         Content                                            
 ``mpce_shift.sdc``           Scan shift constraints                                 OpenSTA
 ============================ ====================================================== ========================
 
-The SRAMs are empty cells in the GDS, so the chip must merge the SRAM layout
-of the memory provider.
+The read-back of run q5 found 527 signal pins in the LEF and in the Liberty
+of each corner, and a GDS outline equal to that of the LEF. The SRAMs are
+empty cells in the GDS, so the chip must merge the SRAM layout of the memory
+provider.
