@@ -157,13 +157,57 @@ ECO_VT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 	    MPCE_ECO_SPEF=$(ECO_RESULTS)/5_2_route.spef MPCE_ECO_SWAPS=$(ECO_RESULTS)/hold_swaps.txt \
 	    MPCE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MPCE_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.spef flow/eco_vt.tcl
+# Misses that need a cell (scan hops short of hold, long nets over the
+# slew limit, clock leaves whose driver sits away from its registers) are
+# then mended by flow/eco_fix.tcl on the parasitics of the swapped
+# database, and the nets that it touches are routed in windows with every
+# other net held, as for revision A1 (flow/a1_window.tcl).
+ECO_FIX_HOLD_MARGIN := 3
+ECO_FIX_SLEW_LIMIT  := 280
+ECO_FIX_SLEW_TAKE   := 200
+ECO_FIX_CLOCK_LIMIT := 55
+
+ECO_FIX = $(ORFS) FLOW_VARIANT=eco run MPCE_FIX_IN=$(ECO_RESULTS)/7_3_eco_vt_check.odb \
+	    MPCE_FIX_SPEF=$(ECO_RESULTS)/7_3_eco_vt_check.spef MPCE_FIX_LIST=$(ECO_RESULTS)/fixes.txt \
+	    MPCE_FIX_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN) MPCE_FIX_SLEW_LIMIT=$(ECO_FIX_SLEW_LIMIT) \
+	    MPCE_FIX_SLEW_TAKE=$(ECO_FIX_SLEW_TAKE) MPCE_FIX_CLOCK_LIMIT=$(ECO_FIX_CLOCK_LIMIT) \
+	    MPCE_A1_OUT=$(ECO_RESULTS)/5_route.odb
+ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_groups.tcl flow/a1_window.tcl flow/a1_route.tcl \
+	    flow/a1_merge.tcl flow/a1_wires.tcl
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.spef flow/eco_vt.tcl $(ECO_FIX_SCRIPTS)
 	$(ECO_VT) RUN_LOG_NAME_STEM=7_1_eco_vt_setup MPCE_ECO_STEP=setup \
 	    MPCE_ECO_IN=$(RESULTS)/5_route.odb MPCE_ECO_OUT=$(ECO_RESULTS)/7_1_eco_vt_setup.odb
 	$(ECO_VT) RUN_LOG_NAME_STEM=7_2_eco_vt_hold MPCE_ECO_STEP=hold \
 	    MPCE_ECO_IN=$(ECO_RESULTS)/7_1_eco_vt_setup.odb MPCE_ECO_OUT=$(ECO_RESULTS)/7_2_eco_vt_hold.odb
 	$(ECO_VT) RUN_LOG_NAME_STEM=7_3_eco_vt_check MPCE_ECO_STEP=check \
-	    MPCE_ECO_IN=$(ECO_RESULTS)/7_2_eco_vt_hold.odb MPCE_ECO_OUT=$(ECO_RESULTS)/5_route.odb
+	    MPCE_ECO_IN=$(ECO_RESULTS)/7_2_eco_vt_hold.odb MPCE_ECO_OUT=$(ECO_RESULTS)/7_3_eco_vt_check.odb
+	$(MAKE) eco-fix
+
+.PHONY: eco-fix
+eco-fix:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=7_4_extract \
+	    MPCE_EXTRACT_IN=$(ECO_RESULTS)/7_3_eco_vt_check.odb MPCE_EXTRACT_OUT=$(ECO_RESULTS)/7_3_eco_vt_check.spef
+	rm -f $(ECO_RESULTS)/fixes.txt
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_hold MPCE_FIX_STEP=hold
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_slew MPCE_FIX_STEP=slew
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_clock MPCE_FIX_STEP=clock
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_6_fix_edit MPCE_FIX_STEP=edit
+	$(MAKE) eco-fix-route
+
+# The routing groups run in turn, each on the merge of those before it, so
+# a stopped run goes on with make eco-fix-route ECO_FIX_FIRST_GROUP=N.
+ECO_FIX_FIRST_GROUP := 0
+
+.PHONY: eco-fix-route
+eco-fix-route:
+	groups=$$(cat $(ECO_RESULTS)/5_route.odb.groups); \
+	for group in $$(seq $(ECO_FIX_FIRST_GROUP) $$((groups - 1))); do \
+	  for step in window route merge; do \
+	    $(ECO_FIX) NUM_CORES=$(A1_CORES) RUN_SCRIPT=$(CURDIR)/flow/a1_$$step.tcl \
+	        RUN_LOG_NAME_STEM=7_7_fix_$${step}_$$group MPCE_A1_GROUP=$$group || exit 1; \
+	  done; \
+	done
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 else

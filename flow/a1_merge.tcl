@@ -62,38 +62,41 @@ foreach name [dict keys $touched] {
 
 # Each A0 via that reaches past its pin must be back in place, and every
 # other via must lie inside its pin, so that M1 is as in A0.
-set result_nets {}
-foreach name [dict keys $touched] {
-    dict set result_nets $name [$block findNet $name]
-}
-set result_vias [pin_vias $result_nets]
 set via_faults {}
-set kept_pins 0
-set new_pins  0
-dict for {key iterm} [pins_of $result_nets] {
-    set boxes  [pin_boxes $iterm]
-    set before [expr {[dict exists $a0_vias $key] ? [dict get $a0_vias $key] : {}}]
-    set after  [expr {[dict exists $result_vias $key] ? [dict get $result_vias $key] : {}}]
-    set held   [reaching_vias $block $before $boxes]
-    foreach via $held {
-        if {$via ni $after} {
-            lappend via_faults "$key has lost the A0 via {$via}, whose M1 reaches past the pin"
+if {$keep_m1} {
+    set result_nets {}
+    foreach name [dict keys $touched] {
+        dict set result_nets $name [$block findNet $name]
+    }
+    set result_vias [pin_vias $result_nets]
+    set via_faults {}
+    set kept_pins 0
+    set new_pins  0
+    dict for {key iterm} [pins_of $result_nets] {
+        set boxes  [pin_boxes $iterm]
+        set before [expr {[dict exists $a0_vias $key] ? [dict get $a0_vias $key] : {}}]
+        set after  [expr {[dict exists $result_vias $key] ? [dict get $result_vias $key] : {}}]
+        set held   [reaching_vias $block $before $boxes]
+        foreach via $held {
+            if {$via ni $after} {
+                lappend via_faults "$key has lost the A0 via {$via}, whose M1 reaches past the pin"
+            }
+        }
+        foreach via [reaching_vias $block $after $boxes] {
+            if {$via ni $held} {
+                lappend via_faults "$key has a new via {$via} whose M1 reaches past the pin"
+            }
+        }
+        if {$held ne {}} {
+            incr kept_pins
+        } else {
+            incr new_pins
         }
     }
-    foreach via [reaching_vias $block $after $boxes] {
-        if {$via ni $held} {
-            lappend via_faults "$key has a new via {$via} whose M1 reaches past the pin"
-        }
+    puts "a1_eco: $kept_pins pins with A0 vias that reach past them kept, $new_pins pins with vias inside, [llength $via_faults] faults on M1"
+    foreach fault $via_faults {
+        puts "a1_eco: $fault"
     }
-    if {$held ne {}} {
-        incr kept_pins
-    } else {
-        incr new_pins
-    }
-}
-puts "a1_eco: $kept_pins pins with A0 vias that reach past them kept, $new_pins pins with vias inside, [llength $via_faults] faults on M1"
-foreach fault $via_faults {
-    puts "a1_eco: $fault"
 }
 
 # ---- result ----------------------------------------------------------

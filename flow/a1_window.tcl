@@ -287,10 +287,20 @@ proc cut_master {inst access index} {
     foreach mterm [$master getMTerms] {
         set name [$mterm getName]
         set term [odb::dbMTerm_create $copy $name [$mterm getIoType] [$mterm getSigType]]
+        # Only the pin's M1 is cut down. Its shapes on M2 and the vias
+        # between (the pins of XOR2 and the flops have them) stay, because
+        # without them the router ran another net over the pin's M2, which
+        # left two shorts in a trial.
         if {[dict exists $access $name]} {
             set pin [odb::dbMPin_create $term]
             foreach box [dict get $access $name] {
                 odb::dbBox_create $pin $m1 {*}[master_box $inst $box]
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} continue
+                    copy_box $pin $box
+                }
             }
             continue
         }
@@ -317,24 +327,29 @@ proc cut_master {inst access index} {
     }
 }
 
-set reach [m1_reach $tech]
-set x_points [track_points $block M1 X]
-set y_points [track_points $block M2 Y]
-set access {}
-set held_vias 0
-dict for {key iterm} [pins_of $own] {
-    set vias [expr {[dict exists $a0_vias $key] ? [dict get $a0_vias $key] : {}}]
-    incr held_vias [llength [reaching_vias $block $vias [pin_boxes $iterm]]]
-    dict set access [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [access_boxes $iterm $vias $reach]
+# An A0 change may redraw M1, so its cells keep their pins whole.
+if {$keep_m1} {
+    set reach [m1_reach $tech]
+    set x_points [track_points $block M1 X]
+    set y_points [track_points $block M2 Y]
+    set access {}
+    set held_vias 0
+    dict for {key iterm} [pins_of $own] {
+        set vias [expr {[dict exists $a0_vias $key] ? [dict get $a0_vias $key] : {}}]
+        incr held_vias [llength [reaching_vias $block $vias [pin_boxes $iterm]]]
+        dict set access [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+            [access_boxes $iterm $vias $reach]
+    }
+    set index 0
+    dict for {name pins} $access {
+        set inst [$block findInst $name]
+        $inst setDoNotTouch 0
+        cut_master $inst $pins [incr index]
+    }
+    puts "a1_eco: $index cells in the window with pins cut down to their via places, $held_vias A0 vias held"
+} else {
+    puts "a1_eco: M1 may change, pins kept whole"
 }
-set index 0
-dict for {name pins} $access {
-    set inst [$block findInst $name]
-    $inst setDoNotTouch 0
-    cut_master $inst $pins [incr index]
-}
-puts "a1_eco: $index cells in the window with pins cut down to their via places, $held_vias A0 vias held"
 
 # ---- access points ---------------------------------------------------
 

@@ -23,9 +23,6 @@ proc wire_paths {wire} {
         set id [$decoder getJunctionId]
         switch $op \
             $odb::dbWireDecoder_PATH {
-                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
-                    error "a1_eco: [[$wire getNet] getName] has a non-default rule"
-                }
                 if {$path ne {}} {lappend paths $path}
                 set path [list [list path [[$decoder getLayer] getName] [$decoder getWireType]]]
             } \
@@ -38,12 +35,28 @@ proc wire_paths {wire} {
             $odb::dbWireDecoder_VIA       {lappend path [list via [[$decoder getVia] getName] block $id]} \
             $odb::dbWireDecoder_TECH_VIA  {lappend path [list via [[$decoder getTechVia] getName] tech $id]} \
             $odb::dbWireDecoder_RECT      {lappend path [list rect {*}[rect_deltas $wire $decoder]]} \
+            $odb::dbWireDecoder_RULE      {lset path 0 end+1 [list [[[$decoder getRule] getNonDefaultRule] getName] [[[$decoder getRule] getLayer] getName]]} \
             default {
                 error "a1_eco: [[$wire getNet] getName]: wire opcode $op not handled"
             }
     }
     if {$path ne {}} {lappend paths $path}
     return $paths
+}
+
+# A path of a net with a non-default rule (the clock tree's upper nets)
+# names the rule, and takes its layer rule in the target block.
+proc layer_rule {block rule_layer} {
+    lassign $rule_layer name layer_name
+    set layer [[[$block getDataBase] getTech] findLayer $layer_name]
+    set rule [$block findNonDefaultRule $name]
+    if {$rule eq "NULL"} {
+        set rule [[[$block getDataBase] getTech] findNonDefaultRule $name]
+    }
+    if {$rule eq "NULL"} {
+        error "a1_eco: no non-default rule $name in the block"
+    }
+    return [$rule getLayerRule $layer]
 }
 
 # Junction numbers differ between the two wires, so each new path starts
@@ -58,8 +71,22 @@ proc write_paths {net paths source_block} {
         foreach item $path {
             set values [lrange $item 1 end]
             switch [lindex $item 0] {
-                path     {$encoder newPath [$tech findLayer [lindex $values 0]] [lindex $values 1]}
-                junction {$encoder newPath [dict get $junction [lindex $values 0]] [lindex $values 1]}
+                path     {
+                    set layer [$tech findLayer [lindex $values 0]]
+                    if {[llength $values] > 2} {
+                        $encoder newPath $layer [lindex $values 1] [layer_rule $block [lindex $values 2]]
+                    } else {
+                        $encoder newPath $layer [lindex $values 1]
+                    }
+                }
+                junction {
+                    set point [dict get $junction [lindex $values 0]]
+                    if {[llength $values] > 2} {
+                        $encoder newPath $point [lindex $values 1] [layer_rule $block [lindex $values 2]]
+                    } else {
+                        $encoder newPath $point [lindex $values 1]
+                    }
+                }
                 point    {dict set junction [lindex $values end] [$encoder addPoint {*}[lrange $values 0 end-1]]}
                 rect     {$encoder addRect {*}$values}
                 via {
