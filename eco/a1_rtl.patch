@@ -70,7 +70,7 @@
  );
  
    localparam int COUNT_BITS = $clog2(CREDIT_MAX + 1);
-@@ -721,6 +722,57 @@
+@@ -727,6 +728,57 @@
    assign entry_tag        = entry[ENTRY_TAG_LSB +: 16];
  
    // ---------------------------------------------------------------------
@@ -128,7 +128,11 @@
    // Decision register
    // ---------------------------------------------------------------------
  
-@@ -741,12 +793,12 @@
+@@ -743,16 +795,14 @@
+       ret_valid          <= 1'b0;
+       req_valid          <= 1'b0;
+       handoff_valid      <= 1'b0;
+-      health_clear_valid <= 1'b0;
        timer_op_valid     <= 1'b0;
        decided            <= 1'b0;
      end else begin
@@ -142,12 +146,11 @@
 +      ret_valid          <= outcome.ret;
 +      req_valid          <= outcome.req;
 +      handoff_valid      <= outcome.handoff;
-+      health_clear_valid <= decision.handoff || type3_divert;
 +      timer_op_valid     <= outcome.timer;
        decided            <= deciding_valid;
      end
    end
-@@ -754,9 +806,9 @@
+@@ -760,9 +810,9 @@
    always_ff @(posedge core_clk) begin
      wb_bank <= deciding.index[3:0];
      wb_word <= deciding.index[11:4];
@@ -159,7 +162,7 @@
      ret_host_tag <= entry_tag;
  
      req_data <= {16'h0000, decision.req_mask, entry_tag, decision.req_attempt,
-@@ -765,10 +817,10 @@
+@@ -771,10 +821,10 @@
      handoff_cid      <= {entry_generation, deciding.index};
      handoff_attempt  <= entry_attempt;
      handoff_allowed  <= entry_allowed & ~entry_copies;
@@ -172,7 +175,7 @@
  
      timer_op_kind  <= decision.timer_kind;
      timer_op_slot  <= decision.timer_slot;
-@@ -830,6 +882,18 @@
+@@ -836,6 +886,24 @@
    end
  
    // ---------------------------------------------------------------------
@@ -186,6 +189,12 @@
 +    else
 +      late_seen <= decision.ret && decision.ret_kind == RET_DISCARD;
 +  end
++
++  // The health clear follows a hand-off or a type-3 completion that is not
++  // retired. It is read from the decision registers, whose type-3 rule
++  // clears the timer operation exactly where the completion is retired, so
++  // the pulse equals decision.handoff || type3_divert one cycle late.
++  assign health_clear_valid = handoff_valid || (type3_seen && !timer_op_valid);
 +
 +  // ---------------------------------------------------------------------
    // Checks

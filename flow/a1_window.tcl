@@ -270,7 +270,7 @@ proc copy_box {owner box} {
 
 # A copy of the cell's master whose pins in access (mterm name to block
 # boxes) hold only those boxes on M1.
-proc cut_master {inst access index} {
+proc cut_master {inst access held index} {
     set master [$inst getMaster]
     set m1 [[[[$inst getBlock] getDataBase] getTech] findLayer M1]
     set copy [odb::dbMaster_create [$master getLib] [$master getName]_a1_$index]
@@ -290,16 +290,19 @@ proc cut_master {inst access index} {
         # Only the pin's M1 is cut down. Its shapes on M2 and the vias
         # between (the pins of XOR2 and the flops have them) stay, because
         # without them the router ran another net over the pin's M2, which
-        # left two shorts in a trial.
+        # left two shorts in a trial. Where an A0 via must come back, they
+        # stay as obstructions, since the router otherwise reached the pin
+        # on M2 and left the via out.
         if {[dict exists $access $name]} {
             set pin [odb::dbMPin_create $term]
             foreach box [dict get $access $name] {
                 odb::dbBox_create $pin $m1 {*}[master_box $inst $box]
             }
+            set owner [expr {[dict exists $held $name] ? $copy : $pin}]
             foreach mpin [$mterm getMPins] {
                 foreach box [$mpin getGeometry] {
                     if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} continue
-                    copy_box $pin $box
+                    copy_box $owner $box
                 }
             }
             continue
@@ -334,9 +337,14 @@ if {$keep_m1} {
     set y_points [track_points $block M2 Y]
     set access {}
     set held_vias 0
+    set held_pins {}
     dict for {key iterm} [pins_of $own] {
         set vias [expr {[dict exists $a0_vias $key] ? [dict get $a0_vias $key] : {}}]
-        incr held_vias [llength [reaching_vias $block $vias [pin_boxes $iterm]]]
+        set reaching [reaching_vias $block $vias [pin_boxes $iterm]]
+        incr held_vias [llength $reaching]
+        if {$reaching ne {}} {
+            dict set held_pins [[$iterm getInst] getName] [[$iterm getMTerm] getName] 1
+        }
         dict set access [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
             [access_boxes $iterm $vias $reach]
     }
@@ -344,7 +352,8 @@ if {$keep_m1} {
     dict for {name pins} $access {
         set inst [$block findInst $name]
         $inst setDoNotTouch 0
-        cut_master $inst $pins [incr index]
+        set held [expr {[dict exists $held_pins $name] ? [dict get $held_pins $name] : {}}]
+        cut_master $inst $pins $held [incr index]
     }
     puts "a1_eco: $index cells in the window with pins cut down to their via places, $held_vias A0 vias held"
 } else {

@@ -16,14 +16,6 @@ gds   = "build/flow/results/asap7/mpce/a1/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
-# The layout has no flop for health_clear_valid. The spare gates form it
-# from handoff_valid, type3_seen and timer_op_valid, which hold its A1
-# value in every reachable state (eco/a1_map.tcl), and a register-by-
-# register proof cannot show a relation that rests on reachability.
-[[retimed]]
-registers = ["u_cmd_pipe.health_clear_valid"]
-reason    = "the metal-only change forms health_clear_valid from three decision registers with spare gates instead of a flop of its own"
-
 # ---- metal-only change -----------------------------------------------
 
 [frozen]
