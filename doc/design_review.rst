@@ -225,7 +225,8 @@ the failover path and the resets, are given in the table below.
        cycle after it, and the check in every run that ``ctrl_clk_phase``
        stays 0 while both resets are held. ``tests/xcheck`` cannot show this
        fault, because Icarus clocks the flops on the 0-to-X edges of the gated
-       clock, and it currently times out (``signoff/pending``).
+       clock; it runs in ``make ci`` and passes (both power-up orders, 1,856
+       ``core_clk`` edges with no unknown control value, commit af82738).
    * - L5
      - In revision A1, an expiry still in the expiry queue when a type-3
        response reissues its command times out the new attempt and marks a
