@@ -740,6 +740,9 @@ Global routes (``make grt``)   Slew, capacitance and setup at 15 ps setup at SS,
 Detailed routing               None                           None
 Routed database (``make eco``) Threshold swaps in place on    0 ps setup at SS, 5 ps hold
                                extracted parasitics           at FF
+Routed database (``make        Hold buffers on scan hops at   3 ps hold at FF, slew 280 ps
+eco-fix``, part of ``make      FF, slew buffers at SS, clock  at SS, clock slew 55 ps at
+eco``)                         leaf drivers moved at TT       TT
 ============================== ============================== ==========================
 
 The margins on the global routes allow for the router's detours. In run q4
@@ -757,6 +760,26 @@ SS is taken back. The script fails if any cell was added, moved, or changed
 in size or pins. A routed ECO that adds buffers and routes them is kept as
 ``ECO_MODE=full``, but its incremental routing pass over the whole block took
 about as long as the router's first iteration in run q4.
+
+Three kinds of miss need a cell or a move, which a swap cannot give
+(``flow/eco_fix.tcl``). Each is found in a session of its own corner on
+the extracted parasitics of the swapped database:
+
+* a scan hop at FF with less than 3 ps of hold slack and no cell between
+  its flops gets a buffer of the slowest flavour (``BUFx2`` of RVT) at the
+  scan input;
+* a net whose slew at SS exceeds 280 ps gets a ``BUFx12f`` beside its
+  driver, which takes every load whose slew exceeds 200 ps;
+* a clock leaf with a register clock pin over 55 ps of slew at TT has its
+  driver moved to the centre of its registers.
+
+The edit step takes the fill out, inserts the buffers, legalises them with
+every other cell held, puts the fill back and routes the touched nets
+globally. The nets are then routed in detail in windows with every other
+net held as special wiring, the same steps as for revision A1 (8.2), and
+finished to GDS. The limits on the buffers stand below sign-off's 320 ps
+and 60 ps for the difference between the flow's and sign-off's
+parasitics.
 
 7 Floorplan
 ===========
@@ -1122,9 +1145,15 @@ Flag read term                                  2       read_value[1]
 Total                                           30
 =============================================== ======= =======================================
 
-The change needs three spare flops: the late pulse (``late_seen``), the flag
-(``late_flag``) and ``health_clear_valid``, which synthesis merged with
-``handoff_valid`` in A0 and which A1 drives differently. The total is 5 gates
+The plan's first estimate gave the change three spare flops: the late pulse
+(``late_seen``), the flag (``late_flag``) and ``health_clear_valid``, which
+synthesis merged with ``handoff_valid`` in A0 and which A1 drives
+differently. The map forms ``health_clear_valid`` with spare gates instead,
+as ``handoff_valid`` or (``type3_seen`` and not ``timer_op_valid``), which
+equals the registered A1 term one cycle late in every state that the
+decision registers can hold, and the patch states it that way, so that the
+A1 synthesis has no flop of that name either and two spare flops are
+used. The total is 5 gates
 above the plan's 25 and equal to the specification's 30, with no margin. It
 falls to 27 if the final netlist keeps a decode of ``access_word[9:3]`` equal
 to zero that the ``STATUS`` decode can share.
