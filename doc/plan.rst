@@ -740,9 +740,9 @@ Global routes (``make grt``)   Slew, capacitance and setup at 15 ps setup at SS,
 Detailed routing               None                           None
 Routed database (``make eco``) Threshold swaps in place on    0 ps setup at SS, 5 ps hold
                                extracted parasitics           at FF
-Routed database (``make        Hold buffers on scan hops at   3 ps hold at FF, slew 280 ps
-eco-fix``, part of ``make      FF, slew buffers at SS, clock  at SS, clock slew 55 ps at
-eco``)                         leaf drivers moved at TT       TT
+Routed database, buffers       Hold buffers on scan hops at   3 ps hold at FF, slew 280 ps
+                               FF, slew buffers at SS, clock  at SS, clock slew 55 ps at
+                               leaf drivers moved at TT       TT
 ============================== ============================== ==========================
 
 The margins on the global routes allow for the router's detours. In run q4
