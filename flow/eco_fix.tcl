@@ -15,8 +15,8 @@
 # what it finds, and the edit step makes the changes:
 #   hold   a scan hop with no cell between its flops gets a slow buffer at
 #          the endpoint
-#   slew   a long net behind a weak driver gets a strong buffer beside the
-#          driver, which takes every load over MPCE_FIX_SLEW_TAKE
+#   slew   a long net gets a strong buffer halfway between its driver and
+#          its loads, which takes every load over MPCE_FIX_SLEW_TAKE
 #   clock  a clock leaf whose driver sits away from its registers has
 #          that driver moved to the registers' centre
 # The touched nets are then routed in windows with every other net held
@@ -153,6 +153,20 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Halfway between the driver and the middle of the loads' box. On the
+# eco layout of run q6 a buffer beside the driver left the far loads of a
+# 160 um net at 341 to 346 ps at SS, TT and FF alike: slew set by the
+# wire's own resistance and capacitance, which a stronger driver cannot
+# shorten. Halfway, each part of the wire has about a quarter of the
+# delay of the whole.
+proc halfway {from points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    return [list [expr {round(([lindex $from 0] + $x) / 2.0)}] [expr {round(([lindex $from 1] + $y) / 2.0)}]]
+}
+
 proc microns {point} {
     return [lmap value $point {expr {$value / double($::dbu)}}]
 }
@@ -182,7 +196,7 @@ foreach fix $fixes {
             } else {
                 lassign $fix - driver loads
                 set cell  BUFx12f_ASAP7_75t_L
-                set where [centre [inst_of $driver]]
+                set where [halfway [centre [inst_of $driver]] [lmap load $loads {centre [inst_of $load]}]]
             }
             set old [sta::sta_to_db_net [get_nets -of_objects [find_pin [lindex $loads 0]]]]
             # insert_buffer appends a number to the names that it is given.
