@@ -25,6 +25,8 @@ q3    16460a2   sign-off    76,259     93,705    -170.0 (d)   n/m       -25.4   
 q4    26dc5f9   sign-off    76,259     94,514    -141.9 (d)   -20,990   -7.0     0      2,525  337.8 x 166.3, 53.0%
 q5p   9913f80   placement   75,565     80,438    +19.8        n/m       n/m      n/m    n/m    337.8 x 166.3, 48.8%
 q5    b6f9adc   sign-off    75,545     94,558    +3.2 (d)     0         -4.7     0      0      337.8 x 166.3, 52.9%
+q6    af82738   sign-off    75,545     94,570    +3.2 (d)     0         +4.3     0      2 (e)  337.8 x 166.3, 52.9%
+q7    1684b0e   sign-off    75,545     94,570    +7.0 (d)     0         +4.3     0      13 (e) 337.8 x 166.3, 52.9%
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -38,6 +40,10 @@ and FF; DRC column: routing shorts (q2), router violations (q3 to q5). For
 q4 the commit is that of the flow from the first routing chunk on;
 synthesis to global routing repeated q3. For q5 it is the commit of the
 ECO; synthesis to routing ran on the flow of cb72504.
+(e) Sign-off routing markers between nets routed by the buffer ECO in
+windows and held nets; detailed routing itself ended with 0 violations.
+q6 is a clean rebuild of q5 with the buffer ECO; q7 repeats only the
+buffer ECO with the slew buffers halfway along their nets.
 
 Records
 =======
@@ -73,3 +79,6 @@ Records
 - ``q5.rst``: the restructured RTL to GDS, detailed routing to no
   violation in one chunk, the threshold-swap ECO on the routed database,
   sign-off of the ECO layout and the real A1 map routed on it (``q5/``).
+- ``q6.rst``: clean rebuild of q5 on a new machine and the buffer ECO on
+  the routed database (q6, q7): hold, slew and clock slew met; routing
+  markers from the ECO's windows; A1 equivalence and LVS pass (``q6/``).

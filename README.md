@@ -10,58 +10,69 @@ timer-wheel macros, all `fakeram_256x64`), spare cells for a metal-only
 revision A1, and a designed floorplan with the macros in two rows of facing
 pairs.
 
-![Final layout of run q5: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q5/layout.png)
+![Final layout of run q7: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q6/layout.png)
 
-The design is **not signed off**. Run q5 took the RTL of commit 9913f80
-to GDS on the locked outline of 342.144 x 170.64 um, routed it to no
-router violation, and mended timing on the routed database by threshold
-swaps in place (`runs/q5.rst`). `signoff run signoff/mpce.toml` on that
-layout at commit b6f9adc ends in SIGNOFF FAIL. Setup, routing, DRC, LVS,
-IR drop, gate simulation and the project's own checks pass. Three misses
-remain, and each stands in `signoff/pending`: hold at FF by 4.7 ps on three
-scan hops, slew at SS on five pins, and clock slew at TT on 15 register
-clock pins. Each needs a buffer and routing, which the swap ECO does not
-do. The `rtl` check cannot read this RTL within the machine's memory (a
-tool limit, also listed).
+The design is **not signed off**. Run q6 rebuilt the layout of run q5
+(RTL of commit 9913f80) from a clean build folder on the locked outline
+of 342.144 x 170.64 um, and run q7 then mended the last timing misses on
+the routed database with a buffer ECO (`flow/eco_fix.tcl`, flow of commit
+1684b0e): three hold buffers on scan hops, nine slew buffers halfway
+along long nets and one clock leaf driver moved to its registers, their
+nets routed in windows with every other net held (`runs/q6.rst`).
+`signoff run signoff/mpce.toml` with every check but mutants and rtl on
+the q7 layout: setup, hold at SS, TT and FF, slew, clock slew, LVS, IR
+drop, gate simulation, equivalence and the project's own checks pass. It
+ends in SIGNOFF FAIL on routing and DRC, and on the pending rows of hold,
+slew and clock slew, under which nothing failed any more (removed since).
+The windows of the buffer ECO routed 13 markers against held wiring, one
+of them an M4 spacing that the DRC deck also finds, because a window keeps
+a held net's shapes only where they overlap its tiles; these now stand in
+`signoff/pending`, and a halo of held shapes around the window is the
+fix, not yet run.
+The `rtl` check cannot read this RTL within the machine's memory (a
+tool limit, listed in `signoff/pending`); mutants were last run in CI's
+configuration at commit 60f28d8.
 
-Revision A1 was built from that layout by the metal-only ECO with 28
-spare gates and 2 spare flops, routed without a router marker, and only V1
-and above differ from A0 (`runs/q5.rst`). It is not signed off: its
-decision logic in spare gates misses setup at SS by 148.6 ps (the detour
-took about 357 ps against the 200 ps reserve), and LVS finds two shorts
-from splicing its wiring into A0, and its equivalence check fails. Release 1.0 has not been made.
+Revision A1 was built from the q7 layout by the metal-only ECO with 28
+spare gates and 2 spare flops, routed without a router marker, and only
+V1 and above differ from A0 (`make a1-layers`). Its equivalence with the
+A1 synthesis and LVS now pass. It is not signed off: its decision logic
+in spare gates misses setup at SS by 148.2 ps on 10 endpoints, and the
+next-state path keeps -134.1 ps against the 200 ps reserve, so the detour
+took about 357 ps. It carries the A0 wiring with the markers above; its
+routing and DRC checks had not ended at this commit. Release 1.0 has not been made.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Sign-off timing is
 extracted, one corner a run, and rests on the SRAM's typical-only model, so
-timing, power and IR figures are estimates. Run q5's layout comes from the
-flow of commit cb72504 to detailed routing and of b6f9adc for the ECO (RTL
-of 9913f80), and its sign-off ran at b6f9adc with the bench of 74ffa31
-(`runs/q5.rst`).
+timing, power and IR figures are estimates. Run q6 rebuilt the layout
+from a clean build folder with the flow of commit af82738 (RTL of
+9913f80, unchanged since), and run q7 repeated its buffer ECO with the
+flow of 1684b0e; the sign-off of q7 ran at 1684b0e (`runs/q6.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +3.2 ps, both modes | q5 sign-off, eco layout, b6f9adc |
-| Next-state path reserve for A1 | >= 200 ps slack | 222.6 ps (`make next-state`, routed, extracted) | q5, eco layout, b6f9adc |
-| Hold, SS, TT and FF | slack >= 0 | SS and TT met; -4.7 ps at FF on 3 scan hops (missed) | q5 sign-off |
-| Slew and clock slew | 320 ps data, 60 ps clock | 5 pins at SS up to 341.7 ps; 15 clock pins at TT up to 72.5 ps (missed) | q5 sign-off |
-| Scan shift mode | 100 MHz | setup met; hold as func (missed at FF); eight chains shift correctly in simulation of the final netlist | q5 sign-off, `make scan-sim` |
-| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc, constrained and port skew pass | q5 sign-off |
-| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | q5 sign-off bench |
-| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | q5 sign-off |
-| Utilization, spares included | 52% +/- 1 | 52.9% | q5 layout check |
-| SLVT share of cells | <= 25% | 6.9% | q5 layout check |
-| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 94,558 | q5 sign-off |
-| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.8 mV, 1.40% (VSS); 1.24% (VDD) | q5 sign-off `ir` |
-| Power, workload at TT | (no limit) | 134.8 mW, SRAM power from the typical-only view (estimate) | q5 sign-off `power` |
-| Spare cells | about 3% of cell area, <= 25 um reach | 2.61% of the final cells in 51 islands, farthest logic cell 23.7 um | q5 layout check |
-| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations; sign-off routing, DRC and LVS pass | q5 |
-| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | q5 sign-off |
-| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | q5 sign-off |
+| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +7.0 ps, both modes | q7 sign-off, eco layout, 1684b0e |
+| Next-state path reserve for A1 | >= 200 ps slack | 222.7 ps (`make next-state`, routed, extracted) | q7, eco layout, 1684b0e |
+| Hold, SS, TT and FF | slack >= 0 | +4.3 ps worst (FF), both modes | q7 sign-off |
+| Slew and clock slew | 320 ps data, 60 ps clock | met at SS, TT and FF (electrical and clocks pass) | q7 sign-off |
+| Scan shift mode | 100 MHz | setup and hold met; eight chains shift correctly in simulation of the final netlist | q7 sign-off, `make scan-sim` |
+| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc, constrained and port skew pass | q7 sign-off |
+| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | q7 sign-off bench |
+| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | q7 sign-off |
+| Utilization, spares included | 52% +/- 1 | 52.9% | q6 layout check |
+| SLVT share of cells | <= 25% | 6.9% | q6 layout check |
+| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 94,570 | q6 sign-off |
+| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.8 mV, 1.40% (VSS) | q6 sign-off `ir`; q7 `ir` passes |
+| Power, workload at TT | (no limit) | 134.9 mW, SRAM power from the typical-only view (estimate) | q7 sign-off `power` |
+| Spare cells | about 3% of cell area, <= 25 um reach | 2.61% of the final cells in 51 islands, farthest logic cell 23.7 um | q6 layout check |
+| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations (q6); the buffer ECO windows left 13 routing markers and one M4 spacing that DRC finds (missed); LVS passes | q6, q7 sign-off |
+| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | q7 sign-off |
+| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | q7 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff at commit 60f28d8, one job, 4 GB, so the proofs on the survivors ran out of memory; 27 of 30, 18 of 20 before the `reservation_crowd` scenario (`runs/mutants.rst`, `doc/design_review.rst` 7.3) |
-| Revision A1 within 30 spare gates | <= 30 | 28 gates and 2 flops, routed on the q5 eco layout with no router marker (`eco/spare_count.tcl`); only V1 and above differ (`make a1-layers`) | q5 `make a1-eco`, `make a1-layers` |
+| Revision A1 within 30 spare gates | <= 30 | 28 gates and 2 flops, routed on the q7 eco layout with no router marker in its window (`eco/spare_count.tcl`); only V1 and above differ (`make a1-layers`); equivalence and LVS pass; setup at SS -148.2 ps (missed) | q7 `make a1-eco`, `make a1-layers`, A1 sign-off |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
 lines, the diagnosis and the before-and-after figures.
@@ -173,30 +184,24 @@ Every miss that the sign-off command judges stands in `signoff/pending`; a
 figure that it does not judge stands there under a key without a colon.
 The open items:
 
-- Hold at FF misses by 4.7 ps on three scan hops with no cell between the
-  flops, in both modes. A threshold swap cannot slow such a hop, and the
-  hold buffer it needs must be routed.
-- Slew at SS is over 320 ps on five pins (`scan_out_buf_1/A` at 341.7 ps
-  worst), on long nets whose drivers are already fastest, and clock slew
-  at TT is over 60 ps on 15 register clock pins of one leaf net. Both need
-  buffers and routing.
-- The routed timing ECO (`ECO_MODE=full`), which could add those buffers,
-  starts its routing with an incremental pass over the whole block about as
-  long as the router's first iteration (run q4). The A1 routing copy, which
-  holds every other net as special wiring and routed 73 nets in 2.2
-  minutes, is the likely way to route such a patch, and has not been tried
-  for A0.
+- Routing and DRC of the q7 eco layout: 13 routing markers and one M4
+  spacing between nets that the buffer ECO routed in windows and held
+  nets. A window keeps a held net's shapes only where they overlap its
+  2 um tiles, so the router does not see a neighbour just outside (the M4
+  spacing lies 24 nm from a tile edge). Keeping held shapes in a halo
+  around the window is the fix; it has not been run.
 - `rtl`: the sign-off check cannot read this RTL within the machine's
   47 GB (a tool limit, listed with the checks that stand in). It was tried
   again with signoff 1.6d: its yosys step reached 36 GB in ten minutes.
-- Revision A1 on the q5 eco layout: setup at SS -148.6 ps and next-state
-  slack -134.6 ps from the spare-gate detour, two M2 shorts and a
-  spacing fault from the splice, 3,958 registers unlike the A1 synthesis
-  in the equivalence check (not yet looked into), and the frozen check's
+- Revision A1 on the q7 eco layout: setup at SS -148.2 ps and next-state
+  slack -134.1 ps from the spare-gate detour, the corner spacing of its
+  splice at 146.065, 18.189 um (runs q5 and q6), and the frozen check's
   count of new VIA12s on M1 pins (a tool row; the layer comparison
-  passes). Hand-off views of both revisions were built from the q5
-  layouts and read back, but `doc/integration.rst` still quotes runs q2
-  and q3.
+  passes). Equivalence and LVS pass. Its sign-off had not ended at this
+  commit, and the hand-off views were not rebuilt from the q7 layouts.
+- The A1 mutant figures (`runs/a1-bench.rst`) predate the A1 patch that
+  forms `health_clear_valid` from three decision registers; the A1 bench
+  passes 13 of 13 on the new patch.
 - Mutants 16 and 95 are argued equivalent, 17 argued unreachable without
   a proof, and 101 has no bound in the interface that a test could check
   (`runs/mutants.rst`). Sign-off's proofs on survivors run out of memory.
