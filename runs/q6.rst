@@ -127,5 +127,6 @@ spacing of the splice at 146.065, 18.189 um stayed. On the A1 layout of
 q7, the A1 sign-off passed equivalence, LVS, electrical and clocks, and
 missed setup at SS by 148.2 ps on 10 endpoints into
 ``u_cmd_pipe.handoff_valid``; ``make next-state`` on it read -134.1 ps
-(``q6/a1_next_state.txt``). Its routing and DRC checks had not ended when
-this record was written.
+(``q6/a1_next_state.txt``). Its routing check found the 13 markers of
+the A0 layout and the corner spacing of the splice at 146.065, 18.189 um;
+its DRC check had not ended when this record was written.

@@ -39,8 +39,9 @@ V1 and above differ from A0 (`make a1-layers`). Its equivalence with the
 A1 synthesis and LVS now pass. It is not signed off: its decision logic
 in spare gates misses setup at SS by 148.2 ps on 10 endpoints, and the
 next-state path keeps -134.1 ps against the 200 ps reserve, so the detour
-took about 357 ps. It carries the A0 wiring with the markers above; its
-routing and DRC checks had not ended at this commit. Release 1.0 has not been made.
+took about 357 ps. Its routing check finds the 13 markers of A0 and one
+corner spacing of its own splice; its DRC check had not ended at this
+commit. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -197,7 +198,7 @@ The open items:
   slack -134.1 ps from the spare-gate detour, the corner spacing of its
   splice at 146.065, 18.189 um (runs q5 and q6), and the frozen check's
   count of new VIA12s on M1 pins (a tool row; the layer comparison
-  passes). Equivalence and LVS pass. Its sign-off had not ended at this
+  passes). Equivalence and LVS pass. Its DRC check had not ended at this
   commit, and the hand-off views were not rebuilt from the q7 layouts.
 - The A1 mutant figures (`runs/a1-bench.rst`) predate the A1 patch that
   forms `health_clear_valid` from three decision registers; the A1 bench
