@@ -129,4 +129,8 @@ missed setup at SS by 148.2 ps on 10 endpoints into
 ``u_cmd_pipe.handoff_valid``; ``make next-state`` on it read -134.1 ps
 (``q6/a1_next_state.txt``). Its routing check found the 13 markers of
 the A0 layout and the corner spacing of the splice at 146.065, 18.189 um;
-its DRC check had not ended when this record was written.
+its DRC check found the M4 spacing of A0 at 255.98, 49.02 um. The run
+ended in SIGNOFF FAIL on DRC (its pending row was added after the run
+began) and on ``record``, because ``runs/signoff.csv`` has no A1 row yet
+(a run with ``--record`` makes it); setup, routing and frozen stood open
+(``q6/signoff_a1_q7.txt``).

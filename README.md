@@ -40,8 +40,9 @@ A1 synthesis and LVS now pass. It is not signed off: its decision logic
 in spare gates misses setup at SS by 148.2 ps on 10 endpoints, and the
 next-state path keeps -134.1 ps against the 200 ps reserve, so the detour
 took about 357 ps. Its routing check finds the 13 markers of A0 and one
-corner spacing of its own splice; its DRC check had not ended at this
-commit. Release 1.0 has not been made.
+corner spacing of its own splice, and DRC the M4 spacing of A0; its
+`record` check fails until a run with `--record` gives `runs/signoff.csv`
+an A1 row. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -198,8 +199,8 @@ The open items:
   slack -134.1 ps from the spare-gate detour, the corner spacing of its
   splice at 146.065, 18.189 um (runs q5 and q6), and the frozen check's
   count of new VIA12s on M1 pins (a tool row; the layer comparison
-  passes). Equivalence and LVS pass. Its DRC check had not ended at this
-  commit, and the hand-off views were not rebuilt from the q7 layouts.
+  passes). Equivalence and LVS pass. `runs/signoff.csv` has no A1 row
+  yet (a sign-off run with `--record`), and the hand-off views were not rebuilt from the q7 layouts.
 - The A1 mutant figures (`runs/a1-bench.rst`) predate the A1 patch that
   forms `health_clear_valid` from three decision registers; the A1 bench
   passes 13 of 13 on the new patch.
