@@ -172,7 +172,7 @@ ECO_FIX = $(ORFS) FLOW_VARIANT=eco run MPCE_FIX_IN=$(ECO_RESULTS)/7_3_eco_vt_che
 	    MPCE_FIX_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN) MPCE_FIX_SLEW_LIMIT=$(ECO_FIX_SLEW_LIMIT) \
 	    MPCE_FIX_SLEW_TAKE=$(ECO_FIX_SLEW_TAKE) MPCE_FIX_CLOCK_LIMIT=$(ECO_FIX_CLOCK_LIMIT) \
 	    MPCE_A1_OUT=$(ECO_RESULTS)/5_route.odb
-ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_groups.tcl flow/a1_window.tcl flow/a1_route.tcl flow/a1_unspace.tcl \
+ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_groups.tcl flow/a1_window.tcl flow/a1_route.tcl flow/a1_narrow.tcl flow/a1_unspace.tcl \
 	    flow/a1_merge.tcl flow/a1_wires.tcl
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.spef flow/eco_vt.tcl $(ECO_FIX_SCRIPTS)
@@ -203,7 +203,7 @@ ECO_FIX_FIRST_GROUP := 0
 eco-fix-route:
 	groups=$$(cat $(ECO_RESULTS)/5_route.odb.groups); \
 	for group in $$(seq $(ECO_FIX_FIRST_GROUP) $$((groups - 1))); do \
-	  for step in window route unspace merge; do \
+	  for step in window route narrow unspace merge; do \
 	    $(ECO_FIX) NUM_CORES=$(A1_CORES) RUN_SCRIPT=$(CURDIR)/flow/a1_$$step.tcl \
 	        RUN_LOG_NAME_STEM=7_7_fix_$${step}_$$group MPCE_A1_GROUP=$$group || exit 1; \
 	  done; \
@@ -221,6 +221,13 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.spef flow/eco.tcl
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 endif
+
+# The router's own check of the merged windows of the buffer ECO, run by
+# hand ahead of sign-off: a diagnostic of the flow (flow/a1_window_check.tcl).
+.PHONY: window-check
+window-check:
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/a1_window_check.tcl \
+	    RUN_LOG_NAME_STEM=7_8_window_check MPCE_A1_OUT=$(ECO_RESULTS)/5_route.odb
 
 # ---- checks ----------------------------------------------------------
 
@@ -284,9 +291,11 @@ layout-check: eco
 	    env MPCE_PLACED=$(FINAL_ODB) openroad -no_splash -no_init -exit -threads 4 \
 	    tests/floorplan/check_floorplan.tcl
 
+NEXT_STATE_ITEM ?= next_state_slack
+
 next-state: eco
 	tests/run_check.sh $(CHECKS)/next_state.log \
-	    env MPCE_ODB=$(FINAL_ODB) MPCE_CHECK_DIR=$(CHECKS) \
+	    env MPCE_ODB=$(FINAL_ODB) MPCE_CHECK_DIR=$(CHECKS) MPCE_NEXT_STATE_ITEM=$(NEXT_STATE_ITEM) \
 	    openroad -no_splash -no_init -exit -threads 4 tests/timing/next_state.tcl
 
 scan-sim: eco
@@ -297,8 +306,13 @@ port-load:
 	tests/run_check.sh $(CHECKS)/port_load.log \
 	    env MPCE_CHECK_DIR=$(CURDIR)/$(CHECKS)/port_load tests/port_load/run.sh
 
+# Revision A0 is judged first, then A1 is built on it and judged (eco/a1_eco.mk,
+# a1-signoff); the target fails if either verdict is not a pass.
 signoff: layout-check next-state scan-sim port-load
-	signoff run signoff/mpce.toml -j 8 --out build/signoff/mpce
+	status=0; \
+	signoff run signoff/mpce.toml -j 8 --out build/signoff/mpce || status=1; \
+	$(MAKE) a1-signoff || status=1; \
+	exit $$status
 
 # ---- continuous integration -------------------------------------------
 

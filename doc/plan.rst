@@ -1256,10 +1256,16 @@ special wiring, which the router keeps as fixed obstacles and neither
 routes nor repairs. Against special wiring the router keeps only the plain
 spacing, not the wide-metal row of the spacing table nor the end-of-line
 and corner rules (``runs/q8.rst``), but it does keep a non-default rule's
-spacing. So the group's nets route twice: first under a rule of the copy
-that asks 72 nm on M4 and M5, which keeps them clear of their held
-neighbours where there is room, then in a new session without it, from
-those wires, under the technology's rules alone, which judge the group.
+spacing. So the group's nets route in up to three passes, each in a
+session of its own: first under a rule of the copy that asks 72 nm on M4
+and M5 and 36 nm on M2 and M3, which keeps them clear of their held
+neighbours where there is room; where that pass leaves markers of its own,
+as beside a pin between two held wires, again from its wires with 72 nm on
+M4 and M5 only; and where that one leaves markers too, without the rule,
+under the technology's rules alone. A group is judged by the first pass
+that ends with no marker on its nets, and the later passes are not run,
+because a pass without the rule keeps only the plain spacing to held
+wiring again.
 Only the group's nets are routed, and only their wires are copied into the
 edited database, in which no cell has moved. Each step runs in a session
 of its own, so that the whole block and the router are never in memory

@@ -13,14 +13,15 @@ A1_BASE  ?= $(FINAL_ODB)
 A1_ODB   ?= $(A1_RESULTS)/6_final.odb
 A1_CORES ?= 4
 
-.PHONY: a1-eco a1-route a1-spares a1-layers
+.PHONY: a1-eco a1-route a1-spares a1-layers a1-signoff
 
 # ---- ECO and finish --------------------------------------------------
 
 # The gate edits (flow/a1_eco.tcl) split the touched nets into routing
 # groups. Each group is cut out with every other net held as special
-# wiring (flow/a1_window.tcl), routed in detail (flow/a1_route.tcl, flow/a1_unspace.tcl) and
-# copied back (flow/a1_merge.tcl) in sessions of their own, and the last
+# wiring (flow/a1_window.tcl), routed in detail in up to three passes
+# (flow/a1_route.tcl, flow/a1_narrow.tcl, flow/a1_unspace.tcl) and copied
+# back (flow/a1_merge.tcl) in sessions of their own, and the last
 # merge writes the variant's 6_1_fill.odb. The stock finish steps of ORFS
 # then make 6_final.odb, the netlist, SPEF and GDS.
 A1_RUN = $(ORFS) FLOW_VARIANT=a1 NUM_CORES=$(A1_CORES) run MPCE_A1_MAP=$(abspath $(A1_MAP)) \
@@ -33,7 +34,7 @@ a1-route:
 	$(A1_RUN) RUN_SCRIPT=$(CURDIR)/flow/a1_eco.tcl RUN_LOG_NAME_STEM=6_0_a1_eco
 	groups=$$(cat $(A1_RESULTS)/6_1_fill.odb.groups); \
 	for group in $$(seq 0 $$((groups - 1))); do \
-	  for step in window route unspace merge; do \
+	  for step in window route narrow unspace merge; do \
 	    $(A1_RUN) RUN_SCRIPT=$(CURDIR)/flow/a1_$$step.tcl RUN_LOG_NAME_STEM=6_0_a1_$${step}_$$group \
 	        MPCE_A1_GROUP=$$group || exit 1; \
 	  done; \
@@ -56,3 +57,12 @@ a1-spares:
 a1-layers:
 	tests/run_check.sh $(A1_CHECKS)/layers.log \
 	    $(PYTHON_EXE) eco/layer_compare.py $(ECO_RESULTS)/6_final.gds $(A1_RESULTS)/6_final.gds
+
+# ---- sign-off of A1 ---------------------------------------------------
+
+# The A1 synthesis (for the equivalence check), the ECO on the A0 layout,
+# the project's own checks on it, and the sign-off run of mpce_a1.toml.
+a1-signoff: a1-synth a1-eco
+	$(MAKE) a1-spares a1-layers
+	$(MAKE) next-state FINAL_ODB=$(A1_ODB) CHECKS=$(A1_CHECKS) NEXT_STATE_ITEM=a1_next_state_slack
+	signoff run signoff/mpce_a1.toml -j 8 --out build/signoff/mpce_a1

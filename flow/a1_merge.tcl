@@ -109,6 +109,6 @@ if {$via_faults ne {}} {
     error "a1_eco: [llength $via_faults] pins would change M1"
 }
 odb::write_db [ord::get_db] $::env(MPCE_A1_OUT)
-foreach step [expr {[info exists ::env(MPCE_A1_KEEP)] ? {} : {edit current window routed}}] {
+foreach step [expr {[info exists ::env(MPCE_A1_KEEP)] ? {} : {edit current window routed clean}}] {
     file delete $::env(MPCE_A1_OUT).$step
 }

@@ -2,19 +2,26 @@
 # a1_route.tcl : detailed route of the A1 ECO's cut-down copy
 # ----------------------------------------------------------------------
 
-# Two passes (flow/a1_unspace.tcl sets the second). The group's nets route
-# first under the spacing rule a1_space of the copy (flow/a1_window.tcl),
-# which keeps them 72 nm from held wiring on M4 and M5 where there is room.
-# Where there is none, as beside a pin between two held wires, that rule
-# leaves markers of its own. The second pass, in a session of its own
-# (the router keeps a net's rule for the session once it has read it),
-# takes the rule off and goes on from those wires under the technology's
-# rules alone: it keeps clean wires as they are, and only its markers
-# judge the group. A group without the rule is judged after one pass.
+# Up to three passes, each in a session of its own (flow/a1_narrow.tcl
+# and flow/a1_unspace.tcl set the later ones), because the router keeps a
+# net's rule for the session once it has read it. The group's nets route
+# first under the spacing rule a1_space of the copy (flow/a1_window.tcl):
+# 72 nm from held wiring on M4 and M5 and 36 nm on M2 and M3. A group that
+# ends a pass with no marker on its nets is judged there, and the later
+# passes are not run: its wires meet the technology's rules with room to
+# spare. In run q8, with only the first two of these layers ruled, every
+# group went on to a pass without the rule, and both places where sign-off
+# then found markers (an M4 end-of-line at 37 nm and an M2 corner against
+# held nets) lay in groups that had ended the first pass clean. Where the
+# rule leaves markers of its own, as beside a pin between two held wires,
+# the second pass keeps 72 nm on M4 and M5 only, and the third takes the
+# rule off and goes on under the technology's rules alone, whose markers
+# then judge the group. A group without the rule is judged after one
+# pass.
 if {![info exists ::a1_pass]} {
     set ::a1_pass spaced
 }
-read_db $::env(MPCE_A1_OUT).[expr {$::a1_pass eq "plain" ? "routed" : "window"}]
+read_db $::env(MPCE_A1_OUT).[expr {$::a1_pass eq "spaced" ? "window" : "routed"}]
 source $::env(FASTROUTE_TCL)
 source $::env(MPCE_A1_OUT).data
 set block [ord::get_db_block]
@@ -31,6 +38,11 @@ foreach name $group_nets {
 # Only the group's nets are regular nets in the copy, so every iteration
 # works on them alone, and the route ends once they are clean or after
 # the iteration that MPCE_A1_END_ITERATION names.
+set clean_note $::env(MPCE_A1_OUT).clean
+if {$::a1_pass ne "spaced" && [file exists $clean_note]} {
+    puts "a1_eco: group $group, clean after an earlier pass under the spacing rule, $::a1_pass pass not run"
+    exit 0
+}
 set spaced 0
 foreach name $group_nets {
     set net [$block findNet $name]
@@ -42,12 +54,23 @@ foreach name $group_nets {
         }
     }
 }
-if {$::a1_pass eq "plain" && $spaced == 0} {
-    puts "a1_eco: group $group, no net under the spacing rule, second pass not needed"
+if {$::a1_pass ne "spaced" && $spaced == 0} {
+    puts "a1_eco: group $group, no net under the spacing rule, $::a1_pass pass not needed"
     exit 0
 }
+if {$::a1_pass eq "narrow"} {
+    set rule [$block findNonDefaultRule a1_space]
+    foreach layer [[$block getTech] getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getName] in {M4 M5}} continue
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            $layer_rule setSpacing [$layer getSpacing]
+        }
+    }
+}
+file delete $clean_note
 set route_start [clock seconds]
-set drc_report $::env(REPORTS_DIR)/a1_route_drc_$group[expr {$::a1_pass eq "plain" || $spaced == 0 ? "" : "_spaced"}].rpt
+set drc_report $::env(REPORTS_DIR)/a1_route_drc_$group[expr {$::a1_pass eq "plain" || $spaced == 0 ? "" : "_$::a1_pass"}].rpt
 set end_iteration [expr {[info exists ::env(MPCE_A1_END_ITERATION)] ? $::env(MPCE_A1_END_ITERATION) : 16}]
 detailed_route -output_drc $drc_report -droute_end_iter $end_iteration \
     -or_seed $::env(OR_SEED) -verbose 1
@@ -86,8 +109,13 @@ foreach marker $own_markers {
 puts [format "a1_eco: group %d, %s pass, detailed route %.1f min, %d markers in all, %d in the window, %d on its nets (%s)" \
     $group $::a1_pass $route_minutes [llength $markers] $window_markers [llength $own_markers] $drc_report]
 odb::write_db [ord::get_db] $::env(MPCE_A1_OUT).routed
-if {$::a1_pass eq "spaced" && $spaced > 0} {
-    puts "a1_eco: group $group, $spaced nets under the spacing rule, judged after the second pass"
+if {$::a1_pass ne "plain" && $spaced > 0 && $own_markers eq {}} {
+    set channel [open $clean_note w]
+    puts $channel "group $group clean after the $::a1_pass pass"
+    close $channel
+    puts "a1_eco: group $group, $spaced nets under the spacing rule and no marker on its nets, judged after the $::a1_pass pass"
+} elseif {$::a1_pass ne "plain" && $spaced > 0} {
+    puts "a1_eco: group $group, $spaced nets under the spacing rule, judged after a later pass"
 } elseif {$own_markers ne {}} {
     error "a1_eco: group $group leaves [llength $own_markers] markers on its nets"
 }

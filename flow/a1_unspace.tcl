@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# a1_unspace.tcl : second routing pass of a group, without the spacing rule
+# a1_unspace.tcl : last routing pass of a group, without the spacing rule
 # ----------------------------------------------------------------------
 
 # Runs flow/a1_route.tcl on the group's routed copy with the rule a1_space

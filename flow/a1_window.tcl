@@ -172,8 +172,11 @@ foreach net [$block getNets] {
 # held a neighbour's via enclosures as plain rectangles did not show them
 # either. The router does keep a non-default rule's spacing to special
 # wiring, so in the copy only, each net of the group without a rule of its
-# own takes one that asks for the table's 72 nm on M4 and M5. The wires
-# written back to the block carry no rule (flow/a1_wires.tcl).
+# own takes one that asks for the table's 72 nm on M4 and M5, and 36 nm on
+# M2 and M3, which clears their 20 nm corner spacing and 31 nm end-to-end
+# rule: the buffer ECO of run q8 still left an M2 corner spacing against a
+# held net. The wires written back to the block carry no rule
+# (flow/a1_wires.tcl).
 set space_rule [odb::dbTechNonDefaultRule_create $block a1_space]
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
@@ -182,6 +185,8 @@ foreach layer [$tech getLayers] {
     set spacing [$layer getSpacing]
     if {[$layer getName] in {M4 M5}} {
         set spacing [expr {max($spacing, round(0.072 * $dbu))}]
+    } elseif {[$layer getName] in {M2 M3}} {
+        set spacing [expr {max($spacing, round(0.036 * $dbu))}]
     }
     $layer_rule setSpacing $spacing
 }

@@ -15,6 +15,9 @@ set out_dir  [expr {[info exists ::env(MPCE_CHECK_DIR)] ? $::env(MPCE_CHECK_DIR)
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 
 set reserve_ps 200.0
+# The item that a miss names: next_state_slack, or for revision A1
+# a1_next_state_slack (MPCE_NEXT_STATE_ITEM).
+set item [expr {[info exists ::env(MPCE_NEXT_STATE_ITEM)] ? $::env(MPCE_NEXT_STATE_ITEM) : "next_state_slack"}]
 set endpoints  {u_cmd_pipe.wb_data*/D}
 
 set_thread_count 4
@@ -121,7 +124,7 @@ report_checks -path_delay max -to $pins -format full_clock_expanded \
 # path names none, so it always stops.
 set ok [expr {$slack >= $reserve_ps}]
 puts [format "%-4s %-18s %.1f ps of setup slack to %s, reserve %.0f ps" \
-    [expr {$ok ? "PASS" : "FAIL"}] next_state_slack $slack $endpoints $reserve_ps]
+    [expr {$ok ? "PASS" : "FAIL"}] $item $slack $endpoints $reserve_ps]
 if {!$ok} {
     puts "NEXT STATE FAIL"
     exit 1
