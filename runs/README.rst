@@ -28,6 +28,7 @@ q5    b6f9adc   sign-off    75,545     94,558    +3.2 (d)     0         -4.7    
 q6    af82738   sign-off    75,545     94,570    +3.2 (d)     0         +4.3     0      2 (e)  337.8 x 166.3, 52.9%
 q7    1684b0e   sign-off    75,545     94,570    +7.0 (d)     0         +4.3     0      13 (e) 337.8 x 166.3, 52.9%
 q8    5460f79   sign-off    75,545     94,570    +1.2 (d)     0         +4.3     0      5 (e)  337.8 x 166.3, 52.9%
+q9    8966409   sign-off    75,545     94,570    +1.3 (d)     0         +4.3     0      5 (e)  337.8 x 166.3, 52.9%
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -45,7 +46,8 @@ ECO; synthesis to routing ran on the flow of cb72504.
 windows and held nets; detailed routing itself ended with 0 violations.
 q6 is a clean rebuild of q5 with the buffer ECO; q7 repeats only the
 buffer ECO with the slew buffers halfway along their nets. q8 repeats the
-buffer ECO with a 72 nm spacing rule on its window routes (first pass).
+buffer ECO with a 72 nm spacing rule on its window routes (first pass),
+and q9 with up to three passes, M2 and M3 in the first pass's rule.
 
 Records
 =======
@@ -89,3 +91,8 @@ Records
   halo trial that changed nothing, the two-pass window route under a
   72 nm spacing rule (13 markers to 5, DRC clean), A1 on that layout and
   why its detour does not fit the next-state reserve (``q8/``).
+- ``q9.rst``: window routing in up to three passes, M2 and M3 under the
+  first pass's rule (the same 5 markers; the M4 ones lie against a patch
+  rectangle of a held clock net that the window copy does not hold), the
+  A1 type-3 rule behind the decision registers tried and estimated, A1
+  on the q9 layout (``q9/``).
