@@ -15,11 +15,15 @@ The figures in these notes are those of run q8 unless another run is named.
 Run q6 took the RTL of commit 9913f80 to a routed layout and mended its
 timing in place with threshold swaps, as run q5 had done (``runs/q6.rst``),
 and run q8 added the buffer ECO of commit 5460f79 on that routed database
-(``runs/q8.rst``). Revision A1 is the metal-only ECO on the q8 layout. The
-hand-off views of both revisions were built from those layouts by
-``make handoff`` at commit 5460f79 and read for these notes. Neither
-revision is signed off yet. The open items are listed in section 10, and a
-figure that an open item touches says so where it is given.
+(``runs/q8.rst``). Run q9 repeated that buffer ECO with the window routing
+of commit 8966409 (``runs/q9.rst``): it placed the same 13 fixes as q8 and routed only the
+ECO's 26 nets, and its sign-off gives the same figures as q8 within
+0.1 ps and 0.1 mW (section 10), so the q8 figures of the other sections
+stand for it. Revision A1 is the metal-only ECO on the q9 layout. The A0
+hand-off views were built from the q9 layout by ``make handoff`` (flow of
+commit 8966409) and read back (``runs/q9/handoff.txt``). Neither revision
+is signed off yet. The open items are listed in section 10, and a figure
+that an open item touches says so where it is given.
 
 1 Outline
 =========
@@ -518,42 +522,43 @@ budgets
 ``TYPE3_COUNT`` counts type-3 responses in both revisions. Both revisions fit
 the same floorplan and pins, so the chip can take either. At the pins their
 Liberty models differ by at most 0.7 ps in the figures of section 5.2.
-Inside the block, A1 misses setup at SS by 147.1 ps on the decision path
-(section 10).
+Inside the block, A1 misses setup at SS by 149.1 ps on the decision path
+(run q9, section 10).
 
 10 Sign-off status
 ==================
 
 Neither revision is signed off. Each miss stands in ``signoff/pending`` with
-its figure and cause. The sign-off of run q8 ran every check but ``rtl`` and
-mutants, at commit 5460f79, and ended in SIGNOFF FAIL for both revisions on
-a DRC row of ``signoff/pending`` under which nothing failed any more (it has
-been removed). The open items of A0 are given in the table below.
+its figure and cause. The sign-off of run q9 ran every check but ``rtl`` and
+mutants, at commit 8966409, and ended in SIGNOFF PARTIAL for A0 with
+routing open. The open items of A0 are given in the table below.
 
 =============================== ============================================================
-Item                            Figure of run q8, A0
+Item                            Figure of run q9, A0
 =============================== ============================================================
 Routing                         5 markers where nets routed by the buffer ECO meet held
                                 wiring: 1 M2 corner spacing (296.077, 108.135 um) and 4 M4
-                                end-of-line markers at 248.166, 45.516 um
+                                end-of-line markers at 248.166, 45.516 um, against a patch
+                                rectangle of a clock net that the ECO's window did not hold
 ``rtl`` check                   Cannot read this RTL within the machine's 47 GB (a tool
                                 limit), with equivalence and gate simulation standing in
 =============================== ============================================================
 
-Setup, hold, slew and clock slew in both modes at SS, TT and FF, DRC, LVS,
-IR drop, gate simulation, equivalence and the project's own checks pass for
-A0. The routing markers lie in the signal wiring on M2 and M4 and do not
-touch the pins, the supply pins or the abstract.
+Setup (+1.3 ps at SS), hold (+4.3 ps at FF), slew and clock slew in both
+modes at SS, TT and FF, DRC, LVS, IR drop (1.40%), gate simulation,
+equivalence and the project's own checks pass for A0 in run q9. The
+routing markers lie in the signal wiring on M2 and M4 and do not touch the
+pins, the supply pins or the abstract.
 
 The open items of A1 are given in the table below, from its sign-off on the
-q8 layouts at commit 5460f79.
+q9 layouts at commit 8966409.
 
 =============================== ============================================================
-Item                            Figure of run q8, A1
+Item                            Figure of run q9, A1
 =============================== ============================================================
-Setup at SS, ``func``           -147.1 ps on 10 endpoints into ``u_cmd_pipe.handoff_valid``
-Next-state reserve              -133.0 ps into ``u_cmd_pipe.wb_data`` against 200 ps
-Routing                         The 5 markers of A0 and 4 corner spacings on M2, M3 and M4
+Setup at SS, ``func``           -149.1 ps on 10 endpoints into ``u_cmd_pipe.handoff_valid``
+Next-state reserve              -137.5 ps into ``u_cmd_pipe.wb_data`` against 200 ps
+Routing                         The 5 markers of A0 and 2 corner spacings on M2 and M4
                                 where the A1 wiring meets held A0 wiring
 Frozen layers, M1               67 new VIA12s on spare pins counted as M1 changes (a tool
                                 limit), with the layer comparison standing in
@@ -564,8 +569,8 @@ The A1 spare gates read decision terms that reach their registers with
 about 66 ps to spare at SS, and add six levels of drive-1 gates (about
 194 ps), so the detour does not fit; the 200 ps reserve of the plan stands
 on ``wb_data``, not on those terms (``runs/q8.rst``). Equivalence with the
-A1 RTL's synthesis, LVS, DRC, hold, slew, IR drop and gate simulation pass
-for A1. A fix of any A1 item changes the A1 views.
+A1 RTL's synthesis, LVS, DRC, hold (+4.2 ps at FF), slew, IR drop and gate
+simulation pass for A1. A fix of any A1 item changes the A1 views.
 
 11 Estimates
 ============

@@ -181,3 +181,47 @@ paths need more spare cells than the 30 allowed (32 counted for a
 three-level form). The trial therefore does not meet the target either
 and was not routed; the committed A1 keeps the rule in front of the
 registers.
+
+Revision A1 on the q9 layout
+============================
+
+``make a1-eco`` (started by hand with ``-o route -o eco``) routed the 73
+nets of the A1 change in one window of 459 tiles. The first pass, under
+the rule on M2 to M5, ended after 55.3 minutes with 215 markers of the
+rule; the narrowed pass (M4 and M5) ended clean after 15.4 minutes and
+judged the window; the whole ECO took 71.6 minutes (the two passes of q8 took 16.0 and 1.6 minutes)
+(``q9/a1_eco.txt``). It used 28 spare gates and 2 spare flops (30 against
+the limit of 30), kept all 126 pins whose A0 vias reach past them, and
+only V1 and above differ from A0 (``make a1-layers``,
+``q9/a1_layers.txt``). ``make next-state`` on the A1 layout read
+-137.5 ps against the reserve of 200 ps (-133.0 ps in q8,
+``q9/a1_next_state.txt``).
+
+The A1 sign-off (every check of the A0 run and ``frozen``, with
+``--record``) is excerpted in ``q9/signoff_a1_q9.txt``:
+
+======================================== ============== ==============
+Figure                                   q8 (A1)        q9 (A1)
+======================================== ============== ==============
+Worst setup slack, SS, func (ps)         -147.1         -149.1
+Endpoints that miss setup                10             10
+Frozen M1 (tool row)                     67 VIA12s      67 VIA12s
+Routing markers, sign-off routing        9              7
+Worst hold slack (ps)                    +4.3 FF        +4.2 FF
+IR drop, VSS                             1.40%          1.40%
+Equivalence, LVS, DRC, gatesim           pass           pass
+======================================== ============== ==============
+
+The run ended in SIGNOFF PARTIAL (24 checks passed; frozen, routing and
+slack open; mutants and rtl not run). Of its 7 routing markers, 5 are
+those of the A0 layout, which A1 keeps, and 2 are corner spacings where
+A1 wires meet held wiring: M2 between ``_018772_`` and ``_054133_`` at
+146.065, 18.189 um (also in q5 to q8) and M4 between ``_054685_`` and
+``eco_slew_net_28648`` at 127.917, 44.532 um; q8's other three A1 corners
+are gone. The setup miss has the cause read in ``q8.rst``, and the trial
+above did not give a better figure. The frozen check again counted the 67
+new VIA12s on spare pins as M1 changes (the tool row; the layer
+comparison passes).
+
+The A1 hand-off views were rebuilt from the q9 A1 layout and read back
+(``q9/handoff.txt``).

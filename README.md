@@ -10,39 +10,40 @@ timer-wheel macros, all `fakeram_256x64`), spare cells for a metal-only
 revision A1, and a designed floorplan with the macros in two rows of facing
 pairs.
 
-![Final layout of run q8: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q8/layout.png)
+![Final layout of run q9: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q9/layout.png)
 
 The design is **not signed off**, and release 1.0 has not been made. Run
 q6 rebuilt the layout (RTL of commit 9913f80) from a clean build folder on
-the locked outline of 342.144 x 170.64 um, and run q8 mended its last
-timing misses on the routed database with the buffer ECO of commit
-5460f79 (`flow/eco_fix.tcl`): three hold buffers on scan hops, nine slew
-buffers halfway along long nets and one clock leaf driver moved to its
-registers, their nets routed in windows with every other net held, first
-under a 72 nm spacing rule and then without it (`runs/q8.rst`).
-`signoff run signoff/mpce.toml` with every check but mutants and rtl on
-the q8 layout: setup (+1.2 ps at SS), hold (+4.3 ps at FF) in both modes
-at SS, TT and FF, slew, clock slew, DRC, LVS, IR drop, gate simulation,
-equivalence and the project's own checks pass. Routing is open on 5
-markers between the ECO's window routes and held nets (1 M2 corner
-spacing, 4 M4 end-of-line markers at one place), down from 13 in run q7.
-The run ended in SIGNOFF FAIL rather than OPEN only because the DRC row that no longer
-fails was still in `signoff/pending` (removed since). The `rtl` check
-cannot read this RTL within the machine's memory (a tool limit, listed
-in `signoff/pending` with its cause).
+the locked outline of 342.144 x 170.64 um, and runs q7 to q9 mended its
+last timing misses on the routed database with the buffer ECO
+(`flow/eco_fix.tcl`): three hold buffers on scan hops, nine slew buffers
+halfway along long nets and one clock leaf driver moved to its registers,
+their nets routed in windows with every other net held. Run q9 (flow of
+commit 8966409) routes each window in up to three passes under a spacing
+rule (`runs/q9.rst`). `signoff run signoff/mpce.toml` with every check
+but mutants and rtl on the q9 layout: setup (+1.3 ps at SS), hold
+(+4.3 ps at FF) in both modes at SS, TT and FF, slew, clock slew, DRC,
+LVS, IR drop, gate simulation, equivalence and the project's own checks
+pass. Routing is open on the same 5 markers as in q8, between the ECO's
+window routes and held nets: 4 M4 end-of-line markers against a patch
+rectangle of a clock net that the window copy does not hold (the wire path
+iterator that it reads held nets with skips patches), and 1 M2 corner
+spacing. The `rtl` check cannot read this RTL within the machine's memory
+(a tool limit, listed in `signoff/pending` with its cause).
 
-Revision A1 was built from the q8 layout by the metal-only ECO with 28
-spare gates and 2 spare flops, routed without a router marker, and only
-V1 and above differ from A0 (`make a1-layers`). Its equivalence with the
-A1 synthesis and LVS pass. It is not signed off: its decision logic in
-spare gates misses setup at SS by 147.1 ps on 10 endpoints, and the
-next-state path keeps -133.0 ps against the 200 ps reserve, because the
-spare gates read decision terms that have only 66 ps left (`runs/q8.rst`).
-Its routing check finds the 5 markers of A0 and 4 corner spacings where
-its own wires meet held wiring; DRC, hold, IR drop and gate simulation
-pass. Its sign-off ended in SIGNOFF FAIL on a stale DRC row (removed
-since), with frozen (a tool row), routing and setup open, and wrote the
-first A1 row of `runs/signoff.csv`.
+Revision A1 was built from the q9 layout by the metal-only ECO with 28
+spare gates and 2 spare flops; its window routed clean under the pass
+with 72 nm on M4 and M5, and only V1 and above differ from A0 (`make
+a1-layers`). Its equivalence with the A1 synthesis, LVS, DRC, hold, IR
+drop and gate simulation pass. It is not signed off: its decision logic
+in spare gates misses setup at SS by 149.1 ps on 10 endpoints, and the
+next-state path keeps -137.5 ps against the 200 ps reserve, because the
+spare gates read decision terms that have only 66 ps left (`runs/q8.rst`);
+a trial with the rule behind the decision registers estimated -179.7 ps
+and was not adopted (`runs/q9.rst`). Its routing check finds the 5
+markers of A0 and 2 corner spacings where its own wires meet held wiring
+(9 in q8). Its sign-off ended in SIGNOFF PARTIAL with frozen (a tool
+row), routing and setup open.
 
 ## Targets and results
 
@@ -51,31 +52,31 @@ figure, with the run and commit that produced it. Sign-off timing is
 extracted, one corner a run, and rests on the SRAM's typical-only model, so
 timing, power and IR figures are estimates. Run q6 rebuilt the layout
 from a clean build folder with the flow of commit af82738 (RTL of
-9913f80, unchanged since), and run q8 repeated its buffer ECO with the
-flow of 5460f79; the sign-off of q8 ran at 5460f79 with the pending list
-of that commit (`runs/q8.rst`).
+9913f80, unchanged since), and run q9 repeated its buffer ECO with the
+flow of 8966409; the sign-off of q9 ran at 8966409 with the pending list
+of that commit (`runs/q9.rst`).
 
 | Target | Specification | A0, measured | A1, measured | Run, commit |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +1.2 ps, both modes | -147.1 ps on 10 endpoints into `handoff_valid` (missed) | q8 sign-off, 5460f79 |
-| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 222.7 ps (`make next-state`) | -133.0 ps | q8, 5460f79 |
-| Hold, SS, TT and FF | slack >= 0 | +4.3 ps worst (FF), both modes | +4.3 ps worst (FF) | q8 sign-off, A0 and A1 |
-| Slew and clock slew | 320 ps data, 60 ps clock | met at SS, TT and FF (worst 278.7 ps and 53.1 ps) | as A0 | q8 sign-off |
-| Scan shift mode | 100 MHz | setup and hold met; eight chains shift correctly in simulation of the final netlist | chains of A0 | q8 sign-off, `make scan-sim` |
-| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc, constrained and port skew pass | as A0 | q8 sign-off |
-| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500 | q8 sign-off bench, A1 bench |
-| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q8 sign-off |
-| Utilization, spares included | 52% +/- 1 | 52.9% | cells of A0 | q8 layout check |
-| SLVT share of cells | <= 25% | 6.9% | cells of A0 | q8 layout check |
-| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 94,570 | 94,570 | q8 layout check |
-| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.8 mV, 1.40% (VSS) | 9.8 mV, 1.40% (VSS) | q8 sign-off `ir`, A0 and A1 |
-| Power, workload at TT | (no limit) | 134.9 mW, SRAM power from the typical-only view (estimate) | 134.8 mW (estimate) | q8 sign-off `power`, A0 and A1 |
-| Spare cells | about 3% of cell area, <= 25 um reach | 2.61% of the final cells in 51 islands, farthest logic cell 23.7 um | 2,267 gates and 414 flops left | q8 layout check, `eco/spare_count.tcl` |
-| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations (q6); the buffer ECO's windows left 5 routing markers (missed); DRC and LVS pass | 9 routing markers (A0's 5 and 4 corner spacings of the A1 splice, missed); DRC and LVS pass | q6, q8 sign-off, A0 and A1 |
-| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass | q8 sign-off, A0 and A1 |
-| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | 100% lines, 99.8% branches | q8 sign-off; `make a1-mutants` at 37f58af |
+| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +1.3 ps, both modes | -149.1 ps on 10 endpoints into `handoff_valid` (missed) | q9 sign-off, 8966409 |
+| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 222.6 ps (`make next-state`) | -137.5 ps | q9, 8966409 |
+| Hold, SS, TT and FF | slack >= 0 | +4.3 ps worst (FF), both modes | +4.2 ps worst (FF) | q9 sign-off, A0 and A1 |
+| Slew and clock slew | 320 ps data, 60 ps clock | met at SS, TT and FF (worst 278.6 ps and 53.1 ps) | as A0 (278.6 ps and 53.1 ps) | q9 sign-off |
+| Scan shift mode | 100 MHz | setup and hold met; eight chains shift correctly in simulation of the final netlist | chains of A0 | q9 sign-off, `make scan-sim` |
+| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc, constrained and port skew pass | as A0 | q9 sign-off |
+| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500 | q9 sign-off bench, A1 bench |
+| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q9 sign-off |
+| Utilization, spares included | 52% +/- 1 | 52.9% | cells of A0 | q9 layout check |
+| SLVT share of cells | <= 25% | 6.9% | cells of A0 | q9 layout check |
+| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 94,570 | 94,570 | q9 layout check |
+| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.8 mV, 1.40% (VSS) | 9.8 mV, 1.40% (VSS) | q9 sign-off `ir`, A0 and A1 |
+| Power, workload at TT | (no limit) | 134.9 mW, SRAM power from the typical-only view (estimate) | 134.8 mW (estimate) | q9 sign-off `power`, A0 and A1 |
+| Spare cells | about 3% of cell area, <= 25 um reach | 2.61% of the final cells in 51 islands, farthest logic cell 23.7 um | 2,267 gates and 414 flops left | q9 layout check, `eco/spare_count.tcl` |
+| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations (q6); the buffer ECO's windows left 5 routing markers (missed); DRC and LVS pass | 7 routing markers (A0's 5 and 2 corner spacings of the A1 splice, missed); DRC and LVS pass | q6, q9 sign-off, A0 and A1 |
+| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass | q9 sign-off, A0 and A1 |
+| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | 100% lines, 99.8% branches | q9 sign-off; `make a1-mutants` at 37f58af |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (signoff at commit 60f28d8; the proofs on the survivors ran out of memory; `runs/mutants.rst`) | 28 of 30, 18 of 20, survivors those of A0 (`runs/a1-bench.rst`) | 60f28d8; `make a1-mutants` at 37f58af |
-| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q8 `make a1-eco`, `make a1-layers`, A1 sign-off |
+| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q9 `make a1-eco`, `make a1-layers`, A1 sign-off |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
 lines, the diagnosis and the before-and-after figures.
@@ -131,8 +132,11 @@ benches catch.
 
 `make signoff` rebuilds every stage to GDS from a clean checkout, runs the
 project's own checks (each through `tests/run_check.sh`, which lets a miss
-through only while its item stands in `signoff/pending`) and then
-`signoff run signoff/mpce.toml`.
+through only while its item stands in `signoff/pending`), then
+`signoff run signoff/mpce.toml`, and then `make a1-signoff`: the A1
+synthesis, the A1 ECO on the A0 layout, its spare count, layer comparison
+and next-state check, and `signoff run signoff/mpce_a1.toml`. It fails if
+either verdict is not a pass.
 
 | Command | What it does |
 |---|---|
@@ -147,6 +151,8 @@ through only while its item stands in `signoff/pending`) and then
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of A0 (and A1 once built), each read back (`flow/handoff.mk`) |
 | `make a1`, `make a1-bench`, `make a1-mutants` | the A1 patches applied to a copy under `build/a1`, and its sign-off bench and mutant runs (`eco/a1.mk`) |
 | `make a1-eco`, `make a1-route`, `make a1-spares`, `make a1-layers` | the metal-only A1 ECO on the A0 layout with `eco/a1_map.tcl` (`a1-route` alone from any routed A0 database, `A1_BASE`), its spare count and its layer comparison (`eco/a1_eco.mk`) |
+| `make a1-signoff` | the A1 synthesis, ECO, spare count, layer comparison and next-state check, then `signoff run signoff/mpce_a1.toml` (`eco/a1_eco.mk`) |
+| `make window-check` | the router's own check over the merged windows of the buffer ECO, a diagnostic ahead of sign-off (`flow/a1_window_check.tcl`) |
 | `make cts-repair` | the repair after the clock tree, restarted from the saved tree (`4_1_cts_built.odb`) |
 | `make early` | `signoff run --early` on `3_place.odb` |
 | `make floorplan-check` | `tests/floorplan/check_floorplan.tcl` on the placed design |
@@ -154,7 +160,7 @@ through only while its item stands in `signoff/pending`) and then
 | `make next-state` | `tests/timing/next_state.tcl`: setup slack into the write-back registers against the 200 ps reserve, SS, extracted |
 | `make scan-sim` | `tests/scan/run.sh`: traces the eight chains in `6_final.v` and shifts patterns through them (Verilator) |
 | `make port-load` | `tests/port_load/run.sh`: timer macro port load in the workload run |
-| `make signoff` | all of the above on the final layout, then the full `signoff run` |
+| `make signoff` | all of the above on the final layout, then the full `signoff run` of A0 and `make a1-signoff` |
 | `make picture`, `make picture-final` | `build/flow/3_place.png`, `build/flow/6_final.png`: SRAMs, flops by unit, clock cells and spare islands |
 
 `build/` is a link to a folder under `/var/cache` on the development machine
@@ -187,29 +193,39 @@ Every miss that the sign-off command judges stands in `signoff/pending`; a
 figure that it does not judge stands there under a key without a colon.
 The open items:
 
-- Routing of the q8 eco layout: 5 markers between nets that the buffer
-  ECO routed in windows and held nets, 1 M2 corner spacing and 4 M4
-  end-of-line markers at one place. Against wiring held as special nets
-  the window's router keeps only the plain spacing; a 72 nm spacing rule
-  on M4 and M5 in the first of two passes took q7's 13 markers to these 5
-  (`runs/q8.rst`). M2 is outside that rule, and why the end-of-line rules
-  fire at the M4 place (98 nm between the two nets' via enclosures) has
-  not been read.
+- Routing of the q9 eco layout: the same 5 markers as in q8, between
+  nets that the buffer ECO routed in windows and held nets. The 4 M4
+  end-of-line markers lie 37 nm from a patch rectangle of the clock net
+  `clknet_0__065444_`, which the window copy does not hold, because the
+  wire path iterator that it reads held nets with returns segments and
+  vias but not patches; the fix (hold the patches too) was not made. The
+  M2 corner spacing lies in a group that the pass without the M2 rule
+  judged, and against held wiring the router applies no corner rule.
+  Three attempts are recorded (halo, two passes, three passes:
+  `runs/q8.rst`, `runs/q9.rst`).
 - `rtl`: the sign-off check cannot read this RTL within the machine's
   47 GB (a tool limit). Its read script keeps `u_timer_wheel.slot_level`
   (1,024 words read at constant indices in unrolled loops) as one memory
   of 7,168 read ports and expands it port by port; the same passes run
-  alone stopped at 22.8 GB in `memory_map`. The project's synthesis reads
-  the same files in 6 s. Equivalence and gate simulation stand in.
-- Revision A1 on the q8 eco layout: setup at SS -147.1 ps and next-state
-  slack -133.0 ps. The spare gates read decision terms that reach their
+  alone stopped at 22.8 GB in `memory_map`. A fifth attempt (signoff
+  1.6d, beside one router session) was killed at 538 s with 26.9 GB
+  resident, and a sixth, with one job, reached the check's 15-minute
+  time-out with 45.0 GB resident of the machine's 47 GB. The project's
+  synthesis reads the same files in 6 s. Equivalence and gate simulation
+  stand in.
+- Revision A1 on the q9 eco layout: setup at SS -149.1 ps and next-state
+  slack -137.5 ps. The spare gates read decision terms that reach their
   flops with about 66 ps to spare and add six levels (about 194 ps); the
   200 ps reserve stands on `wb_data`, not on those terms (`runs/q8.rst`).
-  Routing: the 5 markers of A0 and 4 corner spacings of its own splice.
-  The frozen check counts 67 new VIA12s on spare pins as M1 changes (a
-  tool row, tried again with signoff 1.6d; the layer comparison passes).
-  Equivalence, LVS, DRC, hold, IR drop and gate simulation pass.
-- Release runs (`signoff run --release`) on the q8 layouts, each process
+  Moving the rule behind the decision registers (an uncommitted trial)
+  passed the A1 bench but estimated -179.7 ps at SS after placement
+  (`runs/q9.rst`). Routing: the 5 markers of A0 and 2 corner spacings of
+  its own splice. The frozen check counts 67 new VIA12s on spare pins as
+  M1 changes (a tool row, tried again with signoff 1.6d; the layer
+  comparison passes). Equivalence, LVS, DRC, hold, IR drop and gate
+  simulation pass.
+- Release runs (`signoff run --release`) were not run on the q9 layouts;
+  those on the q8 layouts, each process
   held to 20 GB of address space beside other runs: `mpce` ended in
   SIGNOFF FAIL (27 checks passed; routing failed on the 5 markers, and
   `rtl` ended in ERROR, the tool row), and `mpce_a1` in SIGNOFF FAIL (26
@@ -220,5 +236,11 @@ The open items:
   A1 has the same four survivors.
 - The SRAM of bank 1 leads its registers by 48.7 ps, below the plan's 50
   to 100 ps (clock tree of run q5).
-- CI was last timed at commit 74ffa31 (17.1 minutes); it has not been
-  timed again since the window-routing changes, which CI does not run.
+- CI: the last CI run of the project passed in 30.4 minutes (1,822 s),
+  over the 20-minute aim; the run at commit 74ffa31 took 17.1 minutes
+  here. Nothing was cut since, and CI was not timed again in a fresh
+  clone.
+- The OpenSTA read-back of the hand-off views in shift mode reports hold
+  at -122.3 ps (FF) and -152.9 ps (SS) on `u_clk_rst.ctrl_rise`, where
+  sign-off's shift mode passes hold (+4.3 ps); the cause (the views'
+  shift SDC against sign-off's) has not been read (`runs/q9/handoff.txt`).
