@@ -20,9 +20,9 @@ of commit 8966409 (``runs/q9.rst``): it placed the same 13 fixes as q8 and route
 ECO's 26 nets, and its sign-off gives the same figures as q8 within
 0.1 ps and 0.1 mW (section 10), so the q8 figures of the other sections
 stand for it. Revision A1 is the metal-only ECO on the q9 layout. The A0
-hand-off views were built from the q9 layout by ``make handoff`` (flow of
-commit 8966409) and read back (``runs/q9/handoff.txt``). Neither revision
-is signed off yet. The open items are listed in section 10, and a figure
+and A1 hand-off views were built from the q9 layouts by ``make handoff``
+(flow of commit 8966409) and read back (``runs/q9/handoff.txt``). Neither
+revision is signed off yet. The open items are listed in section 10, and a figure
 that an open item touches says so where it is given.
 
 1 Outline
@@ -325,21 +325,28 @@ is the project's constraint file as read on the routed block with the SS
 views and the SS parasitics, written out by ``write_sdc``.
 
 Read back into OpenSTA on the netlist, one corner a session, the ``func``
-views of run q8 give the worst slacks in the table below. The SS figures and
-every hold figure equal those of sign-off. At TT and FF the setup slack of
-the views differs from that of sign-off by 3.5 to 5.0 ps: 3.7 ps below it
-for A0 (+140.3 and +210.0 ps in sign-off) and 3.5 and 5.0 ps above it for
-A1 (+139.7 and +210.6 ps). The A1 setup miss at SS is an open item
-(section 10).
+views of run q9 give the worst slacks in the table below
+(``runs/q9/handoff.txt``). The SS figures and the hold figures are within
+0.1 ps of those of sign-off (A0 +1.3 ps, A1 -149.1 ps at SS; hold +4.3 and
++4.2 ps at FF). The A1 setup miss at SS is an open item (section 10). The
+clock-to-output arcs of the three views differ by corner (``hq_ret_valid``:
+517, 387 and 314 ps at SS, TT and FF), because each view is written in a
+session with one corner loaded.
 
 ============================ ============ ============ ============
 Worst slack, ``func``        SS           TT           FF
 ============================ ============ ============ ============
-A0 setup                     +1.24 ps     +136.67 ps   +206.28 ps
-A0 hold                      +23.49 ps    +15.45 ps    +4.27 ps
-A1 setup                     -147.12 ps   +143.24 ps   +215.65 ps
-A1 hold                      +23.30 ps    +15.29 ps    +4.25 ps
+A0 setup                     +1.26 ps     +136.67 ps   +206.28 ps
+A0 hold                      +23.46 ps    +15.42 ps    +4.27 ps
+A1 setup                     -149.08 ps   +140.82 ps   +210.68 ps
+A1 hold                      +23.27 ps    +15.26 ps    +4.23 ps
 ============================ ============ ============ ============
+
+The read-back in ``shift`` reports hold at -122.4 ps (FF) and -153.0 ps
+(SS) on ``u_clk_rst.ctrl_rise`` for both revisions, where sign-off's shift
+mode passes hold (+4.3 ps). Which difference between the views' shift SDC
+and sign-off's gives it has not been read; until it is, the chip team
+should take shift hold from sign-off, not from these views.
 
 In ``shift``, OpenSTA passes no clock edge through a clock gate whose test
 enable is held at 1, so 15,329 endpoints behind the gates are unclocked in a

@@ -129,7 +129,7 @@ that kept 72 nm on M4. What was read on the q9 layout:
   is not in OpenROAD's Tcl, and the Tcl decoder's ``getRect`` needs
   output arguments that Tcl cannot give, so the fix (hold each held
   net's patch rectangles too, for example read from the block's DEF) was
-  not made in this session.
+  not made in run q9.
 * M2 at 296.077, 108.135 um: ``_007941_`` (group 4) has an M2 segment
   from 296.037 to 296.055 um at y = 108.153 um, and ``net18981`` a VIA12
   and VIA23 at 296.109, 108.117 um. The first pass of group 4, with M2
