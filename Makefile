@@ -172,7 +172,7 @@ ECO_FIX = $(ORFS) FLOW_VARIANT=eco run MPCE_FIX_IN=$(ECO_RESULTS)/7_3_eco_vt_che
 	    MPCE_FIX_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN) MPCE_FIX_SLEW_LIMIT=$(ECO_FIX_SLEW_LIMIT) \
 	    MPCE_FIX_SLEW_TAKE=$(ECO_FIX_SLEW_TAKE) MPCE_FIX_CLOCK_LIMIT=$(ECO_FIX_CLOCK_LIMIT) \
 	    MPCE_A1_OUT=$(ECO_RESULTS)/5_route.odb
-ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_groups.tcl flow/a1_window.tcl flow/a1_route.tcl flow/a1_narrow.tcl flow/a1_unspace.tcl \
+ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_groups.tcl flow/a1_window.tcl flow/a1_route.tcl flow/a1_unspace.tcl \
 	    flow/a1_merge.tcl flow/a1_wires.tcl
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.spef flow/eco_vt.tcl $(ECO_FIX_SCRIPTS)
@@ -203,7 +203,7 @@ ECO_FIX_FIRST_GROUP := 0
 eco-fix-route:
 	groups=$$(cat $(ECO_RESULTS)/5_route.odb.groups); \
 	for group in $$(seq $(ECO_FIX_FIRST_GROUP) $$((groups - 1))); do \
-	  for step in window route narrow unspace merge; do \
+	  for step in window route unspace merge; do \
 	    $(ECO_FIX) NUM_CORES=$(A1_CORES) RUN_SCRIPT=$(CURDIR)/flow/a1_$$step.tcl \
 	        RUN_LOG_NAME_STEM=7_7_fix_$${step}_$$group MPCE_A1_GROUP=$$group || exit 1; \
 	  done; \

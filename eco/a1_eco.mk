@@ -11,7 +11,9 @@ A1_CHECKS  := build/checks/a1
 # it is.
 A1_BASE  ?= $(FINAL_ODB)
 A1_ODB   ?= $(A1_RESULTS)/6_final.odb
-A1_CORES ?= 4
+# The windows' router runs with 8 threads (4 up to run q9); a run repeats
+# exactly only at the same count.
+A1_CORES ?= 8
 
 .PHONY: a1-eco a1-route a1-spares a1-layers a1-signoff
 
@@ -19,8 +21,8 @@ A1_CORES ?= 4
 
 # The gate edits (flow/a1_eco.tcl) split the touched nets into routing
 # groups. Each group is cut out with every other net held as special
-# wiring (flow/a1_window.tcl), routed in detail in up to three passes
-# (flow/a1_route.tcl, flow/a1_narrow.tcl, flow/a1_unspace.tcl) and copied
+# wiring (flow/a1_window.tcl), routed in detail in up to two passes
+# (flow/a1_route.tcl, flow/a1_unspace.tcl) and copied
 # back (flow/a1_merge.tcl) in sessions of their own, and the last
 # merge writes the variant's 6_1_fill.odb. The stock finish steps of ORFS
 # then make 6_final.odb, the netlist, SPEF and GDS.
@@ -34,7 +36,7 @@ a1-route:
 	$(A1_RUN) RUN_SCRIPT=$(CURDIR)/flow/a1_eco.tcl RUN_LOG_NAME_STEM=6_0_a1_eco
 	groups=$$(cat $(A1_RESULTS)/6_1_fill.odb.groups); \
 	for group in $$(seq 0 $$((groups - 1))); do \
-	  for step in window route narrow unspace merge; do \
+	  for step in window route unspace merge; do \
 	    $(A1_RUN) RUN_SCRIPT=$(CURDIR)/flow/a1_$$step.tcl RUN_LOG_NAME_STEM=6_0_a1_$${step}_$$group \
 	        MPCE_A1_GROUP=$$group || exit 1; \
 	  done; \

@@ -2,22 +2,19 @@
 # a1_route.tcl : detailed route of the A1 ECO's cut-down copy
 # ----------------------------------------------------------------------
 
-# Up to three passes, each in a session of its own (flow/a1_narrow.tcl
-# and flow/a1_unspace.tcl set the later ones), because the router keeps a
-# net's rule for the session once it has read it. The group's nets route
-# first under the spacing rule a1_space of the copy (flow/a1_window.tcl):
-# 72 nm from held wiring on M4 and M5 and 36 nm on M2 and M3. A group that
-# ends a pass with no marker on its nets is judged there, and the later
-# passes are not run: its wires meet the technology's rules with room to
-# spare. In run q8, with only the first two of these layers ruled, every
-# group went on to a pass without the rule, and both places where sign-off
-# then found markers (an M4 end-of-line at 37 nm and an M2 corner against
-# held nets) lay in groups that had ended the first pass clean. Where the
-# rule leaves markers of its own, as beside a pin between two held wires,
-# the second pass keeps 72 nm on M4 and M5 only, and the third takes the
-# rule off and goes on under the technology's rules alone, whose markers
-# then judge the group. A group without the rule is judged after one
-# pass.
+# Up to two passes, each in a session of its own (flow/a1_unspace.tcl
+# sets the second), because the router keeps a net's rule for the session
+# once it has read it. The group's nets route first under the spacing
+# rule a1_space of the copy (flow/a1_window.tcl): 72 nm from held wiring
+# on M4 and M5. A group that ends that pass with no marker on its nets is
+# judged there, and the second pass is not run: its wires meet the
+# technology's rules with room to spare. Where the rule leaves markers of
+# its own, as beside a pin between two held wires, the second pass takes
+# the rule off and goes on under the technology's rules alone, whose
+# markers then judge the group. A group without the rule is judged after
+# one pass. Run q9 had a third pass ahead of these, with 36 nm on M2 and
+# M3 as well; it ended on markers in every group and is not run any more
+# (runs/q10.rst).
 if {![info exists ::a1_pass]} {
     set ::a1_pass spaced
 }
@@ -57,16 +54,6 @@ foreach name $group_nets {
 if {$::a1_pass ne "spaced" && $spaced == 0} {
     puts "a1_eco: group $group, no net under the spacing rule, $::a1_pass pass not needed"
     exit 0
-}
-if {$::a1_pass eq "narrow"} {
-    set rule [$block findNonDefaultRule a1_space]
-    foreach layer [[$block getTech] getLayers] {
-        if {[$layer getType] ne "ROUTING" || [$layer getName] in {M4 M5}} continue
-        set layer_rule [$rule getLayerRule $layer]
-        if {$layer_rule ne "NULL"} {
-            $layer_rule setSpacing [$layer getSpacing]
-        }
-    }
 }
 file delete $clean_note
 set route_start [clock seconds]

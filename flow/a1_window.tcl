@@ -135,6 +135,17 @@ proc hold_shapes {net} {
             special_box $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
         }
     }
+    # The path iterator skips patch rectangles, which are read from the
+    # wire's code (flow/a1_wires.tcl).
+    foreach patch [wire_patches $wire] {
+        lassign $patch layer x0 y0 x1 y1
+        if {![box_in_window $x0 $y0 $x1 $y1]} continue
+        if {$special eq {}} {
+            set special [odb::dbSWire_create $net ROUTED]
+        }
+        special_box $special $layer $x0 $y0 $x1 $y1
+        incr ::held_patches
+    }
     odb::dbWire_destroy $wire
     if {$special eq {}} {
         return 0
@@ -142,9 +153,10 @@ proc hold_shapes {net} {
     return [llength [$special getWires]]
 }
 
-set held        0
-set crossing    0
-set held_shapes 0
+set held         0
+set crossing     0
+set held_shapes  0
+set held_patches 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $own [$net getName]]} continue
     $net setDoNotTouch 0
@@ -172,11 +184,12 @@ foreach net [$block getNets] {
 # held a neighbour's via enclosures as plain rectangles did not show them
 # either. The router does keep a non-default rule's spacing to special
 # wiring, so in the copy only, each net of the group without a rule of its
-# own takes one that asks for the table's 72 nm on M4 and M5, and 36 nm on
-# M2 and M3, which clears their 20 nm corner spacing and 31 nm end-to-end
-# rule: the buffer ECO of run q8 still left an M2 corner spacing against a
-# held net. The wires written back to the block carry no rule
-# (flow/a1_wires.tcl).
+# own takes one that asks for the table's 72 nm on M4 and M5. Run q9 also
+# asked 36 nm on M2 and M3, for an M2 corner spacing of run q8; every
+# group ended that pass on markers of the rule (67 of the 96.5 minutes of
+# window routing), and the corner lay against a patch rectangle that the
+# copy did not hold (runs/q10.rst), so M2 and M3 keep their own spacing.
+# The wires written back to the block carry no rule (flow/a1_wires.tcl).
 set space_rule [odb::dbTechNonDefaultRule_create $block a1_space]
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
@@ -185,8 +198,6 @@ foreach layer [$tech getLayers] {
     set spacing [$layer getSpacing]
     if {[$layer getName] in {M4 M5}} {
         set spacing [expr {max($spacing, round(0.072 * $dbu))}]
-    } elseif {[$layer getName] in {M2 M3}} {
-        set spacing [expr {max($spacing, round(0.036 * $dbu))}]
     }
     $layer_rule setSpacing $spacing
 }
@@ -200,7 +211,7 @@ puts "a1_eco: group $group, $spaced of [dict size $own] nets take the spacing ru
 
 puts [format "a1_eco: group %d, %d nets, window of %d tiles (%d with the halo), %d instances and %d of %d supply shapes kept" \
     $group [dict size $own] [dict size $window] [dict size $halo] $kept $special_kept [expr {$special_kept + $special_cut}]]
-puts "a1_eco: group $group, $held nets held as special wiring with $held_shapes shapes, $crossing of them without a pin in the window"
+puts "a1_eco: group $group, $held nets held as special wiring with $held_shapes shapes ($held_patches patch rectangles), $crossing of them without a pin in the window"
 
 # ---- pin access in the window -----------------------------------------
 

@@ -11,6 +11,49 @@ proc rect_deltas {wire decoder} {
     return [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
 }
 
+# The patch rectangles of a wire, each as {layer x0 y0 x1 y1} in the
+# block's frame. A patch is stored as four offsets from the point before
+# it (or from the junction that starts its path), on the path's layer.
+# The wire path iterator does not return them: on the eco layout of run
+# q9 the nets held 163,000 patches, and each of the 5 markers that sign-off
+# found there lay against one of them (runs/q10.rst).
+proc wire_patches {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points {}
+    set last {}
+    set patches {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $op \
+            $odb::dbWireDecoder_POINT {
+                set last [$decoder getPoint]
+                dict set points [$decoder getJunctionId] $last
+            } \
+            $odb::dbWireDecoder_POINT_EXT {
+                set last [lrange [$decoder getPoint_ext] 0 1]
+                dict set points [$decoder getJunctionId] $last
+            } \
+            $odb::dbWireDecoder_JUNCTION {
+                set id [$decoder getJunctionValue]
+                set last [expr {[dict exists $points $id] ? [dict get $points $id] : {}}]
+            } \
+            $odb::dbWireDecoder_VIA - \
+            $odb::dbWireDecoder_TECH_VIA {
+                dict set points [$decoder getJunctionId] $last
+            } \
+            $odb::dbWireDecoder_RECT {
+                if {$last eq {}} {
+                    error "a1_eco: [[$wire getNet] getName]: patch without a point before it"
+                }
+                lassign [rect_deltas $wire $decoder] dx0 dy0 dx1 dy1
+                lassign $last x y
+                lappend patches [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+                                      [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            }
+    }
+    return $patches
+}
+
 # A wire as a list of paths, each a list of items that name layers and
 # vias, so that it can be compared and written into another
 # database. Points and vias keep the junction number of the source.
