@@ -1253,19 +1253,24 @@ each in a copy of the block cut down to its nets' guides and pins in 2 um
 tiles with 1 um around them. In a copy every other net is a special net
 whose shapes in the window and in a halo of one tile around it are
 special wiring, which the router keeps as fixed obstacles and neither
-routes nor repairs. Against special wiring the router keeps only the plain
-spacing, not the wide-metal row of the spacing table nor the end-of-line
-and corner rules (``runs/q8.rst``), but it does keep a non-default rule's
-spacing. So the group's nets route in up to three passes, each in a
-session of its own: first under a rule of the copy that asks 72 nm on M4
-and M5 and 36 nm on M2 and M3, which keeps them clear of their held
-neighbours where there is room; where that pass leaves markers of its own,
-as beside a pin between two held wires, again from its wires with 72 nm on
-M4 and M5 only; and where that one leaves markers too, without the rule,
-under the technology's rules alone. A group is judged by the first pass
-that ends with no marker on its nets, and the later passes are not run,
-because a pass without the rule keeps only the plain spacing to held
-wiring again.
+routes nor repairs. Each held net's shapes are read from its wire's code:
+the segments and vias through the wire path iterator, and the patch
+rectangles that the router adds for minimum area and end-of-line, which
+that iterator skips, from the code itself (``runs/q10.rst``: every routing
+marker of runs q8 and q9 lay against such a patch). Against special wiring
+the router keeps only the plain spacing, not the wide-metal row of the
+spacing table nor the end-of-line and corner rules (``runs/q8.rst``), but
+it does keep a non-default rule's spacing. So the group's nets route in up
+to two passes, each in a session of its own: first under a rule of the
+copy that asks 72 nm on M4 and M5, which keeps them clear of their held
+neighbours where there is room; and where that pass leaves markers of its
+own, as beside a pin between two held wires, without the rule, under the
+technology's rules alone. A group is judged by the first pass that ends
+with no marker on its nets, and the second pass is then not run, because
+a pass without the rule keeps only the plain spacing to held wiring
+again. Run q9 asked 36 nm on M2 and M3 as well, in a pass ahead of these;
+it ended on markers of the rule in every group and took 67 of the 96.5
+minutes of that run's window routing, so it was dropped.
 Only the group's nets are routed, and only their wires are copied into the
 edited database, in which no cell has moved. Each step runs in a session
 of its own, so that the whole block and the router are never in memory

@@ -71,3 +71,19 @@ check_setup
 puts "handoff_sta: $mode, corner $corner"
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1
+
+# In shift the SDC holds scan_en at 1 by case analysis, and OpenSTA then
+# passes no rising edge through the ICG of u_clk_rst (its SE is that
+# pin), so the generated ctrl_clk gets no source latency: its registers
+# launch 0 ps after the core_clk edge, while their core_clk loads capture
+# after the whole tree (read on the views of run q9: -122.3 ps at FF into
+# u_clk_rst.ctrl_rise, where sign-off, which times the gate, reads
+# +4.3 ps). The shift reading is therefore repeated with the case analysis
+# lifted, which times both inputs of every scan mux and gives ctrl_clk
+# its latency through the gate.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    puts "handoff_sta: shift, corner $corner, scan_en free (case analysis lifted)"
+    report_checks -path_delay max -format end -group_path_count 1
+    report_checks -path_delay min -format end -group_path_count 1
+}

@@ -10,11 +10,11 @@ mpce,exceptions,6
 mpce,hold_slack_ns,0.004267
 mpce,max_delays_ns,3.5
 mpce,period_ns,1
-mpce,power_mw,134.854
-mpce,setup_slack_ns,0.001258
+mpce,power_mw,134.855
+mpce,setup_slack_ns,0.003775
 mpce,synth_cells,75545
 mpce,timed_endpoints,78698
-mpce,wire_length_um,918420
+mpce,wire_length_um,918388
 mpce_a1,bench_commands_per_kcycle,500
 mpce_a1,bench_completions_per_kcycle,500
 mpce_a1,bench_cycles,21097
