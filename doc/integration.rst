@@ -15,13 +15,14 @@ The figures in these notes are those of run q8 unless another run is named.
 Run q6 took the RTL of commit 9913f80 to a routed layout and mended its
 timing in place with threshold swaps, as run q5 had done (``runs/q6.rst``),
 and run q8 added the buffer ECO of commit 5460f79 on that routed database
-(``runs/q8.rst``). Run q9 repeated that buffer ECO with the window routing
-of commit 8966409 (``runs/q9.rst``): it placed the same 13 fixes as q8 and routed only the
-ECO's 26 nets, and its sign-off gives the same figures as q8 within
-0.1 ps and 0.1 mW (section 10), so the q8 figures of the other sections
-stand for it. Revision A1 is the metal-only ECO on the q9 layout. The A0
-and A1 hand-off views were built from the q9 layouts by ``make handoff``
-(flow of commit 8966409) and read back (``runs/q9/handoff.txt``). Neither
+(``runs/q8.rst``). Runs q9 and q10 repeated that buffer ECO with the
+window routing of commits 8966409 and 67aa2c1 (``runs/q9.rst``,
+``runs/q10.rst``): they placed the same 13 fixes as q8 and routed only the
+ECO's 26 nets, and their sign-offs give the same figures as q8 within
+2.6 ps and 0.1 mW (section 10), so the q8 figures of the other sections
+stand for them. Revision A1 is the metal-only ECO on the q10 layout. The
+A0 and A1 hand-off views were built from the q10 layouts by ``make
+handoff`` (flow of commit d385995) and read back (``runs/q10/handoff.txt``). Neither
 revision is signed off yet. The open items are listed in section 10, and a figure
 that an open item touches says so where it is given.
 
@@ -325,10 +326,10 @@ is the project's constraint file as read on the routed block with the SS
 views and the SS parasitics, written out by ``write_sdc``.
 
 Read back into OpenSTA on the netlist, one corner a session, the ``func``
-views of run q9 give the worst slacks in the table below
-(``runs/q9/handoff.txt``). The SS figures and the hold figures are within
-0.1 ps of those of sign-off (A0 +1.3 ps, A1 -149.1 ps at SS; hold +4.3 and
-+4.2 ps at FF). The A1 setup miss at SS is an open item (section 10). The
+views of run q10 give the worst slacks in the table below
+(``runs/q10/handoff.txt``). The SS figures and the hold figures are within
+0.1 ps of those of sign-off (A0 +3.8 ps, A1 -149.0 ps at SS; hold +4.3 ps
+at FF in both). The A1 setup miss at SS is an open item (section 10). The
 clock-to-output arcs of the three views differ by corner (``hq_ret_valid``:
 517, 387 and 314 ps at SS, TT and FF), because each view is written in a
 session with one corner loaded.
@@ -336,24 +337,30 @@ session with one corner loaded.
 ============================ ============ ============ ============
 Worst slack, ``func``        SS           TT           FF
 ============================ ============ ============ ============
-A0 setup                     +1.26 ps     +136.67 ps   +206.28 ps
-A0 hold                      +23.46 ps    +15.42 ps    +4.27 ps
-A1 setup                     -149.08 ps   +140.82 ps   +210.68 ps
-A1 hold                      +23.27 ps    +15.26 ps    +4.23 ps
+A0 setup                     +3.77 ps     +142.35 ps   +213.53 ps
+A0 hold                      +23.49 ps    +15.45 ps    +4.27 ps
+A1 setup                     -149.03 ps   +143.24 ps   +215.65 ps
+A1 hold                      +23.31 ps    +15.29 ps    +4.25 ps
 ============================ ============ ============ ============
 
-The read-back in ``shift`` reports hold at -122.4 ps (FF) and -153.0 ps
-(SS) on ``u_clk_rst.ctrl_rise`` for both revisions, where sign-off's shift
-mode passes hold (+4.3 ps). Which difference between the views' shift SDC
-and sign-off's gives it has not been read; until it is, the chip team
-should take shift hold from sign-off, not from these views.
-
 In ``shift``, OpenSTA passes no clock edge through a clock gate whose test
-enable is held at 1, so 15,329 endpoints behind the gates are unclocked in a
-plain OpenSTA session, and the hold figures of such a session are not those
-of the block. Sign-off times shift in full. In run q8 it gives +2.902 ns of
-setup slack at SS and the hold figures of ``func`` in both revisions. The
-chip needs shift timing only at the scan pins.
+enable is held at 1 by case analysis, as the shift SDC holds ``scan_en``.
+In a plain OpenSTA session of the views 15,329 endpoints behind the gates
+are then unclocked, and the generated ``ctrl_clk``, whose gate in
+``u_clk_rst`` has its test enable on ``scan_en``, gets no source latency:
+its registers launch at the ``core_clk`` edge while their ``core_clk``
+loads capture after the whole tree. That reads hold at -122.3 ps (FF)
+and -153.0 ps (SS) into ``u_clk_rst.ctrl_rise`` from
+``u_axil_regs.read_request``, in both revisions. With the case analysis
+on ``scan_en`` lifted, which times both inputs of every scan mux and gives
+``ctrl_clk`` its latency through the gate, that path has +14.8 ps at FF
+(read on the views of run q9)
+and the worst hold in ``shift`` is +4.27 ps (FF, A0) and +4.25 ps (FF, A1),
+as sign-off's shift mode gives (+4.3 ps); shift setup is then at least
++3.43 ns at SS. ``make handoff`` reads each shift view both ways
+(``flow/handoff_sta.tcl``). An OpenSTA user at the chip should read the
+block's shift timing with ``scan_en`` free, or take it from sign-off,
+which times the gates. The chip needs shift timing only at the scan pins.
 
 6 Power and IR drop
 ===================
@@ -529,45 +536,40 @@ budgets
 ``TYPE3_COUNT`` counts type-3 responses in both revisions. Both revisions fit
 the same floorplan and pins, so the chip can take either. At the pins their
 Liberty models differ by at most 0.7 ps in the figures of section 5.2.
-Inside the block, A1 misses setup at SS by 149.1 ps on the decision path
-(run q9, section 10).
+Inside the block, A1 misses setup at SS by 149.0 ps on the decision path
+(run q10, section 10).
 
 10 Sign-off status
 ==================
 
 Neither revision is signed off. Each miss stands in ``signoff/pending`` with
-its figure and cause. The sign-off of run q9 ran every check but ``rtl`` and
-mutants, at commit 8966409, and ended in SIGNOFF PARTIAL for A0 with
-routing open. The open items of A0 are given in the table below.
+its figure and cause. The sign-offs of run q10 ran every check but ``rtl`` and
+mutants, at commit 67aa2c1. For A0 every check that ran passed; the only
+item that failed was the pending row of the routing markers of run q9,
+which nothing matched any more and which was then removed. The open item
+of A0 is given in the table below.
 
 =============================== ============================================================
-Item                            Figure of run q9, A0
+Item                            Figure of run q10, A0
 =============================== ============================================================
-Routing                         5 markers where nets routed by the buffer ECO meet held
-                                wiring: 1 M2 corner spacing (296.077, 108.135 um) and 4 M4
-                                end-of-line markers at 248.166, 45.516 um, against a patch
-                                rectangle of a clock net that the ECO's window did not hold
 ``rtl`` check                   Cannot read this RTL within the machine's 47 GB (a tool
                                 limit), with equivalence and gate simulation standing in
 =============================== ============================================================
 
-Setup (+1.3 ps at SS), hold (+4.3 ps at FF), slew and clock slew in both
-modes at SS, TT and FF, DRC, LVS, IR drop (1.40%), gate simulation,
-equivalence and the project's own checks pass for A0 in run q9. The
-routing markers lie in the signal wiring on M2 and M4 and do not touch the
-pins, the supply pins or the abstract.
+Setup (+3.8 ps at SS), hold (+4.3 ps at FF), slew and clock slew in both
+modes at SS, TT and FF, routing (0 markers; 5 in run q9), DRC, LVS, IR
+drop (1.40%), gate simulation, equivalence and the project's own checks
+pass for A0 in run q10.
 
 The open items of A1 are given in the table below, from its sign-off on the
-q9 layouts at commit 8966409.
+q10 layouts at commit 67aa2c1.
 
 =============================== ============================================================
-Item                            Figure of run q9, A1
+Item                            Figure of run q10, A1
 =============================== ============================================================
-Setup at SS, ``func``           -149.1 ps on 10 endpoints into ``u_cmd_pipe.handoff_valid``
-Next-state reserve              -137.5 ps into ``u_cmd_pipe.wb_data`` against 200 ps
-Routing                         The 5 markers of A0 and 2 corner spacings on M2 and M4
-                                where the A1 wiring meets held A0 wiring
-Frozen layers, M1               67 new VIA12s on spare pins counted as M1 changes (a tool
+Setup at SS, ``func``           -149.0 ps on 10 endpoints into ``u_cmd_pipe.handoff_valid``
+Next-state reserve              -134.8 ps into ``u_cmd_pipe.wb_data`` against 200 ps
+Frozen layers, M1               65 new VIA12s on spare pins counted as M1 changes (a tool
                                 limit), with the layer comparison standing in
 ``rtl`` check                   As in A0
 =============================== ============================================================
@@ -575,9 +577,10 @@ Frozen layers, M1               67 new VIA12s on spare pins counted as M1 change
 The A1 spare gates read decision terms that reach their registers with
 about 66 ps to spare at SS, and add six levels of drive-1 gates (about
 194 ps), so the detour does not fit; the 200 ps reserve of the plan stands
-on ``wb_data``, not on those terms (``runs/q8.rst``). Equivalence with the
-A1 RTL's synthesis, LVS, DRC, hold (+4.2 ps at FF), slew, IR drop and gate
-simulation pass for A1. A fix of any A1 item changes the A1 views.
+on ``wb_data``, not on those terms (``runs/q8.rst``). Routing (0 markers),
+equivalence with the A1 RTL's synthesis, LVS, DRC, hold (+4.3 ps at FF),
+slew, IR drop and gate simulation pass for A1. A fix of any A1 item
+changes the A1 views.
 
 11 Estimates
 ============
@@ -609,9 +612,10 @@ once the database of A1 exists, those of A1 (``make handoff REVISION=a1``
 builds A1 alone). Each view is then read back by the tool that consumes it,
 and a missing or unreadable view stops the target. The views of each revision
 are written to ``build/handoff/<revision>/`` and are listed in the table
-below. Those of run q8 were built from the A0 layout after the threshold
+below. Those of run q10 were built from the A0 layout after the threshold
 swaps and the buffer ECO and from the A1 layout, and every read-back
-passed.
+passed (``runs/q10/handoff.txt``); the LEF abstracts of the two revisions
+are identical.
 
 ============================ ====================================================== ========================
 File                         Content                                                Read back by
@@ -626,7 +630,7 @@ File                         Content                                            
 ``mpce_shift.sdc``           Scan shift constraints                                 OpenSTA
 ============================ ====================================================== ========================
 
-The read-back of run q8 found 527 signal pins in the LEF and in the Liberty
+The read-back of run q10 found 527 signal pins in the LEF and in the Liberty
 of each corner, and a GDS outline equal to that of the LEF. The SRAMs are
 empty cells in the GDS, so the chip must merge the SRAM layout of the memory
 provider.

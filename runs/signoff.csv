@@ -23,11 +23,11 @@ mpce_a1,core_area_um2,56186.9
 mpce_a1,die_area_um2,58383.5
 mpce_a1,excepted_endpoints,12
 mpce_a1,exceptions,6
-mpce_a1,hold_slack_ns,0.00423
+mpce_a1,hold_slack_ns,0.004253
 mpce_a1,max_delays_ns,3.5
 mpce_a1,period_ns,1
-mpce_a1,power_mw,134.832
-mpce_a1,setup_slack_ns,-0.149084
+mpce_a1,power_mw,134.834
+mpce_a1,setup_slack_ns,-0.149029
 mpce_a1,synth_cells,76255
 mpce_a1,timed_endpoints,78702
-mpce_a1,wire_length_um,919223
+mpce_a1,wire_length_um,919127

@@ -10,40 +10,37 @@ timer-wheel macros, all `fakeram_256x64`), spare cells for a metal-only
 revision A1, and a designed floorplan with the macros in two rows of facing
 pairs.
 
-![Final layout of run q9: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q9/layout.png)
+![Final layout of run q10: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q10/layout.png)
 
-The design is **not signed off**, and release 1.0 has not been made. Run
-q6 rebuilt the layout (RTL of commit 9913f80) from a clean build folder on
-the locked outline of 342.144 x 170.64 um, and runs q7 to q9 mended its
+The design is **not signed off**, and release 1.0 has not been made.
+Revision A0 passes every check that the sign-off command ran on it, and
+one check could not run: `rtl` cannot read this RTL within the machine's
+memory (a tool limit, listed in `signoff/pending` with its cause). Run q6
+rebuilt the layout (RTL of commit 9913f80) from a clean build folder on
+the locked outline of 342.144 x 170.64 um, and runs q7 to q10 mended its
 last timing misses on the routed database with the buffer ECO
 (`flow/eco_fix.tcl`): three hold buffers on scan hops, nine slew buffers
 halfway along long nets and one clock leaf driver moved to its registers,
-their nets routed in windows with every other net held. Run q9 (flow of
-commit 8966409) routes each window in up to three passes under a spacing
-rule (`runs/q9.rst`). `signoff run signoff/mpce.toml` with every check
-but mutants and rtl on the q9 layout: setup (+1.3 ps at SS), hold
-(+4.3 ps at FF) in both modes at SS, TT and FF, slew, clock slew, DRC,
-LVS, IR drop, gate simulation, equivalence and the project's own checks
-pass. Routing is open on the same 5 markers as in q8, between the ECO's
-window routes and held nets: 4 M4 end-of-line markers against a patch
-rectangle of a clock net that the window copy does not hold (the wire path
-iterator that it reads held nets with skips patches), and 1 M2 corner
-spacing. The `rtl` check cannot read this RTL within the machine's memory
-(a tool limit, listed in `signoff/pending` with its cause).
+their nets routed in windows with every other net held. Run q10 (flow of
+commit 67aa2c1) holds the held nets' patch rectangles in the windows, which
+the copies had left out up to q9 (`runs/q10.rst`). `signoff run
+signoff/mpce.toml` with every check but mutants and rtl on the q10 layout:
+setup (+3.8 ps at SS), hold (+4.3 ps at FF) in both modes at SS, TT and FF,
+slew, clock slew, routing (0 markers, 5 in q9), DRC, LVS, IR drop, gate
+simulation, equivalence and the project's own checks pass.
 
-Revision A1 was built from the q9 layout by the metal-only ECO with 28
-spare gates and 2 spare flops; its window routed clean under the pass
-with 72 nm on M4 and M5, and only V1 and above differ from A0 (`make
-a1-layers`). Its equivalence with the A1 synthesis, LVS, DRC, hold, IR
-drop and gate simulation pass. It is not signed off: its decision logic
-in spare gates misses setup at SS by 149.1 ps on 10 endpoints, and the
-next-state path keeps -137.5 ps against the 200 ps reserve, because the
-spare gates read decision terms that have only 66 ps left (`runs/q8.rst`);
-a trial with the rule behind the decision registers estimated -179.7 ps
-and was not adopted (`runs/q9.rst`). Its routing check finds the 5
-markers of A0 and 2 corner spacings where its own wires meet held wiring
-(9 in q8). Its sign-off ended in SIGNOFF PARTIAL with frozen (a tool
-row), routing and setup open.
+Revision A1 was built from the q10 layout by the metal-only ECO with 28
+spare gates and 2 spare flops; its window routed clean under the spacing
+rule in 6.5 minutes, and only V1 and above differ from A0 (`make
+a1-layers`). Its routing (0 markers), equivalence with the A1 synthesis,
+LVS, DRC, hold, IR drop and gate simulation pass. It is not signed off:
+its decision logic in spare gates misses setup at SS by 149.0 ps on 10
+endpoints, and the next-state path keeps -134.8 ps against the 200 ps
+reserve, because the spare gates read decision terms that have only 66 ps
+left (`runs/q8.rst`); a trial with the rule behind the decision registers
+estimated -179.7 ps and was not adopted (`runs/q9.rst`). The frozen check
+counts 65 new VIA12s on spare pins as M1 changes (a tool row; the
+project's layer comparison passes).
 
 ## Targets and results
 
@@ -52,31 +49,31 @@ figure, with the run and commit that produced it. Sign-off timing is
 extracted, one corner a run, and rests on the SRAM's typical-only model, so
 timing, power and IR figures are estimates. Run q6 rebuilt the layout
 from a clean build folder with the flow of commit af82738 (RTL of
-9913f80, unchanged since), and run q9 repeated its buffer ECO with the
-flow of 8966409; the sign-off of q9 ran at 8966409 with the pending list
-of that commit (`runs/q9.rst`).
+9913f80, unchanged since), and run q10 repeated its buffer ECO with the
+flow of 67aa2c1; the sign-offs of q10 ran at 67aa2c1 with the pending list
+of that commit, whose routing rows they showed to be empty (`runs/q10.rst`).
 
 | Target | Specification | A0, measured | A1, measured | Run, commit |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +1.3 ps, both modes | -149.1 ps on 10 endpoints into `handoff_valid` (missed) | q9 sign-off, 8966409 |
-| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 222.6 ps (`make next-state`) | -137.5 ps | q9, 8966409 |
-| Hold, SS, TT and FF | slack >= 0 | +4.3 ps worst (FF), both modes | +4.2 ps worst (FF) | q9 sign-off, A0 and A1 |
-| Slew and clock slew | 320 ps data, 60 ps clock | met at SS, TT and FF (worst 278.6 ps and 53.1 ps) | as A0 (278.6 ps and 53.1 ps) | q9 sign-off |
-| Scan shift mode | 100 MHz | setup and hold met; eight chains shift correctly in simulation of the final netlist | chains of A0 | q9 sign-off, `make scan-sim` |
-| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc, constrained and port skew pass | as A0 | q9 sign-off |
-| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500 | q9 sign-off bench, A1 bench |
-| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q9 sign-off |
-| Utilization, spares included | 52% +/- 1 | 52.9% | cells of A0 | q9 layout check |
-| SLVT share of cells | <= 25% | 6.9% | cells of A0 | q9 layout check |
-| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 94,570 | 94,570 | q9 layout check |
-| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.8 mV, 1.40% (VSS) | 9.8 mV, 1.40% (VSS) | q9 sign-off `ir`, A0 and A1 |
-| Power, workload at TT | (no limit) | 134.9 mW, SRAM power from the typical-only view (estimate) | 134.8 mW (estimate) | q9 sign-off `power`, A0 and A1 |
-| Spare cells | about 3% of cell area, <= 25 um reach | 2.61% of the final cells in 51 islands, farthest logic cell 23.7 um | 2,267 gates and 414 flops left | q9 layout check, `eco/spare_count.tcl` |
-| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations (q6); the buffer ECO's windows left 5 routing markers (missed); DRC and LVS pass | 7 routing markers (A0's 5 and 2 corner spacings of the A1 splice, missed); DRC and LVS pass | q6, q9 sign-off, A0 and A1 |
-| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass | q9 sign-off, A0 and A1 |
-| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | 100% lines, 99.8% branches | q9 sign-off; `make a1-mutants` at 37f58af |
+| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +3.8 ps, both modes | -149.0 ps on 10 endpoints into `handoff_valid` (missed) | q10 sign-off, 67aa2c1 |
+| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 222.6 ps (`make next-state`) | -134.8 ps (missed) | q10, 67aa2c1 |
+| Hold, SS, TT and FF | slack >= 0 | +4.3 ps worst (FF), both modes | +4.3 ps worst (FF) | q10 sign-off, A0 and A1 |
+| Slew and clock slew | 320 ps data, 60 ps clock | met at SS, TT and FF (worst 278.6 ps and 53.1 ps) | as A0 (278.6 ps and 53.1 ps) | q10 sign-off |
+| Scan shift mode | 100 MHz | setup and hold met; eight chains shift correctly in simulation of the final netlist | chains of A0 | q10 sign-off, `make scan-sim` |
+| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc, constrained and port skew pass | as A0 | q10 sign-off |
+| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500 | q10 sign-off bench, A1 bench |
+| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q10 sign-off |
+| Utilization, spares included | 52% +/- 1 | 52.9% | cells of A0 | q10 layout check |
+| SLVT share of cells | <= 25% | 6.9% | cells of A0 | q10 layout check |
+| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 94,570 | 94,570 | q10 layout check |
+| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.8 mV, 1.40% (VSS) | 9.8 mV, 1.40% (VSS) | q10 sign-off `ir`, A0 and A1 |
+| Power, workload at TT | (no limit) | 134.9 mW, SRAM power from the typical-only view (estimate) | 134.8 mW (estimate) | q10 sign-off `power`, A0 and A1 |
+| Spare cells | about 3% of cell area, <= 25 um reach | 2.61% of the final cells in 51 islands, farthest logic cell 23.7 um | 2,267 gates and 414 flops left | q10 layout check, `eco/spare_count.tcl` |
+| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations (q6); 0 routing markers after the buffer ECO; DRC and LVS pass | 0 routing markers; DRC and LVS pass | q6, q10 sign-off, A0 and A1 |
+| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass | q10 sign-off, A0 and A1 |
+| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | 100% lines, 99.8% branches | q10 sign-off; `make a1-mutants` at 37f58af |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (signoff at commit 60f28d8; the proofs on the survivors ran out of memory; `runs/mutants.rst`) | 28 of 30, 18 of 20, survivors those of A0 (`runs/a1-bench.rst`) | 60f28d8; `make a1-mutants` at 37f58af |
-| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q9 `make a1-eco`, `make a1-layers`, A1 sign-off |
+| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q10 `make a1-eco`, `make a1-layers`, A1 sign-off |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
 lines, the diagnosis and the before-and-after figures.
@@ -193,16 +190,6 @@ Every miss that the sign-off command judges stands in `signoff/pending`; a
 figure that it does not judge stands there under a key without a colon.
 The open items:
 
-- Routing of the q9 eco layout: the same 5 markers as in q8, between
-  nets that the buffer ECO routed in windows and held nets. The 4 M4
-  end-of-line markers lie 37 nm from a patch rectangle of the clock net
-  `clknet_0__065444_`, which the window copy does not hold, because the
-  wire path iterator that it reads held nets with returns segments and
-  vias but not patches; the fix (hold the patches too) was not made. The
-  M2 corner spacing lies in a group that the pass without the M2 rule
-  judged, and against held wiring the router applies no corner rule.
-  Three attempts are recorded (halo, two passes, three passes:
-  `runs/q8.rst`, `runs/q9.rst`).
 - `rtl`: the sign-off check cannot read this RTL within the machine's
   47 GB (a tool limit). Its read script keeps `u_timer_wheel.slot_level`
   (1,024 words read at constant indices in unrolled loops) as one memory
@@ -210,19 +197,22 @@ The open items:
   alone stopped at 22.8 GB in `memory_map`. A fifth attempt (signoff
   1.6d, beside one router session) was killed at 538 s with 26.9 GB
   resident, and a sixth, with one job, reached the check's 15-minute
-  time-out with 45.0 GB resident of the machine's 47 GB. The project's
+  time-out with 45.0 GB resident of the machine's 47 GB; a seventh, alone
+  with one job and patience 4, was killed at 1,138 s with 45.1 GB
+  resident. The project's
   synthesis reads the same files in 6 s. Equivalence and gate simulation
   stand in.
-- Revision A1 on the q9 eco layout: setup at SS -149.1 ps and next-state
-  slack -137.5 ps. The spare gates read decision terms that reach their
-  flops with about 66 ps to spare and add six levels (about 194 ps); the
-  200 ps reserve stands on `wb_data`, not on those terms (`runs/q8.rst`).
-  Moving the rule behind the decision registers (an uncommitted trial)
-  passed the A1 bench but estimated -179.7 ps at SS after placement
-  (`runs/q9.rst`). Routing: the 5 markers of A0 and 2 corner spacings of
-  its own splice. The frozen check counts 67 new VIA12s on spare pins as
-  M1 changes (a tool row, tried again with signoff 1.6d; the layer
-  comparison passes). Equivalence, LVS, DRC, hold, IR drop and gate
+- Revision A1 on the q10 eco layout: setup at SS -149.0 ps on 10
+  endpoints and next-state slack -134.8 ps. The spare gates read decision
+  terms that reach their flops with about 66 ps to spare and add six
+  levels (about 194 ps); the 200 ps reserve stands on `wb_data`, not on
+  those terms (`runs/q8.rst`). Moving the rule behind the decision
+  registers (an uncommitted trial) passed the A1 bench but estimated
+  -179.7 ps at SS after placement (`runs/q9.rst`). Closing it needs
+  reserve on the decision terms in A0, which a metal-only revision cannot
+  add. The frozen check counts 65 new VIA12s on spare pins as M1 changes
+  (a tool row, tried again with signoff 1.6d; the layer comparison
+  passes). Routing, equivalence, LVS, DRC, hold, IR drop and gate
   simulation pass.
 - Release runs (`signoff run --release`) were not run on the q9 layouts;
   those on the q8 layouts, each process
@@ -240,7 +230,11 @@ The open items:
   over the 20-minute aim; the run at commit 74ffa31 took 17.1 minutes
   here. Nothing was cut since, and CI was not timed again in a fresh
   clone.
-- The OpenSTA read-back of the hand-off views in shift mode reports hold
-  at -122.3 ps (FF) and -152.9 ps (SS) on `u_clk_rst.ctrl_rise`, where
-  sign-off's shift mode passes hold (+4.3 ps); the cause (the views'
-  shift SDC against sign-off's) has not been read (`runs/q9/handoff.txt`).
+- The OpenSTA read-back of the hand-off views in shift mode, as written,
+  reports hold at -122.3 ps (FF) and -153.0 ps (SS) on
+  `u_clk_rst.ctrl_rise`: OpenSTA passes no edge through a clock gate
+  whose test enable is held at 1, so the generated `ctrl_clk` gets no
+  source latency. With the case analysis on `scan_en` lifted the worst
+  shift hold is +4.27 ps (FF), as in sign-off; `make handoff` now reads
+  shift both ways and the integration notes say so (section 5.3,
+  `runs/q10/handoff.txt`).
