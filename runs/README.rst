@@ -29,6 +29,7 @@ q6    af82738   sign-off    75,545     94,570    +3.2 (d)     0         +4.3    
 q7    1684b0e   sign-off    75,545     94,570    +7.0 (d)     0         +4.3     0      13 (e) 337.8 x 166.3, 52.9%
 q8    5460f79   sign-off    75,545     94,570    +1.2 (d)     0         +4.3     0      5 (e)  337.8 x 166.3, 52.9%
 q9    8966409   sign-off    75,545     94,570    +1.3 (d)     0         +4.3     0      5 (e)  337.8 x 166.3, 52.9%
+q10   67aa2c1   sign-off    75,545     94,570    +3.8 (d)     0         +4.3     0      0      337.8 x 166.3, 52.9%
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -47,7 +48,8 @@ windows and held nets; detailed routing itself ended with 0 violations.
 q6 is a clean rebuild of q5 with the buffer ECO; q7 repeats only the
 buffer ECO with the slew buffers halfway along their nets. q8 repeats the
 buffer ECO with a 72 nm spacing rule on its window routes (first pass),
-and q9 with up to three passes, M2 and M3 in the first pass's rule.
+and q9 with up to three passes, M2 and M3 in the first pass's rule;
+q10 holds the held nets' patch rectangles in the windows (0 markers).
 
 Records
 =======
@@ -96,3 +98,8 @@ Records
   rectangle of a held clock net that the window copy does not hold), the
   A1 type-3 rule behind the decision registers tried and estimated, A1
   on the q9 layout (``q9/``).
+- ``q10.rst``: the window copies hold the held nets' patch rectangles,
+  which the wire path iterator skips and against which all 7 markers of
+  q9 lay; A0 routing 0 markers and every check that ran passes, A1
+  routing 0 markers with setup still missed, hand-off views read in shift
+  with ``scan_en`` free (``q10/``).

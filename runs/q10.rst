@@ -90,3 +90,96 @@ Group Pass under the rule      Plain pass
 3     4.5 min, 2 markers       1.5 min, clean
 4     1.9 min, clean           not run
 ===== ======================== ========================
+
+Sign-off of A0
+==============
+
+``signoff run signoff/mpce.toml`` with every check but mutants and rtl,
+and ``--record`` (``q10/signoff_q10.txt``): 25 checks passed, and the
+routing check found no marker. Its one failed item is the pending row
+``mpce:routing:*`` of q9, which nothing matched any more; the row was
+removed after the run (as was ``mpce_a1:routing:*``), so the run ended in
+SIGNOFF FAIL on that item alone.
+
+======================================== ============== ==============
+Figure                                   q9 (eco)       q10 (eco)
+======================================== ============== ==============
+Worst setup slack, SS, func (ps)         +1.3           +3.8
+Worst hold slack, all corners (ps)       +4.3 FF        +4.3 FF
+Worst slew, SS (ps, limit 320)           278.6          278.6
+Clock pins over 60 ps slew, TT           0 (53.1 ps)    0 (53.1 ps)
+Routing markers, sign-off routing        5              0
+DRC markers judged                       0              0
+LVS, gate simulation, equivalence        pass           pass
+IR drop, VSS                             1.40%          1.40%
+Power, workload at TT (mW)               134.9          134.9
+Wire length (um)                         918,420        918,388
+Next-state slack (ps, reserve 200)       222.6          222.6
+======================================== ============== ==============
+
+The own checks passed on the q10 layout: the layout check (utilization
+52.9%, farthest logic cell 23.7 um from an island, SLVT 6.9%), next-state
+222.6 ps, and the scan shift (75,247 comparisons with the resets released
+and as many asserted).
+
+Revision A1 on the q10 layout
+=============================
+
+``make a1-eco`` (started with ``-o route -o eco``) routed the 73 nets of
+the A1 change in one window of 459 tiles, with 12,597 patch rectangles
+among the held shapes. The pass under the rule (72 nm on M4 and M5) ended
+with no marker after 5.6 minutes and judged the window; the whole ECO took
+6.5 minutes, against 71.6 in q9 (``q10/a1_eco.txt``). It used 28 spare
+gates and 2 spare flops (30 against the limit of 30), kept all 126 pins
+whose A0 vias reach past them, and only V1 and above differ from A0
+(``make a1-layers``, ``q10/a1_layers.txt``). ``make next-state`` on the
+A1 layout read -134.8 ps against the reserve of 200 ps
+(``q10/a1_next_state.txt``).
+
+The A1 sign-off (every check of the A0 run and ``frozen``, with
+``--record``) is excerpted in ``q10/signoff_a1_q10.txt``:
+
+======================================== ============== ==============
+Figure                                   q9 (A1)        q10 (A1)
+======================================== ============== ==============
+Worst setup slack, SS, func (ps)         -149.1         -149.0
+Endpoints that miss setup                10             10
+Frozen M1 (tool row)                     67 VIA12s      65 VIA12s
+Routing markers, sign-off routing        7              0
+Worst hold slack (ps)                    +4.2 FF        +4.3 FF
+IR drop, VSS                             1.40%          1.40%
+Equivalence, LVS, DRC, gatesim           pass           pass
+======================================== ============== ==============
+
+Its routing check found no marker, and its one failed item is the pending
+row of q9's A1 routing markers, removed after the run; frozen (the tool
+row) and slack stay open. The setup miss has the cause read in
+``q8.rst``, which a metal-only revision cannot remove: the decision terms
+that the spare gates read have about 66 ps left at SS in A0.
+
+Hand-off views
+==============
+
+``make handoff`` rebuilt the views of both revisions from the q10
+layouts and read each back (``q10/handoff.txt``); the two LEF abstracts
+are identical. The read-back in ``shift`` now reads each corner twice,
+because OpenSTA passes no edge through a clock gate whose test enable is
+held at 1. With ``scan_en`` held by case analysis, as the shift SDC
+holds it, the generated ``ctrl_clk`` (whose gate in ``u_clk_rst`` has its
+test enable on ``scan_en``) had no source latency, and hold read
+-122.3 ps at FF from ``u_axil_regs.read_request`` into
+``u_clk_rst.ctrl_rise``, with the launch at 0 ps plus the ``ctrl_clk``
+tree against a capture after the whole ``core_clk`` tree (284.7 ps). A
+probe on the q9 views with the case analysis lifted gave that path
++14.8 ps, its ``ctrl_clk`` reaching the gate output at 137.1 ps. On the
+q10 views, with ``scan_en`` free, the worst shift hold is +4.27 ps (A0)
+and +4.25 ps (A1) at FF, as in sign-off, and shift setup at least
++3.43 ns at SS.
+
+rtl tool row
+============
+
+A seventh attempt at the ``rtl`` check ran alone on the machine before
+q10, with one job and ``patience = 4`` set for the run only (a 20-minute
+time-out): read_slang's Yosys was killed (exit -9) after 1,138 s at
+45.1 GB resident. The row stays in ``signoff/pending`` as a tool limit.
