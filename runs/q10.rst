@@ -183,3 +183,15 @@ A seventh attempt at the ``rtl`` check ran alone on the machine before
 q10, with one job and ``patience = 4`` set for the run only (a 20-minute
 time-out): read_slang's Yosys was killed (exit -9) after 1,138 s at
 45.1 GB resident. The row stays in ``signoff/pending`` as a tool limit.
+
+A probe then showed where the memory goes. A copy of ``rtl/`` outside the
+repository, with ``u_timer_wheel.slot_level`` declared as a packed array
+(``logic [SLOTS-1:0][3:0] slot_level``, the same logic) in place of an
+unpacked one, went through the check's own read script (read_slang,
+``proc``, ``flatten``, ``memory_collect``, ``memory_map``, ``techmap``) in
+20 s with 0.7 GB resident, held to 20 GB of address space. The project's
+synthesis (``make synth`` in a scratch work tree) of that copy gives
+another netlist: 76,558 cells against 75,545, with 3,072 ``slot_level``
+flops against 4,096. The recoding would therefore take a full rebuild of
+the layout (synthesis to sign-off, with the bench, coverage and mutants
+again), which did not fit this run, and the RTL was not changed.

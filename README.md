@@ -201,7 +201,10 @@ The open items:
   with one job and patience 4, was killed at 1,138 s with 45.1 GB
   resident. The project's
   synthesis reads the same files in 6 s. Equivalence and gate simulation
-  stand in.
+  stand in. With `slot_level` declared as a packed array (same logic) the
+  check's read script took 20 s and 0.7 GB in a probe, but the project's
+  synthesis of that form gives another netlist (76,558 cells), so the
+  recoding needs a full rebuild and was not made (`runs/q10.rst`).
 - Revision A1 on the q10 eco layout: setup at SS -149.0 ps on 10
   endpoints and next-state slack -134.8 ps. The spare gates read decision
   terms that reach their flops with about 66 ps to spare and add six
@@ -226,10 +229,12 @@ The open items:
   A1 has the same four survivors.
 - The SRAM of bank 1 leads its registers by 48.7 ps, below the plan's 50
   to 100 ps (clock tree of run q5).
-- CI: the last CI run of the project passed in 30.4 minutes (1,822 s),
-  over the 20-minute aim; the run at commit 74ffa31 took 17.1 minutes
-  here. Nothing was cut since, and CI was not timed again in a fresh
-  clone.
+- CI: the last CI run of the project (commit 72e69ac) passed in 28.1
+  minutes (1,686 s), over the 20-minute aim (30.4 minutes before it); the
+  run at commit 74ffa31 took 17.1 minutes here. Nothing was cut: the flow
+  side (synthesis, floorplan, placement, the early sign-off and the
+  floorplan check) sets the time, and placement is what the spare-reach
+  and utilization checks need.
 - The OpenSTA read-back of the hand-off views in shift mode, as written,
   reports hold at -122.3 ps (FF) and -153.0 ps (SS) on
   `u_clk_rst.ctrl_rise`: OpenSTA passes no edge through a clock gate
