@@ -195,3 +195,19 @@ another netlist: 76,558 cells against 75,545, with 3,072 ``slot_level``
 flops against 4,096. The recoding would therefore take a full rebuild of
 the layout (synthesis to sign-off, with the bench, coverage and mutants
 again), which did not fit this run, and the RTL was not changed.
+
+Release runs
+============
+
+``signoff run --release`` ran on both configurations after the sign-offs
+above, one after the other, each held to 20 GB of address space
+(``ulimit -v``), which stops the ``rtl`` check's reader early:
+
+* ``mpce`` (``q10/release_a0.txt``): SIGNOFF FAIL, 28 checks passed,
+  mutants included (28 of 30 and 18 of 20 caught), and ``rtl`` failed
+  (ERROR, the tool row). Every other check of A0 passed.
+* ``mpce_a1`` (``q10/release_a1.txt``): SIGNOFF FAIL, 27 checks passed;
+  ``rtl`` (the tool row), ``frozen`` (the tool row, 65 VIA12s) and
+  ``slack`` (-149.0 ps at SS) failed.
+
+Neither revision is signed off, and release 1.0 is not made.

@@ -217,12 +217,12 @@ The open items:
   (a tool row, tried again with signoff 1.6d; the layer comparison
   passes). Routing, equivalence, LVS, DRC, hold, IR drop and gate
   simulation pass.
-- Release runs (`signoff run --release`) were not run on the q9 layouts;
-  those on the q8 layouts, each process
-  held to 20 GB of address space beside other runs: `mpce` ended in
-  SIGNOFF FAIL (27 checks passed; routing failed on the 5 markers, and
-  `rtl` ended in ERROR, the tool row), and `mpce_a1` in SIGNOFF FAIL (26
-  passed; setup, routing, frozen and `rtl` failed) (`runs/q8.rst`).
+- Release runs (`signoff run --release`) on the q10 layouts, each process
+  held to 20 GB of address space: `mpce` ended in SIGNOFF FAIL with 28
+  checks passed, mutants included, and only `rtl` failed (ERROR, the tool
+  row); `mpce_a1` in SIGNOFF FAIL with 27 passed and `rtl`, `frozen` (the
+  tool row) and `slack` (the A1 setup miss) failed (`runs/q10/release_a0.txt`,
+  `runs/q10/release_a1.txt`).
 - Mutants 16 and 95 are argued equivalent, 17 argued unreachable without
   a proof, and 101 has no bound in the interface that a test could check
   (`runs/mutants.rst`). Sign-off's proofs on survivors run out of memory.
