@@ -316,16 +316,28 @@ signoff: layout-check next-state scan-sim port-load
 
 # ---- continuous integration -------------------------------------------
 
-# The function checks and the flow to placement share no file, so they run
-# side by side, each in a make of its own to keep the flow's stages serial.
-# Placement uses under two cores on average. The function checks' output
-# is held in build/ci_function.log and printed once both are done, and the
-# target fails if either failed.
-CI_FUNCTION_LOG := build/ci_function.log
+# The function checks (the A1 bench, the four-state check, then the A0
+# bench, coverage and mutants) and the flow to placement share no file, so
+# they run side by side, each in a make of its own to keep the flow's
+# stages serial. Placement uses under two cores on average. The function
+# checks' output is held in build/ci_function.log and printed once both are
+# done, and the target fails if either failed.
+#
+# The function side is held to CI_FUNCTION_VMEM_KB of address space. The
+# mutant check's two proofs on its survivors grow until memory runs out
+# or their 15-minute time-out (21 and 41 GB at commit a68fea5); at commit
+# 1119695, unheld, global placement beside them took 785 s, 513 s of it in
+# the kernel, and CI 31.5 minutes. Held, the proofs stop sooner and the
+# check says so in a note; its verdict rests on the mutants that the
+# benches catch (28 of 30 and 18 of 20 in the release run of q10, with no
+# survivor proved), and the bench and four-state check need under 2 GB.
+CI_FUNCTION_LOG     := build/ci_function.log
+CI_FUNCTION_VMEM_KB := 20971520
 
 ci:
 	mkdir -p build
-	{ $(MAKE) xcheck && $(MAKE) mutants; } > $(CI_FUNCTION_LOG) 2>&1 & function=$$!; \
+	{ ulimit -v $(CI_FUNCTION_VMEM_KB) && $(MAKE) a1-bench && $(MAKE) xcheck && $(MAKE) mutants; } \
+	    > $(CI_FUNCTION_LOG) 2>&1 & function=$$!; \
 	$(MAKE) early floorplan-check; layout=$$?; \
 	wait $$function; function_status=$$?; \
 	cat $(CI_FUNCTION_LOG); \

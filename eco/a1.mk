@@ -28,8 +28,6 @@ a1-bench: a1
 a1-mutants: a1
 	signoff run signoff/mpce_a1.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff_a1_mutants
 
-ci: a1-bench
-
 # ---- synthesis -------------------------------------------------------
 
 # The patched RTL synthesized with the A0 flow, for sign-off's equivalence

@@ -94,9 +94,12 @@ The project needs these installed tools. None is copied into the repository.
 
 ## Running
 
-The test command is `make ci`, which `.ci/run` calls. It runs the Icarus
-four-state check, the testbench, coverage and mutants through
-`signoff run --only lock,design,bench,coverage,mutants`, and beside them the
+The test command is `make ci`, which `.ci/run` calls. It runs the A1
+bench (`signoff run signoff/mpce_a1.toml --only lock,design,bench` on the
+patched copy), the Icarus four-state check, the testbench, coverage and
+mutants through `signoff run --only lock,design,bench,coverage,mutants`,
+held to 20 GB of address space so that the mutant check's proofs on its
+survivors stop before they take the machine's memory, and beside them the
 flow through placement, `signoff run --early` on the placed database and the
 floorplan check. The target fails when either side fails.
 
