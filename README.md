@@ -122,6 +122,18 @@ step are given in the table below.
 
 A later run of `.ci/run` in a fresh clone of commit 74ffa31 with an empty HOME, under a 20 GB address limit and beside the timing ECO of run q5, passed in 17.1 minutes.
 
+Two runs of `.ci/run` in fresh clones with an empty HOME, alone on the
+15-core machine here: at commit 1119695, with nothing held, 31.5 minutes
+(1,892 s): the mutant check's proofs on its survivors ran to their
+15-minute time-outs, and global placement beside them took 14.7 minutes,
+8.6 of them in the kernel. At commit b24e38b, with the function side held
+to 20 GB of address space, 21.6 minutes (1,298 s): the proofs stopped on
+std::bad_alloc, the mutant check took 7.1 minutes, global placement 6.5
+minutes, and the flow side (synthesis 3.0, floorplan 2.6, placement 13.0,
+the early sign-off and the floorplan check 1.9 minutes) set the time. The
+aim of 20 minutes is missed by 1.6 minutes; cutting more would drop the
+placement that the spare-reach and utilization checks need.
+
 The flow side, at 16.4 minutes, now sets the time, and the function side
 took 12.1. In the run of fe2f77f the mutants had all been simulated after 4
 of the mutant step's 12 minutes, and the rest went to its two Yosys proofs,
@@ -233,11 +245,11 @@ The open items:
 - The SRAM of bank 1 leads its registers by 48.7 ps, below the plan's 50
   to 100 ps (clock tree of run q5).
 - CI: the last CI run of the project (commit 72e69ac) passed in 28.1
-  minutes (1,686 s), over the 20-minute aim (30.4 minutes before it); the
-  run at commit 74ffa31 took 17.1 minutes here. Nothing was cut: the flow
-  side (synthesis, floorplan, placement, the early sign-off and the
-  floorplan check) sets the time, and placement is what the spare-reach
-  and utilization checks need.
+  minutes (1,686 s), over the 20-minute aim (30.4 minutes before it). In
+  a fresh clone here, 31.5 minutes at 1119695 and 21.6 minutes at b24e38b,
+  once the function side was held to 20 GB of address space (section
+  Running); the flow side to placement now sets the time, and placement
+  is what the spare-reach and utilization checks need.
 - The OpenSTA read-back of the hand-off views in shift mode, as written,
   reports hold at -122.3 ps (FF) and -153.0 ps (SS) on
   `u_clk_rst.ctrl_rise`: OpenSTA passes no edge through a clock gate
