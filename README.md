@@ -27,7 +27,9 @@ the copies had left out up to q9 (`runs/q10.rst`). `signoff run
 signoff/mpce.toml` with every check but mutants and rtl on the q10 layout:
 setup (+3.8 ps at SS), hold (+4.3 ps at FF) in both modes at SS, TT and FF,
 slew, clock slew, routing (0 markers, 5 in q9), DRC, LVS, IR drop, gate
-simulation, equivalence and the project's own checks pass.
+simulation, equivalence and the project's own checks pass. The release
+run of the same layout (every check) passed mutants too and failed only
+`rtl` (`runs/q10/release_a0.txt`).
 
 Revision A1 was built from the q10 layout by the metal-only ECO with 28
 spare gates and 2 spare flops; its window routed clean under the spacing
