@@ -181,7 +181,11 @@ module timer_wheel
   // Slot occupancy counts
   // ---------------------------------------------------------------------
 
-  logic [3:0]  slot_level [SLOTS];
+  // One packed vector of 1,024 four-bit counts, not an array of words:
+  // every count is read and written at a constant index, so no memory
+  // is meant, and a reader that infers one from an unpacked array must
+  // expand 7,168 read ports.
+  logic [SLOTS-1:0][3:0] slot_level;
   logic [SLOTS-1:0] slot_free;
   logic [SLOTS-1:0] slot_top;
   logic [SLOTS-1:0] slot_bottom;
