@@ -181,11 +181,13 @@ module timer_wheel
   // Slot occupancy counts
   // ---------------------------------------------------------------------
 
-  // One packed vector of 1,024 four-bit counts, not an array of words:
-  // every count is read and written at a constant index, so no memory
-  // is meant, and a reader that infers one from an unpacked array must
-  // expand 7,168 read ports.
-  logic [SLOTS-1:0][3:0] slot_level;
+  // One vector of 1,024 four-bit counts, count s in bits 4s+3 to 4s, not
+  // an array of words: every count is read and written at a constant
+  // index, so no memory is meant, and a reader that infers one from an
+  // unpacked array must expand 7,168 read ports. The bits are selected
+  // one by one, since Icarus takes no loop index into a two-dimensional
+  // packed array.
+  logic [4*SLOTS-1:0] slot_level;
   logic [SLOTS-1:0] slot_free;
   logic [SLOTS-1:0] slot_top;
   logic [SLOTS-1:0] slot_bottom;
@@ -239,9 +241,9 @@ module timer_wheel
     for (int s = 0; s < SLOTS; s++) begin
       inc_hit[s]     = inc_high[s / 32] && inc_low[s % 32];
       dec_hit[s]     = down_high[s % MACROS][s / (MACROS * 16)] && down_low[s % MACROS][(s / MACROS) % 16];
-      slot_top[s]    = slot_level[s][3];
-      slot_bottom[s] = slot_level[s][0];
-      slot_fill[s]   = inc_hit[s] && slot_level[s][2];
+      slot_top[s]    = slot_level[4*s+3];
+      slot_bottom[s] = slot_level[4*s];
+      slot_fill[s]   = inc_hit[s] && slot_level[4*s+2];
       slot_free[s]   = !slot_top[s] && !slot_fill[s];
     end
   end
@@ -256,9 +258,9 @@ module timer_wheel
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      level_next[s][0] = inc_hit[s] || slot_level[s][1];
-      level_next[s][1] = (inc_hit[s] && slot_level[s][0]) || (dec_hit[s] && slot_level[s][2]);
-      level_next[s][2] = (inc_hit[s] && slot_level[s][1]) || (dec_hit[s] && slot_level[s][3]);
+      level_next[s][0] = inc_hit[s] || slot_level[4*s+1];
+      level_next[s][1] = (inc_hit[s] && slot_level[4*s]) || (dec_hit[s] && slot_level[4*s+2]);
+      level_next[s][2] = (inc_hit[s] && slot_level[4*s+1]) || (dec_hit[s] && slot_level[4*s+3]);
       level_next[s][3] = slot_fill[s];
     end
   end
@@ -266,7 +268,7 @@ module timer_wheel
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (inc_hit[s] != dec_hit[s]) begin
-        slot_level[s] <= level_next[s];
+        slot_level[4*s +: 4] <= level_next[s];
       end
     end
   end
