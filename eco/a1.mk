@@ -31,9 +31,12 @@ a1-mutants: a1
 # ---- synthesis -------------------------------------------------------
 
 # The patched RTL synthesized with the A0 flow, for sign-off's equivalence
-# check of the A1 layout. Synthesis widens the timer wheel's slot levels
-# into other words than in A0, and its unnamed flops get other numbers, so
-# both are renamed to the A0 names that the layout keeps (eco/a1_names.py).
+# check of the A1 layout. Its unnamed flops get other numbers than in A0,
+# so they are renamed to the A0 names that the layout keeps
+# (eco/a1_names.py). The timer wheel's slot levels, one packed vector, keep
+# their bit names (declared as an array, they were widened into other
+# words than in A0, and eco/a1_names.py renames the words of any memory
+# named after the output file).
 A1_RTL := $(abspath $(A1_DIR))/rtl
 
 .PHONY: a1-synth
@@ -42,4 +45,4 @@ a1-synth: a1
 	    VERILOG_FILES="$(A1_RTL)/mpce_pkg.sv $(filter-out %/mpce_pkg.sv,$(sort $(patsubst rtl/%,$(A1_RTL)/%,$(wildcard rtl/*.sv))))" \
 	    $(BUILD)/results/asap7/mpce/a1/1_2_yosys.v
 	$(PYTHON_EXE) eco/a1_names.py $(RESULTS)/1_2_yosys.v $(BUILD)/results/asap7/mpce/a1/1_2_yosys.v \
-	    $(BUILD)/results/asap7/mpce/a1/1_2_yosys_a0_names.v u_timer_wheel.slot_level --unnamed
+	    $(BUILD)/results/asap7/mpce/a1/1_2_yosys_a0_names.v --unnamed

@@ -144,7 +144,7 @@ def main():
     parser.add_argument("reference", help="A0 synthesized netlist")
     parser.add_argument("netlist", help="A1 synthesized netlist")
     parser.add_argument("output")
-    parser.add_argument("memories", nargs="+")
+    parser.add_argument("memories", nargs="*")
     parser.add_argument("--unnamed", action="store_true")
     args = parser.parse_args()
 
