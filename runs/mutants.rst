@@ -306,3 +306,36 @@ than the RTL: 81 and 81 cycles in ``failover``, 684 and 670 in ``pressure``,
 sign-off). A directed sweep of filing phases against a contended
 reservation search was not built, so 101 stays a survivor on the written
 argument.
+
+Seventh run: the flat-vector RTL
+================================
+
+``make mutants`` (``signoff run signoff/mpce.toml --only
+lock,design,bench,coverage,mutants -j 8``, held to 20 GB of address space)
+ran on the RTL of commit f5e9d3a, in which the timer wheel's slot levels are
+one vector instead of an array of words (``doc/plan.rst``, section 10), and
+``make a1-mutants`` (``-j 2``) on its A1 copy. The proofs on the
+survivors, which had stopped on memory in every run before, now end within
+their limits: the read of the array as a memory was their cost too.
+
+=============================== ================== ==================
+Figure                          A0 (f5e9d3a)       A1 copy (f5e9d3a)
+=============================== ================== ==================
+Bench runs passed               13 of 13           13 of 13
+Lines covered                   100.0%             passed
+Branches covered                99.8%              passed
+Mutants caught, all             29 of 30 (96.7%)   29 of 30 (96.7%)
+Mutants caught, control         19 of 20 (95.0%)   19 of 20 (95.0%)
+Proved equivalent               16, 95             16, 95
+Survivors                       17, 100            17, 100
+Mutant step time                334 s (-j 8)       957 s (-j 2)
+Peak resident memory            1.4 GB             1.5 GB
+=============================== ================== ==================
+
+16 and 95 are now proved to change no output, as argued above. 17 is the
+bank-15 write pair of the sixth run and stays a survivor on that argument.
+100 (``fo_starved`` stuck at 0 in ``timer_wheel``) removes the same
+starvation rule whose loss the argument for 101 above covers, and stays a
+survivor on that argument. The proofs on 17 and 100 ended undecided within the check's 20 s of
+CPU, so neither is shown reachable or unreachable. No test was added in
+this run.
