@@ -323,14 +323,14 @@ signoff: layout-check next-state scan-sim port-load
 # checks' output is held in build/ci_function.log and printed once both are
 # done, and the target fails if either failed.
 #
-# The function side is held to CI_FUNCTION_VMEM_KB of address space. The
-# mutant check's two proofs on its survivors grow until memory runs out
-# or their 15-minute time-out (21 and 41 GB at commit a68fea5); at commit
-# 1119695, unheld, global placement beside them took 785 s, 513 s of it in
-# the kernel, and CI 31.5 minutes. Held, the proofs stop sooner and the
-# check says so in a note; its verdict rests on the mutants that the
-# benches catch (28 of 30 and 18 of 20 in the release run of q10, with no
-# survivor proved), and the bench and four-state check need under 2 GB.
+# The function side is held to CI_FUNCTION_VMEM_KB of address space. Up
+# to commit 1119695 the mutant check's two proofs on its survivors grew
+# until memory ran out or their 15-minute time-out (21 and 41 GB at commit
+# a68fea5), because they read the timer wheel's slot levels as a memory;
+# unheld, global placement beside them took 785 s, 513 s of it in the
+# kernel, and CI 31.5 minutes. With the slot levels one vector (commit
+# f5e9d3a) the whole mutant step peaked at 1.4 GB and proved two survivors
+# equivalent (runs/mutants.rst, seventh run); the limit stays as a guard.
 CI_FUNCTION_LOG     := build/ci_function.log
 CI_FUNCTION_VMEM_KB := 20971520
 

@@ -1574,6 +1574,11 @@ f8a08c2,   The increment is decoded into one-hot flops   ``held_masked_index`` -
 b02a4d3    Port B's macro queue entry is written         Clock-gate enables among the misses of run
            whenever it is free (section 4.4)             q3; after the changes above the queue entry
                                                          enables led them (590 ps unplaced)
+25642bf,   The timer wheel's slot levels are one vector  Sign-off's ``rtl`` check read the array as
+f5e9d3a    of 1,024 four-bit counts, count s in bits     one memory with 7,168 read ports and ran
+           4s+3 to 4s, instead of an array of 1,024      out of the machine's 47 GB in seven
+           words; the logic is the same                  attempts (run q10); with the vector it
+                                                         passed on the q10 netlist (run q11)
 ========== ============================================= ==============================================
 
 Each of these changes passed the testbench, 13 of 13 items with the
@@ -1601,6 +1606,33 @@ fills. The arbiter's credit rule (f940891) is the one change in
 ``cmd_pipe``: it can hold an operation one cycle longer before its read when
 the lane offers a bank with one credit left and intake is not accepted in
 that cycle.
+
+The coding change of 25642bf and f5e9d3a was made after the others and
+alters no logic: every count is read and written at a constant index.
+25642bf declared a two-dimensional packed array (``[SLOTS-1:0][3:0]``),
+which the four-state check's Icarus 13 could not elaborate (a loop index
+into the outer dimension followed by a bit select, 16 errors), so
+f5e9d3a made it one flat vector with the bits selected one by one.
+Sign-off's ``rtl`` check on each form against the final netlist of run
+q10, which was synthesized from the array, passed its 6 items (run q11),
+so the forms are the same design. Synthesis maps each form to another
+netlist; the layout was therefore rebuilt from synthesis (run q11):
+
+=================== ========= ======= =========== ===================
+Form                Cells     Flops   Clock gates Area with SRAMs (um2)
+=================== ========= ======= =========== ===================
+Array (run q10)     75,545    18,001  1,233       24,903.6
+2-D packed          76,558    18,001  1,233       24,991.7
+Flat vector         76,248    18,001  1,233       24,970.0
+=================== ========= ======= =========== ===================
+
+In the vector forms bit 0 of each count takes the name of ``slot_bottom``,
+so 3,072 flops keep the name ``slot_level``. On f5e9d3a the testbench
+passed 13 of 13 items, coverage stayed at 100.0% of lines and 99.8% of
+branches, the mutants were caught at 29 of 30 and 19 of 20 with two
+survivors proved equivalent (``runs/mutants.rst``, seventh run), the
+four-state check passed in both power-up orders, and the A1 bench and
+mutants passed on the patched copy (``runs/q11/function.txt``).
 
 Two simpler versions failed the ``workload`` run and were not kept. A search
 whose snapshot left out the pending increment, with both missed grants
