@@ -168,6 +168,59 @@ proc swap_paths {check margin direction} {
     return $swaps
 }
 
+# A clock gate's setup check at its enable asks about 80 ps at SS of the
+# RVT gate and about 55 ps of the SLVT one (enable slew near 100 ps). The
+# gates sit high on the tree, so an enable formed from registers deep on
+# it has the least time of any endpoint (run q11: four gates of
+# cmd_intake and bank 15 at -22.6 ps after global-route repair). Where an
+# enable still misses the margin once its path's cells are swapped, the
+# gate itself takes the next faster flavour, up to SLVT. Its footprint is
+# the same; its registers see their clock a few ps earlier, which the hold
+# step at FF and sign-off then time.
+proc gate_flavour {master_name} {
+    if {![regexp {^(ICGx[0-9]+_ASAP7_75t_)(L|R)$} $master_name -> stem vt]} {
+        return ""
+    }
+    set name "$stem[expr {$vt eq "R" ? "L" : "SL"}]"
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+        return ""
+    }
+    return $name
+}
+
+proc swap_gates {margin} {
+    set block [ord::get_db_block]
+    set swaps {}
+    for {set round 1} {$round <= 2} {incr round} {
+        set gates {}
+        foreach end [find_timing_paths -path_delay max -slack_max $margin \
+                         -group_path_count 20000 -endpoint_path_count 1] {
+            set pin [$end pin]
+            if {[$pin is_top_level_port]} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[[$iterm getMTerm] getName] ne "ENA"} continue
+            set inst [$iterm getInst]
+            if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+            lappend gates [$inst getName]
+        }
+        set changed 0
+        foreach name $gates {
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            set other [gate_flavour $master]
+            if {$other eq ""} continue
+            replace_cell $name $other
+            if {![dict exists $swaps $name]} {
+                dict set swaps $name $master
+            }
+            incr changed
+        }
+        puts "eco_vt: clock-gate round $round, [llength $gates] enables below the margin, $changed gates swapped"
+        if {$changed == 0} break
+    }
+    return $swaps
+}
+
 set swaps_file $::env(MPCE_ECO_SWAPS)
 # Sign-off times SS with the extraction's maximum RC, and read run q5's
 # routed database 17 ps worse in setup and with slew over its limit on
@@ -201,6 +254,18 @@ if {$step eq "setup"} {
 
     set swaps [swap_paths max $::env(MPCE_ECO_SETUP_MARGIN) faster]
     puts "eco_vt: [dict size $swaps] cells swapped for setup"
+    set gate_swaps [swap_gates $::env(MPCE_ECO_SETUP_MARGIN)]
+    dict for {name master} $gate_swaps {
+        puts "eco_vt: clock gate $name from $master to [[[$block findInst $name] getMaster] getName]"
+    }
+    puts "eco_vt: [dict size $gate_swaps] clock gates swapped for setup"
+    # A faster gate clocks its registers earlier, so paths into them are
+    # swapped once more (on the q11 global routes, credit_waiting of
+    # ret_out went from meeting to -15.0 ps behind a swapped gate).
+    if {[dict size $gate_swaps] > 0} {
+        set again [swap_paths max $::env(MPCE_ECO_SETUP_MARGIN) faster]
+        puts "eco_vt: [dict size $again] cells swapped for setup after the clock gates"
+    }
 }
 
 if {$step eq "hold"} {
