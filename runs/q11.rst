@@ -1,0 +1,89 @@
+==============================================================
+q11: the slot levels as one vector, and a full rebuild
+==============================================================
+
+Run q11 rebuilds revision A0 from synthesis on the RTL of commit f5e9d3a,
+in which the timer wheel's slot levels are one vector of 1,024 four-bit
+counts instead of an array of 1,024 words (``doc/plan.rst``, section 10),
+with the flow of commit 6f3fe86, which adds a clock-gate swap to the
+ECO's setup step. It was started with ``make eco`` in an empty build
+folder; revision A1 was then built on its layout with ``make a1-eco``.
+Excerpts are in ``q11/``.
+
+Why the run was made
+====================
+
+Sign-off's ``rtl`` check could not read the RTL of q10 within the
+machine's 47 GB in seven attempts (``signoff/pending`` up to q10). Its
+read script keeps ``u_timer_wheel.slot_level`` as one memory and expands
+it port by port (7,168 read ports). The RTL indexes every count at a
+constant, so no memory was meant.
+
+The coding change
+=================
+
+``rtl`` was run on copies of the RTL against the final netlist of run q10,
+which was synthesized from the array (``signoff run signoff/mpce.toml
+--only rtl -j 1`` in a scratch work tree, ``q11/rtl_probe.txt``):
+
+=========================== ========= ========== ============
+RTL form                    Verdict   Check time Peak memory
+=========================== ========= ========== ============
+Array (q10, seven attempts) no result killed or  26.9 to
+                                      timed out  45.1 GB
+2-D packed (25642bf)        6 of 6    723 s      2.2 GB
+Flat vector (f5e9d3a)       6 of 6    662 s      2.2 GB
+=========================== ========= ========== ============
+
+So both vector forms are proved the same design as the array. The 2-D
+packed form stopped the four-state check: Icarus 13 does not elaborate a
+loop index into the outer dimension followed by a bit select (16 errors,
+``q11/function.txt``). The flat vector passes it in both power-up orders,
+and became the RTL of the run. On it the testbench passed 13 of 13, line
+and branch coverage stayed at 100.0% and 99.8%, and the mutants were
+caught at 29 of 30 and 19 of 20; the proofs on the survivors, which had
+run out of memory in every earlier run, now end, and proved 16 and 95
+equivalent (``mutants.rst``, seventh run). The A1 copy passed its bench
+and its mutants alike.
+
+Synthesis maps each form to another netlist (``doc/plan.rst``, section
+10): the flat vector gives 76,248 cells against 75,545, with the same
+18,001 flops and 1,233 clock gates and 66.3 um2 more cell area. The layout
+was therefore rebuilt from synthesis.
+
+Clock-gate enables
+==================
+
+After the tree's repair the worst setup endpoints were the enables of four
+clock gates (``_124842_``, ``_124843_`` and ``_124850_`` in ``cmd_intake``,
+``_124912_`` in bank 15): -53.4 ps after the tree stage and -22.6 ps after
+repair on the global routes, at SS (q10: +0.1 and +3.9). The worst path
+(``q11/grt_enable_path.txt``) leaves ``u_timer_wheel.inc_high[7]``, whose
+clock arrives at 516.0 ps through the register tree, and reaches the gate
+``_124843_``, whose clock arrives at 311.6 ps on the tree's upper part,
+through 17 cells that are all SLVT but the gate. The gate's own setup
+check takes 79.4 ps (RVT). The ECO's setup step now gives such a gate the
+next faster flavour once its path's cells have been swapped (SLVT asks
+about 55 ps at these slews; the footprint is the same), and swaps the
+paths into its registers again. A trial on the global-route database
+(``q11/gate_trial.txt``, margin 0, nothing written) took the worst slack
+from -27.3 ps to +3.9 ps with four gates moved to LVT.
+
+Area
+====
+
+The rebuilt layout holds more cell area than q10 at each stage (measured
+on the databases, fill left out):
+
+======================================== ============== ==============
+Figure                                   q10            q11
+======================================== ============== ==============
+Synthesis, cell area with SRAMs (um2)    24,903.6       24,970.0
+Tree stage, design area (um2)            29,134         29,205
+Cells resized / buffers, tree repair     437 / 54       1,274 / 138
+Hold buffers (instances named hold*)     8,034          8,474
+After global-route repair, utilization   52.92%         53.14%
+======================================== ============== ==============
+
+The tree stage's setup repair spent its cells on the clock-gate enables
+above, which the flavour swap of the ECO now reaches only after routing.

@@ -13,12 +13,22 @@ pairs.
 ![Final layout of run q10: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q10/layout.png)
 
 The design is **not signed off**, and release 1.0 has not been made.
-Revision A0 passes every check that the sign-off command ran on it, and
-one check could not run: `rtl` cannot read this RTL within the machine's
-memory (a tool limit, listed in `signoff/pending` with its cause). Run q6
-rebuilt the layout (RTL of commit 9913f80) from a clean build folder on
-the locked outline of 342.144 x 170.64 um, and runs q7 to q10 mended its
-last timing misses on the routed database with the buffer ECO
+The figures below are those of the q10 layout (RTL of commit 9913f80,
+flow of 67aa2c1). On it revision A0 passed every check of the sign-off
+command that could run, and `rtl`, which could not read that RTL within
+the machine's memory, now passes against its final netlist on the RTL of
+this commit: the timer wheel's slot levels are one vector instead of an
+array of words (same logic; commits 25642bf and f5e9d3a, `doc/plan.rst`
+section 10), and the check took 662 s at 2.2 GB (`runs/q11/rtl_probe.txt`).
+Synthesis maps the vector to another netlist (76,248 cells against
+75,545), so the q10 layout is not what this commit rebuilds. Run q11
+rebuilds the layout from this RTL (`runs/q11.rst`); it was still in
+detailed routing when this commit was made, so no sign-off of a layout
+built from this commit exists yet.
+
+Run q6 rebuilt the layout (RTL of commit 9913f80) from a clean build
+folder on the locked outline of 342.144 x 170.64 um, and runs q7 to q10
+mended its last timing misses on the routed database with the buffer ECO
 (`flow/eco_fix.tcl`): three hold buffers on scan hops, nine slew buffers
 halfway along long nets and one clock leaf driver moved to its registers,
 their nets routed in windows with every other net held. Run q10 (flow of
@@ -51,9 +61,13 @@ figure, with the run and commit that produced it. Sign-off timing is
 extracted, one corner a run, and rests on the SRAM's typical-only model, so
 timing, power and IR figures are estimates. Run q6 rebuilt the layout
 from a clean build folder with the flow of commit af82738 (RTL of
-9913f80, unchanged since), and run q10 repeated its buffer ECO with the
-flow of 67aa2c1; the sign-offs of q10 ran at 67aa2c1 with the pending list
-of that commit, whose routing rows they showed to be empty (`runs/q10.rst`).
+9913f80), and run q10 repeated its buffer ECO with the flow of 67aa2c1;
+the sign-offs of q10 ran at 67aa2c1 with the pending list of that commit,
+whose routing rows they showed to be empty (`runs/q10.rst`). The RTL of
+this commit (f5e9d3a on) is proved equal to that netlist by `rtl` but
+synthesizes to another one; the layout figures stay those of q10 until
+run q11 reaches sign-off. The function rows (coverage, mutants) are of
+the RTL of this commit.
 
 | Target | Specification | A0, measured | A1, measured | Run, commit |
 |---|---|---|---|---|
@@ -73,8 +87,8 @@ of that commit, whose routing rows they showed to be empty (`runs/q10.rst`).
 | Spare cells | about 3% of cell area, <= 25 um reach | 2.61% of the final cells in 51 islands, farthest logic cell 23.7 um | 2,267 gates and 414 flops left | q10 layout check, `eco/spare_count.tcl` |
 | Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations (q6); 0 routing markers after the buffer ECO; DRC and LVS pass | 0 routing markers; DRC and LVS pass | q6, q10 sign-off, A0 and A1 |
 | Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass | q10 sign-off, A0 and A1 |
-| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | 100% lines, 99.8% branches | q10 sign-off; `make a1-mutants` at 37f58af |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (signoff at commit 60f28d8; the proofs on the survivors ran out of memory; `runs/mutants.rst`) | 28 of 30, 18 of 20, survivors those of A0 (`runs/a1-bench.rst`) | 60f28d8; `make a1-mutants` at 37f58af |
+| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | passed | `make mutants` and `make a1-mutants` at f5e9d3a |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, seventh run) | 29 of 30, 19 of 20, the same survivors | `make mutants` and `make a1-mutants` at f5e9d3a (RTL of this commit) |
 | Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q10 `make a1-eco`, `make a1-layers`, A1 sign-off |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
@@ -207,21 +221,20 @@ Every miss that the sign-off command judges stands in `signoff/pending`; a
 figure that it does not judge stands there under a key without a colon.
 The open items:
 
-- `rtl`: the sign-off check cannot read this RTL within the machine's
-  47 GB (a tool limit). Its read script keeps `u_timer_wheel.slot_level`
-  (1,024 words read at constant indices in unrolled loops) as one memory
-  of 7,168 read ports and expands it port by port; the same passes run
-  alone stopped at 22.8 GB in `memory_map`. A fifth attempt (signoff
-  1.6d, beside one router session) was killed at 538 s with 26.9 GB
-  resident, and a sixth, with one job, reached the check's 15-minute
-  time-out with 45.0 GB resident of the machine's 47 GB; a seventh, alone
-  with one job and patience 4, was killed at 1,138 s with 45.1 GB
-  resident. The project's
-  synthesis reads the same files in 6 s. Equivalence and gate simulation
-  stand in. With `slot_level` declared as a packed array (same logic) the
-  check's read script took 20 s and 0.7 GB in a probe, but the project's
-  synthesis of that form gives another netlist (76,558 cells), so the
-  recoding needs a full rebuild and was not made (`runs/q10.rst`).
+- Layout of this RTL: run q11 (`runs/q11.rst`) rebuilds it from
+  synthesis and had not reached sign-off when this commit was made. After
+  repair on the global routes it stood at -27.3 ps of setup at SS on the
+  enables of four clock gates, which the ECO's new clock-gate swap took to
+  +3.9 ps in a trial (`runs/q11/gate_trial.txt`), and at 53.14%
+  utilization against the band of 52% +/- 1 (q10: 52.92% at the same
+  stage): the vector's netlist has 66.3 um2 more cell area, and the tree's
+  repair of those enables resized 1,274 cells and added 138 buffers
+  (437 and 54 in q10). Unless the later stages give area back, the layout
+  check of q11 will miss utilization by about 0.15 points.
+- `rtl`: no longer open. The check passed on the q10 netlist with the
+  vector RTL (`runs/q11/rtl_probe.txt`) after seven attempts on the array
+  had run out of memory or time; the pending row is removed. It has not
+  yet run on a layout built from this RTL.
 - Revision A1 on the q10 eco layout: setup at SS -149.0 ps on 10
   endpoints and next-state slack -134.8 ps. The spare gates read decision
   terms that reach their flops with about 66 ps to spare and add six
@@ -240,10 +253,12 @@ The open items:
   row); `mpce_a1` in SIGNOFF FAIL with 27 passed and `rtl`, `frozen` (the
   tool row) and `slack` (the A1 setup miss) failed (`runs/q10/release_a0.txt`,
   `runs/q10/release_a1.txt`).
-- Mutants 16 and 95 are argued equivalent, 17 argued unreachable without
-  a proof, and 101 has no bound in the interface that a test could check
-  (`runs/mutants.rst`). Sign-off's proofs on survivors run out of memory.
-  A1 has the same four survivors.
+- Mutants: on the vector RTL the check caught 29 of 30 and 19 of 20, and
+  its proofs on the survivors, which had run out of memory before, proved
+  16 and 95 equivalent. 17 is argued unreachable without a proof, and 100
+  (`fo_starved` stuck at 0, the change of the earlier 101) has no bound
+  in the interface that a test could check; A1 has the same survivors
+  (`runs/mutants.rst`, seventh run).
 - The SRAM of bank 1 leads its registers by 48.7 ps, below the plan's 50
   to 100 ps (clock tree of run q5).
 - CI: the last CI run of the project (commit 72e69ac) passed in 28.1
