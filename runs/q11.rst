@@ -87,3 +87,14 @@ After global-route repair, utilization   52.92%         53.14%
 
 The tree stage's setup repair spent its cells on the clock-gate enables
 above, which the flavour swap of the ECO now reaches only after routing.
+
+Routing
+=======
+
+Global routing ended with 0 overflow at 24.36% usage (1,083,704 um). The
+detailed router ran its schedule from the repaired global routes at 12
+threads in 3 h 30.8 min (2 h 45.8 min in q6/q10, which ran alone; the
+first 40 minutes of this one shared the machine with the A1 mutant run and
+two timing probes), with a peak of 40.97 GB, and ended with 0 violations
+after iteration 8. Violations after each iteration: 34,201, 4,518, 2,533,
+64, 21, 10, 10, 3, 0 (q6: 33,448, 4,289, 2,753, 117, 3, 1, 1, 0).
