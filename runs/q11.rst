@@ -98,3 +98,32 @@ first 40 minutes of this one shared the machine with the A1 mutant run and
 two timing probes), with a peak of 40.97 GB, and ended with 0 violations
 after iteration 8. Violations after each iteration: 34,201, 4,518, 2,533,
 64, 21, 10, 10, 3, 0 (q6: 33,448, 4,289, 2,753, 117, 3, 1, 1, 0).
+
+Timing ECO
+==========
+
+The ECO's threshold swaps (``flow/eco_vt.tcl``, margin 20 ps, on the
+routed database's extracted parasitics, ``q11/eco_setup.txt``) started
+from -64.7 ps of setup at SS (TNS -508.3 ps; q10 started from -29.3 ps).
+169 cells took faster flavours, then five clock gates: ``_124842_``,
+``_124843_``, ``_124850_`` and ``_124853_`` went to SLVT and ``_124514_`` to
+LVT, and six more cells were swapped after them. The setup step ended at
+-12.6 ps (TNS -17.3 ps) against +17.8 ps in q10, on two enables only:
+``_124843_`` at -12.6 ps and ``_124853_`` at -4.7 ps, both gates already
+SLVT. The hold step at FF left -4.4 ps on 7 endpoints with no swap left
+to make, and the check step reverted none of its 5 swaps.
+
+The worst path now leaves ``u_timer_wheel.inc_low[31]``, clocked at
+474.4 ps through the register tree, and reaches the gate, clocked at
+282.9 ps on the tree's upper part, through 16 SLVT cells, one of them an
+OR3x1 of 142.8 ps. The cause is the clock skew that every enable of a
+gate high on the tree pays (about 190 ps here, the register tree's seven
+delay buffers ahead of its root among it), together with a deeper enable
+cone in this netlist than in q10. The buffer ECO that followed
+(``flow/eco_fix.tcl``: 1 hold, 13 slew and 6 clock fixes in 10 window
+groups) does not act on setup. In the sign-off of q10 the worst setup
+read 14 ps worse than the flow's figure after this step, so A0 of q11 is
+expected to miss setup at sign-off by about 15 to 30 ps on these
+enables. Not tried: a faster or split enable cone for these gates, or a
+later clock at the two gates (a delay cell ahead of their clock pins,
+whose registers would then need the same check).
