@@ -30,6 +30,7 @@ q7    1684b0e   sign-off    75,545     94,570    +7.0 (d)     0         +4.3    
 q8    5460f79   sign-off    75,545     94,570    +1.2 (d)     0         +4.3     0      5 (e)  337.8 x 166.3, 52.9%
 q9    8966409   sign-off    75,545     94,570    +1.3 (d)     0         +4.3     0      5 (e)  337.8 x 166.3, 52.9%
 q10   67aa2c1   sign-off    75,545     94,570    +3.8 (d)     0         +4.3     0      0      337.8 x 166.3, 52.9%
+q11   6f3fe86   ECO (f)     76,248     n/m       -12.6 (f)    -17.3     -4.4 (f) 0      0 (f)  337.8 x 166.3, 53.14% (g)
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -50,6 +51,11 @@ buffer ECO with the slew buffers halfway along their nets. q8 repeats the
 buffer ECO with a 72 nm spacing rule on its window routes (first pass),
 and q9 with up to three passes, M2 and M3 in the first pass's rule;
 q10 holds the held nets' patch rectangles in the windows (0 markers).
+(f) Run q11 rebuilt A0 from synthesis on the flat-vector RTL of f5e9d3a
+(flow of 6f3fe86); figures after the ECO's threshold and clock-gate
+swaps, on the flow's extracted parasitics at SS (hold at FF), not yet
+sign-off; DRC column: detailed-router violations. (g) After repair on the
+global routes, by the layout check's count of cell and macro area.
 
 Records
 =======
@@ -103,3 +109,7 @@ Records
   q9 lay; A0 routing 0 markers and every check that ran passes, A1
   routing 0 markers with setup still missed, hand-off views read in shift
   with ``scan_en`` free (``q10/``).
+- ``q11.rst``: the timer wheel's slot levels as one vector, on which the
+  ``rtl`` check passes; a full rebuild from synthesis, the clock-gate
+  swap of the ECO's setup step, and the setup left on two clock-gate
+  enables after it (``q11/``). In progress when recorded.
