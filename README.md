@@ -221,16 +221,22 @@ Every miss that the sign-off command judges stands in `signoff/pending`; a
 figure that it does not judge stands there under a key without a colon.
 The open items:
 
-- Layout of this RTL: run q11 (`runs/q11.rst`) rebuilds it from
-  synthesis and had not reached sign-off when this commit was made. After
-  repair on the global routes it stood at -27.3 ps of setup at SS on the
-  enables of four clock gates, which the ECO's new clock-gate swap took to
-  +3.9 ps in a trial (`runs/q11/gate_trial.txt`), and at 53.14%
-  utilization against the band of 52% +/- 1 (q10: 52.92% at the same
-  stage): the vector's netlist has 66.3 um2 more cell area, and the tree's
-  repair of those enables resized 1,274 cells and added 138 buffers
-  (437 and 54 in q10). Unless the later stages give area back, the layout
-  check of q11 will miss utilization by about 0.15 points.
+- Layout of this RTL: run q11 (`runs/q11.rst`) rebuilt it from synthesis
+  and had not reached sign-off when this commit was made. Global routing
+  ended with 0 overflow and detailed routing with 0 violations (3 h 31 min).
+  The timing ECO's threshold swaps and its new clock-gate swap took setup
+  at SS from -64.7 ps to -12.6 ps on the flow's parasitics (q10: to
+  +17.8 ps), left on the enables of two clock gates that are already SLVT;
+  their registers' clock reaches them about 190 ps before the launching
+  registers' clock does, and the enable cones of this netlist are deeper.
+  Sign-off read q10's setup 14 ps worse than the flow, so A0 of q11 is
+  expected to miss setup. Hold at FF was -4.4 ps on 7 endpoints after the
+  swaps, before the buffer ECO. Utilization after repair on the global
+  routes is 53.14% against the band of 52% +/- 1 (q10: 52.92%): the
+  vector's netlist has 66.3 um2 more cell area, and the tree's repair of
+  the same enables resized 1,274 cells and added 138 buffers (437 and 54
+  in q10). So q11 is not expected to close either, and the q10 layout
+  stays the one described here.
 - `rtl`: no longer open. The check passed on the q10 netlist with the
   vector RTL (`runs/q11/rtl_probe.txt`) after seven attempts on the array
   had run out of memory or time; the pending row is removed. It has not
