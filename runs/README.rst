@@ -112,4 +112,5 @@ Records
 - ``q11.rst``: the timer wheel's slot levels as one vector, on which the
   ``rtl`` check passes; a full rebuild from synthesis, the clock-gate
   swap of the ECO's setup step, and the setup left on two clock-gate
-  enables after it (``q11/``). In progress when recorded.
+  enables after it, and the buffer ECO stopped on an M2 short in window
+  group 3 (``q11/``); not signed off.

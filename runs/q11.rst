@@ -127,3 +127,23 @@ expected to miss setup at sign-off by about 15 to 30 ps on these
 enables. Not tried: a faster or split enable cone for these gates, or a
 later clock at the two gates (a delay cell ahead of their clock pins,
 whose registers would then need the same check).
+
+Buffer ECO: stopped in window group 3
+=====================================
+
+The buffer ECO (``flow/eco_fix.tcl``) found 1 hold, 13 slew and 6 clock
+fixes in 10 window groups. Groups 0 to 2 routed clean under the spacing
+rule (1.6 to 2.3 min each). In group 3 (``_019321_``,
+``eco_slew_net_29240``, ``_021656_``, ``eco_slew_net_29241``; 218 tiles,
+7,546 held nets with 9,535 patch rectangles) both passes ended on one M2
+short between the group's net ``_019321_`` and a held net:
+with ``net18411`` at x 216.769 to 216.851, y 70.542 to 70.560 um under
+the rule, and with ``net16909`` at x 216.751 to 216.797, y 70.578 to
+70.596 um in the plain pass. ``flow/a1_unspace.tcl`` then stopped the
+stage as designed, so no ``eco`` layout of q11 exists and the sign-off,
+the A1 ECO and the hand-off views that were to follow did not run. The two
+shorts lie 36 nm apart in y at the same place, against two different held
+nets, which suggests the access to a pin of ``_019321_`` there rather
+than a missing held shape; this was not read further. The
+stage can be resumed with ``make eco-fix-route ECO_FIX_FIRST_GROUP=3``
+once the cause is mended.

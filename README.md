@@ -235,8 +235,10 @@ The open items:
   routes is 53.14% against the band of 52% +/- 1 (q10: 52.92%): the
   vector's netlist has 66.3 um2 more cell area, and the tree's repair of
   the same enables resized 1,274 cells and added 138 buffers (437 and 54
-  in q10). So q11 is not expected to close either, and the q10 layout
-  stays the one described here.
+  in q10). The buffer ECO that follows then stopped: in window group 3
+  both routing passes ended on one M2 short between the group's net
+  `_019321_` and a held net (`runs/q11.rst`), so q11 has no final layout
+  and was not signed off. The q10 layout stays the one described here.
 - `rtl`: no longer open. The check passed on the q10 netlist with the
   vector RTL (`runs/q11/rtl_probe.txt`) after seven attempts on the array
   had run out of memory or time; the pending row is removed. It has not
