@@ -141,9 +141,14 @@ with ``net18411`` at x 216.769 to 216.851, y 70.542 to 70.560 um under
 the rule, and with ``net16909`` at x 216.751 to 216.797, y 70.578 to
 70.596 um in the plain pass. ``flow/a1_unspace.tcl`` then stopped the
 stage as designed, so no ``eco`` layout of q11 exists and the sign-off,
-the A1 ECO and the hand-off views that were to follow did not run. The two
-shorts lie 36 nm apart in y at the same place, against two different held
-nets, which suggests the access to a pin of ``_019321_`` there rather
-than a missing held shape; this was not read further. The
+the A1 ECO and the hand-off views that were to follow did not run. Both
+shorts lie on the left edge of the new slew buffer ``eco_slew_29247``
+(BUFx12f, x 216.756 to 217.728, y 70.470 to 70.740 um), whose input A is
+the pin of ``_019321_`` there, against two different held nets that
+cross it on M2. So the buffer was placed under held M2 wiring that leaves
+its input no free access, and the router had to reach the pin through
+it. A likely mend is to release the held nets that cross a new cell's
+pins into its group, or to place the buffer where its pins keep an
+access point free; neither was tried. The
 stage can be resumed with ``make eco-fix-route ECO_FIX_FIRST_GROUP=3``
 once the cause is mended.
