@@ -157,8 +157,9 @@ ECO_VT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 	    MPCE_ECO_SPEF=$(ECO_RESULTS)/5_2_route.spef MPCE_ECO_SWAPS=$(ECO_RESULTS)/hold_swaps.txt \
 	    MPCE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MPCE_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
 
-# Misses that need a cell (scan hops short of hold, long nets over the
-# slew limit, clock leaves whose driver sits away from its registers) are
+# Misses that need a cell (long nets over the slew limit, clock-gate
+# enables that the swaps left short of setup, scan hops short of hold,
+# clock leaves whose driver sits away from its registers) are
 # then mended by flow/eco_fix.tcl on the parasitics of the swapped
 # database, and the nets that it touches are routed in windows with every
 # other net held, as for revision A1 (flow/a1_window.tcl).
@@ -171,6 +172,7 @@ ECO_FIX = $(ORFS) FLOW_VARIANT=eco run MPCE_FIX_IN=$(ECO_RESULTS)/7_3_eco_vt_che
 	    MPCE_FIX_SPEF=$(ECO_RESULTS)/7_3_eco_vt_check.spef MPCE_FIX_LIST=$(ECO_RESULTS)/fixes.txt \
 	    MPCE_FIX_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN) MPCE_FIX_SLEW_LIMIT=$(ECO_FIX_SLEW_LIMIT) \
 	    MPCE_FIX_SLEW_TAKE=$(ECO_FIX_SLEW_TAKE) MPCE_FIX_CLOCK_LIMIT=$(ECO_FIX_CLOCK_LIMIT) \
+	    MPCE_FIX_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    MPCE_A1_OUT=$(ECO_RESULTS)/5_route.odb
 ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_groups.tcl flow/a1_window.tcl flow/a1_route.tcl flow/a1_unspace.tcl \
 	    flow/a1_merge.tcl flow/a1_wires.tcl
@@ -189,8 +191,9 @@ eco-fix:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=7_4_extract \
 	    MPCE_EXTRACT_IN=$(ECO_RESULTS)/7_3_eco_vt_check.odb MPCE_EXTRACT_OUT=$(ECO_RESULTS)/7_3_eco_vt_check.spef
 	rm -f $(ECO_RESULTS)/fixes.txt
-	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_hold MPCE_FIX_STEP=hold
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_slew MPCE_FIX_STEP=slew
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_setup MPCE_FIX_STEP=setup
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_hold MPCE_FIX_STEP=hold
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_clock MPCE_FIX_STEP=clock
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_6_fix_edit MPCE_FIX_STEP=edit
 	$(MAKE) eco-fix-route

@@ -2,21 +2,26 @@
 # eco_fix.tcl : buffers and moves on the routed database
 # ----------------------------------------------------------------------
 #
-# MPCE_FIX_STEP    hold (FF), slew (SS), clock (TT) or edit
+# MPCE_FIX_STEP    hold (FF), slew (SS), setup (SS), clock (TT) or edit
 # MPCE_FIX_IN      routed database to read (path)
 # MPCE_FIX_SPEF    its extracted parasitics (find steps)
 # MPCE_FIX_LIST    list of fixes that the find steps add to (path)
 # MPCE_A1_OUT      database that flow/a1_merge.tcl writes (edit step)
 # MPCE_FIX_HOLD_MARGIN, MPCE_FIX_SLEW_LIMIT, MPCE_FIX_SLEW_TAKE,
+# MPCE_FIX_SETUP_MARGIN,
 # MPCE_FIX_CLOCK_LIMIT   thresholds, ps
 #
-# Three kinds of miss need a cell that the threshold swaps of
+# Four kinds of miss need a cell that the threshold swaps of
 # flow/eco_vt.tcl cannot give. Each find step loads one corner and writes
 # what it finds, and the edit step makes the changes:
 #   hold   a scan hop with no cell between its flops gets a slow buffer at
 #          the endpoint
 #   slew   a long net gets a strong buffer halfway between its driver and
 #          its loads, which takes every load over MPCE_FIX_SLEW_TAKE
+#   setup  a clock gate whose enable is still below MPCE_FIX_SETUP_MARGIN
+#          after the swaps gets a delay cell ahead of its clock pin, if
+#          its registers keep the margin; the hold step, run after it,
+#          strikes a cell that would break hold at FF
 #   clock  a clock leaf whose driver sits away from its registers has
 #          that driver moved to the registers' centre
 # The touched nets are then routed in windows with every other net held
@@ -27,9 +32,10 @@ set start [clock seconds]
 switch -- $step {
     hold    { set libs $::env(FAST_LIB_FILES) }
     slew    -
+    setup   -
     edit    { set libs $::env(SLOW_LIB_FILES) }
     clock   { set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
-    default { error "eco_fix: MPCE_FIX_STEP must be hold, slew, clock or edit, not '$step'" }
+    default { error "eco_fix: MPCE_FIX_STEP must be hold, slew, setup, clock or edit, not '$step'" }
 }
 foreach lib $libs {
     read_liberty $lib
@@ -59,6 +65,75 @@ proc add_fix {line} {
     close $channel
 }
 
+proc fix_lines {} {
+    if {![file exists $::env(MPCE_FIX_LIST)]} {
+        return {}
+    }
+    set channel [open $::env(MPCE_FIX_LIST)]
+    set lines [lsearch -all -inline -not [split [read $channel] "\n"] ""]
+    close $channel
+    return $lines
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc microns {point} {
+    return [lmap value $point {expr {$value / double($::dbu)}}]
+}
+
+proc inst_of {pin_name} {
+    return [sta::sta_to_db_inst [get_cells -of_objects [find_pin $pin_name]]]
+}
+
+# The registers behind a clock gate's output, through the buffers of its
+# branch, as timer instances.
+proc gated_cells {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend cells {*}[gated_cells $output]
+            }
+        } else {
+            lappend cells [sta::find_instance [$inst getName]]
+        }
+    }
+    return $cells
+}
+
+# Worst slack of the paths that the cells launch.
+proc launch_slack {cells} {
+    set worst 1e9
+    foreach path [find_timing_paths -from $cells -path_delay max -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# Worst hold slack of the paths into the cells' functional inputs. A scan
+# input that misses is a scan hop, which the hold step mends itself.
+proc capture_hold_slack {cells} {
+    set worst 1e9
+    set pins {}
+    foreach pin [get_pins -of_objects $cells -filter "direction==input"] {
+        if {[regexp {/(SI|SE|CLK)$} [get_full_name $pin]]} continue
+        lappend pins $pin
+    }
+    if {$pins eq {}} {
+        return $worst
+    }
+    foreach path [find_timing_paths -to $pins -path_delay min -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
 # ---- find ------------------------------------------------------------
 
 if {$step ne "edit"} {
@@ -66,10 +141,40 @@ if {$step ne "edit"} {
     set found 0
     switch -- $step {
         hold {
+            # The delay cells of the setup step are put in first, and one
+            # whose gate's registers would then miss hold at a functional
+            # input, or whose enable would, is struck from the list. Scan
+            # hops into the gate's registers that it makes miss are found
+            # below with the others.
+            set margin $::env(MPCE_FIX_HOLD_MARGIN)
+            set kept_lines {}
+            foreach line [fix_lines] {
+                if {[lindex $line 0] ne "skew"} {
+                    lappend kept_lines $line
+                    continue
+                }
+                lassign $line - clock_pin cell
+                set gate [inst_of $clock_pin]
+                insert_buffer -buffer_cell $cell -load_pins [find_pin $clock_pin] \
+                    -location [microns [centre $gate]] -buffer_name eco_trial_ -net_name eco_trial_net_
+                set capture [capture_hold_slack [gated_cells [[$gate findITerm GCLK] getNet]]]
+                set enable [get_property [find_pin [$gate getName]/ENA] slack_min]
+                puts [format "eco_fix: hold with %s ahead of %s: paths into its registers %.1f ps, enable %.1f ps" \
+                    $cell $clock_pin $capture $enable]
+                if {$capture < $margin || $enable < $margin} {
+                    puts "eco_fix: skew $clock_pin struck, hold below $margin ps"
+                    continue
+                }
+                lappend kept_lines $line
+            }
+            set channel [open $::env(MPCE_FIX_LIST) w]
+            foreach line $kept_lines {
+                puts $channel $line
+            }
+            close $channel
             # Only scan inputs are taken. A functional path has cells that
             # the swaps slow down, and a scan hop has none, or only the
             # input buffer of scan_in.
-            set margin $::env(MPCE_FIX_HOLD_MARGIN)
             set ends {}
             foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
                 set pin [get_property $path endpoint]
@@ -114,6 +219,64 @@ if {$step ne "edit"} {
                 incr found
             }
         }
+        setup {
+            # Clock gates sit high on the tree, so an enable formed by
+            # registers deep on it loses their whole insertion delay less
+            # the gate's: about 190 ps on the routed database of run q11,
+            # where two enables stayed 12.6 and 4.7 ps short after every
+            # swap, already on the fastest gate (runs/q11.rst). A delay
+            # cell ahead of the gate's clock pin gives the enable that
+            # time back and moves the gate's registers as late. The
+            # smallest cell of skew_cells that takes the enable over the
+            # margin is tried in place, and kept only if the paths that
+            # the gate's registers launch keep the margin too; the hold
+            # step then checks the paths into them at FF.
+            set margin $::env(MPCE_FIX_SETUP_MARGIN)
+            set skew_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+            set ends {}
+            foreach end [find_timing_paths -path_delay max -slack_max $margin \
+                             -group_path_count 20000 -endpoint_path_count 1] {
+                lappend ends [list [pin_name [$end pin]] [get_property $end slack]]
+            }
+            foreach item $ends {
+                lassign $item name slack
+                if {![string match "*/ENA" $name]} {
+                    puts "eco_fix: setup $name $slack ps, no clock-gate enable, left as it is"
+                    continue
+                }
+                set gate [inst_of $name]
+                set regs [gated_cells [[$gate findITerm GCLK] getNet]]
+                set buffer {}
+                set kept   0
+                foreach cell $skew_cells {
+                    if {$buffer eq {}} {
+                        set buffer [insert_buffer -buffer_cell $cell -load_pins [find_pin [$gate getName]/CLK] \
+                            -location [microns [centre $gate]] -buffer_name eco_trial_ -net_name eco_trial_net_]
+                    } else {
+                        replace_cell $buffer $cell
+                    }
+                    set enable [get_property [find_pin $name] slack_max]
+                    set launch [launch_slack $regs]
+                    puts [format "eco_fix: setup %s with %s ahead of its clock: enable %.1f ps, paths from its %d registers %.1f ps" \
+                        $name $cell $enable [llength $regs] $launch]
+                    if {$launch < $margin} {
+                        break
+                    }
+                    if {$enable >= $margin} {
+                        add_fix [list skew [$gate getName]/CLK $cell]
+                        set kept 1
+                        incr found
+                        break
+                    }
+                }
+                # The find step writes nothing back, so a trial cell that is
+                # not kept stays in this session only, where the gates after
+                # it see it.
+                if {!$kept} {
+                    puts "eco_fix: setup $name $slack ps, no delay cell meets the margin at both ends, left as it is"
+                }
+            }
+        }
         clock {
             set limit $::env(MPCE_FIX_CLOCK_LIMIT)
             set nets {}
@@ -144,14 +307,6 @@ if {[file exists $::env(MPCE_FIX_LIST)]} {
 }
 puts "eco_fix: [llength $fixes] fixes"
 
-proc inst_of {pin_name} {
-    return [sta::sta_to_db_inst [get_cells -of_objects [find_pin $pin_name]]]
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Halfway between the driver and the middle of the loads' box. On the
 # eco layout of run q6 a buffer beside the driver left the far loads of a
@@ -167,9 +322,6 @@ proc halfway {from points} {
     return [list [expr {round(([lindex $from 0] + $x) / 2.0)}] [expr {round(([lindex $from 1] + $y) / 2.0)}]]
 }
 
-proc microns {point} {
-    return [lmap value $point {expr {$value / double($::dbu)}}]
-}
 
 set statuses {}
 foreach inst [$block getInsts] {
@@ -209,6 +361,21 @@ foreach fix $fixes {
             lappend traded [list [$old getName] [$new getName]]
             dict set moved [$inst getName] 1
             puts "eco_fix: $kind [$inst getName] ($cell) at [microns $where] takes [llength $loads] loads of [$old getName]"
+        }
+        skew {
+            lassign $fix - clock_pin cell
+            set gate [inst_of $clock_pin]
+            set old [sta::sta_to_db_net [get_nets -of_objects [find_pin $clock_pin]]]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [find_pin $clock_pin] \
+                -location [microns [centre $gate]] -buffer_name eco_skew_ -net_name eco_skew_net_]
+            set inst [sta::sta_to_db_inst $buffer]
+            set new [[$inst findITerm Y] getNet]
+            $new setSigType CLOCK
+            dict set touched [$old getName] $old
+            dict set touched [$new getName] $new
+            lappend traded [list [$old getName] [$new getName]]
+            dict set moved [$inst getName] 1
+            puts "eco_fix: skew [$inst getName] ($cell) ahead of $clock_pin"
         }
         clock {
             set driver [lindex $fix 1]
@@ -268,6 +435,92 @@ dict for {name point} $before {
 check_placement -verbose
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# ---- pin access of the new and moved cells ---------------------------
+
+# Legalisation puts a new or moved cell where fill stood, and the other
+# nets' M1, V1 and M2 wiring may pass over that place. Held in the
+# window, such wiring left the router no free access to the cell's pins:
+# on the eco layout of run q11, input A of the slew buffer eco_slew_29247
+# lay under held M2 of two other nets, and both passes of window group 3
+# ended on an M2 short with them (runs/q11.rst). So every net whose M1,
+# V1 or M2 shapes (patches included) come within one M2 pitch of such a
+# cell is routed again, in the group of that cell's nets.
+source $::env(MPCE_ROOT)/flow/a1_wires.tcl
+set halo [expr {round(0.036 * $dbu)}]
+set access_layers {M1 V1 M2}
+set cell_boxes {}
+dict for {name -} $moved {
+    set box [[$block findInst $name] getBBox]
+    set cell_net {}
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
+            set cell_net [$net getName]
+            break
+        }
+    }
+    lappend cell_boxes [list $name $cell_net [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+proc over_cell {x0 y0 x1 y1} {
+    foreach cell $::cell_boxes {
+        lassign $cell name net cx0 cy0 cx1 cy1
+        if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+            return [list $name $net]
+        }
+    }
+    return {}
+}
+
+set iterator [odb::dbWirePathItr]
+set path     [odb::dbWirePath]
+set item     [odb::dbWirePathShape]
+set released {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit {}
+    $iterator begin $wire
+    while {$hit eq {} && [$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layer [$via getBottomLayer]
+                if {$layer eq "NULL" || [$layer getName] ne "M1"} continue
+            } elseif {[[$shape getTechLayer] getName] ni $access_layers} {
+                continue
+            }
+            set hit [over_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {$hit ne {}} break
+        }
+    }
+    if {$hit eq {}} {
+        foreach patch [wire_patches $wire] {
+            lassign $patch layer x0 y0 x1 y1
+            if {[$layer getName] ni $access_layers} continue
+            set hit [over_cell $x0 $y0 $x1 $y1]
+            if {$hit ne {}} break
+        }
+    }
+    if {$hit eq {}} continue
+    lassign $hit cell cell_net
+    dict set touched [$net getName] $net
+    if {$cell_net ne {}} {
+        lappend traded [list $cell_net [$net getName]]
+    }
+    dict lappend released $cell [$net getName]
+}
+dict for {cell names} $released {
+    puts "eco_fix: [llength $names] nets with M1 to M2 wiring at $cell routed again with it: [lsort $names]"
+}
+puts "eco_fix: [llength [concat {*}[dict values $released]]] nets released for pin access"
 
 # ---- global route ----------------------------------------------------
 
