@@ -19,9 +19,10 @@
 #   slew   a long net gets a strong buffer halfway between its driver and
 #          its loads, which takes every load over MPCE_FIX_SLEW_TAKE
 #   setup  a clock gate whose enable is still below MPCE_FIX_SETUP_MARGIN
-#          after the swaps gets a delay cell ahead of its clock pin, if
-#          its registers keep the margin; the hold step, run after it,
-#          strikes a cell that would break hold at FF
+#          after the swaps gets the delay cell ahead of its clock pin that
+#          leaves the best of its enable and its registers' paths; the
+#          hold step, run after it, takes a smaller cell where that would
+#          break hold at FF
 #   clock  a clock leaf whose driver sits away from its registers has
 #          that driver moved to the registers' centre
 # The touched nets are then routed in windows with every other net held
@@ -64,6 +65,11 @@ proc add_fix {line} {
     puts $channel $line
     close $channel
 }
+
+# Delay cells for a clock gate's clock pin, by delay: at SS, 20 ps in and
+# 1.5 fF out, 19.6, 23.6, 30.1 and 39.7 ps (12.1, 14.0, 17.2 and 20.6 at
+# FF), from the platform's Liberty tables.
+set skew_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 
 proc fix_lines {} {
     if {![file exists $::env(MPCE_FIX_LIST)]} {
@@ -155,17 +161,26 @@ if {$step ne "edit"} {
                 }
                 lassign $line - clock_pin cell
                 set gate [inst_of $clock_pin]
-                insert_buffer -buffer_cell $cell -load_pins [find_pin $clock_pin] \
-                    -location [microns [centre $gate]] -buffer_name eco_trial_ -net_name eco_trial_net_
-                set capture [capture_hold_slack [gated_cells [[$gate findITerm GCLK] getNet]]]
-                set enable [get_property [find_pin [$gate getName]/ENA] slack_min]
-                puts [format "eco_fix: hold with %s ahead of %s: paths into its registers %.1f ps, enable %.1f ps" \
-                    $cell $clock_pin $capture $enable]
+                set regs [gated_cells [[$gate findITerm GCLK] getNet]]
+                set buffer [insert_buffer -buffer_cell $cell -load_pins [find_pin $clock_pin] \
+                    -location [microns [centre $gate]] -buffer_name eco_trial_ -net_name eco_trial_net_]
+                # A cell that breaks hold gives way to the next smaller one.
+                set index [lsearch $::skew_cells $cell]
+                while 1 {
+                    set capture [capture_hold_slack $regs]
+                    set enable [get_property [find_pin [$gate getName]/ENA] slack_min]
+                    puts [format "eco_fix: hold with %s ahead of %s: paths into its registers %.1f ps, enable %.1f ps" \
+                        $cell $clock_pin $capture $enable]
+                    if {($capture >= $margin && $enable >= $margin) || $index <= 0} break
+                    set cell [lindex $::skew_cells [incr index -1]]
+                    replace_cell $buffer $cell
+                }
+                # A struck cell stays in this session, as the smallest one.
                 if {$capture < $margin || $enable < $margin} {
-                    puts "eco_fix: skew $clock_pin struck, hold below $margin ps"
+                    puts "eco_fix: skew $clock_pin struck, hold below $margin ps with the smallest cell"
                     continue
                 }
-                lappend kept_lines $line
+                lappend kept_lines [list skew $clock_pin $cell]
             }
             set channel [open $::env(MPCE_FIX_LIST) w]
             foreach line $kept_lines {
@@ -226,13 +241,13 @@ if {$step ne "edit"} {
             # where two enables stayed 12.6 and 4.7 ps short after every
             # swap, already on the fastest gate (runs/q11.rst). A delay
             # cell ahead of the gate's clock pin gives the enable that
-            # time back and moves the gate's registers as late. The
-            # smallest cell of skew_cells that takes the enable over the
-            # margin is tried in place, and kept only if the paths that
-            # the gate's registers launch keep the margin too; the hold
-            # step then checks the paths into them at FF.
+            # time back, and takes as much from the paths that the gate's
+            # registers launch. Each cell of skew_cells (by delay) is
+            # tried in place, and the one that leaves the larger of the
+            # two slacks' minimum is kept if it beats no cell. The hold
+            # step then checks the paths into the gate's registers at FF.
             set margin $::env(MPCE_FIX_SETUP_MARGIN)
-            set skew_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+            set skew_cells $::skew_cells
             set ends {}
             foreach end [find_timing_paths -path_delay max -slack_max $margin \
                              -group_path_count 20000 -endpoint_path_count 1] {
@@ -246,8 +261,13 @@ if {$step ne "edit"} {
                 }
                 set gate [inst_of $name]
                 set regs [gated_cells [[$gate findITerm GCLK] getNet]]
+                set enable [get_property [find_pin $name] slack_max]
+                set launch [launch_slack $regs]
+                set best_cell {}
+                set best [expr {min($enable, $launch)}]
+                puts [format "eco_fix: setup %s with no cell ahead of its clock: enable %.1f ps, paths from its %d registers %.1f ps" \
+                    $name $enable [llength $regs] $launch]
                 set buffer {}
-                set kept   0
                 foreach cell $skew_cells {
                     if {$buffer eq {}} {
                         set buffer [insert_buffer -buffer_cell $cell -load_pins [find_pin [$gate getName]/CLK] \
@@ -259,22 +279,23 @@ if {$step ne "edit"} {
                     set launch [launch_slack $regs]
                     puts [format "eco_fix: setup %s with %s ahead of its clock: enable %.1f ps, paths from its %d registers %.1f ps" \
                         $name $cell $enable [llength $regs] $launch]
-                    if {$launch < $margin} {
-                        break
-                    }
-                    if {$enable >= $margin} {
-                        add_fix [list skew [$gate getName]/CLK $cell]
-                        set kept 1
-                        incr found
-                        break
+                    if {min($enable, $launch) > $best} {
+                        set best [expr {min($enable, $launch)}]
+                        set best_cell $cell
                     }
                 }
                 # The find step writes nothing back, so a trial cell that is
-                # not kept stays in this session only, where the gates after
-                # it see it.
-                if {!$kept} {
-                    puts "eco_fix: setup $name $slack ps, no delay cell meets the margin at both ends, left as it is"
+                # not kept stays in this session only, as the smallest one,
+                # where the gates after it see it.
+                if {$best_cell eq {}} {
+                    replace_cell $buffer [lindex $skew_cells 0]
+                    puts "eco_fix: setup $name $slack ps, no delay cell does better than none, left as it is"
+                    continue
                 }
+                replace_cell $buffer $best_cell
+                add_fix [list skew [$gate getName]/CLK $best_cell]
+                puts [format "eco_fix: setup %s takes %s, %.1f ps at the worse end" $name $best_cell $best]
+                incr found
             }
         }
         clock {
