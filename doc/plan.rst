@@ -761,21 +761,33 @@ in size or pins. A routed ECO that adds buffers and routes them is kept as
 ``ECO_MODE=full``, but its incremental routing pass over the whole block took
 about as long as the router's first iteration in run q4.
 
-Three kinds of miss need a cell or a move, which a swap cannot give
+Four kinds of miss need a cell or a move, which a swap cannot give
 (``flow/eco_fix.tcl``). Each is found in a session of its own corner on
 the extracted parasitics of the swapped database:
 
+* a net whose slew at SS exceeds 280 ps gets a ``BUFx12f`` halfway between
+  its driver and its loads, which takes every load whose slew exceeds
+  200 ps;
+* a clock gate whose enable is still below the 20 ps setup margin at SS
+  gets a delay cell ahead of its clock pin. The gates hang on the upper
+  levels of the tree, so the enable's registers are clocked up to 190 ps
+  later than the gate; the cell gives the enable time back and takes as
+  much from the paths that the gate's registers launch. Of ``BUFx2`` in
+  SLVT, LVT and RVT and ``HB1xp67`` of RVT, the cell that leaves the
+  better of the two slacks' minimum is kept, and at FF it gives way to a
+  smaller one where a functional input of the gate's registers or the
+  enable would keep less than 3 ps of hold;
 * a scan hop at FF with less than 3 ps of hold slack and no cell between
   its flops gets a buffer of the slowest flavour (``BUFx2`` of RVT) at the
-  scan input;
-* a net whose slew at SS exceeds 280 ps gets a ``BUFx12f`` beside its
-  driver, which takes every load whose slew exceeds 200 ps;
+  scan input, with the delay cells above in place;
 * a clock leaf with a register clock pin over 55 ps of slew at TT has its
   driver moved to the centre of its registers.
 
 The edit step takes the fill out, inserts the buffers, legalises them with
 every other cell held, puts the fill back and routes the touched nets
-globally. The nets are then routed in detail in windows with every other
+globally. Every other net whose M1, V1 or M2 wiring comes within one M2
+pitch of a new or moved cell is routed again with that cell's nets, since
+held wiring over a pin leaves it no access (run q11, window group 3). The nets are then routed in detail in windows with every other
 net held as special wiring, the same steps as for revision A1 (8.2), and
 finished to GDS. The limits on the buffers stand below sign-off's 320 ps
 and 60 ps for the difference between the flow's and sign-off's

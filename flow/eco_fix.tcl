@@ -466,7 +466,10 @@ global_connect
 # lay under held M2 of two other nets, and both passes of window group 3
 # ended on an M2 short with them (runs/q11.rst). So every net whose M1,
 # V1 or M2 shapes (patches included) come within one M2 pitch of such a
-# cell is routed again, in the group of that cell's nets.
+# cell is routed again, in the group of that cell's nets. Clock nets
+# stay held and are only listed: released, the trunks of the gated trees
+# joined most groups into one window of 2,416 tiles, which left 1,809
+# markers after the router's first iteration (run q11, second edit).
 source $::env(MPCE_ROOT)/flow/a1_wires.tcl
 set halo [expr {round(0.036 * $dbu)}]
 set access_layers {M1 V1 M2}
@@ -532,6 +535,10 @@ foreach net [$block getNets] {
     }
     if {$hit eq {}} continue
     lassign $hit cell cell_net
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "eco_fix: clock net [$net getName] has M1 to M2 wiring at $cell and stays held"
+        continue
+    }
     dict set touched [$net getName] $net
     if {$cell_net ne {}} {
         lappend traded [list $cell_net [$net getName]]
