@@ -548,7 +548,11 @@ foreach net [$block getNets] {
 dict for {cell names} $released {
     puts "eco_fix: [llength $names] nets with M1 to M2 wiring at $cell routed again with it: [lsort $names]"
 }
-puts "eco_fix: [llength [concat {*}[dict values $released]]] nets released for pin access"
+set released_nets {}
+foreach name [concat {*}[dict values $released]] {
+    dict set released_nets $name 1
+}
+puts "eco_fix: [dict size $released_nets] nets released for pin access"
 
 # ---- global route ----------------------------------------------------
 

@@ -4,8 +4,9 @@
 
 # Sourced at the end of an edit step (flow/a1_eco.tcl, flow/eco_fix.tcl),
 # which sets block, dbu, touched (net name to net), traded (pairs of nets
-# that exchanged a pin), a0_vias, keep_m1, start and label, and has written
-# MPCE_A1_OUT.edit.
+# that exchanged a pin), a0_vias, keep_m1, start and label, optionally
+# released_nets (nets routed again only for a new cell's pin access), and
+# has written MPCE_A1_OUT.edit.
 
 # ---- routing windows -------------------------------------------------
 
@@ -50,8 +51,14 @@ proc cluster_root {name} {
     return $name
 }
 
+# A net that the buffer ECO routes again only for a new cell's pin access
+# (released_nets, flow/eco_fix.tcl) joins that cell's group through traded
+# alone: joined through its other cells too, it merged the clusters of run
+# q11 into one window of 2,409 tiles, where the router left 1,756 markers
+# after its first iteration; without, the largest window had 419 tiles.
 set cell_nets {}
 foreach {name net} $touched {
+    if {[info exists released_nets] && [dict exists $released_nets $name]} continue
     foreach iterm [$net getITerms] {
         dict lappend cell_nets [[$iterm getInst] getName] $name
     }
