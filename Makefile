@@ -30,7 +30,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 # ---- stages ----------------------------------------------------------
 
 .PHONY: synth floorplan place cts cts-repair grt route route-resume final eco early floorplan-check clean \
-        bench mutants xcheck model ci picture picture-final layout-check next-state scan-sim \
+        bench mutants xcheck model ci picture picture-final layout-check next-state sram-lead scan-sim \
         port-load logic-depth signoff
 
 synth:
@@ -301,6 +301,13 @@ next-state: eco
 	    env MPCE_ODB=$(FINAL_ODB) MPCE_CHECK_DIR=$(CHECKS) MPCE_NEXT_STATE_ITEM=$(NEXT_STATE_ITEM) \
 	    openroad -no_splash -no_init -exit -threads 4 tests/timing/next_state.tcl
 
+# Each SRAM's clock lead on its registers at SS on the final layout, on
+# the parasitics that next-state extracted (tests/timing/sram_lead.tcl).
+sram-lead: next-state
+	tests/run_check.sh $(CHECKS)/sram_lead.log \
+	    env MPCE_ODB=$(FINAL_ODB) MPCE_SPEF=$(CHECKS)/next_state.spef \
+	    openroad -no_splash -no_init -exit -threads 4 tests/timing/sram_lead.tcl
+
 scan-sim: eco
 	tests/run_check.sh $(CHECKS)/scan_sim.log \
 	    env MPCE_NETLIST=$(ECO_RESULTS)/6_final.v tests/scan/run.sh
@@ -311,7 +318,7 @@ port-load:
 
 # Revision A0 is judged first, then A1 is built on it and judged (eco/a1_eco.mk,
 # a1-signoff); the target fails if either verdict is not a pass.
-signoff: layout-check next-state scan-sim port-load
+signoff: layout-check next-state sram-lead scan-sim port-load
 	status=0; \
 	signoff run signoff/mpce.toml -j 8 --out build/signoff/mpce || status=1; \
 	$(MAKE) a1-signoff || status=1; \
