@@ -40,7 +40,14 @@ if {$::a1_pass ne "spaced" && [file exists $clean_note]} {
     puts "a1_eco: group $group, clean after an earlier pass under the spacing rule, $::a1_pass pass not run"
     exit 0
 }
+# The plain pass also takes off a net's own rule, such as the double
+# spacing of a clock root: the wires written back carry no rule
+# (flow/a1_wires.tcl), and in run q11 the buffer ECO's window group 13
+# ended on one marker of the root rule alone, 18 nm between the moved
+# clock trunk clknet_0__066699_ and a held net on M3, the technology's
+# spacing.
 set spaced 0
+set own_rules 0
 foreach name $group_nets {
     set net [$block findNet $name]
     set rule [$net getNonDefaultRule]
@@ -49,7 +56,13 @@ foreach name $group_nets {
         if {$::a1_pass eq "plain"} {
             $net setNonDefaultRule NULL
         }
+    } elseif {$rule ne "NULL" && $::a1_pass eq "plain"} {
+        $net setNonDefaultRule NULL
+        incr own_rules
     }
+}
+if {$own_rules} {
+    puts "a1_eco: group $group, $own_rules nets lose their own rule in the plain pass"
 }
 if {$::a1_pass ne "spaced" && $spaced == 0} {
     puts "a1_eco: group $group, no net under the spacing rule, $::a1_pass pass not needed"
