@@ -64,7 +64,7 @@ foreach name $group_nets {
 if {$own_rules} {
     puts "a1_eco: group $group, $own_rules nets lose their own rule in the plain pass"
 }
-if {$::a1_pass ne "spaced" && $spaced == 0} {
+if {$::a1_pass ne "spaced" && $spaced == 0 && $own_rules == 0} {
     puts "a1_eco: group $group, no net under the spacing rule, $::a1_pass pass not needed"
     exit 0
 }
