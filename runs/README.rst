@@ -30,7 +30,7 @@ q7    1684b0e   sign-off    75,545     94,570    +7.0 (d)     0         +4.3    
 q8    5460f79   sign-off    75,545     94,570    +1.2 (d)     0         +4.3     0      5 (e)  337.8 x 166.3, 52.9%
 q9    8966409   sign-off    75,545     94,570    +1.3 (d)     0         +4.3     0      5 (e)  337.8 x 166.3, 52.9%
 q10   67aa2c1   sign-off    75,545     94,570    +3.8 (d)     0         +4.3     0      0      337.8 x 166.3, 52.9%
-q11   6f3fe86   ECO (f)     76,248     n/m       -12.6 (f)    -17.3     -4.4 (f) 0      0 (f)  337.8 x 166.3, 53.14% (g)
+q11   cd28f23   sign-off    76,248     95,822    +11.8 (d)    0         -10.0    0      0      337.8 x 166.3, 53.2% (f)
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -52,10 +52,11 @@ buffer ECO with a 72 nm spacing rule on its window routes (first pass),
 and q9 with up to three passes, M2 and M3 in the first pass's rule;
 q10 holds the held nets' patch rectangles in the windows (0 markers).
 (f) Run q11 rebuilt A0 from synthesis on the flat-vector RTL of f5e9d3a
-(flow of 6f3fe86); figures after the ECO's threshold and clock-gate
-swaps, on the flow's extracted parasitics at SS (hold at FF), not yet
-sign-off; DRC column: detailed-router violations. (g) After repair on the
-global routes, by the layout check's count of cell and macro area.
+(flow of 6f3fe86 to the routed database; its buffer ECO's second pass,
+which made the final layout, with the flow of cd28f23). Sign-off failed
+on hold (-10.0 ps at FF on 17 endpoints), clock slew and port skew, and
+data slew, all at cells or moves of the buffer ECO; rtl passed. Placed
+cells and utilization from the layout check on the final layout.
 
 Records
 =======
@@ -112,5 +113,9 @@ Records
 - ``q11.rst``: the timer wheel's slot levels as one vector, on which the
   ``rtl`` check passes; a full rebuild from synthesis, the clock-gate
   swap of the ECO's setup step, and the setup left on two clock-gate
-  enables after it, and the buffer ECO stopped on an M2 short in window
-  group 3 (``q11/``); not signed off.
+  enables after it; the buffer ECO's first pass stopped on an M2 short in
+  window group 3, and its second pass (held wiring over new cells
+  released, delay cells ahead of clock gates) made the final layout, on
+  which setup (+11.8 ps) and ``rtl`` pass and hold, clock slew, port skew
+  and data slew fail at the ECO's own cells; A1 on it (``q11/``); not
+  signed off.

@@ -7,7 +7,9 @@ in which the timer wheel's slot levels are one vector of 1,024 four-bit
 counts instead of an array of 1,024 words (``doc/plan.rst``, section 10),
 with the flow of commit 6f3fe86, which adds a clock-gate swap to the
 ECO's setup step. It was started with ``make eco`` in an empty build
-folder; revision A1 was then built on its layout with ``make a1-eco``.
+folder. Its buffer ECO stopped in window group 3 and was run a second time
+with the flow of commits b4903ec to cd28f23 (last sections), which gave
+the final layout; revision A1 was then built on it with ``make a1-eco``.
 Excerpts are in ``q11/``.
 
 Why the run was made
@@ -124,12 +126,13 @@ cone in this netlist than in q10. The buffer ECO that followed
 groups) does not act on setup. In the sign-off of q10 the worst setup
 read 14 ps worse than the flow's figure after this step, so A0 of q11 is
 expected to miss setup at sign-off by about 15 to 30 ps on these
-enables. Not tried: a faster or split enable cone for these gates, or a
-later clock at the two gates (a delay cell ahead of their clock pins,
-whose registers would then need the same check).
+enables. Not tried: a faster or split enable cone for these gates. A
+later clock at the gates (a delay cell ahead of their clock pins, whose
+registers then need the same check) was tried in the second pass of the
+buffer ECO below.
 
-Buffer ECO: stopped in window group 3
-=====================================
+Buffer ECO, first pass: stopped in window group 3
+=================================================
 
 The buffer ECO (``flow/eco_fix.tcl``) found 1 hold, 13 slew and 6 clock
 fixes in 10 window groups. Groups 0 to 2 routed clean under the spacing
@@ -147,8 +150,145 @@ shorts lie on the left edge of the new slew buffer ``eco_slew_29247``
 the pin of ``_019321_`` there, against two different held nets that
 cross it on M2. So the buffer was placed under held M2 wiring that leaves
 its input no free access, and the router had to reach the pin through
-it. A likely mend is to release the held nets that cross a new cell's
-pins into its group, or to place the buffer where its pins keep an
-access point free; neither was tried. The
-stage can be resumed with ``make eco-fix-route ECO_FIX_FIRST_GROUP=3``
-once the cause is mended.
+it. The second pass below releases such nets into the cell's group.
+
+Buffer ECO, second pass: pin access and clock-gate delay cells
+==============================================================
+
+The buffer ECO was run again with ``make eco-fix`` from the same swapped
+database (``7_3_eco_vt_check.odb``, whose find steps gave the same 13 slew,
+6 clock and hold fixes as before), after changes to ``flow/eco_fix.tcl``,
+``flow/eco_groups.tcl`` and ``flow/a1_route.tcl`` (commits b4903ec to
+0c5b7d9):
+
+* Pin access. After legalisation, every net whose M1, V1 or M2 shapes
+  (patch rectangles included) come within one M2 pitch (36 nm) of a new
+  or moved cell is routed again in the group of that cell's nets. 85
+  nets were released so; 7 clock nets with wiring there stay held and are
+  listed. In a first try the clock nets were released too, and the
+  released nets joined the groups of all their cells: most clusters
+  merged into one window of 2,416 tiles (then 2,409 with the clock nets
+  held), where the router left 1,809 and 1,756 markers after its first
+  iteration, and both tries were stopped. A released net now joins only
+  the group of the cell that it crosses, which gave 17 clusters in 16
+  groups of 118 to 774 tiles (largest cluster 419 tiles, counted on the
+  edit database before the run).
+* Clock-gate delay cells (setup step, SS, margin 20 ps). For each enable
+  still below the margin, four cells were tried in turn ahead of the
+  gate's clock pin, in the find session only; the one that left the
+  larger minimum of the enable's slack and the slack of the paths that
+  the gate's registers launch was kept. The hold step at FF, now run
+  after it, then took the next smaller cell while a functional input of
+  the gate's registers or the enable kept under 3 ps of hold. Trials ran
+  with the earlier gates' cells in place, on the swapped database's
+  extracted parasitics (new nets without wire):
+
+========== =========== ============ ============ ============ ============ ============ ===================
+Gate       No cell     BUFx2 SLVT   BUFx2 LVT    BUFx2 RVT    HB1xp67 RVT  Kept at SS   Kept at FF (hold)
+========== =========== ============ ============ ============ ============ ============ ===================
+_124843_   -12.6/58.3  4.1/40.6     7.5/35.8     13.1/28.1    18.9/12.2    BUFx2 RVT    BUFx2 RVT (14.0)
+_124853_   -4.7/194.9  10.6/178.1   13.8/173.6   19.2/166.2   23.9/150.2   HB1xp67 RVT  BUFx2 RVT (5.1; HB1 -2.1)
+_124842_   3.2/245.8   19.6/227.7   23.1/223.0   28.6/215.5   34.2/199.6   HB1xp67 RVT  BUFx2 RVT (6.1; HB1 -1.1)
+_124850_   16.0/220.9  31.3/203.3   34.5/199.0   39.7/191.7   45.5/175.7   HB1xp67 RVT  BUFx2 LVT (3.9; RVT 1.4)
+========== =========== ============ ============ ============ ============ ============ ===================
+
+(enable / launch slack at SS in ps; hold slack at FF into the gate's
+registers' functional inputs in brackets.) So the worst enable is expected
+at about +13 ps on the flow's parasitics, against the 20 ps margin, and
+the gates' registers keep at least 28 ps.
+
+Routing of the windows
+----------------------
+
+Groups 0 to 12 and 15 routed clean under the spacing rule. Group 14 ended
+that pass on 4 markers on its nets and its plain pass on none. Group 13
+(the clock fixes of the gated tree ``066699``, whose moved drivers
+re-route the trunk ``clknet_0__066699_``) ended its plain pass on one
+marker: Metal Spacing on M3 between the trunk and the held net
+``net16666`` at x 203.418 to 203.436, y 45.432 to 45.485 um, an 18 nm
+gap. M3's spacing in the technology LEF is 18 nm; the marker is the
+trunk's own rule (the tree builder's double spacing), which the plain
+pass kept. The written-back wires carry no rule (``flow/a1_wires.tcl``),
+so the plain pass now takes a group net's own rule off as well (commits
+0c5b7d9, cd28f23), which let group 14's plain pass end clean. Group 13
+was not routed again: its plain pass was re-run by hand with the
+Makefile's command and found no net under the spacing rule any more (the
+earlier pass had written them off), so its wiring with the one 18 nm
+gap was merged as it was, and ``make eco-fix-route ECO_FIX_FIRST_GROUP=14``
+finished the rest. A clean rebuild routes group 13 from its spaced pass
+with the new plain pass. The DRC of sign-off judges that gap by the
+technology's rules.
+
+Sign-off of A0
+==============
+
+``signoff run signoff/mpce.toml -j 5 --record`` with every check on the
+final layout (``q11/signoff_a0.txt``; flow of cd28f23, pending list of
+d990484) ended in SIGNOFF FAIL with 25 checks passed and three failed:
+``slack`` (hold), ``clocks`` and ``electrical``. For the first time a
+layout of this project passed ``rtl`` (6 of 6) in a full run, beside
+``equiv``, ``lvs``, ``drc``, ``routing`` (0 markers), ``ir`` (1.38%),
+``gatesim``, ``mutants`` and the rest.
+
+============================== ============== ============== ==============
+Figure                         q10 (sign-off) q11, flow      q11 (sign-off)
+============================== ============== ============== ==============
+Setup, SS, both modes          +3.8 ps        +13.1 ps (a)   +11.8 ps
+Hold, FF, both modes           +4.3 ps        +3.9 ps (a)    -10.0 ps on 17
+Clock slew at TT               53.1 ps        (b)            83.6 ps on 28
+Data slew, SS                  passed         (b)            349.7 ps on 22
+Port skew, SS                  passed                        60.0 ps on 1
+Wire length                    918,388 um                    907,954 um
+Utilization (report.json)      52.9%                         53.15%
+============================== ============== ============== ==============
+
+(a) the find steps' trials, with the earlier gates' cells in place and
+new nets without wire; (b) not measured after the buffer ECO.
+
+Setup is met: the worst endpoint is the enable of ``_124843_`` at
++11.8 ps, behind its BUFx2 of RVT (the trial read +13.1 ps). Each of the
+three failed checks comes from a cell or move of the buffer ECO itself:
+
+* Hold at FF and TT: 17 endpoints, all functional inputs of
+  ``u_cmd_intake.ask_cmd[0]``, miss by up to 10.0 ps (worst
+  ``fifo_data[0][18]`` to ``ask_cmd[0][18]``; 0.2 ps at TT). They are
+  registers of ``_124853_``, whose delay cell (BUFx2 of RVT) the hold
+  step had judged at +5.1 ps. The trial gives the new nets no wire, and
+  the clock net that the cell splits loses its extracted parasitics in
+  the session, so the trial reads the cell's delay short by about 15 ps
+  here; the other three gates' registers keep their hold.
+* Clock slew at TT (83.6 ps on 28 register clock pins, limit 60) and
+  port skew (``u_ret_out.ret_credit`` clocked 60.0 ps after the port
+  registers' mean at SS, limit 50): both on the leaf
+  ``clknet_leaf_70_core_clk_regs``, whose driver the clock fix moved
+  20 um to the centre of its 30 registers. The window router then drew
+  the leaf with 59.7 um of M2 and 213 vias, against 26.5 um and 109 vias
+  before (126.6 against 119.7 um in all), and its input net grew from
+  78.3 to 105.2 um.
+* Data slew at SS, TT and FF (up to 349.7 ps on 22 pins, limit 320): the
+  scan-enable pins behind the slew buffer ``eco_slew_29255``, a BUFx12f
+  that took all 51 loads of ``net20346``. Its loads span 137 um (x 139 to
+  277 um), which one buffer halfway cannot drive within the limit.
+
+None of these was seen before sign-off, because the flow has no timing
+step after the buffer ECO's routing. Mends, not tried: a hold check of
+the delay cells on parasitics that include their nets (or a hold buffer
+at the registers' inputs that they make miss); a clock move kept only
+where the leaf's rerouted wiring stays on the upper layers, or no move;
+slew buffers that split a wide load set into groups each within reach.
+
+Own checks
+==========
+
+``make layout-check`` failed on one item, ``utilization`` at 53.2%
+against 52% +/- 1 (15,819 um2 of cells with 392 um2 of spares and
+1,737 um2 of clock tree, and 14,045 um2 of SRAMs, on the 337.8 x 166.3 um
+core); every other item passed: spare share 2.59% in 51 islands, farthest
+logic cell 23.4 um from an island, SLVT share 6.9%, eight chains of 2,302
+or 2,303 flops. ``make next-state``: 213.8 ps against the 200 ps reserve.
+The new ``make sram-lead`` (``tests/timing/sram_lead.tcl``) measured 19
+of the 20 SRAMs at 53.0 to 95.5 ps ahead of their registers at SS, and
+``u_timer_wheel.u_sram_3`` at 112.0 ps, over the plan's 100 ps
+(``q11/own_checks.txt``). The tree step had measured 50.9 to 103.0 ps on
+placement estimates, and the q10 layout reads 45.1 (bank 1) to 101.9 ps
+(bank 2) with the same check.
