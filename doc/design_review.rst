@@ -154,7 +154,7 @@ The faults found in the first design are given in the table below.
        decision.
      - The placed timing report of the next-state path in A0 (slack at least
        200 ps at SS; ``flow/report_place.tcl``), then its routed timing and
-       that of A1 in ``signoff``. A0 meets it in run q10 with 222.6 ps,
+       that of A1 in ``signoff``. A0 meets it in run q10 with 222.6 ps and in q11 with 213.8 ps,
        routed and extracted on the eco layout (``make next-state``; 222.6 ps
        in q9, 222.7 ps in q8, 222.6 ps in q5, 165.1 ps in q4, 167.6 ps in q3 and 215.8 ps
        in q2). Open for A1: on the q8 layout the A1 ECO read -133.0 ps, and
@@ -167,7 +167,10 @@ The faults found in the first design are given in the table below.
        into loads across the block (``runs/q9.rst``), and was not adopted.
        On the q10 layout A1 reads -134.8 ps (``make next-state``) and
        sign-off misses setup at SS by 149.0 ps on 10 endpoints
-       (``runs/q10.rst``). Both stand in ``signoff/pending``.
+       (``runs/q10.rst``). Run q11 (the RTL with the slot levels as one
+       vector) keeps 213.8 ps on A0, and its A1 reads -247.5 ps and misses
+       setup at SS by 291.4 ps on 10 endpoints (``runs/q11.rst``). Both
+       stand in ``signoff/pending``.
    * - R13
      - The drops of the chip grid and the block grid add, so a block grid that
        takes the whole 3% leaves the chip grid nothing.

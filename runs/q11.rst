@@ -292,3 +292,46 @@ of the 20 SRAMs at 53.0 to 95.5 ps ahead of their registers at SS, and
 (``q11/own_checks.txt``). The tree step had measured 50.9 to 103.0 ps on
 placement estimates, and the q10 layout reads 45.1 (bank 1) to 101.9 ps
 (bank 2) with the same check.
+
+Revision A1
+===========
+
+``make a1-eco`` built A1 on the final q11 layout in 7.1 minutes with 28
+spare gates and 2 spare flops from islands 14, 15 and 17
+(``q11/a1_eco.txt``); ``make a1-spares`` counts 30 against the limit of
+30, and ``make a1-layers`` finds only V1 and above changed. The first A1
+sign-off stopped on ``size`` and ``equiv`` because the chain of the run
+had not run ``make a1-synth`` (no A1 netlist with A0 names); it was run
+and the sign-off repeated (``q11/signoff_a1.txt``). A1 keeps A0's hold,
+clock and slew misses (18 hold endpoints, 36 slew pins at SS), and its
+own setup miss grew: -291.4 ps on 10 endpoints at SS (-149.0 ps on q10),
+worst from ``gen_bank[4].u_bank_port.read_data[48]`` to
+``u_cmd_pipe.ret_kind[0]`` through five spare gates, the last an AO22x1
+of 123.9 ps. ``make next-state`` on A1 reads -247.5 ps (-134.8 ps on
+q10). The cause stands as in ``q8.rst``: the spare gates read decision
+terms with about 66 ps of slack in A0; their distances from their logic
+(up to 19.6 um) and the island that the map took differ from q10's. The
+frozen check again counts 65 new VIA12s on spare pins as M1 changes,
+with signoff 1.6d (the tool row).
+
+The repeated A1 sign-off ended in SIGNOFF FAIL with 25 checks passed,
+among them ``rtl`` (6 of 6, the A1 layout against the A1 RTL), ``equiv``,
+``lvs``, ``drc``, ``routing``, ``ir`` (9.685 mV, 1.38%), ``gatesim``,
+``bench``, ``coverage`` and ``mutants``; ``slack``, ``clocks`` and
+``electrical`` failed, and ``frozen`` stayed open on its tool row.
+
+Hand-off views
+==============
+
+``make handoff`` built and read back the views of both revisions
+(``q11/handoff.txt``). The OpenSTA read-back agrees with sign-off: setup
++11.78 ps at SS (``_124843_/ENA``) and hold -9.99 ps at FF
+(``ask_cmd[0][18]``) on A0.
+
+What is next
+============
+
+One more pass of the buffer ECO with a mend for each of the three misses
+of A0 (``README.md``, Open items), then both sign-offs again: about two
+hours at the times of this run (window groups 1.6 to 25 minutes each,
+sign-off 35 minutes).

@@ -2,32 +2,32 @@ name,figure,value
 mpce,bench_commands_per_kcycle,500
 mpce,bench_completions_per_kcycle,500
 mpce,bench_cycles,20787
-mpce,cell_area_um2,15408.6
+mpce,cell_area_um2,15535.3
 mpce,core_area_um2,56186.9
 mpce,die_area_um2,58383.5
 mpce,excepted_endpoints,12
 mpce,exceptions,6
-mpce,hold_slack_ns,0.004267
+mpce,hold_slack_ns,-0.009985
 mpce,max_delays_ns,3.5
 mpce,period_ns,1
-mpce,power_mw,134.855
-mpce,setup_slack_ns,0.003775
-mpce,synth_cells,75545
+mpce,power_mw,135.288
+mpce,setup_slack_ns,0.011783
+mpce,synth_cells,76248
 mpce,timed_endpoints,78698
-mpce,wire_length_um,918388
+mpce,wire_length_um,907954
 mpce_a1,bench_commands_per_kcycle,500
 mpce_a1,bench_completions_per_kcycle,500
 mpce_a1,bench_cycles,21097
-mpce_a1,cell_area_um2,15408.6
+mpce_a1,cell_area_um2,15535.3
 mpce_a1,core_area_um2,56186.9
 mpce_a1,die_area_um2,58383.5
 mpce_a1,excepted_endpoints,12
 mpce_a1,exceptions,6
-mpce_a1,hold_slack_ns,0.004253
+mpce_a1,hold_slack_ns,-0.009957
 mpce_a1,max_delays_ns,3.5
 mpce_a1,period_ns,1
-mpce_a1,power_mw,134.834
-mpce_a1,setup_slack_ns,-0.149029
-mpce_a1,synth_cells,76255
+mpce_a1,power_mw,135.268
+mpce_a1,setup_slack_ns,-0.291358
+mpce_a1,synth_cells,76602
 mpce_a1,timed_endpoints,78702
-mpce_a1,wire_length_um,919127
+mpce_a1,wire_length_um,908881

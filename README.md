@@ -10,86 +10,85 @@ timer-wheel macros, all `fakeram_256x64`), spare cells for a metal-only
 revision A1, and a designed floorplan with the macros in two rows of facing
 pairs.
 
-![Final layout of run q10: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q10/layout.png)
+![Final layout of run q11: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q11/layout.png)
 
 The design is **not signed off**, and release 1.0 has not been made.
-The figures below are those of the q10 layout (RTL of commit 9913f80,
-flow of 67aa2c1). On it revision A0 passed every check of the sign-off
-command that could run, and `rtl`, which could not read that RTL within
-the machine's memory, now passes against its final netlist on the RTL of
-this commit: the timer wheel's slot levels are one vector instead of an
-array of words (same logic; commits 25642bf and f5e9d3a, `doc/plan.rst`
-section 10), and the check took 662 s at 2.2 GB (`runs/q11/rtl_probe.txt`).
-Synthesis maps the vector to another netlist (76,248 cells against
-75,545), so the q10 layout is not what this commit rebuilds. Run q11
-rebuilds the layout from this RTL (`runs/q11.rst`); it was still in
-detailed routing when this commit was made, so no sign-off of a layout
-built from this commit exists yet.
+The figures below are those of run q11 (`runs/q11.rst`), the layout that
+the RTL of this commit rebuilds: RTL of commit f5e9d3a, in which the timer
+wheel's slot levels are one vector, synthesis to detailed routing with
+the flow of 6f3fe86, and the buffer ECO that made the final layout with
+the flow of cd28f23. `signoff run signoff/mpce.toml` with every check on
+it (`runs/q11/signoff_a0.txt`) passed 25 checks, among them setup in both
+modes at SS, TT and FF (worst +11.8 ps at SS, on a clock-gate enable),
+`rtl`, which no earlier layout passed, equivalence, LVS, DRC, routing (0
+markers), IR drop, gate simulation, bench, coverage and mutants. It
+failed three, each at a cell or move that the buffer ECO itself made:
 
-Run q6 rebuilt the layout (RTL of commit 9913f80) from a clean build
-folder on the locked outline of 342.144 x 170.64 um, and runs q7 to q10
-mended its last timing misses on the routed database with the buffer ECO
-(`flow/eco_fix.tcl`): three hold buffers on scan hops, nine slew buffers
-halfway along long nets and one clock leaf driver moved to its registers,
-their nets routed in windows with every other net held. Run q10 (flow of
-commit 67aa2c1) holds the held nets' patch rectangles in the windows, which
-the copies had left out up to q9 (`runs/q10.rst`). `signoff run
-signoff/mpce.toml` with every check but mutants and rtl on the q10 layout:
-setup (+3.8 ps at SS), hold (+4.3 ps at FF) in both modes at SS, TT and FF,
-slew, clock slew, routing (0 markers, 5 in q9), DRC, LVS, IR drop, gate
-simulation, equivalence and the project's own checks pass. The release
-run of the same layout (every check) passed mutants too and failed only
-`rtl` (`runs/q10/release_a0.txt`).
+- `slack`: hold at FF -10.0 ps on 17 inputs of `u_cmd_intake.ask_cmd[0]`
+  (-0.2 ps at TT), the registers of a clock gate that the ECO gave a delay
+  cell for its enable's setup; the ECO's own trial read +5.1 ps.
+- `clocks`: clock slew 83.6 ps at TT on 28 register clock pins (limit 60)
+  and port skew 60.0 ps on one register (limit 50), both on a clock leaf
+  whose driver the ECO moved and whose net the window router then drew
+  mostly on M2.
+- `electrical`: data slew up to 349.7 ps (limit 320) on 22 scan-enable
+  pins behind one slew buffer that took 51 loads spread over 137 um.
 
-Revision A1 was built from the q10 layout by the metal-only ECO with 28
-spare gates and 2 spare flops; its window routed clean under the spacing
-rule in 6.5 minutes, and only V1 and above differ from A0 (`make
-a1-layers`). Its routing (0 markers), equivalence with the A1 synthesis,
-LVS, DRC, hold, IR drop and gate simulation pass. It is not signed off:
-its decision logic in spare gates misses setup at SS by 149.0 ps on 10
-endpoints, and the next-state path keeps -134.8 ps against the 200 ps
-reserve, because the spare gates read decision terms that have only 66 ps
-left (`runs/q8.rst`); a trial with the rule behind the decision registers
-estimated -179.7 ps and was not adopted (`runs/q9.rst`). The frozen check
-counts 65 new VIA12s on spare pins as M1 changes (a tool row; the
-project's layer comparison passes).
+Mends for each are listed in `runs/q11.rst` (section Sign-off of A0) and
+were not tried. The project's own checks on q11: `make layout-check`
+fails on utilization (53.2% against 52% +/- 1), `make sram-lead` on one
+of 20 SRAMs (112.0 ps lead against 50 to 100 ps), and `make next-state`
+(213.8 ps against the 200 ps reserve), `make scan-sim` and `make
+port-load` pass. The previous layout, q10 (array RTL of 9913f80), passed
+every check of the sign-off command except `rtl`, which could not read
+that RTL within the machine's memory (`runs/q10.rst`).
+
+Revision A1 was built from the q11 layout by the metal-only ECO with 28
+spare gates and 2 spare flops, and only V1 and above differ from A0
+(`make a1-layers`). It is not signed off: its decision logic in spare
+gates misses setup at SS by 291.4 ps on 10 endpoints (149.0 ps on q10),
+and the next-state path keeps -247.5 ps against the 200 ps reserve,
+because the spare gates read decision terms that have only about 66 ps
+left (`runs/q8.rst`); it also carries A0's hold and slew misses. The
+frozen check counts 65 new VIA12s on spare pins as M1 changes (a tool
+row; the project's layer comparison passes). Its `rtl` (proved equal to
+the A1 RTL), equivalence, LVS, DRC, routing, IR drop, gate simulation,
+bench, coverage and mutants pass (`runs/q11/signoff_a1.txt`).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Sign-off timing is
 extracted, one corner a run, and rests on the SRAM's typical-only model, so
-timing, power and IR figures are estimates. Run q6 rebuilt the layout
-from a clean build folder with the flow of commit af82738 (RTL of
-9913f80), and run q10 repeated its buffer ECO with the flow of 67aa2c1;
-the sign-offs of q10 ran at 67aa2c1 with the pending list of that commit,
-whose routing rows they showed to be empty (`runs/q10.rst`). The RTL of
-this commit (f5e9d3a on) is proved equal to that netlist by `rtl` but
-synthesizes to another one; the layout figures stay those of q10 until
-run q11 reaches sign-off. The function rows (coverage, mutants) are of
-the RTL of this commit.
+timing, power and IR figures are estimates. Run q11 rebuilt the layout from
+an empty build folder on the RTL of f5e9d3a with the flow of 6f3fe86, and
+its buffer ECO's second pass ran with the flow of cd28f23; its sign-offs
+ran at cd28f23 with the pending list of d990484 (`runs/q11.rst`). The
+function rows are of the RTL of this commit, which is that of q11.
 
 | Target | Specification | A0, measured | A1, measured | Run, commit |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +3.8 ps, both modes | -149.0 ps on 10 endpoints into `handoff_valid` (missed) | q10 sign-off, 67aa2c1 |
-| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 222.6 ps (`make next-state`) | -134.8 ps (missed) | q10, 67aa2c1 |
-| Hold, SS, TT and FF | slack >= 0 | +4.3 ps worst (FF), both modes | +4.3 ps worst (FF) | q10 sign-off, A0 and A1 |
-| Slew and clock slew | 320 ps data, 60 ps clock | met at SS, TT and FF (worst 278.6 ps and 53.1 ps) | as A0 (278.6 ps and 53.1 ps) | q10 sign-off |
-| Scan shift mode | 100 MHz | setup and hold met; eight chains shift correctly in simulation of the final netlist | chains of A0 | q10 sign-off, `make scan-sim` |
-| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc, constrained and port skew pass | as A0 | q10 sign-off |
-| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500 | q10 sign-off bench, A1 bench |
-| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q10 sign-off |
-| Utilization, spares included | 52% +/- 1 | 52.9% | cells of A0 | q10 layout check |
-| SLVT share of cells | <= 25% | 6.9% | cells of A0 | q10 layout check |
-| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 94,570 | 94,570 | q10 layout check |
-| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.8 mV, 1.40% (VSS) | 9.8 mV, 1.40% (VSS) | q10 sign-off `ir`, A0 and A1 |
-| Power, workload at TT | (no limit) | 134.9 mW, SRAM power from the typical-only view (estimate) | 134.8 mW (estimate) | q10 sign-off `power`, A0 and A1 |
-| Spare cells | about 3% of cell area, <= 25 um reach | 2.61% of the final cells in 51 islands, farthest logic cell 23.7 um | 2,267 gates and 414 flops left | q10 layout check, `eco/spare_count.tcl` |
-| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations (q6); 0 routing markers after the buffer ECO; DRC and LVS pass | 0 routing markers; DRC and LVS pass | q6, q10 sign-off, A0 and A1 |
-| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass | q10 sign-off, A0 and A1 |
-| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | passed | `make mutants` and `make a1-mutants` at f5e9d3a |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, seventh run) | 29 of 30, 19 of 20, the same survivors | `make mutants` and `make a1-mutants` at f5e9d3a (RTL of this commit) |
-| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q10 `make a1-eco`, `make a1-layers`, A1 sign-off |
+| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +11.8 ps, both modes | -291.4 ps on 10 endpoints into `ret_kind` (missed) | q11 sign-off, cd28f23 |
+| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 213.8 ps (`make next-state`) | -247.5 ps (missed) | q11, cd28f23 |
+| Hold, SS, TT and FF | slack >= 0 | -10.0 ps at FF on 17 endpoints, -0.2 ps at TT (missed; +11.9 ps at SS) | -10.0 ps at FF on 18 endpoints (missed) | q11 sign-off, A0 and A1 |
+| Slew and clock slew | 320 ps data, 60 ps clock | data 349.7 ps on 22 pins at SS (missed); clock 83.6 ps at TT on 28 pins (missed) | data 349.7 ps on 36 pins at SS; clock 83.6 ps (missed) | q11 sign-off |
+| Scan shift mode | 100 MHz | setup met; hold misses as in functional mode; eight chains shift correctly in simulation of the final netlist | chains of A0 | q11 sign-off, `make scan-sim` |
+| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc and constrained pass; port skew 60.0 ps on `u_ret_out.ret_credit` (limit 50, missed) | as A0 | q11 sign-off |
+| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500 | q11 sign-off bench, A1 bench |
+| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q11 sign-off |
+| Utilization, spares included | 52% +/- 1 | 53.2% (missed) | cells of A0 | q11 layout check |
+| SLVT share of cells | <= 25% | 6.9% | cells of A0 | q11 layout check |
+| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 95,822 | 95,822 | q11 layout check |
+| SRAM clock lead on its registers (plan) | 50 to 100 ps at SS | 53.0 to 95.5 ps for 19 SRAMs; `u_timer_wheel.u_sram_3` 112.0 ps (missed) | tree of A0 | q11 `make sram-lead`, 7e204fa |
+| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.7 mV, 1.38% | 9.7 mV, 1.38% | q11 sign-off `ir`, A0 and A1 |
+| Power, workload at TT | (no limit) | 135.3 mW, SRAM power from the typical-only view (estimate) | 135.3 mW (estimate) | q11 sign-off `power`, A0 and A1 |
+| Spare cells | about 3% of cell area, <= 25 um reach | 2.59% of the final cells in 51 islands, farthest logic cell 23.4 um | 2,681 spare cells left (30 used of 2,711) | q11 layout check, `eco/spare_count.tcl` |
+| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations; 0 routing markers after the buffer ECO; DRC and LVS pass | 0 routing markers; DRC and LVS pass | q11, q11 sign-off, A0 and A1 |
+| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass | q11 sign-off, A0 and A1 |
+| RTL against the final netlist (`rtl`) | proved | pass, 6 of 6 | pass, 6 of 6, against the A1 RTL | q11 sign-off |
+| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | passed | q11 sign-off, A0 and A1 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, seventh run) | 2 of 2 items pass in the A1 sign-off; the same survivors | q11 sign-off; `make a1-mutants` at f5e9d3a |
+| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q11 `make a1-eco`, `make a1-layers`, A1 sign-off |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
 lines, the diagnosis and the before-and-after figures.
@@ -186,6 +185,7 @@ either verdict is not a pass.
 | `make floorplan-check` | `tests/floorplan/check_floorplan.tcl` on the placed design |
 | `make layout-check` | the same script on `6_final.odb` |
 | `make next-state` | `tests/timing/next_state.tcl`: setup slack into the write-back registers against the 200 ps reserve, SS, extracted |
+| `make sram-lead` | `tests/timing/sram_lead.tcl`: each SRAM's clock lead on its registers at SS on the final layout, against the plan's 50 to 100 ps, on the SPEF that `make next-state` wrote |
 | `make scan-sim` | `tests/scan/run.sh`: traces the eight chains in `6_final.v` and shifts patterns through them (Verilator) |
 | `make port-load` | `tests/port_load/run.sh`: timer macro port load in the workload run |
 | `make signoff` | all of the above on the final layout, then the full `signoff run` of A0 and `make a1-signoff` |
@@ -210,76 +210,72 @@ detailed routing, and `OR_SEED` at 1, so runs repeat.
 | `model/` | Murphi models of a command's messages and of the decision pipeline |
 | `constraints/` | `mpce_func.sdc`, `mpce_shift.sdc` |
 | `flow/` | ORFS settings and hook scripts: synthesis, macros, pins, power grid, spares, scan swap and stitching, clock tree, repair, timing ECO; `restamp.sh`; `drc_summary.py` |
-| `tests/` | the four-state check, the floorplan and final layout check, the next-state timing check, the scan shift simulation, the port-load meter and `run_check.sh` |
+| `tests/` | the four-state check, the floorplan and final layout check, the next-state and SRAM-lead timing checks, the scan shift simulation, the port-load meter and `run_check.sh` |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | `plan.rst` (specification, floorplan and clocking), `interface.rst`, `design_review.rst` |
 | `runs/` | the run table and run records |
 
 ## Open items
 
-Every miss that the sign-off command judges stands in `signoff/pending`; a
-figure that it does not judge stands there under a key without a colon.
-The open items:
+Misses that have stood through attempts of their own stand in
+`signoff/pending`, with their figures and causes; a figure that the
+sign-off command does not judge stands there under a key without a colon.
+The three misses of q11's A0 sign-off, which came with the buffer ECO's
+second pass, are not listed there, so `make signoff` fails on them. The
+open items:
 
-- Layout of this RTL: run q11 (`runs/q11.rst`) rebuilt it from synthesis
-  and had not reached sign-off when this commit was made. Global routing
-  ended with 0 overflow and detailed routing with 0 violations (3 h 31 min).
-  The timing ECO's threshold swaps and its new clock-gate swap took setup
-  at SS from -64.7 ps to -12.6 ps on the flow's parasitics (q10: to
-  +17.8 ps), left on the enables of two clock gates that are already SLVT;
-  their registers' clock reaches them about 190 ps before the launching
-  registers' clock does, and the enable cones of this netlist are deeper.
-  Sign-off read q10's setup 14 ps worse than the flow, so A0 of q11 is
-  expected to miss setup. Hold at FF was -4.4 ps on 7 endpoints after the
-  swaps, before the buffer ECO. Utilization after repair on the global
-  routes is 53.14% against the band of 52% +/- 1 (q10: 52.92%): the
-  vector's netlist has 66.3 um2 more cell area, and the tree's repair of
-  the same enables resized 1,274 cells and added 138 buffers (437 and 54
-  in q10). The buffer ECO that follows then stopped: in window group 3
-  both routing passes ended on one M2 short between the group's net
-  `_019321_` and a held net (`runs/q11.rst`), so q11 has no final layout
-  and was not signed off. The q10 layout stays the one described here.
-- `rtl`: no longer open. The check passed on the q10 netlist with the
-  vector RTL (`runs/q11/rtl_probe.txt`) after seven attempts on the array
-  had run out of memory or time; the pending row is removed. It has not
-  yet run on a layout built from this RTL.
-- Revision A1 on the q10 eco layout: setup at SS -149.0 ps on 10
-  endpoints and next-state slack -134.8 ps. The spare gates read decision
-  terms that reach their flops with about 66 ps to spare and add six
-  levels (about 194 ps); the 200 ps reserve stands on `wb_data`, not on
-  those terms (`runs/q8.rst`). Moving the rule behind the decision
-  registers (an uncommitted trial) passed the A1 bench but estimated
-  -179.7 ps at SS after placement (`runs/q9.rst`). Closing it needs
-  reserve on the decision terms in A0, which a metal-only revision cannot
-  add. The frozen check counts 65 new VIA12s on spare pins as M1 changes
-  (a tool row, tried again with signoff 1.6d; the layer comparison
-  passes). Routing, equivalence, LVS, DRC, hold, IR drop and gate
-  simulation pass.
-- Release runs (`signoff run --release`) on the q10 layouts, each process
-  held to 20 GB of address space: `mpce` ended in SIGNOFF FAIL with 28
-  checks passed, mutants included, and only `rtl` failed (ERROR, the tool
-  row); `mpce_a1` in SIGNOFF FAIL with 27 passed and `rtl`, `frozen` (the
-  tool row) and `slack` (the A1 setup miss) failed (`runs/q10/release_a0.txt`,
-  `runs/q10/release_a1.txt`).
-- Mutants: on the vector RTL the check caught 29 of 30 and 19 of 20, and
-  its proofs on the survivors, which had run out of memory before, proved
-  16 and 95 equivalent. 17 is argued unreachable without a proof, and 100
-  (`fo_starved` stuck at 0, the change of the earlier 101) has no bound
-  in the interface that a test could check; A1 has the same survivors
-  (`runs/mutants.rst`, seventh run).
-- The SRAM of bank 1 leads its registers by 48.7 ps, below the plan's 50
-  to 100 ps (clock tree of run q5).
-- CI: the last CI run of the project (commit 72e69ac) passed in 28.1
-  minutes (1,686 s), over the 20-minute aim (30.4 minutes before it). In
-  a fresh clone here, 31.5 minutes at 1119695 and 21.6 minutes at b24e38b,
-  once the function side was held to 20 GB of address space (section
-  Running); the flow side to placement now sets the time, and placement
-  is what the spare-reach and utilization checks need.
+- A0 of q11, hold at FF (-10.0 ps on 17 endpoints): the delay cell that
+  the buffer ECO put ahead of the clock gate `_124853_` for its enable's
+  setup moves its registers (`u_cmd_intake.ask_cmd[0]`) 17 ps later at FF.
+  The ECO's trial read +5.1 ps, because the new nets have no wire there and
+  the split clock net loses its extracted parasitics in that session. Not
+  tried: the trial on parasitics that include the new nets, or hold
+  buffers at the inputs that the cell makes miss.
+- A0 of q11, clock slew (83.6 ps at TT on 28 pins) and port skew
+  (60.0 ps on `u_ret_out.ret_credit`): the clock fix moved the driver of
+  `clknet_leaf_70_core_clk_regs` 20 um, and the window router redrew the
+  leaf with 59.7 um of M2 and 213 vias (26.5 um and 109 before). Not
+  tried: keep such a move only where the rerouted leaf stays on the upper
+  layers, or leave the driver in place.
+- A0 of q11, data slew (349.7 ps on 22 scan-enable pins): one slew buffer
+  took the 51 loads of `net20346`, which span 137 um. Not tried: split a
+  wide load set into groups, a buffer each.
+- Utilization 53.2% against 52% +/- 1 (q10: 52.9%): the vector's netlist
+  has 66.3 um2 more cell area, and the tree step's repair of the clock-gate
+  enables resized 1,274 cells and added 138 buffers (437 and 54 in q10).
+  The outline is locked.
+- SRAM clock lead: `u_timer_wheel.u_sram_3` leads its registers by
+  112.0 ps on q11 (the others 53.0 to 95.5 ps); the tree step aims at
+  75 ps on placement estimates. On q10 the same check reads 45.1 ps for
+  bank 1 and 101.9 ps for bank 2.
+- Revision A1 on the q11 layout: setup at SS -291.4 ps on 10 endpoints
+  (-149.0 ps on q10) and next-state slack -247.5 ps (-134.8 ps). The spare
+  gates read decision terms that reach their flops with about 66 ps to
+  spare and add five or six levels of drive 1; the 200 ps reserve stands
+  on `wb_data`, not on those terms (`runs/q8.rst`). Moving the rule
+  behind the decision registers (an uncommitted trial) passed the A1
+  bench but estimated -179.7 ps at SS after placement (`runs/q9.rst`).
+  Closing it needs reserve on the decision terms in A0, which a
+  metal-only revision cannot add. The frozen check counts 65 new VIA12s
+  on spare pins as M1 changes (a tool row, tried again on q11 with
+  signoff 1.6d; the layer comparison passes).
+- Release runs (`signoff run --release`) have not been run on q11; on
+  the q10 layouts `mpce` failed only `rtl` (then ERROR, since passed on
+  q11) and `mpce_a1` failed `rtl`, `frozen` (the tool row) and `slack`
+  (`runs/q10/release_a0.txt`, `runs/q10/release_a1.txt`).
+- Mutants: the check catches 29 of 30 and 19 of 20; its proofs on the
+  survivors proved 16 and 95 equivalent. 17 is argued unreachable without
+  a proof, and 100 (`fo_starved` stuck at 0, the change of the earlier
+  101) has no bound in the interface that a test could check; A1 has the
+  same survivors (`runs/mutants.rst`, seventh run).
+- CI: `.ci/run` in a fresh clone of commit 1e3ac7f with an empty HOME
+  passed in 18.0 minutes (1,078 s) here, under the 20-minute aim; the
+  last CI run of the project passed in 1,053 s.
 - The OpenSTA read-back of the hand-off views in shift mode, as written,
-  reports hold at -122.3 ps (FF) and -153.0 ps (SS) on
-  `u_clk_rst.ctrl_rise`: OpenSTA passes no edge through a clock gate
-  whose test enable is held at 1, so the generated `ctrl_clk` gets no
-  source latency. With the case analysis on `scan_en` lifted the worst
-  shift hold is +4.27 ps (FF), as in sign-off; `make handoff` now reads
-  shift both ways and the integration notes say so (section 5.3,
-  `runs/q10/handoff.txt`).
+  reports hold at -140.5 ps (FF) and -182.6 ps (SS) on
+  `u_clk_rst.ctrl_rise` on q11: OpenSTA passes no edge through a clock
+  gate whose test enable is held at 1, so the generated `ctrl_clk` gets
+  no source latency. With the case analysis on `scan_en` lifted the worst
+  shift hold is the functional miss above (-9.99 ps at FF), as in
+  sign-off; `make handoff` reads shift both ways and the integration
+  notes say so (section 5.3, `runs/q11/handoff.txt`).
