@@ -167,12 +167,18 @@ ECO_FIX_HOLD_MARGIN := 3
 ECO_FIX_SLEW_LIMIT  := 280
 ECO_FIX_SLEW_TAKE   := 200
 ECO_FIX_CLOCK_LIMIT := 55
+# A slew buffer takes loads within 60 um along each axis. The clock-gate
+# delay cells' trial is held 15 ps above the hold margin at their
+# registers, what run q11's trial read short of sign-off.
+ECO_FIX_SLEW_SPAN       := 60
+ECO_FIX_SKEW_HOLD_EXTRA := 15
 
 ECO_FIX = $(ORFS) FLOW_VARIANT=eco run MPCE_FIX_IN=$(ECO_RESULTS)/7_3_eco_vt_check.odb \
 	    MPCE_FIX_SPEF=$(ECO_RESULTS)/7_3_eco_vt_check.spef MPCE_FIX_LIST=$(ECO_RESULTS)/fixes.txt \
 	    MPCE_FIX_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN) MPCE_FIX_SLEW_LIMIT=$(ECO_FIX_SLEW_LIMIT) \
 	    MPCE_FIX_SLEW_TAKE=$(ECO_FIX_SLEW_TAKE) MPCE_FIX_CLOCK_LIMIT=$(ECO_FIX_CLOCK_LIMIT) \
-	    MPCE_FIX_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    MPCE_FIX_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MPCE_FIX_SLEW_SPAN=$(ECO_FIX_SLEW_SPAN) \
+	    MPCE_FIX_SKEW_HOLD_EXTRA=$(ECO_FIX_SKEW_HOLD_EXTRA) \
 	    MPCE_A1_OUT=$(ECO_RESULTS)/5_route.odb
 ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_groups.tcl flow/a1_window.tcl flow/a1_route.tcl flow/a1_unspace.tcl \
 	    flow/a1_merge.tcl flow/a1_wires.tcl

@@ -8,8 +8,9 @@
 # MPCE_FIX_LIST    list of fixes that the find steps add to (path)
 # MPCE_A1_OUT      database that flow/a1_merge.tcl writes (edit step)
 # MPCE_FIX_HOLD_MARGIN, MPCE_FIX_SLEW_LIMIT, MPCE_FIX_SLEW_TAKE,
-# MPCE_FIX_SETUP_MARGIN,
+# MPCE_FIX_SETUP_MARGIN, MPCE_FIX_SKEW_HOLD_EXTRA,
 # MPCE_FIX_CLOCK_LIMIT   thresholds, ps
+# MPCE_FIX_SLEW_SPAN     widest spread of one slew buffer's loads, um
 #
 # Four kinds of miss need a cell that the threshold swaps of
 # flow/eco_vt.tcl cannot give. Each find step loads one corner and writes
@@ -122,6 +123,23 @@ proc launch_slack {cells} {
     return $worst
 }
 
+# Worst setup slack of the paths into the cells' functional inputs.
+proc capture_setup_slack {cells} {
+    set worst 1e9
+    set pins {}
+    foreach pin [get_pins -of_objects $cells -filter "direction==input"] {
+        if {[regexp {/(SI|SE|CLK)$} [get_full_name $pin]]} continue
+        lappend pins $pin
+    }
+    if {$pins eq {}} {
+        return $worst
+    }
+    foreach path [find_timing_paths -to $pins -path_delay max -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
 # Worst hold slack of the paths into the cells' functional inputs. A scan
 # input that misses is a scan hop, which the hold step mends itself.
 proc capture_hold_slack {cells} {
@@ -159,28 +177,59 @@ if {$step ne "edit"} {
                     lappend kept_lines $line
                     continue
                 }
-                lassign $line - clock_pin cell
+                lassign $line - clock_pin cell capture_setup
                 set gate [inst_of $clock_pin]
                 set regs [gated_cells [[$gate findITerm GCLK] getNet]]
                 set buffer [insert_buffer -buffer_cell $cell -load_pins [find_pin $clock_pin] \
                     -location [microns [centre $gate]] -buffer_name eco_trial_ -net_name eco_trial_net_]
-                # A cell that breaks hold gives way to the next smaller one.
+                # The trial reads the cell's delay short: its nets have no
+                # wire here, and the clock net that it splits loses its
+                # extracted parasitics in this session. On run q11 it read
+                # +5.1 ps of hold at the registers of _124853_ where
+                # sign-off read -10.0 ps, so the registers' functional
+                # inputs are held to MPCE_FIX_SKEW_HOLD_EXTRA above the
+                # margin. Where a few inputs fall short and the paths into
+                # them keep room for a hold buffer at SS (the setup step's
+                # figure, with MPCE_FIX_SETUP_MARGIN and 40 ps for the
+                # buffer), each gets one and the cell stays; otherwise a
+                # cell that breaks hold gives way to the next smaller one.
+                set need [expr {$margin + $::env(MPCE_FIX_SKEW_HOLD_EXTRA)}]
                 set index [lsearch $::skew_cells $cell]
+                set buffered {}
                 while 1 {
                     set capture [capture_hold_slack $regs]
                     set enable [get_property [find_pin [$gate getName]/ENA] slack_min]
                     puts [format "eco_fix: hold with %s ahead of %s: paths into its registers %.1f ps, enable %.1f ps" \
                         $cell $clock_pin $capture $enable]
-                    if {($capture >= $margin && $enable >= $margin) || $index <= 0} break
+                    if {$enable >= $margin && $capture < $need && $capture_setup ne ""
+                        && $capture_setup >= $::env(MPCE_FIX_SETUP_MARGIN) + 40} {
+                        set short {}
+                        foreach pin [get_pins -of_objects $regs -filter "direction==input"] {
+                            if {[regexp {/(SI|SE|CLK)$} [get_full_name $pin]]} continue
+                            if {[get_property $pin slack_min] < $need} {
+                                lappend short [pin_name $pin]
+                            }
+                        }
+                        if {[llength $short] <= 32} {
+                            set buffered $short
+                            break
+                        }
+                    }
+                    if {($capture >= $need && $enable >= $margin) || $index <= 0} break
                     set cell [lindex $::skew_cells [incr index -1]]
                     replace_cell $buffer $cell
                 }
                 # A struck cell stays in this session, as the smallest one.
-                if {$capture < $margin || $enable < $margin} {
-                    puts "eco_fix: skew $clock_pin struck, hold below $margin ps with the smallest cell"
+                if {$buffered eq {} && ($capture < $need || $enable < $margin)} {
+                    puts "eco_fix: skew $clock_pin struck, hold below $need ps with the smallest cell"
                     continue
                 }
-                lappend kept_lines [list skew $clock_pin $cell]
+                lappend kept_lines [list skew $clock_pin $cell $capture_setup]
+                foreach name $buffered {
+                    lappend kept_lines [list hold [list $name]]
+                    puts "eco_fix: hold $name behind the delay cell of $clock_pin takes a buffer"
+                    incr found
+                }
             }
             set channel [open $::env(MPCE_FIX_LIST) w]
             foreach line $kept_lines {
@@ -229,9 +278,28 @@ if {$step ne "edit"} {
                         lappend loads [pin_name $pin]
                     }
                 }
-                add_fix [list slew [pin_name $driver] $loads]
-                puts "eco_fix: slew $name behind [pin_name $driver] ([get_property [get_cells -of_objects $driver] ref_name]), [llength $loads] loads taken"
-                incr found
+                # Loads spread wider than MPCE_FIX_SLEW_SPAN along either
+                # axis are split along it into groups of equal count, a
+                # buffer each: on run q11 one buffer took 51 scan-enable
+                # loads over 137 um, and sign-off still read 349.7 ps there.
+                set span [expr {$::env(MPCE_FIX_SLEW_SPAN) * $::dbu}]
+                set points [lmap load $loads {centre [inst_of $load]}]
+                set xs [lmap point $points {lindex $point 0}]
+                set ys [lmap point $points {lindex $point 1}]
+                set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+                set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+                set axis [expr {$dx >= $dy ? 0 : 1}]
+                set parts [expr {max(1, int(ceil(max($dx, $dy) / double($span))))}]
+                set order [lsort -integer -index 1 [lmap load $loads point $points {list $load [lindex $point $axis]}]]
+                set size [expr {int(ceil([llength $order] / double($parts)))}]
+                for {set first 0} {$first < [llength $order]} {incr first $size} {
+                    set group [lmap item [lrange $order $first [expr {$first + $size - 1}]] {lindex $item 0}]
+                    add_fix [list slew [pin_name $driver] $group]
+                    incr found
+                }
+                puts [format "eco_fix: slew %s behind %s (%s), %d loads taken over %.1f x %.1f um, in %d groups" \
+                    $name [pin_name $driver] [get_property [get_cells -of_objects $driver] ref_name] [llength $loads] \
+                    [expr {$dx / double($::dbu)}] [expr {$dy / double($::dbu)}] $parts]
             }
         }
         setup {
@@ -293,7 +361,7 @@ if {$step ne "edit"} {
                     continue
                 }
                 replace_cell $buffer $best_cell
-                add_fix [list skew [$gate getName]/CLK $best_cell]
+                add_fix [list skew [$gate getName]/CLK $best_cell [format %.1f [capture_setup_slack $regs]]]
                 puts [format "eco_fix: setup %s takes %s, %.1f ps at the worse end" $name $best_cell $best]
                 incr found
             }
