@@ -331,7 +331,16 @@ Hand-off views
 What is next
 ============
 
-One more pass of the buffer ECO with a mend for each of the three misses
-of A0 (``README.md``, Open items), then both sign-offs again: about two
-hours at the times of this run (window groups 1.6 to 25 minutes each,
-sign-off 35 minutes).
+Commit 9ce9a16 adds mends for two of the three misses: a slew buffer
+takes loads within 60 um along each axis, a wider set being split into
+groups of equal count, a buffer each; and a delay cell's trial is held
+15 ps above the hold margin at its gate's registers (what this run's trial
+read short of sign-off), where up to 32 functional inputs that fall short,
+with room for a buffer at SS by the setup step's figure, get a hold buffer
+each instead of a smaller cell. The clock move of the third miss is
+unchanged. Run through the find and edit steps on this run's swapped
+database, they gave 21 slew fixes (``net20346`` in 3 groups), the same
+four delay cells but a BUFx2 of LVT for ``_124853_``, and 90 hold buffers
+at the four gates' registers, with 267 nets released for pin access, in
+17 routing groups of 178 to 1,153 tiles. That pass was still routing when
+this record was written; it has no sign-off yet.

@@ -34,8 +34,10 @@ failed three, each at a cell or move that the buffer ECO itself made:
 - `electrical`: data slew up to 349.7 ps (limit 320) on 22 scan-enable
   pins behind one slew buffer that took 51 loads spread over 137 um.
 
-Mends for each are listed in `runs/q11.rst` (section Sign-off of A0) and
-were not tried. The project's own checks on q11: `make layout-check`
+Mends for each are listed in `runs/q11.rst` (section Sign-off of A0);
+those for hold and data slew are in the flow since commit 9ce9a16 and have
+been run only through the buffer ECO's edit step, and the clock move is
+unchanged. The project's own checks on q11: `make layout-check`
 fails on utilization (53.2% against 52% +/- 1), `make sram-lead` on one
 of 20 SRAMs (112.0 ps lead against 50 to 100 ps), and `make next-state`
 (213.8 ps against the 200 ps reserve), `make scan-sim` and `make
