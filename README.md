@@ -230,9 +230,10 @@ open items:
   the buffer ECO put ahead of the clock gate `_124853_` for its enable's
   setup moves its registers (`u_cmd_intake.ask_cmd[0]`) 17 ps later at FF.
   The ECO's trial read +5.1 ps, because the new nets have no wire there and
-  the split clock net loses its extracted parasitics in that session. Not
-  tried: the trial on parasitics that include the new nets, or hold
-  buffers at the inputs that the cell makes miss.
+  the split clock net loses its extracted parasitics in that session.
+  Since commit 9ce9a16 the trial is held 15 ps above the margin there,
+  and inputs that fall short get hold buffers; run only through the
+  edit step so far (90 buffers).
 - A0 of q11, clock slew (83.6 ps at TT on 28 pins) and port skew
   (60.0 ps on `u_ret_out.ret_credit`): the clock fix moved the driver of
   `clknet_leaf_70_core_clk_regs` 20 um, and the window router redrew the
@@ -240,8 +241,9 @@ open items:
   tried: keep such a move only where the rerouted leaf stays on the upper
   layers, or leave the driver in place.
 - A0 of q11, data slew (349.7 ps on 22 scan-enable pins): one slew buffer
-  took the 51 loads of `net20346`, which span 137 um. Not tried: split a
-  wide load set into groups, a buffer each.
+  took the 51 loads of `net20346`, which span 137 um. Since commit
+  9ce9a16 a load set wider than 60 um is split into groups, a buffer
+  each; run only through the edit step so far.
 - Utilization 53.2% against 52% +/- 1 (q10: 52.9%): the vector's netlist
   has 66.3 um2 more cell area, and the tree step's repair of the clock-gate
   enables resized 1,274 cells and added 138 buffers (437 and 54 in q10).
