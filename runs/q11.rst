@@ -328,6 +328,34 @@ Hand-off views
 +11.78 ps at SS (``_124843_/ENA``) and hold -9.99 ps at FF
 (``ask_cmd[0][18]``) on A0.
 
+Clock moves, wiring before and after
+------------------------------------
+
+The clock fix moved six drivers. Their output nets before the buffer ECO
+(routed database) and after it (final layout), measured on the wire
+shapes of each database:
+
+=============================== ===================== =====================
+Output net (pins)               Before: um, M2, vias  After: um, M2, vias
+=============================== ===================== =====================
+clknet_leaf_70_core_clk_regs    119.7, 26.5, 109      126.6, 59.7, 213
+(31)
+clknet_leaf_112_core_clk_regs   67.7, 28.8, 108       73.7, 29.9, 151
+(31)
+clknet_2_1_0__066699_ (14)      112.0, 35.0, 81       107.5, 9.2, 127
+clknet_2_3_0__066699_ (19)      72.3, 12.3, 72        47.7, 5.6, 95
+clknet_2_1_0__066696_ (14)      89.3, 7.8, 46         114.7, 19.7, 133
+clknet_2_3_0__066696_ (19)      76.4, 9.8, 85         67.8, 12.4, 115
+=============================== ===================== =====================
+
+Every rerouted clock net has more vias in its window route than it had
+from the full router (1.2 to 2.9 times), and the input trunks grew too
+(``clknet_0__066699_`` from 70.4 to 145.7 um). Only the leaf of
+``clkbuf_leaf_70`` got longer and doubled its M2, and only it fails at
+sign-off. A mend to try: keep a move only where the window route of the
+leaf comes out no longer than before, or route moved clock nets on M3 and
+above.
+
 What is next
 ============
 
