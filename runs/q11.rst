@@ -370,5 +370,10 @@ unchanged. Run through the find and edit steps on this run's swapped
 database, they gave 21 slew fixes (``net20346`` in 3 groups), the same
 four delay cells but a BUFx2 of LVT for ``_124853_``, and 90 hold buffers
 at the four gates' registers, with 267 nets released for pin access, in
-17 routing groups of 178 to 1,153 tiles. That pass was still routing when
-this record was written; it has no sign-off yet.
+17 routing groups of 178 to 1,153 tiles. Groups 0 to 13 routed clean
+under the spacing rule (1.2 to 6.0 minutes each); group 14 (160 nets,
+1,153 tiles) came down from 871 to 45 markers in seven iterations of
+about five minutes, and the run was stopped there to end the session
+between runs (``q11/eco_fix_mended.txt``). It has no final layout and no
+sign-off; ``make eco-fix-route ECO_FIX_FIRST_GROUP=14`` resumes from the
+merged groups in the kept build folder.
