@@ -176,8 +176,11 @@ ECO_FIX_SKEW_HOLD_EXTRA := 15
 # clusters hold up to 30) is split in two; a smaller one's driver is moved.
 ECO_FIX_CLOCK_SPLIT     := 24
 
-ECO_FIX = $(ORFS) FLOW_VARIANT=eco run MPCE_FIX_IN=$(ECO_RESULTS)/7_3_eco_vt_check.odb \
-	    MPCE_FIX_SPEF=$(ECO_RESULTS)/7_3_eco_vt_check.spef MPCE_FIX_LIST=$(ECO_RESULTS)/fixes.txt \
+ECO_FIX_IN   := $(ECO_RESULTS)/7_3_eco_vt_check.odb
+ECO_FIX_SPEF := $(ECO_RESULTS)/7_3_eco_vt_check.spef
+ECO_FIX_LIST := $(ECO_RESULTS)/fixes.txt
+ECO_FIX = $(ORFS) FLOW_VARIANT=eco run MPCE_FIX_IN=$(ECO_FIX_IN) \
+	    MPCE_FIX_SPEF=$(ECO_FIX_SPEF) MPCE_FIX_LIST=$(ECO_FIX_LIST) \
 	    MPCE_FIX_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN) MPCE_FIX_SLEW_LIMIT=$(ECO_FIX_SLEW_LIMIT) \
 	    MPCE_FIX_SLEW_TAKE=$(ECO_FIX_SLEW_TAKE) MPCE_FIX_CLOCK_LIMIT=$(ECO_FIX_CLOCK_LIMIT) \
 	    MPCE_FIX_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MPCE_FIX_SLEW_SPAN=$(ECO_FIX_SLEW_SPAN) \
@@ -205,17 +208,67 @@ eco-fix:
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_hold MPCE_FIX_STEP=hold
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_clock MPCE_FIX_STEP=clock
 	$(MAKE) eco-fix-edit
+	$(MAKE) eco-again
+
+# A second round on the finished layout of the first. The first round's
+# find steps read the database before its own buffers, moves and split
+# clock leaves, so the paths that those change are timed only after it:
+# on run q13, the hold misses at FF were all on paths between the two
+# halves of a split leaf or on leaves that share its input net, 18 of 23
+# of them at functional inputs. This round extracts the finished layout,
+# swaps thresholds for hold at FF and takes back at SS what setup cannot
+# spare (flow/eco_vt.tcl), then finds slew, clock-gate enable and hold
+# misses again, hold at functional inputs too where setup at SS leaves
+# room for the buffer (the reserve step), and each SRAM's clock lead on
+# its registers on the routed tree (the lead step; the tree step could
+# aim it only on placement estimates). The clock step is not run
+# again: a leaf moved or split after the hold step is what left q13's
+# misses. With no fix found, the swapped database is finished as it is.
+.PHONY: eco-again
+eco-again:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=8_1_extract \
+	    MPCE_EXTRACT_IN=$(ECO_RESULTS)/6_final.odb MPCE_EXTRACT_OUT=$(ECO_RESULTS)/8_1_extract.spef
+	$(ECO_VT) RUN_LOG_NAME_STEM=8_2_eco_vt_hold MPCE_ECO_STEP=hold \
+	    MPCE_ECO_SPEF=$(ECO_RESULTS)/8_1_extract.spef MPCE_ECO_SWAPS=$(ECO_RESULTS)/hold_swaps_again.txt \
+	    MPCE_ECO_IN=$(ECO_RESULTS)/6_final.odb MPCE_ECO_OUT=$(ECO_RESULTS)/8_2_eco_vt_hold.odb
+	$(ECO_VT) RUN_LOG_NAME_STEM=8_3_eco_vt_check MPCE_ECO_STEP=check \
+	    MPCE_ECO_SPEF=$(ECO_RESULTS)/8_1_extract.spef MPCE_ECO_SWAPS=$(ECO_RESULTS)/hold_swaps_again.txt \
+	    MPCE_ECO_IN=$(ECO_RESULTS)/8_2_eco_vt_hold.odb MPCE_ECO_OUT=$(ECO_RESULTS)/8_3_eco_vt_check.odb
+	rm -f $(ECO_RESULTS)/fixes_again.txt
+	$(MAKE) eco-again-find eco-again-edit ECO_FIX_ROUND=8 ECO_FIX_IN=$(ECO_RESULTS)/8_3_eco_vt_check.odb \
+	    ECO_FIX_SPEF=$(ECO_RESULTS)/8_1_extract.spef ECO_FIX_LIST=$(ECO_RESULTS)/fixes_again.txt
+
+.PHONY: eco-again-find
+eco-again-find:
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=8_4_fix_slew MPCE_FIX_STEP=slew
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=8_4_fix_setup MPCE_FIX_STEP=setup
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=8_4_fix_lead MPCE_FIX_STEP=lead
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=8_4_fix_hold MPCE_FIX_STEP=hold \
+	    MPCE_FIX_HOLD_DATA=1
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=8_4_fix_reserve MPCE_FIX_STEP=reserve
+
+.PHONY: eco-again-edit
+eco-again-edit:
+	if [ -s $(ECO_FIX_LIST) ]; then \
+	  $(MAKE) eco-fix-edit; \
+	else \
+	  cp $(ECO_FIX_IN) $(ECO_RESULTS)/5_route.odb && \
+	  cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds; \
+	fi
 
 # The find steps leave their list in fixes.txt, so a change to the edit
 # step or the routing alone runs again from here with make eco-fix-edit.
 .PHONY: eco-fix-edit
 eco-fix-edit:
-	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_6_fix_edit MPCE_FIX_STEP=edit
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=$(ECO_FIX_ROUND)_6_fix_edit MPCE_FIX_STEP=edit
 	$(MAKE) eco-fix-route
 
 # The routing groups run in turn, each on the merge of those before it, so
 # a stopped run goes on with make eco-fix-route ECO_FIX_FIRST_GROUP=N.
 ECO_FIX_FIRST_GROUP := 0
+# Log names of the first round start with 7, of the second with 8.
+ECO_FIX_ROUND := 7
 
 .PHONY: eco-fix-route
 eco-fix-route:
@@ -223,7 +276,7 @@ eco-fix-route:
 	for group in $$(seq $(ECO_FIX_FIRST_GROUP) $$((groups - 1))); do \
 	  for step in window route unspace merge; do \
 	    $(ECO_FIX) NUM_CORES=$(A1_CORES) RUN_SCRIPT=$(CURDIR)/flow/a1_$$step.tcl \
-	        RUN_LOG_NAME_STEM=7_7_fix_$${step}_$$group MPCE_A1_GROUP=$$group || exit 1; \
+	        RUN_LOG_NAME_STEM=$(ECO_FIX_ROUND)_7_fix_$${step}_$$group MPCE_A1_GROUP=$$group || exit 1; \
 	  done; \
 	done
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc

@@ -743,6 +743,10 @@ Routed database (``make eco``) Threshold swaps in place on    0 ps setup at SS, 
 Routed database, buffers       Hold buffers on scan hops at   3 ps hold at FF, slew 280 ps
                                FF, slew buffers at SS, clock  at SS, clock slew 55 ps at
                                leaves moved or split at TT    TT
+Finished layout of the buffers Threshold swaps for hold at    5 ps hold at FF (swaps),
+(``make eco-again``)           FF; slew, enable, SRAM lead    3 ps hold at FF (buffers),
+                               and hold buffers, hold at      setup 20 ps plus 40 ps for
+                               functional inputs too          a functional hold buffer
 ============================== ============================== ==========================
 
 The margins on the global routes allow for the router's detours. In run q4
@@ -789,14 +793,48 @@ the extracted parasitics of the swapped database:
   scan input, with the delay cells above in place;
 * a clock leaf with a register clock pin over 55 ps of slew at TT and at
   most 24 registers has its driver moved to the centre of its registers.
-  A leaf with more (the tree's clusters hold up to 30) is split in two
-  along the longer side of its registers' box: a copy of the driver on the
-  same input net takes one half, and each driver stands at the centre of
-  its half. The slew of such a leaf is set by its wire: on the swapped
+  A leaf with more (the tree's clusters hold up to 30) is split in two: a
+  copy of the driver on the same input net takes one half, and each driver
+  stands at the centre of its half. The cut, along either axis, is the one
+  that leaves the larger half the least weight, its box's half-perimeter
+  plus 3 um for each register (a clock pin's 0.49 fF against about
+  0.17 fF/um of wire). On run q13 a cut into equal counts divided a
+  cluster of 24 registers, put 9 of them with 6 outliers 45 to 65 um away,
+  and left halves of 28.0 and 9.9 fF clocked 68 ps apart at FF; the
+  weighed cut puts the outliers alone. The slew of such a leaf is set by its wire: on the swapped
   database of run q11, SLVT or ``BUFx24`` drivers in place of the
   ``BUFx16f`` of ``clknet_leaf_70_core_clk_regs`` and of its input net
   took 1 to 3 ps off 68.1 ps, and after the move of its driver the window
   router drew the leaf with twice the M2 and sign-off read 83.6 ps.
+
+The find steps read the database before these changes, so a path that a
+moved or split clock leaf, or a new buffer, changes is timed only on the
+finished layout: on run q13 every hold miss at FF lay between the two
+halves of a split leaf or on leaves that share its input net, 18 of the
+23 at functional inputs, which the first round leaves to the swaps. A
+second round (``make eco-again``, the last step of ``make eco``) therefore
+extracts the finished layout, swaps thresholds for hold at FF and takes
+back at SS what setup cannot spare, and runs the find steps again, with
+two more:
+
+* a functional input still below the hold margin gets the scan hop's
+  buffer too, where its setup slack at SS keeps 40 ps above the 20 ps
+  margin for it (the reserve step strikes the others);
+* an SRAM whose clock leads its registers by more than the plan's 100 ps
+  at SS gets a delay cell ahead of its own clock buffer, the one of
+  ``BUFx2`` in SLVT, LVT and RVT and ``HB1xp67`` that brings the lead
+  nearest 75 ps with the SRAM's read paths above the setup margin; the
+  hold step then holds the SRAM's inputs 15 ps above the hold margin at
+  FF, as for the clock gates' cells. The tree step aims each lead at
+  75 ps on placement estimates only; the layout of run q13 read 111.9 ps
+  for ``u_sram_3`` of the timer wheel, with 285 ps of setup slack on its
+  read paths and 36.9 ps of hold at its inputs at FF. The cell goes
+  ahead of the buffer so that the buffer still drives the SRAM's 25 fF
+  clock pin.
+
+The clock step is not run again, since a leaf moved or split after the
+hold step is what left q13's misses. With no fix found, the swapped
+database is finished as it is.
 
 The edit step takes the fill out, inserts the buffers, legalises them with
 every other cell held, puts the fill back and routes the touched nets

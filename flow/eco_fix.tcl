@@ -2,7 +2,8 @@
 # eco_fix.tcl : buffers and moves on the routed database
 # ----------------------------------------------------------------------
 #
-# MPCE_FIX_STEP    hold (FF), slew (SS), setup (SS), clock (TT) or edit
+# MPCE_FIX_STEP    hold (FF), slew (SS), setup (SS), lead (SS), reserve
+#                  (SS), clock (TT) or edit
 # MPCE_FIX_IN      routed database to read (path)
 # MPCE_FIX_SPEF    its extracted parasitics (find steps)
 # MPCE_FIX_LIST    list of fixes that the find steps add to (path)
@@ -12,12 +13,22 @@
 # MPCE_FIX_CLOCK_LIMIT   thresholds, ps
 # MPCE_FIX_SLEW_SPAN     widest spread of one slew buffer's loads, um
 # MPCE_FIX_CLOCK_SPLIT   most loads of a clock leaf that is moved, not split
+# MPCE_FIX_HOLD_DATA     1: the hold step takes functional inputs too
+#                        (the second round, make eco-again), 0: scan
+#                        inputs only
 #
 # Four kinds of miss need a cell that the threshold swaps of
 # flow/eco_vt.tcl cannot give. Each find step loads one corner and writes
 # what it finds, and the edit step makes the changes:
 #   hold   a scan hop with no cell between its flops gets a slow buffer at
-#          the endpoint
+#          the endpoint; with MPCE_FIX_HOLD_DATA, so does a functional
+#          input that the threshold swaps left short
+#   lead   an SRAM whose clock leads its registers by more than the plan's
+#          100 ps at SS gets the delay cell ahead of its clock pin that
+#          brings the lead nearest 75 ps; the hold step, run after it,
+#          checks the SRAM's inputs at FF
+#   reserve a functional input of the hold step whose setup slack at SS
+#          lacks room for the buffer is struck from the list
 #   slew   a long net gets a strong buffer halfway between its driver and
 #          its loads, which takes every load over MPCE_FIX_SLEW_TAKE
 #   setup  a clock gate whose enable is still below MPCE_FIX_SETUP_MARGIN
@@ -38,9 +49,11 @@ switch -- $step {
     hold    { set libs $::env(FAST_LIB_FILES) }
     slew    -
     setup   -
+    lead    -
+    reserve -
     edit    { set libs $::env(SLOW_LIB_FILES) }
     clock   { set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
-    default { error "eco_fix: MPCE_FIX_STEP must be hold, slew, setup, clock or edit, not '$step'" }
+    default { error "eco_fix: MPCE_FIX_STEP must be hold, slew, setup, lead, reserve, clock or edit, not '$step'" }
 }
 foreach lib $libs {
     read_liberty $lib
@@ -161,6 +174,78 @@ proc capture_hold_slack {cells} {
     return $worst
 }
 
+# The registers of an SRAM, those that start a path into its inputs or
+# end a path from its outputs, and its clock lead on them: the mean late
+# arrival at their clock pins less that at the SRAM's (the definition of
+# tests/timing/sram_lead.tcl).
+proc macro_registers {cell} {
+    set inputs  [get_pins -of_objects $cell -filter "direction == input"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set flops {}
+    foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] \
+                        [get_fanout -from $outputs -endpoints_only -flat]] {
+        if {[get_property $pin is_port]} continue
+        set flop [get_cells -of_objects $pin]
+        if {[string match "SDFH*" [get_property $flop ref_name]]} {
+            dict set flops [get_full_name $flop] $flop
+        }
+    }
+    return [dict values $flops]
+}
+
+proc macro_lead {cell flops} {
+    set sum 0.0
+    foreach flop $flops {
+        set sum [expr {$sum + [get_property [get_pins -of_objects $flop -filter "name == CLK"] arrival_max_rise]}]
+    }
+    set clock [get_pins -of_objects $cell -filter "name == clk"]
+    return [expr {$sum / [llength $flops] - [get_property $clock arrival_max_rise]}]
+}
+
+# Worst setup slack of the paths that an SRAM launches, and worst hold
+# slack of the paths into its inputs.
+proc macro_launch_slack {cell} {
+    set worst 1e9
+    foreach path [find_timing_paths -from $cell -path_delay max -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc macro_hold_slack {cell} {
+    set pins [get_pins -of_objects $cell -filter "direction == input"]
+    set pins [lsearch -all -inline -not -exact $pins [get_pins -of_objects $cell -filter "name == clk"]]
+    set worst 1e9
+    foreach path [find_timing_paths -to $pins -path_delay min -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# Each SRAM has a clock buffer of its own at its clock pin
+# (flow/cts_post.tcl). A delay cell for the SRAM goes ahead of that
+# buffer's input, beside it, so that the buffer still drives the SRAM's
+# 25 fF clock pin with a sharp edge: a BUFx2 in the buffer's place left it
+# an edge near the 60 ps clock slew limit. The buffer's input pin is
+# returned, or nothing where the buffer drives more than the SRAM.
+proc macro_clock_driver {clock_pin} {
+    set driver [get_pins -of_objects [get_nets -of_objects [find_pin $clock_pin]] -filter "direction == output"]
+    return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+}
+
+proc macro_delay_pin {clock_pin} {
+    set net [get_nets -of_objects [find_pin $clock_pin]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+        return ""
+    }
+    set input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[llength $input] != 1} {
+        return ""
+    }
+    return [pin_name $input]
+}
+
 # ---- find ------------------------------------------------------------
 
 if {$step ne "edit"} {
@@ -176,6 +261,32 @@ if {$step ne "edit"} {
             set margin $::env(MPCE_FIX_HOLD_MARGIN)
             set kept_lines {}
             foreach line [fix_lines] {
+                if {[lindex $line 0] eq "lead"} {
+                    # An SRAM's later clock takes hold from the paths into
+                    # its inputs; held to MPCE_FIX_SKEW_HOLD_EXTRA above
+                    # the margin, as for the clock gates' cells below, a
+                    # cell that breaks that gives way to a smaller one.
+                    lassign $line - clock_pin cell
+                    set macro [get_cells -of_objects [find_pin $clock_pin]]
+                    set need [expr {$margin + $::env(MPCE_FIX_SKEW_HOLD_EXTRA)}]
+                    set buffer [insert_buffer -buffer_cell $cell -load_pins [find_pin [macro_delay_pin $clock_pin]] \
+                        -location [microns [centre [macro_clock_driver $clock_pin]]] \
+                        -buffer_name eco_trial_ -net_name eco_trial_net_]
+                    set index [lsearch $::skew_cells $cell]
+                    while 1 {
+                        set capture [macro_hold_slack $macro]
+                        puts [format "eco_fix: hold with %s ahead of %s: paths into the SRAM %.1f ps" $cell $clock_pin $capture]
+                        if {$capture >= $need || $index <= 0} break
+                        set cell [lindex $::skew_cells [incr index -1]]
+                        replace_cell $buffer $cell
+                    }
+                    if {$capture < $need} {
+                        puts "eco_fix: lead $clock_pin struck, hold below $need ps with the smallest cell"
+                        continue
+                    }
+                    lappend kept_lines [list lead $clock_pin $cell]
+                    continue
+                }
                 if {[lindex $line 0] ne "skew"} {
                     lappend kept_lines $line
                     continue
@@ -248,10 +359,19 @@ if {$step ne "edit"} {
                 set slack [get_property $path slack]
                 lappend ends [list [pin_name $pin] $slack]
             }
+            # The second round (make eco-again) runs after its own swaps,
+            # on the finished layout of the first: a functional input still
+            # short there gets a buffer too, which the reserve step at SS
+            # strikes again where the path lacks the setup slack for it.
+            set data [expr {[info exists ::env(MPCE_FIX_HOLD_DATA)] && $::env(MPCE_FIX_HOLD_DATA)}]
             foreach item $ends {
                 lassign $item name slack
-                if {![string match "*/SI" $name]} {
+                if {![string match "*/SI" $name] && !$data} {
                     puts "eco_fix: hold $name $slack ps, no scan input, left to the swaps"
+                    continue
+                }
+                if {![string match "*/SI" $name] && ![regexp {/D$} $name]} {
+                    puts "eco_fix: hold $name $slack ps, neither a scan nor a data input of a register, left as it is"
                     continue
                 }
                 add_fix [list hold [list $name]]
@@ -369,6 +489,93 @@ if {$step ne "edit"} {
                 incr found
             }
         }
+        lead {
+            # The tree step hangs each SRAM on the register tree aiming at
+            # a 75 ps lead on placement estimates (flow/cts_post.tcl); the
+            # routed layout of run q13 read 111.9 ps for u_sram_3 of the
+            # timer wheel, above the plan's 100 ps, with 285 ps of setup
+            # slack on its read paths. Each cell of skew_cells is tried
+            # ahead of the SRAM's clock buffer, and the one that brings the lead
+            # nearest 75 ps is kept, unless the paths that the SRAM
+            # launches would fall below the setup margin.
+            set lead_max 100.0
+            set lead_aim 75.0
+            set margin $::env(MPCE_FIX_SETUP_MARGIN)
+            foreach inst [$block getInsts] {
+                if {![[$inst getMaster] isBlock]} continue
+                set cell  [sta::find_instance [$inst getName]]
+                set flops [macro_registers $cell]
+                if {$flops eq {}} continue
+                set clock_pin [$inst getName]/clk
+                set lead [macro_lead $cell $flops]
+                if {$lead <= $lead_max} continue
+                set delay_pin [macro_delay_pin $clock_pin]
+                if {$delay_pin eq ""} {
+                    puts [format "eco_fix: lead %s %.1f ps, its clock buffer drives more than the SRAM, left as it is" \
+                        [$inst getName] $lead]
+                    continue
+                }
+                set best_cell {}
+                set best [expr {abs($lead - $lead_aim)}]
+                puts [format "eco_fix: lead %s %.1f ps on %d registers, paths it launches %.1f ps" \
+                    [$inst getName] $lead [llength $flops] [macro_launch_slack $cell]]
+                set buffer {}
+                foreach trial $::skew_cells {
+                    if {$buffer eq {}} {
+                        set buffer [insert_buffer -buffer_cell $trial -load_pins [find_pin $delay_pin] \
+                            -location [microns [centre [macro_clock_driver $clock_pin]]] \
+                            -buffer_name eco_trial_ -net_name eco_trial_net_]
+                    } else {
+                        replace_cell $buffer $trial
+                    }
+                    set lead [macro_lead $cell $flops]
+                    set launch [macro_launch_slack $cell]
+                    puts [format "eco_fix: lead %s with %s ahead of its clock: %.1f ps, paths it launches %.1f ps" \
+                        [$inst getName] $trial $lead $launch]
+                    if {$launch >= $margin && abs($lead - $lead_aim) < $best} {
+                        set best [expr {abs($lead - $lead_aim)}]
+                        set best_cell $trial
+                    }
+                }
+                if {$best_cell eq {}} {
+                    replace_cell $buffer [lindex $::skew_cells 0]
+                    puts "eco_fix: lead [$inst getName] left as it is, no delay cell does better within the setup margin"
+                    continue
+                }
+                replace_cell $buffer $best_cell
+                add_fix [list lead $clock_pin $best_cell]
+                puts "eco_fix: lead [$inst getName] takes $best_cell"
+                incr found
+            }
+        }
+        reserve {
+            # A hold buffer (BUFx2 of RVT) adds about 40 ps at SS to every
+            # path into its input; a functional input keeps its buffer
+            # only where its setup slack at SS has that room above
+            # MPCE_FIX_SETUP_MARGIN.
+            set need [expr {$::env(MPCE_FIX_SETUP_MARGIN) + 40}]
+            set kept_lines {}
+            foreach line [fix_lines] {
+                if {[lindex $line 0] ne "hold" || [string match "*/SI" [lindex $line 1 0]]} {
+                    lappend kept_lines $line
+                    continue
+                }
+                set name [lindex $line 1 0]
+                set slack [get_property [find_pin $name] slack_max]
+                if {$slack < $need} {
+                    puts [format "eco_fix: reserve %s struck, setup %.1f ps at SS, below %.1f" $name $slack $need]
+                    continue
+                }
+                puts [format "eco_fix: reserve %s kept, setup %.1f ps at SS" $name $slack]
+                lappend kept_lines $line
+                incr found
+            }
+            set channel [open $::env(MPCE_FIX_LIST) w]
+            foreach line $kept_lines {
+                puts $channel $line
+            }
+            close $channel
+        }
         clock {
             set limit $::env(MPCE_FIX_CLOCK_LIMIT)
             set nets {}
@@ -481,6 +688,22 @@ foreach fix $fixes {
             dict set moved [$inst getName] 1
             puts "eco_fix: skew [$inst getName] ($cell) ahead of $clock_pin"
         }
+        lead {
+            lassign $fix - clock_pin cell
+            set delay_pin [macro_delay_pin $clock_pin]
+            set location [microns [centre [macro_clock_driver $clock_pin]]]
+            set old [sta::sta_to_db_net [get_nets -of_objects [find_pin $delay_pin]]]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [find_pin $delay_pin] \
+                -location $location -buffer_name eco_lead_ -net_name eco_lead_net_]
+            set inst [sta::sta_to_db_inst $buffer]
+            set new [[$inst findITerm Y] getNet]
+            $new setSigType CLOCK
+            dict set touched [$old getName] $old
+            dict set touched [$new getName] $new
+            lappend traded [list [$old getName] [$new getName]]
+            dict set moved [$inst getName] 1
+            puts "eco_fix: lead [$inst getName] ($cell) ahead of $clock_pin"
+        }
         clock {
             set driver [lindex $fix 1]
             set inst [inst_of $driver]
@@ -552,7 +775,11 @@ foreach fix $fixes {
             set loads [lsort -integer -index $axis $loads]
             puts [format "eco_fix: split %s cut after %d of %d loads along %s, larger half weighs %.1f um" \
                 $driver $half [llength $loads] [expr {$axis == 1 ? "x" : "y"}] [expr {$cost / double($dbu)}]]
+            # A second round's list counts from 1 again.
             set name  eco_split_$index
+            while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+                append name _b
+            }
             set copy  [odb::dbInst_create $block $master $name]
             set net   [odb::dbNet_create $block ${name}_net]
             $net setSigType CLOCK
