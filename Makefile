@@ -186,7 +186,7 @@ ECO_FIX = $(ORFS) FLOW_VARIANT=eco run MPCE_FIX_IN=$(ECO_FIX_IN) \
 	    MPCE_FIX_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MPCE_FIX_SLEW_SPAN=$(ECO_FIX_SLEW_SPAN) \
 	    MPCE_FIX_SKEW_HOLD_EXTRA=$(ECO_FIX_SKEW_HOLD_EXTRA) MPCE_FIX_CLOCK_SPLIT=$(ECO_FIX_CLOCK_SPLIT) \
 	    MPCE_A1_OUT=$(ECO_RESULTS)/5_route.odb
-ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_groups.tcl flow/a1_window.tcl flow/a1_route.tcl flow/a1_unspace.tcl \
+ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_groups.tcl flow/a1_window.tcl flow/a1_route.tcl flow/a1_unspace.tcl flow/a1_widen.tcl \
 	    flow/a1_merge.tcl flow/a1_wires.tcl
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.spef flow/eco_vt.tcl $(ECO_FIX_SCRIPTS)
@@ -265,7 +265,9 @@ eco-fix-edit:
 	$(MAKE) eco-fix-route
 
 # The routing groups run in turn, each on the merge of those before it, so
-# a stopped run goes on with make eco-fix-route ECO_FIX_FIRST_GROUP=N.
+# a stopped run goes on with make eco-fix-route ECO_FIX_FIRST_GROUP=N. A
+# group whose last pass ends on markers against a net of an earlier group
+# is routed once more with that net (flow/a1_widen.tcl).
 ECO_FIX_FIRST_GROUP := 0
 # Log names of the first round start with 7, of the second with 8.
 ECO_FIX_ROUND := 7
@@ -273,11 +275,14 @@ ECO_FIX_ROUND := 7
 .PHONY: eco-fix-route
 eco-fix-route:
 	groups=$$(cat $(ECO_RESULTS)/5_route.odb.groups); \
+	step() { $(ECO_FIX) NUM_CORES=$(A1_CORES) RUN_SCRIPT=$(CURDIR)/flow/a1_$$1.tcl \
+	    RUN_LOG_NAME_STEM=$(ECO_FIX_ROUND)_7_fix_$$1$$2_$$group MPCE_A1_GROUP=$$group; }; \
 	for group in $$(seq $(ECO_FIX_FIRST_GROUP) $$((groups - 1))); do \
-	  for step in window route unspace merge; do \
-	    $(ECO_FIX) NUM_CORES=$(A1_CORES) RUN_SCRIPT=$(CURDIR)/flow/a1_$$step.tcl \
-	        RUN_LOG_NAME_STEM=$(ECO_FIX_ROUND)_7_fix_$${step}_$$group MPCE_A1_GROUP=$$group || exit 1; \
-	  done; \
+	  step window && step route || exit 1; \
+	  if ! step unspace; then \
+	    step widen && step window _widened && step route _widened && step unspace _widened || exit 1; \
+	  fi; \
+	  step merge || exit 1; \
 	done
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds

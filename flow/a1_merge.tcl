@@ -112,3 +112,8 @@ odb::write_db [ord::get_db] $::env(MPCE_A1_OUT)
 foreach step [expr {[info exists ::env(MPCE_A1_KEEP)] ? {} : {edit current window routed clean}}] {
     file delete $::env(MPCE_A1_OUT).$step
 }
+if {![info exists ::env(MPCE_A1_KEEP)]} {
+    foreach note [glob -nocomplain $::env(MPCE_A1_OUT).widened_*] {
+        file delete $note
+    }
+}

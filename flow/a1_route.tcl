@@ -72,6 +72,9 @@ file delete $clean_note
 set route_start [clock seconds]
 set drc_report $::env(REPORTS_DIR)/a1_route_drc_$group[expr {$::a1_pass eq "plain" || $spaced == 0 ? "" : "_$::a1_pass"}].rpt
 set end_iteration [expr {[info exists ::env(MPCE_A1_END_ITERATION)] ? $::env(MPCE_A1_END_ITERATION) : 16}]
+# A report left from an earlier run must not stand for this pass
+# (flow/a1_widen.tcl reads the last one).
+file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter $end_iteration \
     -or_seed $::env(OR_SEED) -verbose 1
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]

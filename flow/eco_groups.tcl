@@ -116,6 +116,9 @@ puts "$label: [dict size $clusters] clusters of nets in [llength $groups] routin
 # ---- hand-over -------------------------------------------------------
 
 file copy -force $::env(MPCE_A1_OUT).edit $::env(MPCE_A1_OUT).current
+foreach note [glob -nocomplain $::env(MPCE_A1_OUT).widened_*] {
+    file delete $note
+}
 set channel [open $::env(MPCE_A1_OUT).data w]
 puts $channel [list set touched [dict map {name net} $touched {list 1}]]
 puts $channel [list set a0_vias $a0_vias]
