@@ -1336,6 +1336,17 @@ a pass without the rule keeps only the plain spacing to held wiring
 again. Run q9 asked 36 nm on M2 and M3 as well, in a pass ahead of these;
 it ended on markers of the rule in every group and took 67 of the 96.5
 minutes of that run's window routing, so it was dropped.
+A net of an earlier group is fixed wiring in a later window, and it was
+routed while the later group's nets had no wire, so it can take the only
+access to a later net's pin. Where a group's last pass ends on markers
+against such a net, ``flow/a1_widen.tcl`` takes that net's wire out, adds
+it and its tiles to the group, and the group is routed once more; a group
+is widened once, and a marker between its own nets alone fails the run.
+The second round of the buffer ECO on run q13 ended group 2 on an M2 short
+between the scan-enable net ``net20122`` (routed again in group 0 for a new
+cell's pin access) and ``net20878`` at the output pin of ``hold20885``,
+in the spaced, the plain and a 64-iteration pass alike; routed together,
+the group was clean after its spaced pass.
 Only the group's nets are routed, and only their wires are copied into the
 edited database, in which no cell has moved. Each step runs in a session
 of its own, so that the whole block and the router are never in memory

@@ -22,8 +22,10 @@ A1_CORES ?= 8
 # The gate edits (flow/a1_eco.tcl) split the touched nets into routing
 # groups. Each group is cut out with every other net held as special
 # wiring (flow/a1_window.tcl), routed in detail in up to two passes
-# (flow/a1_route.tcl, flow/a1_unspace.tcl) and copied
-# back (flow/a1_merge.tcl) in sessions of their own, and the last
+# (flow/a1_route.tcl, flow/a1_unspace.tcl; a group that ends on markers
+# against an earlier group's net is routed once more with it,
+# flow/a1_widen.tcl) and copied back (flow/a1_merge.tcl) in sessions of
+# their own, and the last
 # merge writes the variant's 6_1_fill.odb. The stock finish steps of ORFS
 # then make 6_final.odb, the netlist, SPEF and GDS.
 A1_RUN = $(ORFS) FLOW_VARIANT=a1 NUM_CORES=$(A1_CORES) run MPCE_A1_MAP=$(abspath $(A1_MAP)) \
@@ -35,11 +37,14 @@ a1-route:
 	mkdir -p $(A1_RESULTS)
 	$(A1_RUN) RUN_SCRIPT=$(CURDIR)/flow/a1_eco.tcl RUN_LOG_NAME_STEM=6_0_a1_eco
 	groups=$$(cat $(A1_RESULTS)/6_1_fill.odb.groups); \
+	step() { $(A1_RUN) RUN_SCRIPT=$(CURDIR)/flow/a1_$$1.tcl RUN_LOG_NAME_STEM=6_0_a1_$$1$$2_$$group \
+	    MPCE_A1_GROUP=$$group; }; \
 	for group in $$(seq 0 $$((groups - 1))); do \
-	  for step in window route unspace merge; do \
-	    $(A1_RUN) RUN_SCRIPT=$(CURDIR)/flow/a1_$$step.tcl RUN_LOG_NAME_STEM=6_0_a1_$${step}_$$group \
-	        MPCE_A1_GROUP=$$group || exit 1; \
-	  done; \
+	  step window && step route || exit 1; \
+	  if ! step unspace; then \
+	    step widen && step window _widened && step route _widened && step unspace _widened || exit 1; \
+	  fi; \
+	  step merge || exit 1; \
 	done
 	$(MAKE) a1-spares A1_ODB=$(A1_RESULTS)/6_1_fill.odb
 
