@@ -41,9 +41,15 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # to the setup uncertainty of the write-back registers, so that placement
 # and repair build that path for the reserve. Sign-off reads this file
 # without it, and the reserve is measured there as plain slack.
+# An uncertainty set on pins takes the place of the clock's at those
+# pins, for hold too, so the hold uncertainty is set there again: without
+# it the flow timed hold into the write-back registers 8 ps easier than
+# sign-off, and its repairs left u_cmd_pipe.wb_data_1 and wb_data_2 short
+# at FF on the layouts of runs q11 to q13.
 if {[info exists ::env(MPCE_NEXT_STATE_RESERVE)]} {
     set next_state_clock_pins [get_pins {u_cmd_pipe.wb_data*/CLK}]
     set_clock_uncertainty -setup [expr {30 + $::env(MPCE_NEXT_STATE_RESERVE)}] $next_state_clock_pins
+    set_clock_uncertainty -hold 8 $next_state_clock_pins
 }
 
 # ---- scan enable -----------------------------------------------------

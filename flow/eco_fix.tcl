@@ -259,7 +259,21 @@ if {$step ne "edit"} {
             # hops into the gate's registers that it makes miss are found
             # below with the others.
             set margin $::env(MPCE_FIX_HOLD_MARGIN)
+            # The endpoints are read before any trial cell goes in. A
+            # trial cell splits the clock net ahead of it, which loses its
+            # extracted wire in the session, and a struck one stays: in
+            # the second round on run q13, the struck cell ahead of
+            # _124853_ moved the clock of its registers, and the step read
+            # the hop iw_data_2[48] to wb_data_2[48] at -14.9 ps where the
+            # layout has -22.9 ps, so its one buffer left -8.4 ps.
+            set ends {}
+            foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+                set pin [get_property $path endpoint]
+                set slack [get_property $path slack]
+                lappend ends [list [pin_name $pin] $slack]
+            }
             set kept_lines {}
+            set taken {}
             foreach line [fix_lines] {
                 if {[lindex $line 0] eq "lead"} {
                     # An SRAM's later clock takes hold from the paths into
@@ -340,6 +354,7 @@ if {$step ne "edit"} {
                 }
                 lappend kept_lines [list skew $clock_pin $cell $capture_setup]
                 foreach name $buffered {
+                    dict set taken $name 1
                     lappend kept_lines [list hold [list $name]]
                     puts "eco_fix: hold $name behind the delay cell of $clock_pin takes a buffer"
                     incr found
@@ -353,12 +368,6 @@ if {$step ne "edit"} {
             # Only scan inputs are taken. A functional path has cells that
             # the swaps slow down, and a scan hop has none, or only the
             # input buffer of scan_in.
-            set ends {}
-            foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
-                set pin [get_property $path endpoint]
-                set slack [get_property $path slack]
-                lappend ends [list [pin_name $pin] $slack]
-            }
             # The second round (make eco-again) runs after its own swaps,
             # on the finished layout of the first: a functional input still
             # short there gets a buffer too, which the reserve step at SS
@@ -366,6 +375,10 @@ if {$step ne "edit"} {
             set data [expr {[info exists ::env(MPCE_FIX_HOLD_DATA)] && $::env(MPCE_FIX_HOLD_DATA)}]
             foreach item $ends {
                 lassign $item name slack
+                if {[dict exists $taken $name]} {
+                    puts "eco_fix: hold $name $slack ps, buffered behind its gate's delay cell already"
+                    continue
+                }
                 if {![string match "*/SI" $name] && !$data} {
                     puts "eco_fix: hold $name $slack ps, no scan input, left to the swaps"
                     continue
@@ -374,8 +387,15 @@ if {$step ne "edit"} {
                     puts "eco_fix: hold $name $slack ps, neither a scan nor a data input of a register, left as it is"
                     continue
                 }
-                add_fix [list hold [list $name]]
-                puts "eco_fix: hold $name $slack ps"
+                # One BUFx2 of RVT adds about 14 ps at FF with its short
+                # net; a deeper miss gets as many in a row as it needs.
+                set count [expr {min(4, max(1, int(ceil(($margin - $slack) / 12.0))))}]
+                if {$count > 1} {
+                    add_fix [list hold [list $name] $count]
+                } else {
+                    add_fix [list hold [list $name]]
+                }
+                puts "eco_fix: hold $name $slack ps, $count buffers"
                 incr found
             }
         }
@@ -561,6 +581,8 @@ if {$step ne "edit"} {
                     continue
                 }
                 set name [lindex $line 1 0]
+                set count [expr {[llength $line] > 2 ? [lindex $line 2] : 1}]
+                set need [expr {$::env(MPCE_FIX_SETUP_MARGIN) + 40 * $count}]
                 set slack [get_property [find_pin $name] slack_max]
                 if {$slack < $need} {
                     puts [format "eco_fix: reserve %s struck, setup %.1f ps at SS, below %.1f" $name $slack $need]
@@ -652,26 +674,32 @@ foreach fix $fixes {
     switch -- $kind {
         hold -
         slew {
+            set count 1
             if {$kind eq "hold"} {
                 set loads [lindex $fix 1]
                 set cell  BUFx2_ASAP7_75t_R
                 set where [centre [inst_of [lindex $loads 0]]]
+                if {[llength $fix] > 2} {
+                    set count [lindex $fix 2]
+                }
             } else {
                 lassign $fix - driver loads
                 set cell  BUFx12f_ASAP7_75t_L
                 set where [halfway [centre [inst_of $driver]] [lmap load $loads {centre [inst_of $load]}]]
             }
-            set old [sta::sta_to_db_net [get_nets -of_objects [find_pin [lindex $loads 0]]]]
-            # insert_buffer appends a number to the names that it is given.
-            set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $loads {find_pin $load}] \
-                -location [microns $where] -buffer_name eco_${kind}_ -net_name eco_${kind}_net_]
-            set inst [sta::sta_to_db_inst $buffer]
-            set new [[$inst findITerm Y] getNet]
-            dict set touched [$old getName] $old
-            dict set touched [$new getName] $new
-            lappend traded [list [$old getName] [$new getName]]
-            dict set moved [$inst getName] 1
-            puts "eco_fix: $kind [$inst getName] ($cell) at [microns $where] takes [llength $loads] loads of [$old getName]"
+            for {set copy 0} {$copy < $count} {incr copy} {
+                set old [sta::sta_to_db_net [get_nets -of_objects [find_pin [lindex $loads 0]]]]
+                # insert_buffer appends a number to the names that it is given.
+                set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $loads {find_pin $load}] \
+                    -location [microns $where] -buffer_name eco_${kind}_ -net_name eco_${kind}_net_]
+                set inst [sta::sta_to_db_inst $buffer]
+                set new [[$inst findITerm Y] getNet]
+                dict set touched [$old getName] $old
+                dict set touched [$new getName] $new
+                lappend traded [list [$old getName] [$new getName]]
+                dict set moved [$inst getName] 1
+                puts "eco_fix: $kind [$inst getName] ($cell) at [microns $where] takes [llength $loads] loads of [$old getName]"
+            }
         }
         skew {
             lassign $fix - clock_pin cell
