@@ -175,6 +175,9 @@ ECO_FIX_SKEW_HOLD_EXTRA := 15
 # A clock leaf over the limit with more than 24 registers (the tree's
 # clusters hold up to 30) is split in two; a smaller one's driver is moved.
 ECO_FIX_CLOCK_SPLIT     := 24
+# A port register's clock is held 10 ps inside sign-off's 50 ps from the
+# registers' mean (the second round's port step).
+ECO_FIX_PORT_LIMIT      := 40
 
 ECO_FIX_IN   := $(ECO_RESULTS)/7_3_eco_vt_check.odb
 ECO_FIX_SPEF := $(ECO_RESULTS)/7_3_eco_vt_check.spef
@@ -185,6 +188,7 @@ ECO_FIX = $(ORFS) FLOW_VARIANT=eco run MPCE_FIX_IN=$(ECO_FIX_IN) \
 	    MPCE_FIX_SLEW_TAKE=$(ECO_FIX_SLEW_TAKE) MPCE_FIX_CLOCK_LIMIT=$(ECO_FIX_CLOCK_LIMIT) \
 	    MPCE_FIX_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MPCE_FIX_SLEW_SPAN=$(ECO_FIX_SLEW_SPAN) \
 	    MPCE_FIX_SKEW_HOLD_EXTRA=$(ECO_FIX_SKEW_HOLD_EXTRA) MPCE_FIX_CLOCK_SPLIT=$(ECO_FIX_CLOCK_SPLIT) \
+	    MPCE_FIX_PORT_LIMIT=$(ECO_FIX_PORT_LIMIT) \
 	    MPCE_A1_OUT=$(ECO_RESULTS)/5_route.odb
 ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_groups.tcl flow/a1_window.tcl flow/a1_route.tcl flow/a1_unspace.tcl flow/a1_widen.tcl \
 	    flow/a1_merge.tcl flow/a1_wires.tcl
@@ -243,6 +247,7 @@ eco-again-find:
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=8_4_fix_slew MPCE_FIX_STEP=slew
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=8_4_fix_setup MPCE_FIX_STEP=setup
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=8_4_fix_lead MPCE_FIX_STEP=lead
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=8_4_fix_port MPCE_FIX_STEP=port
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=8_4_fix_hold MPCE_FIX_STEP=hold \
 	    MPCE_FIX_HOLD_DATA=1
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=8_4_fix_reserve MPCE_FIX_STEP=reserve

@@ -2,8 +2,10 @@
 # eco_fix.tcl : buffers and moves on the routed database
 # ----------------------------------------------------------------------
 #
-# MPCE_FIX_STEP    hold (FF), slew (SS), setup (SS), lead (SS), reserve
-#                  (SS), clock (TT) or edit
+# MPCE_FIX_STEP    hold (FF), slew (SS), setup (SS), lead (SS), port (SS),
+#                  reserve (SS), clock (TT) or edit
+# MPCE_FIX_PORT_LIMIT    most distance of a port register's clock from the
+#                        registers' mean, ps (port step)
 # MPCE_FIX_IN      routed database to read (path)
 # MPCE_FIX_SPEF    its extracted parasitics (find steps)
 # MPCE_FIX_LIST    list of fixes that the find steps add to (path)
@@ -27,6 +29,10 @@
 #          100 ps at SS gets the delay cell ahead of its clock pin that
 #          brings the lead nearest 75 ps; the hold step, run after it,
 #          checks the SRAM's inputs at FF
+#   port   a register on a port path whose clock arrives more than
+#          MPCE_FIX_PORT_LIMIT from the mean of all registers at SS takes
+#          its clock from a nearby leaf whose arrival lies nearer the mean;
+#          the hold step checks the paths that it launches at FF
 #   reserve a functional input of the hold step whose setup slack at SS
 #          lacks room for the buffer is struck from the list
 #   slew   a long net gets a strong buffer halfway between its driver and
@@ -50,10 +56,11 @@ switch -- $step {
     slew    -
     setup   -
     lead    -
+    port    -
     reserve -
     edit    { set libs $::env(SLOW_LIB_FILES) }
     clock   { set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
-    default { error "eco_fix: MPCE_FIX_STEP must be hold, slew, setup, lead, reserve, clock or edit, not '$step'" }
+    default { error "eco_fix: MPCE_FIX_STEP must be hold, slew, setup, lead, port, reserve, clock or edit, not '$step'" }
 }
 foreach lib $libs {
     read_liberty $lib
@@ -246,6 +253,94 @@ proc macro_delay_pin {clock_pin} {
     return [pin_name $input]
 }
 
+# Registers on port paths (those that launch a path to an output or
+# capture one from an input, clock ports aside), and the mean late clock
+# arrival of all registers, from which sign-off's clocks check measures
+# them ('signoff help timing': within 50 ps on this kit).
+proc flop_cells {} {
+    return [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+}
+
+# Scan and reset ports have no port budget (the resets are timed by
+# set_max_delay alone), so they make no port register.
+proc port_registers {} {
+    set flops {}
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(scan_en|scan_in|core_rst_n|ctrl_rst_n)} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match "scan_out*" [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    foreach pin [concat [get_fanin -to $outputs -startpoints_only -flat] \
+                        [get_fanout -from $inputs -endpoints_only -flat]] {
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[string match "SDFH*" [get_property $cell ref_name]]} {
+            dict set flops [get_full_name $cell] $cell
+        }
+    }
+    return $flops
+}
+
+# The clock net's source, up through buffers and inverters: a clock port
+# or the first other cell (a clock gate), cached by net. With gates
+# passed too, the clock port alone.
+proc clock_source {net through_gates} {
+    set key "$through_gates [$net getName]"
+    if {[dict exists $::clock_sources $key]} {
+        return [dict get $::clock_sources $key]
+    }
+    set source {}
+    foreach bterm [$net getBTerms] {
+        set source [$bterm getName]
+    }
+    if {$source eq {}} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                set source [clock_source [[$inst findITerm A] getNet] $through_gates]
+            } elseif {$through_gates && [string match "ICG*" $master]} {
+                set source [clock_source [[$inst findITerm CLK] getNet] $through_gates]
+            } else {
+                set source [$inst getName]
+            }
+        }
+    }
+    dict set ::clock_sources $key $source
+    return $source
+}
+set clock_sources {}
+
+proc clock_arrival {cell} {
+    return [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
+}
+
+# Paths that a register launches: worst hold slack.
+proc launch_hold_slack {cell} {
+    set worst 1e9
+    foreach path [find_timing_paths -from $cell -path_delay min -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# Moves a register's clock pin onto another clock net, in this session.
+proc move_clock_pin {clock_pin net_name} {
+    set iterm [sta::sta_to_db_pin [find_pin $clock_pin]]
+    set from [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [[ord::get_db_block] findNet $net_name]
+    return $from
+}
+
 # ---- find ------------------------------------------------------------
 
 if {$step ne "edit"} {
@@ -275,6 +370,46 @@ if {$step ne "edit"} {
             set kept_lines {}
             set taken {}
             foreach line [fix_lines] {
+                if {[lindex $line 0] eq "port"} {
+                    # An earlier clock takes hold from the paths that the
+                    # register launches, held as for the delay cells.
+                    lassign $line - clock_pin net_name
+                    set cell [get_cells -of_objects [find_pin $clock_pin]]
+                    set need [expr {$margin + $::env(MPCE_FIX_SKEW_HOLD_EXTRA)}]
+                    set from [move_clock_pin $clock_pin $net_name]
+                    set launch [launch_hold_slack $cell]
+                    puts [format "eco_fix: hold with %s on %s: paths it launches %.1f ps" $clock_pin $net_name $launch]
+                    # Register inputs that the earlier launch leaves short
+                    # take hold buffers, as many as their miss needs
+                    # (the reserve step checks setup at a data input);
+                    # any other short endpoint strikes the move.
+                    set short {}
+                    set other 0
+                    foreach path [find_timing_paths -from $cell -path_delay min -group_path_count 50 \
+                                      -endpoint_path_count 1 -slack_max $need] {
+                        set end [pin_name [get_property $path endpoint]]
+                        if {[regexp {/(SI|D)$} $end]} {
+                            lappend short [list $end [get_property $path slack]]
+                        } else {
+                            incr other
+                        }
+                    }
+                    if {$other > 0 || [llength $short] > 8} {
+                        move_clock_pin $clock_pin [$from getName]
+                        puts "eco_fix: port $clock_pin struck, [expr {$other + [llength $short]}] paths it launches below $need ps"
+                        continue
+                    }
+                    lappend kept_lines $line
+                    foreach item $short {
+                        lassign $item end slack
+                        set count [expr {min(4, max(1, int(ceil(($need - $slack) / 12.0))))}]
+                        lappend kept_lines [list hold [list $end] $count]
+                        dict set taken $end 1
+                        puts [format "eco_fix: hold %s %.1f ps behind the moved clock of %s takes %d buffers" $end $slack $clock_pin $count]
+                        incr found
+                    }
+                    continue
+                }
                 if {[lindex $line 0] eq "lead"} {
                     # An SRAM's later clock takes hold from the paths into
                     # its inputs; held to MPCE_FIX_SKEW_HOLD_EXTRA above
@@ -568,6 +703,94 @@ if {$step ne "edit"} {
                 incr found
             }
         }
+        port {
+            # On run q14 the clock of u_ret_out.ret_credit, alone with five
+            # other registers on a leaf whose driver stands about 75 um
+            # from its input net's driver, arrived 67.2 ps after the
+            # registers' mean at SS at sign-off (limit 50). A register so
+            # far from the mean takes its clock from the leaf within
+            # 30 um (driver to register) whose driver output lies nearest
+            # the mean, leaves of up to 29 registers and no gated ones
+            # (a gated leaf would change the register's function), if the
+            # move brings it within the limit and keeps setup into the
+            # register above the margin.
+            set limit $::env(MPCE_FIX_PORT_LIMIT)
+            set margin $::env(MPCE_FIX_SETUP_MARGIN)
+            # mean clock arrival of each clock's registers
+            set sums {}
+            foreach flop [flop_cells] {
+                set net [[sta::sta_to_db_inst $flop] findITerm CLK]
+                set clock [clock_source [$net getNet] 1]
+                dict set sums $clock [expr {([dict exists $sums $clock] ? [dict get $sums $clock] : 0.0) + [clock_arrival $flop]}]
+                dict incr counts $clock
+            }
+            set means {}
+            dict for {clock sum} $sums {
+                dict set means $clock [expr {$sum / [dict get $counts $clock]}]
+                puts [format "eco_fix: port mean clock arrival of the %d registers of %s %.1f ps" \
+                    [dict get $counts $clock] $clock [dict get $means $clock]]
+            }
+            set ports [port_registers]
+            puts "eco_fix: port [dict size $ports] registers on port paths"
+            # leaves: clock nets that drive a register's clock pin from an
+            # ungated buffer of the register tree
+            set leaves {}
+            foreach net [$block getNets] {
+                if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+                set driver {}
+                set flops 0
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    } elseif {[string match "SDFH*" [[[$iterm getInst] getMaster] getName]]} {
+                        incr flops
+                    }
+                }
+                if {$driver eq {} || $flops == 0 || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+                lappend leaves [list [$net getName] $driver [expr {[llength [$net getITerms]] - 1}] [clock_source $net 0]]
+            }
+            dict for {name cell} $ports {
+                set inst [sta::sta_to_db_inst $cell]
+                set own [[$inst findITerm CLK] getNet]
+                set mean [dict get $means [clock_source $own 1]]
+                set arrival [clock_arrival $cell]
+                if {abs($arrival - $mean) <= $limit} continue
+                lassign [centre $inst] x y
+                set clock_pin $name/CLK
+                set domain [clock_source $own 0]
+                set candidates {}
+                foreach leaf $leaves {
+                    lassign $leaf net_name driver loads source
+                    if {$net_name eq [$own getName] || $loads > 29 || $source ne $domain} continue
+                    lassign [centre $driver] dx dy
+                    if {abs($dx - $x) + abs($dy - $y) > 30 * $dbu} continue
+                    set output [get_pins -of_objects [sta::find_instance [$driver getName]] -filter "direction == output"]
+                    lappend candidates [list $net_name [get_property $output arrival_max_rise]]
+                }
+                puts [format "eco_fix: port %s clock %.1f ps, %.1f from the mean, %d leaves within 30 um" \
+                    $name $arrival [expr {$arrival - $mean}] [llength $candidates]]
+                set best {}
+                foreach candidate [lsort -real -index 1 $candidates] {
+                    lassign $candidate net_name driven
+                    set from [move_clock_pin $clock_pin $net_name]
+                    set moved [clock_arrival $cell]
+                    set setup [get_property [find_pin $name/D] slack_max]
+                    move_clock_pin $clock_pin [$from getName]
+                    puts [format "eco_fix: port %s on %s: clock %.1f ps, setup into it %.1f ps" $name $net_name $moved $setup]
+                    if {abs($moved - $mean) > $limit || $setup < $margin} continue
+                    if {$best eq {} || abs($moved - $mean) < abs([lindex $best 1] - $mean)} {
+                        set best [list $net_name $moved]
+                    }
+                }
+                if {$best eq {}} {
+                    puts "eco_fix: port $name left as it is, no leaf within 30 um brings it near the mean"
+                    continue
+                }
+                add_fix [list port $clock_pin [lindex $best 0]]
+                puts [format "eco_fix: port %s takes its clock from %s, %.1f ps" $name {*}$best]
+                incr found
+            }
+        }
         reserve {
             # A hold buffer (BUFx2 of RVT) adds about 40 ps at SS to every
             # path into its input; a functional input keeps its buffer
@@ -715,6 +938,15 @@ foreach fix $fixes {
             lappend traded [list [$old getName] [$new getName]]
             dict set moved [$inst getName] 1
             puts "eco_fix: skew [$inst getName] ($cell) ahead of $clock_pin"
+        }
+        port {
+            lassign $fix - clock_pin net_name
+            set from [move_clock_pin $clock_pin $net_name]
+            set to [$block findNet $net_name]
+            dict set touched [$from getName] $from
+            dict set touched $net_name $to
+            lappend traded [list [$from getName] $net_name]
+            puts "eco_fix: port $clock_pin moved from [$from getName] to $net_name"
         }
         lead {
             lassign $fix - clock_pin cell
