@@ -488,9 +488,11 @@ if {$step ne "edit"} {
                     continue
                 }
                 lappend kept_lines [list skew $clock_pin $cell $capture_setup]
+                # Marked, so that the reserve step leaves them: their
+                # setup was judged with the delay cell in (capture_setup).
                 foreach name $buffered {
                     dict set taken $name 1
-                    lappend kept_lines [list hold [list $name]]
+                    lappend kept_lines [list hold [list $name] 1 gate]
                     puts "eco_fix: hold $name behind the delay cell of $clock_pin takes a buffer"
                     incr found
                 }
@@ -799,7 +801,8 @@ if {$step ne "edit"} {
             set need [expr {$::env(MPCE_FIX_SETUP_MARGIN) + 40}]
             set kept_lines {}
             foreach line [fix_lines] {
-                if {[lindex $line 0] ne "hold" || [string match "*/SI" [lindex $line 1 0]]} {
+                if {[lindex $line 0] ne "hold" || [string match "*/SI" [lindex $line 1 0]]
+                    || [lindex $line 3] eq "gate"} {
                     lappend kept_lines $line
                     continue
                 }
