@@ -369,6 +369,7 @@ if {$step ne "edit"} {
             }
             set kept_lines {}
             set taken {}
+            set kept_regs {}
             foreach line [fix_lines] {
                 if {[lindex $line 0] eq "port"} {
                     # An earlier clock takes hold from the paths that the
@@ -488,6 +489,9 @@ if {$step ne "edit"} {
                     continue
                 }
                 lappend kept_lines [list skew $clock_pin $cell $capture_setup]
+                foreach reg $regs {
+                    dict set kept_regs [get_full_name $reg] 1
+                }
                 # Marked, so that the reserve step leaves them: their
                 # setup was judged with the delay cell in (capture_setup).
                 foreach name $buffered {
@@ -502,6 +506,25 @@ if {$step ne "edit"} {
                 puts $channel $line
             }
             close $channel
+            # Scan hops into the registers of a kept delay cell are read
+            # again with the cell in: the hop from entry_word[1][4] into
+            # entry_data[3][33] of bank 7, behind the cell that the second
+            # round put ahead of _124862_ on q13's layout, was read before
+            # the cell only and missed hold by 3.9 ps at SS at sign-off.
+            if {[dict size $kept_regs] > 0} {
+                foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+                    set name [pin_name [get_property $path endpoint]]
+                    if {![regexp {^(.*)/SI$} $name -> reg] || ![dict exists $kept_regs $reg]} continue
+                    set slack [get_property $path slack]
+                    set index [lsearch -exact -index 0 $ends $name]
+                    if {$index < 0} {
+                        lappend ends [list $name $slack]
+                    } elseif {$slack < [lindex $ends $index 1]} {
+                        lset ends $index [list $name $slack]
+                    }
+                    puts [format "eco_fix: hold %s %.1f ps behind a kept delay cell" $name $slack]
+                }
+            }
             # Only scan inputs are taken. A functional path has cells that
             # the swaps slow down, and a scan hop has none, or only the
             # input buffer of scan_in.
