@@ -746,7 +746,9 @@ Routed database, buffers       Hold buffers on scan hops at   3 ps hold at FF, s
 Finished layout of the buffers Threshold swaps for hold at    5 ps hold at FF (swaps),
 (``make eco-again``)           FF; slew, enable, SRAM lead    3 ps hold at FF (buffers),
                                and hold buffers, hold at      setup 20 ps plus 40 ps for
-                               functional inputs too          a functional hold buffer
+                               functional inputs too; port    each functional hold
+                               registers' clocks at SS        buffer; port clock 40 ps
+                                                              from the mean
 ============================== ============================== ==========================
 
 The margins on the global routes allow for the router's detours. In run q4
@@ -832,9 +834,34 @@ two more:
   ahead of the buffer so that the buffer still drives the SRAM's 25 fF
   clock pin.
 
+* a register on a port path (one that launches a path to an output or
+  captures one from an input; scan and reset ports aside) whose clock
+  arrives more than 40 ps from the mean of its clock's registers at SS,
+  against sign-off's 50 ps, takes its clock from the ungated leaf of the
+  same tree within 30 um whose arrival lies nearest the mean, if setup into
+  it keeps the margin (the port step). The hold step then times the paths
+  it launches at FF, and register inputs that the earlier launch leaves
+  short take hold buffers; on run q14 the six outliers of the split leaf
+  kept a leaf of their own whose driver stands about 75 um from its input
+  net's driver, and ``u_ret_out.ret_credit`` arrived 67.2 ps after the
+  mean at sign-off.
+
+A hold miss takes one ``BUFx2`` of RVT (about 14 ps at FF with its short
+net) for each 12 ps below the margin, up to four. The hold step reads its
+endpoints before any trial cell goes in, because a trial cell splits the
+clock net ahead of it, which loses its extracted wire in the session, and
+a struck one stays; scan hops into the registers of a kept delay cell are
+read again with the cell in. Until commit 98194d5 the flow's SDC set the
+next-state reserve as a setup uncertainty on the write-back registers'
+clock pins, which replaced the clock's uncertainty there for hold too:
+every flow step timed hold into those registers 8 ps easier than sign-off
+(``runs/q14.rst``), and the hold uncertainty is now set on those pins
+again.
+
 The clock step is not run again, since a leaf moved or split after the
 hold step is what left q13's misses. With no fix found, the swapped
-database is finished as it is.
+database is finished as it is. ``make eco-again`` can be run again on its
+own result; run q14 ran it twice.
 
 The edit step takes the fill out, inserts the buffers, legalises them with
 every other cell held, puts the fill back and routes the touched nets
