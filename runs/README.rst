@@ -33,6 +33,7 @@ q10   67aa2c1   sign-off    75,545     94,570    +3.8 (d)     0         +4.3    
 q11   cd28f23   sign-off    76,248     95,822    +11.8 (d)    0         -10.0    0      0      337.8 x 166.3, 53.2% (f)
 q12   9ce9a16   sign-off    76,248     n/m       +7.0 (d)     0         -11.2    0      0      337.8 x 166.3, 53.2% (g)
 q13   ff2b48a   sign-off    76,248     95,921    +15.0 (d)    0         -22.9    0      0      337.8 x 166.3, 53.2% (g)
+q14   077f1ba   sign-off    76,248     96,049    +10.1 (d)    0         +1.7     0      0      337.8 x 166.3, 53.2% (h)
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -68,6 +69,15 @@ moved leaf, and was signed off without --record; q13 failed hold
 (-22.9 ps at FF on 23 endpoints) and port skew (65.5 ps), both from the
 unequal halves of a split leaf; electrical and clock slew pass
 (``q12.rst``). Utilization from sign-off (q12) and the layout check (q13).
+
+(h) Run q14 repeats the buffer ECO on the swapped routed database of q11
+with the weighed leaf cut of bca9d81 (first round; groups from 6 on with
+the widening step of 23402f9), then runs the second round on the finished
+layout twice, with the flows of 98194d5 and 077f1ba (the commit in the
+table). Its A0 sign-off with --record is SIGNOFF PASS, 28 checks
+(``q14.rst``); the project's own checks miss utilization (53.2%) and the
+next-state reserve (193.5 ps against 200), both in ``signoff/pending``.
+The placed-cell figure is from the layout check.
 
 Records
 =======
@@ -137,3 +147,9 @@ Records
   clock leaves split in two (clock slew met); hold and port skew fail on
   the split's unequal halves; A1, hand-off views and release runs on q13
   (``q12/``, ``q13/``); not signed off.
+- ``q14.rst``: run q14, the weighed leaf cut, the window groups' widening
+  step, the second round of the buffer ECO on the finished layout (hold at
+  functional inputs, SRAM lead, port-register clocks) with its trials on
+  q13's layout, which found the flow SDC's lost hold uncertainty on the
+  write-back registers; A0 SIGNOFF PASS; next-state reserve and
+  utilization missed (own checks); A1 built on it (``q14/``).

@@ -191,20 +191,11 @@ LEF and in the Liberty of each corner, and the GDS outline equals the
 LEF's. The OpenSTA read-back equals sign-off: A0 +14.96 ps setup at SS
 and -22.93 ps hold at FF; A1 -296.18 ps setup at SS.
 
-Run q14, started
-================
+Run q14
+=======
 
 Commit bca9d81 cuts a large leaf where the larger half's weight (box
-half-perimeter plus 3 um a register) is least. On the swapped database
-this cut puts the 6 outliers of ``clknet_leaf_70_core_clk_regs`` in one
-leaf (its driver at 191.6, 71.4 um) and its cluster of 24 in the other
-(the copy at 250.5, 78.2 um), and splits ``clknet_leaf_112_core_clk_regs``
-17 to 13 (``q13/leaf_cut.txt``). ``make eco-fix-edit`` was started on
-q13's list of fixes in the same build folder: 18 groups (group 15 the
-large one of 1,153 tiles), groups 0 to 5 routed clean under the spacing rule, and it was stopped in group 6
-to end the work between runs. It has no final layout; ``make
-eco-fix-route ECO_FIX_FIRST_GROUP=6`` in that build folder resumes it. The driver of
-the six outliers now stands about 75 um from its input net's driver, so
-that leaf's latency, and ``ret_credit``'s port skew with it, is the first
-figure to read once it is routed.
-
+half-perimeter plus 3 um a register) is least; run q14 was started on
+q13's list of fixes in the same build folder and stopped in its window
+group 6. Its record, with its resumption, the second round of the buffer
+ECO and its sign-off, is ``q14.rst``.

@@ -2,19 +2,19 @@ name,figure,value
 mpce,bench_commands_per_kcycle,500
 mpce,bench_completions_per_kcycle,500
 mpce,bench_cycles,20787
-mpce,cell_area_um2,15544.5
+mpce,cell_area_um2,15553.8
 mpce,core_area_um2,56186.9
 mpce,die_area_um2,58383.5
 mpce,excepted_endpoints,12
 mpce,exceptions,6
-mpce,hold_slack_ns,-0.022935
+mpce,hold_slack_ns,0.00172
 mpce,max_delays_ns,3.5
 mpce,period_ns,1
-mpce,power_mw,135.331
-mpce,setup_slack_ns,0.014965
+mpce,power_mw,135.341
+mpce,setup_slack_ns,0.010131
 mpce,synth_cells,76248
 mpce,timed_endpoints,78698
-mpce,wire_length_um,908304
+mpce,wire_length_um,908747
 mpce_a1,bench_commands_per_kcycle,500
 mpce_a1,bench_completions_per_kcycle,500
 mpce_a1,bench_cycles,21097

@@ -10,54 +10,63 @@ timer-wheel macros, all `fakeram_256x64`), spare cells for a metal-only
 revision A1, and a designed floorplan with the macros in two rows of facing
 pairs.
 
-![Final layout of run q13: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q13/layout.png)
+![Final layout of run q14: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q14/layout.png)
 
-The design is **not signed off**, and release 1.0 has not been made.
-The figures below are those of run q13 (`runs/q12.rst`), the layout that
-the RTL and flow of this commit rebuild: RTL of commit f5e9d3a, synthesis
-to detailed routing with the flow of 6f3fe86 (run q11), and the buffer
-ECO that made the final layout with the flow of ff2b48a.
-`signoff run signoff/mpce.toml` with every check on it
-(`runs/q13/signoff_a0.txt`) passed 26 checks, among them setup in both
-modes at SS, TT and FF (worst +15.0 ps at SS, on a clock-gate enable),
-electrical (data slew, capacitance), `rtl`, equivalence, LVS, DRC,
-routing (0 markers), IR drop, gate simulation, bench, coverage and
-mutants. It failed two, both at the clock leaf that the buffer ECO split
-in two with equal counts but unequal wire (28.0 fF against 9.9 fF, so the
-halves are clocked 68 ps apart at FF):
+Revision A0 of run q14 passes the machine's sign-off: `signoff run
+signoff/mpce.toml -j 5 --record` on its final layout gave **SIGNOFF PASS**
+(`runs/q14/signoff_a0.txt`). Two of the project's own targets are still
+missed on that layout, and stand in `signoff/pending`: utilization 53.2%
+against 52% +/- 1, and the next-state reserve, 193.5 ps of setup slack into
+the write-back registers against 200 ps. Revision A1 is not signed off,
+and release 1.0 has not been made: A1 misses setup, the layout was not
+rebuilt from a clean checkout in one `make signoff`, and no release run
+was made on q14.
 
-- `slack`: hold at FF -22.9 ps on 23 endpoints (-16.6 ps at TT and
-  -7.0 ps at SS on 2), scan hops and data paths into the late half and
-  into a leaf on the same input net.
-- `clocks`: port skew 65.5 ps at SS on `u_ret_out.ret_credit` (limit 50),
-  a register of the late half. Clock slew passes (59.0 ps at TT, limit
-  60) where q11 read 83.6 ps.
+The figures below are those of run q14 (`runs/q14.rst`): RTL of commit
+f5e9d3a, synthesis to detailed routing with the flow of 6f3fe86 (run
+q11), the buffer ECO's first round with the flow of bca9d81 (its window
+groups from 6 on with 23402f9), and two second rounds on the finished
+layout, with the flows of 98194d5 and 077f1ba. The sign-off passed every
+check, among them setup and hold in both modes at SS, TT and FF, clocks
+(clock slew and port skew), electrical, `rtl` (proved against the RTL),
+equivalence, LVS, DRC, routing (0 markers), IR drop, power, gate
+simulation, bench, coverage and mutants. The second rounds closed the
+misses that q13's sign-off had left:
 
-The run before it, q12 (flow of 9ce9a16, the leaf's driver moved as in
-q11), met data slew and the delay cells' hold and failed hold
-(-11.2 ps at FF on 7 scan inputs) and clocks (clock slew 86.2 ps, port
-skew 60.5 ps) on the moved leaf (`runs/q12/signoff_a0.txt`). The mend
-for q13's misses, a cut where the larger half's wire is least instead of
-equal counts (commit bca9d81), was started as run q14 and stopped in its
-window routing; it has no layout yet. The project's own checks
-on q13: `make layout-check` fails on utilization (53.2% against
-52% +/- 1), `make sram-lead` on one of 20 SRAMs (111.9 ps lead against
-50 to 100 ps), and `make next-state` (206.1 ps against the 200 ps
-reserve), `make scan-sim` and `make port-load` pass.
+- hold (-22.9 ps at FF on 23 endpoints on q13): the first round's find
+  steps time the database before its own buffers and split clock leaves;
+  the second round, on the finished layout, adds hold buffers at
+  functional inputs too. Its trials found that the flow's SDC timed hold
+  into the write-back registers 8 ps easier than sign-off (a pin
+  uncertainty for the next-state reserve replaced the clock's hold
+  uncertainty), fixed in 98194d5.
+- port skew (65.5 ps on `u_ret_out.ret_credit` on q13, 67.2 ps after
+  q14's first round): the second round's port step moves that register's
+  clock to a nearby leaf nearer the registers' mean.
+- the SRAM lead of `u_timer_wheel.u_sram_3` (111.9 ps on q13, plan 50 to
+  100): a delay cell ahead of its clock buffer; `make sram-lead` passes,
+  80.2 ps.
 
-Revision A1 was built from the q13 layout by the metal-only ECO with 28
+The next-state reserve was met on q13 (206.1 ps) and is lost by the
+first round's weighed cut of the split clock leaf: the six outlying
+registers' leaf driver hangs on its input net about 75 um from that net's
+driver, and the launch of the worst path, on another leaf of that net,
+arrives 44.1 ps after it with 138 ps of slew (`runs/q14.rst`).
+
+Revision A1 was built from the q14 layout by the metal-only ECO with 28
 spare gates and 2 spare flops, and only V1 and above differ from A0
-(`make a1-layers`). It is not signed off (`runs/q13/signoff_a1.txt`):
-its decision logic in spare gates misses setup at SS by 296.2 ps on 10
-endpoints, and the next-state path keeps -249.2 ps against the 200 ps
-reserve, because the spare gates read decision terms that have only about
-66 ps left (`runs/q8.rst`); one of those terms, `timer_op_valid`, also
+(`make a1-layers`, `runs/q14/a1_eco.txt`); its next-state slack is
+-245.3 ps against the 200 ps reserve. Its sign-off on the q14 layout was
+started after A0's and is not recorded here; the A1 sign-off figures
+below are those of the A1 layout on q13 (`runs/q13/signoff_a1.txt`): its
+decision logic in spare gates misses setup at SS by 296.2 ps on 10
+endpoints, because the spare gates read decision terms that have only
+about 66 ps left (`runs/q8.rst`); one of those terms, `timer_op_valid`,
 gets 323.7 ps of slew at SS on 14 pins (limit 320) from the two spare
-inputs hung on it; and A1 carries A0's hold and port-skew misses. The
-frozen check counts 66 new VIA12s on spare pins as M1 changes (a tool
-row; the project's layer comparison passes). Its `rtl` (proved equal to
-the A1 RTL), equivalence, LVS, DRC, routing, IR drop, gate simulation,
-bench, coverage and mutants pass.
+inputs hung on it; and the frozen check counts 66 new VIA12s on spare
+pins as M1 changes (a tool row; the project's layer comparison passes).
+Its `rtl` (proved equal to the A1 RTL), equivalence, LVS, DRC, routing,
+IR drop, gate simulation, bench, coverage and mutants passed there.
 
 ## Targets and results
 
@@ -66,34 +75,36 @@ figure, with the run and commit that produced it. Sign-off timing is
 extracted, one corner a run, and rests on the SRAM's typical-only model, so
 timing, power and IR figures are estimates. Run q11 rebuilt the layout from
 an empty build folder on the RTL of f5e9d3a with the flow of 6f3fe86; run
-q13 repeated its buffer ECO with the flow of ff2b48a, and its sign-offs
-ran at ff2b48a with its pending list (the A1 rows of q11's figures)
-(`runs/q12.rst`). The function rows are of the RTL of this commit, which
-is that of q11 and q13.
+q14 repeated its buffer ECO with the flow of bca9d81 and ran the second
+round twice (98194d5, 077f1ba); its A0 sign-off ran at ae4e0a9 (flow of
+077f1ba) with the pending list of that commit (`runs/q14.rst`). A1
+sign-off figures are of the A1 layout on q13 (flow of ff2b48a,
+`runs/q12.rst`). The function rows are of the RTL of this commit, which
+is that of q11 to q14.
 
 | Target | Specification | A0, measured | A1, measured | Run, commit |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +15.0 ps, both modes | -296.2 ps on 10 endpoints into `ret_kind` (missed) | q13 sign-off, ff2b48a |
-| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 206.1 ps (`make next-state`) | -249.2 ps (missed) | q13, ff2b48a |
-| Hold, SS, TT and FF | slack >= 0 | -22.9 ps at FF on 23 endpoints, -16.6 ps at TT and -7.0 ps at SS on 2 (missed) | -22.9 ps at FF on 22 endpoints (missed) | q13 sign-off, A0 and A1 |
-| Slew and clock slew | 320 ps data, 60 ps clock | data 278.1 ps worst at SS; clock 59.0 ps at TT | data 323.7 ps on 14 pins at SS (missed); clock 59.0 ps | q13 sign-off, A0 and A1 |
-| Scan shift mode | 100 MHz | setup met; hold misses as in functional mode; eight chains shift correctly in simulation of the final netlist | chains of A0 | q13 sign-off, `make scan-sim` |
-| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc and constrained pass; port skew 65.5 ps on `u_ret_out.ret_credit` (limit 50, missed) | as A0 | q13 sign-off |
-| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500 | q13 sign-off bench, A1 bench |
-| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q13 sign-off |
-| Utilization, spares included | 52% +/- 1 | 53.2% (missed) | cells of A0 | q13 layout check |
-| SLVT share of cells | <= 25% | 6.9% | cells of A0 | q13 layout check |
-| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 95,921 | 95,921 | q13 layout check |
-| SRAM clock lead on its registers (plan) | 50 to 100 ps at SS | 53.0 to 95.5 ps for 19 SRAMs; `u_timer_wheel.u_sram_3` 111.9 ps (missed) | tree of A0 | q13 `make sram-lead`, ff2b48a |
-| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.7 mV, 1.38% | 9.7 mV, 1.38% | q13 sign-off `ir`, A0 and A1 |
-| Power, workload at TT | (no limit) | 135.3 mW, SRAM power from the typical-only view (estimate) | 135.3 mW (estimate) | q13 sign-off `power`, A0 and A1 |
-| Spare cells | about 3% of cell area, <= 25 um reach | 2.59% of the final cells in 51 islands, farthest logic cell 23.4 um | 2,681 spare cells left (30 used of 2,711) | q13 layout check, `eco/spare_count.tcl` |
-| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations; 0 routing markers after the buffer ECO; DRC and LVS pass | 0 routing markers; DRC and LVS pass | q11 routing, q13 sign-off, A0 and A1 |
-| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass | q13 sign-off, A0 and A1 |
-| RTL against the final netlist (`rtl`) | proved | pass, 6 of 6 | pass, 6 of 6, against the A1 RTL | q13 sign-off |
-| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | passed | q13 sign-off, A0 and A1 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, seventh run) | 29 of 30, 19 of 20 in the A1 sign-off; the same survivors | q13 sign-off; `make a1-mutants` at f5e9d3a |
-| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q13 `make a1-eco`, `make a1-layers`, A1 sign-off |
+| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +10.1 ps, both modes | -296.2 ps on 10 endpoints into `ret_kind` (missed; A1 on q13) | q14 sign-off; A1: q13 sign-off, ff2b48a |
+| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 193.5 ps (`make next-state`, missed; 206.1 ps on q13) | -245.3 ps (missed) | q14, 077f1ba |
+| Hold, SS, TT and FF | slack >= 0 | +9.9 ps at SS, +4.4 ps at TT, +1.7 ps at FF, both modes | -22.9 ps at FF on 22 endpoints (missed; A1 on q13) | q14 sign-off; A1: q13 sign-off |
+| Slew and clock slew | 320 ps data, 60 ps clock | electrical passes; clock 51.3 ps at TT | data 323.7 ps on 14 pins at SS (missed); clock 59.0 ps (A1 on q13) | q14 sign-off; A1: q13 sign-off |
+| Scan shift mode | 100 MHz | setup +2,903 ps at SS, hold as in functional mode; eight chains shift correctly in simulation of the final netlist | chains of A0 | q14 sign-off, `make scan-sim` |
+| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc and constrained pass; port skew 37.0 ps (limit 50) | port skew 65.5 ps on `u_ret_out.ret_credit` (missed; A1 on q13) | q14 sign-off; A1: q13 sign-off |
+| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500 | q14 sign-off bench, A1 bench |
+| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q14 sign-off |
+| Utilization, spares included | 52% +/- 1 | 53.2% (missed) | cells of A0 | q14 layout check |
+| SLVT share of cells | <= 25% | 6.8% | cells of A0 | q14 layout check |
+| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 96,049 | 96,049 | q14 layout check |
+| SRAM clock lead on its registers (plan) | 50 to 100 ps at SS | 53.0 to 95.1 ps for all 20; `u_timer_wheel.u_sram_3` 80.2 ps (111.9 ps on q13) | tree of A0 | q14 `make sram-lead`, 077f1ba |
+| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.7 mV, 1.38% | 9.7 mV, 1.38% (A1 on q13) | q14 sign-off `ir`; A1: q13 |
+| Power, workload at TT | (no limit) | 135.3 mW, SRAM power from the typical-only view (estimate) | 135.3 mW (estimate, A1 on q13) | q14 sign-off `power`; A1: q13 |
+| Spare cells | about 3% of cell area, <= 25 um reach | 2.59% of the final cells in 51 islands, farthest logic cell 23.4 um | 2,681 spare cells left (30 used of 2,711) | q14 layout check, `eco/spare_count.tcl` on q14's A1 |
+| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations; 0 routing markers after the buffer ECO's three rounds; DRC and LVS pass | 0 routing markers; DRC and LVS pass (A1 on q13) | q11 routing, q14 sign-off; A1: q13 |
+| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass (A1 on q13) | q14 sign-off; A1: q13 |
+| RTL against the final netlist (`rtl`) | proved | pass, 6 of 6 | pass, 6 of 6, against the A1 RTL (A1 on q13) | q14 sign-off; A1: q13 |
+| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | passed | q14 sign-off; A1: q13 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, seventh run) | 29 of 30, 19 of 20 in the A1 sign-off on q13; the same survivors | q14 sign-off; `make a1-mutants` at f5e9d3a |
+| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass on q13's A1 | q14 `make a1-eco`, `make a1-layers`; q13 A1 sign-off |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
 lines, the diagnosis and the before-and-after figures.
@@ -180,8 +191,9 @@ either verdict is not a pass.
 | `make grt` | global routing, then setup, slew and hold repair on the global routes, one corner a session (`flow/eco.tcl`, `5_1_grt_repair.odb`) |
 | `make route` | detailed routing of the schedule's iterations 0 and 1 (`flow/detail_route.tcl`, 12 threads); the repair iterations run in the ECO's routing |
 | `make route-resume` | one more repair chunk on the saved routed database |
-| `make eco` | the ECO on the routed database: threshold swaps in place (`flow/eco_vt.tcl`), then the buffer ECO (`flow/eco_fix.tcl`: slew and hold buffers, clock-gate delay cells, clock leaves moved or split), its nets routed in windows, and the finish to GDS |
-| `make eco-fix`, `make eco-fix-edit`, `make eco-fix-route ECO_FIX_FIRST_GROUP=N` | the buffer ECO alone from its find steps, from its edit step on the kept list of fixes, or its window routing resumed from group N |
+| `make eco` | the ECO on the routed database: threshold swaps in place (`flow/eco_vt.tcl`), then the buffer ECO (`flow/eco_fix.tcl`: slew and hold buffers, clock-gate delay cells, clock leaves moved or split), its nets routed in windows, the finish to GDS, and the second round on the finished layout (`make eco-again`) |
+| `make eco-again` | the second round of the buffer ECO on the finished layout: extraction, hold swaps, then slew, enable, SRAM-lead, port-clock and hold fixes (hold at functional inputs too), routed in windows and finished; it can be run again on its own result |
+| `make eco-fix`, `make eco-fix-edit`, `make eco-fix-route ECO_FIX_FIRST_GROUP=N` | the buffer ECO alone from its find steps, from its edit step on the kept list of fixes, or its window routing resumed from group N; a window group that ends on markers against an earlier group's net is routed once more with it (`flow/a1_widen.tcl`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of A0 (and A1 once built), each read back (`flow/handoff.mk`) |
 | `make a1`, `make a1-bench`, `make a1-mutants` | the A1 patches applied to a copy under `build/a1`, and its sign-off bench and mutant runs (`eco/a1.mk`) |
 | `make a1-eco`, `make a1-route`, `make a1-spares`, `make a1-layers` | the metal-only A1 ECO on the A0 layout with `eco/a1_map.tcl` (`a1-route` alone from any routed A0 database, `A1_BASE`), its spare count and its layer comparison (`eco/a1_eco.mk`) |
@@ -227,61 +239,51 @@ detailed routing, and `OR_SEED` at 1, so runs repeat.
 Misses that have stood through attempts of their own stand in
 `signoff/pending`, with their figures and causes; a figure that the
 sign-off command does not judge stands there under a key without a colon.
-The two misses of q13's A0 sign-off, which came with the buffer ECO's
-split of a clock leaf, are not listed there, so `make signoff` fails on
-them. The open items:
+The open items:
 
-- A0 of q13, hold at FF (-22.9 ps on 23 endpoints; -16.6 ps at TT and
-  -7.0 ps at SS on 2) and port skew (65.5 ps on `u_ret_out.ret_credit`,
-  limit 50): the clock fix split `clknet_leaf_70_core_clk_regs` into two
-  halves of 15 registers, equal in count but not in wire (28.0 fF against
-  9.9 fF), so the halves are clocked 68 ps apart at FF; scan hops from the
-  early half into the late one, and data paths into a leaf on the same
-  input net, miss hold, and `ret_credit` is in the late half. Not tried:
-  the hold step run after the split, so that hops between halves get hold
-  buffers. The split mended
-  clock slew (83.6 ps on q11, 86.2 ps on q12 with the driver moved, 59.0 ps
-  worst on q13, limit 60), and the mends of 9ce9a16 mended data slew and
-  the delay cells' hold (`runs/q12.rst`). The leaf's 30 registers are a
-  cluster of 24 and 6 outliers 45 to 65 um west of it, and the equal cut
-  split the cluster; commit bca9d81 cuts where the larger half's wire is
-  least, which puts the outliers alone. Its run (q14) routed window
-  groups 0 to 5 of 18 and was stopped in group 6, with no layout yet.
-- Utilization 53.2% against 52% +/- 1 on q13 and q11 (q10: 52.9%): the vector's netlist
-  has 66.3 um2 more cell area, and the tree step's repair of the clock-gate
-  enables resized 1,274 cells and added 138 buffers (437 and 54 in q10).
-  The outline is locked.
-- SRAM clock lead: `u_timer_wheel.u_sram_3` leads its registers by
-  111.9 ps on q13 and 112.0 ps on q11 (the others 53.0 to 95.5 ps); the tree step aims at
-  75 ps on placement estimates. On q10 the same check reads 45.1 ps for
-  bank 1 and 101.9 ps for bank 2.
-- Revision A1 on the q13 layout: setup at SS -296.2 ps on 10 endpoints
-  (-291.4 ps on q11, -149.0 ps on q10) and next-state slack -249.2 ps
-  (-247.5 ps, -134.8 ps). The spare gates read decision terms that reach
+- A0 next-state reserve: 193.5 ps on q14 against 200 ps (206.1 ps on
+  q13). The buffer ECO's weighed cut of `clknet_leaf_70_core_clk_regs`
+  gave its six outlying registers a leaf of their own whose driver hangs
+  on the input net `clknet_4_11_0_core_clk_regs` about 75 um from that
+  net's driver, which slows all eleven leaves of the net; the worst
+  next-state path launches from one of them. Not tried: a buffer beside
+  the net's driver that drives the outliers' leaf driver.
+- Utilization 53.2% against 52% +/- 1 on q14, q13 and q11 (q10: 52.9%):
+  the vector's netlist has 66.3 um2 more cell area, and the tree step's
+  repair of the clock-gate enables resized 1,274 cells and added 138
+  buffers (437 and 54 in q10). The outline is locked.
+- Revision A1: setup at SS -296.2 ps on 10 endpoints on q13's A1 (-291.4
+  ps on q11, -149.0 ps on q10) and next-state slack -245.3 ps on q14's A1
+  (-249.2 ps on q13). The spare gates read decision terms that reach
   their flops with about 66 ps to spare and add five or six levels of
   drive 1; the 200 ps reserve stands on `wb_data`, not on those terms
   (`runs/q8.rst`). Moving the rule behind the decision registers (an
   uncommitted trial) passed the A1 bench but estimated -179.7 ps at SS
   after placement (`runs/q9.rst`). Closing it needs reserve on the
   decision terms in A0, which a metal-only revision cannot add. Data slew
-  of 323.7 ps at SS on 14 pins of `timer_op_valid`, which the ECO loads
-  with two spare inputs (new pending row). The frozen check counts 66 new
-  VIA12s on spare pins as M1 changes (a tool row, tried again on q13 with
-  signoff 1.6d; the layer comparison passes).
-- Release runs (`signoff run --release`) on q13: `mpce` SIGNOFF FAIL on
-  `slack` and `clocks` (`runs/q13/release_a0.txt`), `mpce_a1` SIGNOFF FAIL on `frozen` (the tool row: an open item fails a
-  release run), `slack`, `clocks` and `electrical` (`runs/q13/release_a1.txt`). Release 1.0 has not been made: no
-  revision passes, and the layout of q13 was not rebuilt from a clean
-  checkout in one `make signoff` (its routed database is that of q11).
+  of 323.7 ps at SS on 14 pins of `timer_op_valid` (q13's A1), which the
+  ECO loads with two spare inputs. The frozen check counts 66 new VIA12s
+  on spare pins as M1 changes (a tool row, tried on q13 with signoff
+  1.6d, the version still installed; the layer comparison passes). The
+  A1 sign-off on q14's layout was started and is not recorded here.
+- Release 1.0 has not been made: A1 does not pass, no release run was
+  made on q14 (those on q13 are `runs/q13/release_a0.txt` and
+  `release_a1.txt`, both SIGNOFF FAIL), and the layout of q14 was not
+  rebuilt from a clean checkout in one `make signoff` (its routed
+  database is that of q11, and its buffer ECO ran in three rounds with
+  flows of three commits, where `make eco` now runs one second round).
+- Hand-off views (`make handoff`) were built and read back on q13's
+  layouts (`runs/q13/handoff.txt`), not on q14's; `doc/integration.rst`
+  gives q13's figures.
 - Mutants: the check catches 29 of 30 and 19 of 20; its proofs on the
   survivors proved 16 and 95 equivalent. 17 is argued unreachable without
   a proof, and 100 (`fo_starved` stuck at 0, the change of the earlier
   101) has no bound in the interface that a test could check; A1 has the
   same survivors (`runs/mutants.rst`, seventh run).
-- CI: `.ci/run` in a fresh clone of commit fe6404e with an empty HOME
-  passed in 17.6 minutes (1,056 s) here, under the 20-minute aim, while
-  the A1 release run shared the machine; the commits after it change only
-  documents and records.
+- CI: `.ci/run` in a fresh clone of commit ae4e0a9 with an empty HOME
+  passed in 19.4 minutes here, under the 20-minute aim, while the
+  buffer ECO's second round of q14 shared the machine; the commits after
+  it change documents, records and `signoff/pending` only.
 - The OpenSTA read-back of the hand-off views in shift mode, as written,
   reports hold at -140.4 ps (FF) and -182.5 ps (SS) on
   `u_clk_rst.ctrl_rise` on q13: OpenSTA passes no edge through a clock
