@@ -145,8 +145,18 @@ A1 on q14
 from islands 14, 15 and 17, one window group clean after its spaced pass;
 ``make a1-spares`` counts 30 against 30, ``make a1-layers`` finds only V1
 and above changed, and ``make next-state`` on the A1 layout reads
--245.3 ps (``q14/a1_eco.txt``). Its sign-off was started after A0's and
-is not recorded in this commit.
+-245.3 ps (``q14/a1_eco.txt``).
+
+``signoff run signoff/mpce_a1.toml -j 5 --record`` (``q14/signoff_a1.txt``):
+SIGNOFF FAIL, 26 checks passed, among them clocks, ``rtl`` against the
+A1 RTL, equivalence, LVS, DRC, routing, IR drop, gate simulation, bench,
+coverage and mutants. Failed: ``slack``, setup at SS -290.5 ps on 10
+endpoints (the pending cause) and hold at FF -6.4 ps on one endpoint, the
+A1 flag flop ``spare_14_flop_0`` on ``core_clk`` behind five spare gates
+of island 14 from ``u_axil_regs.access_word[0]`` on ``ctrl_clk``, whose
+leaf clocks it 78 ps after that register (a new pending row; its cause
+not read further). Open on pending rows: ``frozen`` (the tool row, 66
+VIA12s) and ``electrical`` (323.7 ps on ``timer_op_valid``).
 
 Not done on q14
 ---------------

@@ -56,17 +56,19 @@ arrives 44.1 ps after it with 138 ps of slew (`runs/q14.rst`).
 Revision A1 was built from the q14 layout by the metal-only ECO with 28
 spare gates and 2 spare flops, and only V1 and above differ from A0
 (`make a1-layers`, `runs/q14/a1_eco.txt`); its next-state slack is
--245.3 ps against the 200 ps reserve. Its sign-off on the q14 layout was
-started after A0's and is not recorded here; the A1 sign-off figures
-below are those of the A1 layout on q13 (`runs/q13/signoff_a1.txt`): its
-decision logic in spare gates misses setup at SS by 296.2 ps on 10
-endpoints, because the spare gates read decision terms that have only
-about 66 ps left (`runs/q8.rst`); one of those terms, `timer_op_valid`,
-gets 323.7 ps of slew at SS on 14 pins (limit 320) from the two spare
-inputs hung on it; and the frozen check counts 66 new VIA12s on spare
-pins as M1 changes (a tool row; the project's layer comparison passes).
-Its `rtl` (proved equal to the A1 RTL), equivalence, LVS, DRC, routing,
-IR drop, gate simulation, bench, coverage and mutants passed there.
+-245.3 ps against the 200 ps reserve. Its sign-off on q14
+(`runs/q14/signoff_a1.txt`, `signoff run signoff/mpce_a1.toml -j 5
+--record`) fails: setup at SS -290.5 ps on 10 endpoints, because the spare
+gates read decision terms that have only about 66 ps left
+(`runs/q8.rst`); hold at FF -6.4 ps on one endpoint, the A1 flag flop
+`spare_14_flop_0` on `core_clk` behind five spare gates from
+`u_axil_regs.access_word[0]` on `ctrl_clk` (its cause not read
+further); data slew 323.7 ps at SS on 14 pins of `timer_op_valid`, from
+the two spare inputs hung on it; and the frozen check counts 66 new
+VIA12s on spare pins as M1 changes (a tool row; the project's layer
+comparison passes). Its clocks, `rtl` (proved equal to the A1 RTL),
+equivalence, LVS, routing, IR drop, gate simulation, bench and coverage
+pass.
 
 ## Targets and results
 
@@ -77,34 +79,33 @@ timing, power and IR figures are estimates. Run q11 rebuilt the layout from
 an empty build folder on the RTL of f5e9d3a with the flow of 6f3fe86; run
 q14 repeated its buffer ECO with the flow of bca9d81 and ran the second
 round twice (98194d5, 077f1ba); its A0 sign-off ran at ae4e0a9 (flow of
-077f1ba) with the pending list of that commit (`runs/q14.rst`). A1
-sign-off figures are of the A1 layout on q13 (flow of ff2b48a,
-`runs/q12.rst`). The function rows are of the RTL of this commit, which
+077f1ba) with the pending list of that commit (`runs/q14.rst`). A1's
+sign-off ran on q14's A1 layout at the same commit. The function rows are of the RTL of this commit, which
 is that of q11 to q14.
 
 | Target | Specification | A0, measured | A1, measured | Run, commit |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +10.1 ps, both modes | -296.2 ps on 10 endpoints into `ret_kind` (missed; A1 on q13) | q14 sign-off; A1: q13 sign-off, ff2b48a |
+| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +10.1 ps, both modes | -290.5 ps on 10 endpoints into `ret_kind` (missed) | q14 sign-offs, 077f1ba |
 | Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 193.5 ps (`make next-state`, missed; 206.1 ps on q13) | -245.3 ps (missed) | q14, 077f1ba |
-| Hold, SS, TT and FF | slack >= 0 | +9.9 ps at SS, +4.4 ps at TT, +1.7 ps at FF, both modes | -22.9 ps at FF on 22 endpoints (missed; A1 on q13) | q14 sign-off; A1: q13 sign-off |
-| Slew and clock slew | 320 ps data, 60 ps clock | electrical passes; clock 51.3 ps at TT | data 323.7 ps on 14 pins at SS (missed); clock 59.0 ps (A1 on q13) | q14 sign-off; A1: q13 sign-off |
+| Hold, SS, TT and FF | slack >= 0 | +9.9 ps at SS, +4.4 ps at TT, +1.7 ps at FF, both modes | -6.4 ps at FF on 1 endpoint, the A1 flag flop (missed) | q14 sign-offs |
+| Slew and clock slew | 320 ps data, 60 ps clock | electrical passes; clock 51.3 ps at TT | data 323.7 ps on 14 pins at SS (missed); clock slew passes | q14 sign-offs |
 | Scan shift mode | 100 MHz | setup +2,903 ps at SS, hold as in functional mode; eight chains shift correctly in simulation of the final netlist | chains of A0 | q14 sign-off, `make scan-sim` |
-| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc and constrained pass; port skew 37.0 ps (limit 50) | port skew 65.5 ps on `u_ret_out.ret_credit` (missed; A1 on q13) | q14 sign-off; A1: q13 sign-off |
+| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc and constrained pass; port skew 37.0 ps (limit 50) | as A0: sdc, constrained and clocks pass | q14 sign-offs |
 | Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500 | q14 sign-off bench, A1 bench |
 | Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q14 sign-off |
 | Utilization, spares included | 52% +/- 1 | 53.2% (missed) | cells of A0 | q14 layout check |
 | SLVT share of cells | <= 25% | 6.8% | cells of A0 | q14 layout check |
 | Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 96,049 | 96,049 | q14 layout check |
 | SRAM clock lead on its registers (plan) | 50 to 100 ps at SS | 53.0 to 95.1 ps for all 20; `u_timer_wheel.u_sram_3` 80.2 ps (111.9 ps on q13) | tree of A0 | q14 `make sram-lead`, 077f1ba |
-| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.7 mV, 1.38% | 9.7 mV, 1.38% (A1 on q13) | q14 sign-off `ir`; A1: q13 |
-| Power, workload at TT | (no limit) | 135.3 mW, SRAM power from the typical-only view (estimate) | 135.3 mW (estimate, A1 on q13) | q14 sign-off `power`; A1: q13 |
+| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.7 mV, 1.38% | passes | q14 sign-offs `ir` |
+| Power, workload at TT | (no limit) | 135.3 mW, SRAM power from the typical-only view (estimate) | power check passes (estimate) | q14 sign-offs `power` |
 | Spare cells | about 3% of cell area, <= 25 um reach | 2.59% of the final cells in 51 islands, farthest logic cell 23.4 um | 2,681 spare cells left (30 used of 2,711) | q14 layout check, `eco/spare_count.tcl` on q14's A1 |
-| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations; 0 routing markers after the buffer ECO's three rounds; DRC and LVS pass | 0 routing markers; DRC and LVS pass (A1 on q13) | q11 routing, q14 sign-off; A1: q13 |
-| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass (A1 on q13) | q14 sign-off; A1: q13 |
-| RTL against the final netlist (`rtl`) | proved | pass, 6 of 6 | pass, 6 of 6, against the A1 RTL (A1 on q13) | q14 sign-off; A1: q13 |
-| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | passed | q14 sign-off; A1: q13 |
+| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations; 0 routing markers after the buffer ECO's three rounds; DRC and LVS pass | routing and LVS pass; DRC on q13's A1 | q11 routing, q14 sign-offs |
+| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass | q14 sign-offs |
+| RTL against the final netlist (`rtl`) | proved | pass, 6 of 6 | pass, 6 of 6, against the A1 RTL | q14 sign-offs |
+| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | passed | q14 sign-offs |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, seventh run) | 29 of 30, 19 of 20 in the A1 sign-off on q13; the same survivors | q14 sign-off; `make a1-mutants` at f5e9d3a |
-| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass on q13's A1 | q14 `make a1-eco`, `make a1-layers`; q13 A1 sign-off |
+| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q14 `make a1-eco`, `make a1-layers`, A1 sign-off |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
 lines, the diagnosis and the before-and-after figures.
@@ -252,20 +253,21 @@ The open items:
   the vector's netlist has 66.3 um2 more cell area, and the tree step's
   repair of the clock-gate enables resized 1,274 cells and added 138
   buffers (437 and 54 in q10). The outline is locked.
-- Revision A1: setup at SS -296.2 ps on 10 endpoints on q13's A1 (-291.4
-  ps on q11, -149.0 ps on q10) and next-state slack -245.3 ps on q14's A1
-  (-249.2 ps on q13). The spare gates read decision terms that reach
-  their flops with about 66 ps to spare and add five or six levels of
-  drive 1; the 200 ps reserve stands on `wb_data`, not on those terms
-  (`runs/q8.rst`). Moving the rule behind the decision registers (an
-  uncommitted trial) passed the A1 bench but estimated -179.7 ps at SS
-  after placement (`runs/q9.rst`). Closing it needs reserve on the
-  decision terms in A0, which a metal-only revision cannot add. Data slew
-  of 323.7 ps at SS on 14 pins of `timer_op_valid` (q13's A1), which the
-  ECO loads with two spare inputs. The frozen check counts 66 new VIA12s
-  on spare pins as M1 changes (a tool row, tried on q13 with signoff
-  1.6d, the version still installed; the layer comparison passes). The
-  A1 sign-off on q14's layout was started and is not recorded here.
+- Revision A1 on q14: setup at SS -290.5 ps on 10 endpoints (-296.2 ps on
+  q13, -149.0 ps on q10) and next-state slack -245.3 ps (-249.2 ps on
+  q13). The spare gates read decision terms that reach their flops with
+  about 66 ps to spare and add five or six levels of drive 1; the 200 ps
+  reserve stands on `wb_data`, not on those terms (`runs/q8.rst`). Moving
+  the rule behind the decision registers (an uncommitted trial) passed
+  the A1 bench but estimated -179.7 ps at SS after placement
+  (`runs/q9.rst`). Closing it needs reserve on the decision terms in A0,
+  which a metal-only revision cannot add. Data slew of 323.7 ps at SS on
+  14 pins of `timer_op_valid`, which the ECO loads with two spare inputs.
+  Hold at FF -6.4 ps into the A1 flag flop from `ctrl_clk`'s
+  `access_word[0]` (whether it was among the 22 hold misses of q13's A1 is not known; its cause not read further). The frozen
+  check counts 66 new VIA12s on spare pins as M1 changes (a tool row,
+  signoff 1.6d, the version still installed; the layer comparison
+  passes).
 - Release 1.0 has not been made: A1 does not pass, no release run was
   made on q14 (those on q13 are `runs/q13/release_a0.txt` and
   `release_a1.txt`, both SIGNOFF FAIL), and the layout of q14 was not
