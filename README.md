@@ -100,7 +100,7 @@ is that of q11 to q14.
 | Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.7 mV, 1.38% | passes | q14 sign-offs `ir` |
 | Power, workload at TT | (no limit) | 135.3 mW, SRAM power from the typical-only view (estimate) | power check passes (estimate) | q14 sign-offs `power` |
 | Spare cells | about 3% of cell area, <= 25 um reach | 2.59% of the final cells in 51 islands, farthest logic cell 23.4 um | 2,681 spare cells left (30 used of 2,711) | q14 layout check, `eco/spare_count.tcl` on q14's A1 |
-| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations; 0 routing markers after the buffer ECO's three rounds; DRC and LVS pass | routing and LVS pass; DRC on q13's A1 | q11 routing, q14 sign-offs |
+| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations; 0 routing markers after the buffer ECO's three rounds; DRC and LVS pass | 0 routing markers; DRC and LVS pass | q11 routing, q14 sign-offs |
 | Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass | q14 sign-offs |
 | RTL against the final netlist (`rtl`) | proved | pass, 6 of 6 | pass, 6 of 6, against the A1 RTL | q14 sign-offs |
 | Line and branch coverage | >= 90% | 100% lines, 99.8% branches | passed | q14 sign-offs |
