@@ -351,8 +351,10 @@ bench:
 mutants:
 	signoff run signoff/mpce.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_mutants
 
+XCHECK_ITEM ?= xcheck
+
 xcheck:
-	tests/xcheck/run.sh
+	tests/run_check.sh $(CHECKS)/xcheck.log env XCHECK_ITEM=$(XCHECK_ITEM) tests/xcheck/run.sh
 
 # Protocol models run outside CI: together they take about five minutes.
 model:
@@ -381,22 +383,33 @@ next-state: eco
 
 # Each SRAM's clock lead on its registers at SS on the final layout, on
 # the parasitics that next-state extracted (tests/timing/sram_lead.tcl).
+SRAM_LEAD_ITEM ?= sram_lead
+
 sram-lead: next-state
 	tests/run_check.sh $(CHECKS)/sram_lead.log \
-	    env MPCE_ODB=$(FINAL_ODB) MPCE_SPEF=$(CHECKS)/next_state.spef \
+	    env MPCE_ODB=$(FINAL_ODB) MPCE_SPEF=$(CHECKS)/next_state.spef MPCE_SRAM_LEAD_ITEM=$(SRAM_LEAD_ITEM) \
 	    openroad -no_splash -no_init -exit -threads 4 tests/timing/sram_lead.tcl
+
+SCAN_NETLIST     ?= $(ECO_RESULTS)/6_final.v
+SCAN_ITEM_PREFIX ?=
 
 scan-sim: eco
 	tests/run_check.sh $(CHECKS)/scan_sim.log \
-	    env MPCE_NETLIST=$(ECO_RESULTS)/6_final.v tests/scan/run.sh
+	    env MPCE_NETLIST=$(SCAN_NETLIST) MPCE_CHECK_DIR=$(CURDIR)/$(CHECKS)/scan_sim \
+	    SCAN_ITEM_PREFIX=$(SCAN_ITEM_PREFIX) tests/scan/run.sh
+
+PORT_LOAD_DESIGN   ?= design.json
+PORT_LOAD_PLUSARGS ?=
+PORT_LOAD_ITEM     ?= timer_port_load
 
 port-load:
 	tests/run_check.sh $(CHECKS)/port_load.log \
-	    env MPCE_CHECK_DIR=$(CURDIR)/$(CHECKS)/port_load tests/port_load/run.sh
+	    env MPCE_CHECK_DIR=$(CURDIR)/$(CHECKS)/port_load MPCE_DESIGN=$(PORT_LOAD_DESIGN) \
+	    PORT_LOAD_PLUSARGS="$(PORT_LOAD_PLUSARGS)" PORT_LOAD_ITEM=$(PORT_LOAD_ITEM) tests/port_load/run.sh
 
 # Revision A0 is judged first, then A1 is built on it and judged (eco/a1_eco.mk,
 # a1-signoff); the target fails if either verdict is not a pass.
-signoff: layout-check next-state sram-lead scan-sim port-load
+signoff: xcheck layout-check next-state sram-lead scan-sim port-load
 	status=0; \
 	signoff run signoff/mpce.toml -j 8 --out build/signoff/mpce || status=1; \
 	$(MAKE) a1-signoff || status=1; \
@@ -424,7 +437,7 @@ CI_FUNCTION_VMEM_KB := 20971520
 
 ci:
 	mkdir -p build
-	{ ulimit -v $(CI_FUNCTION_VMEM_KB) && $(MAKE) a1-bench && $(MAKE) xcheck && $(MAKE) mutants; } \
+	{ ulimit -v $(CI_FUNCTION_VMEM_KB) && $(MAKE) a1-bench && $(MAKE) a1-xcheck && $(MAKE) xcheck && $(MAKE) mutants; } \
 	    > $(CI_FUNCTION_LOG) 2>&1 & function=$$!; \
 	$(MAKE) early floorplan-check; layout=$$?; \
 	wait $$function; function_status=$$?; \

@@ -1557,7 +1557,9 @@ with the cycles it waited and the credits that it lacked.
 
 The four-state check in ``tests/xcheck`` simulates the block in Icarus from an
 unknown state, for both power-up orders, and fails if any control output is
-unknown after reset. A run that does not finish in 300 s fails. It runs in CI.
+unknown after reset. A run that does not finish in 300 s fails. It runs in CI
+and in ``make signoff``, on the A0 RTL (pending key ``xcheck``) and on the
+patched A1 copy (``make a1-xcheck``, key ``a1_xcheck``).
 Functions with local variables are called from continuous assignments or
 ``always_ff`` blocks, never from ``always_comb``, because Icarus makes such a
 block sensitive to the function's locals, and two of them can wake each other
@@ -1573,7 +1575,10 @@ must equal the bit shifted in one chain length earlier, inverted for an odd
 number of inversions. The simulation is zero-delay in Verilator, with the
 ``_L`` and ``_SL`` cells simulated as the kit's RVT models and the scan flop
 by a project model in ``tests/scan``. Its pending keys are ``scan_chains`` and
-``scan_shift``.
+``scan_shift``. ``make a1-signoff`` runs it on the A1 final netlist, under the
+keys ``a1_scan_chains`` and ``a1_scan_shift``, because the metal-only change
+rewires spare gates beside the chains and sign-off's equivalence holds
+``scan_en`` at 0.
 
 The floorplan check (``make floorplan-check``) runs in CI on the placed design
 and fails on any of the items in the table below.

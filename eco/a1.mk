@@ -8,7 +8,7 @@ A1_DIR     := build/a1
 A1_PATCHES := eco/a1_rtl.patch eco/a1_tb.patch
 A1_SOURCES := $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 
-.PHONY: a1 a1-bench a1-mutants
+.PHONY: a1 a1-bench a1-mutants a1-xcheck a1-port-load
 
 $(A1_DIR)/applied: $(A1_PATCHES) $(A1_SOURCES)
 	rm -rf $(A1_DIR)
@@ -24,9 +24,19 @@ a1: $(A1_DIR)/applied
 a1-bench: a1
 	signoff run signoff/mpce_a1.toml --only lock,design,bench --out build/signoff_a1_bench
 
-# Yosys needs up to 20 GB for each mutant job here, so two run at a time.
 a1-mutants: a1
-	signoff run signoff/mpce_a1.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff_a1_mutants
+	signoff run signoff/mpce_a1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_a1_mutants
+
+# The own function checks of A0 on the patched copy, each under an A1 item
+# name in signoff/pending.
+a1-xcheck: a1
+	tests/run_check.sh $(A1_DIR)/checks/xcheck.log \
+	    env RTL_DIR=$(abspath $(A1_DIR))/rtl OUT_DIR=$(abspath $(A1_DIR))/xcheck XCHECK_ITEM=a1_xcheck \
+	    tests/xcheck/run.sh
+
+a1-port-load: a1
+	$(MAKE) port-load CHECKS=$(A1_DIR)/checks PORT_LOAD_DESIGN=eco/mpce_a1.json PORT_LOAD_PLUSARGS=+a1 \
+	    PORT_LOAD_ITEM=a1_timer_port_load
 
 # ---- synthesis -------------------------------------------------------
 

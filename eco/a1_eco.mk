@@ -69,7 +69,15 @@ a1-layers:
 
 # The A1 synthesis (for the equivalence check), the ECO on the A0 layout,
 # the project's own checks on it, and the sign-off run of mpce_a1.toml.
+# The own checks are those of make signoff on A0, each under an A1 item
+# name, with two exceptions. The layout check is not run, because the
+# frozen check of mpce_a1.toml holds A0's cells, placement and outline
+# (cells added, removed and moved all 0), so its area, flavour and reach
+# figures are A0's; the spare count stands in for what A1 uses. The layer
+# comparison is A1's own.
 a1-signoff: a1-synth a1-eco
-	$(MAKE) a1-spares a1-layers
-	$(MAKE) next-state FINAL_ODB=$(A1_ODB) CHECKS=$(A1_CHECKS) NEXT_STATE_ITEM=a1_next_state_slack
+	$(MAKE) a1-spares a1-layers a1-xcheck a1-port-load
+	$(MAKE) sram-lead FINAL_ODB=$(A1_ODB) CHECKS=$(A1_CHECKS) NEXT_STATE_ITEM=a1_next_state_slack \
+	    SRAM_LEAD_ITEM=a1_sram_lead
+	$(MAKE) scan-sim SCAN_NETLIST=$(A1_RESULTS)/6_final.v CHECKS=$(A1_CHECKS) SCAN_ITEM_PREFIX=a1_
 	signoff run signoff/mpce_a1.toml -j 8 --out build/signoff/mpce_a1

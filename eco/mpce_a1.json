@@ -57,6 +57,7 @@
       "+test=regs +seed=7 +a1",
       "+test=resets +seed=8 +a1",
       "+test=pressure +seed=9 +a1",
+      "+test=jointreset +seed=10 +a1",
       "+test=a1 +seed=10 +a1"
     ]
   },

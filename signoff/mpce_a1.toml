@@ -5,6 +5,11 @@
 include = "signoff/mpce.limits.toml"
 design  = "eco/mpce_a1.json"
 
+# The A1 bench, model and specification are those of the patched copy:
+# the A1 behaviour is specified in doc/interface.rst, section 9, where
+# signoff/mpce.toml names doc/plan.rst. The bench runs are A0's, each with
+# +a1, and one more for the A1 rules.
+#
 # The A1 database comes from the metal-only ECO on the routed A0
 # database. The synthesized netlist is that of the patched RTL, which the
 # equivalence check compares with the changed layout.
@@ -135,5 +140,6 @@ plusargs = [
   "+test=regs +seed=7 +a1",
   "+test=resets +seed=8 +a1",
   "+test=pressure +seed=9 +a1",
+  "+test=jointreset +seed=10 +a1",
   "+test=a1 +seed=10 +a1",
 ]

@@ -19,17 +19,25 @@ stop() {
 
 # ---- build -----------------------------------------------------------
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || stop "design.json unreadable"
+# MPCE_DESIGN names another revision's design file (eco/mpce_a1.json),
+# whose RTL and bench are then built with its plusargs (PORT_LOAD_PLUSARGS).
+design=${MPCE_DESIGN:-design.json}
+item=${PORT_LOAD_ITEM:-timer_port_load}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || stop "$design unreadable"
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+  || stop "$design has no bench files"
+rtl_dir=$(dirname "${rtl%% *}")
+bench_dir=$(dirname "${bench%% *}")
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
-    --Mdir "$out_dir/obj" --top-module mpce_tb -o bench -Itb -Irtl \
-    tb/models/*.v $rtl tb/mpce_ref.sv tb/mpce_tb.sv tests/cases/timer_port_meter.sv \
+    --Mdir "$out_dir/obj" --top-module mpce_tb -o bench -I"$bench_dir" -I"$rtl_dir" \
+    tb/models/*.v $rtl $bench tests/cases/timer_port_meter.sv \
     > "$out_dir/build.log" 2>&1 || stop "build failed, see $out_dir/build.log"
 
 # ---- workload --------------------------------------------------------
 
-timeout 600 "$out_dir/obj/bench" +test=workload +seed=1 +period_ns=1 > "$out_dir/workload.log" 2>&1 \
+timeout 600 "$out_dir/obj/bench" +test=workload +seed=1 +period_ns=1 ${PORT_LOAD_PLUSARGS:-} > "$out_dir/workload.log" 2>&1 \
   || stop "workload run failed or timed out, see $out_dir/workload.log"
 grep -q "^BENCH PASS" "$out_dir/workload.log" || stop "workload run did not pass"
 
@@ -40,7 +48,7 @@ busiest=$(sed -n 's/^FIGURE timer_port_load_max_pct //p' "$out_dir/workload.log"
 echo "REPORT timer_port_load_pct $mean"
 echo "REPORT timer_port_load_max_pct $busiest"
 if awk -v load="$busiest" -v limit="$limit" 'BEGIN { exit !(load > limit) }'; then
-  echo "FAIL timer_port_load busiest macro $busiest% above $limit%"
+  echo "FAIL $item busiest macro $busiest% above $limit%"
   exit 1
 fi
 echo "PORT LOAD PASS: mean $mean%, busiest $busiest%, limit $limit%"

@@ -12,6 +12,7 @@ netlist=${MPCE_NETLIST:-$root/build/flow/results/asap7/mpce/base/6_final.v}
 out_dir=${MPCE_CHECK_DIR:-$root/build/scan_sim}
 simulator=${SCAN_SIMULATOR:-verilator}
 seconds=${SCAN_SECONDS:-3600}
+prefix=${SCAN_ITEM_PREFIX:-}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out_dir"
 
@@ -42,8 +43,8 @@ model_args=$(for model in $models; do printf -- '--model %s ' "$model"; done)
 python3 "$root/tests/scan/trace_chains.py" "$netlist" "$out_dir" $model_args \
   > "$out_dir/trace.log" 2>&1
 cat "$out_dir/trace.log"
-if ! grep -q '^PASS scan_chains' "$out_dir/trace.log"; then
-  grep -q '^FAIL scan_chains' "$out_dir/trace.log" || stop "chain trace did not finish"
+if ! grep -q "^PASS ${prefix}scan_chains" "$out_dir/trace.log"; then
+  grep -q "^FAIL ${prefix}scan_chains" "$out_dir/trace.log" || stop "chain trace did not finish"
   echo "SCAN CHECK FAIL"
   exit 1
 fi
@@ -94,9 +95,9 @@ for reset in released asserted; do
   grep -q '^SCAN TIME-OUT' "$log" && stop "time-out in simulated time, resets $reset"
   comparisons=$(sed -n 's/^SCAN \([0-9]*\) comparisons$/\1/p' "$log")
   if grep -q '^SCAN PASS$' "$log"; then
-    echo "PASS scan_shift         resets $reset, $comparisons comparisons"
+    echo "PASS ${prefix}scan_shift         resets $reset, $comparisons comparisons"
   elif grep -q '^SCAN FAIL$' "$log"; then
-    echo "FAIL scan_shift         resets $reset, mismatches in $comparisons comparisons"
+    echo "FAIL ${prefix}scan_shift         resets $reset, mismatches in $comparisons comparisons"
     failed=1
   else
     stop "no verdict from the simulation, resets $reset"

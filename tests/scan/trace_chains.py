@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 
@@ -239,13 +240,15 @@ def main():
     with open(f"{args.out_dir}/flavours.v", "w") as handle:
         handle.write("\n".join(wrappers))
 
+    # the item name under which a miss can stand in signoff/pending
+    item = os.environ.get("SCAN_ITEM_PREFIX", "") + "scan_chains"
     if errors:
         for error in errors[:40]:
-            print(f"FAIL {'scan_chains':<18} {error}")
+            print(f"FAIL {item:<18} {error}")
         if len(errors) > 40:
-            print(f"FAIL {'scan_chains':<18} and {len(errors) - 40} more")
+            print(f"FAIL {item:<18} and {len(errors) - 40} more")
         sys.exit(1)
-    print(f"PASS {'scan_chains':<18} {len(scan_flops)} flops, each in exactly one of {CHAIN_COUNT} chains")
+    print(f"PASS {item:<18} {len(scan_flops)} flops, each in exactly one of {CHAIN_COUNT} chains")
 
 
 if __name__ == "__main__":

@@ -16,6 +16,7 @@ set root     [pwd]
 set design   $::env(MPCE_ODB)
 set spef     $::env(MPCE_SPEF)
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+set item     [expr {[info exists ::env(MPCE_SRAM_LEAD_ITEM)] ? $::env(MPCE_SRAM_LEAD_ITEM) : "sram_lead"}]
 set lead_min 50.0
 set lead_max 100.0
 
@@ -100,8 +101,8 @@ foreach name [lsort -dictionary $macros] {
     puts [format "%-44s %8.1f %8.1f %8.1f %5d" $name $mean $sram $lead [llength $flops]]
     puts [format "REPORT sram_lead_ps %s %.1f" $name $lead]
     if {$lead < $lead_min || $lead > $lead_max} {
-        puts [format "FAIL sram_lead %s leads its registers by %.1f ps, outside %.0f to %.0f ps" \
-            $name $lead $lead_min $lead_max]
+        puts [format "FAIL %s %s leads its registers by %.1f ps, outside %.0f to %.0f ps" \
+            $item $name $lead $lead_min $lead_max]
         incr failed
     }
 }

@@ -8,6 +8,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/rtl}
 out_dir=${OUT_DIR:-$root/build/xcheck}
+item=${XCHECK_ITEM:-xcheck}
 mkdir -p "$out_dir"
 
 # package first, then the units
@@ -33,7 +34,12 @@ for order in core_first together; do
     echo "XCHECK FAIL time-out after ${XCHECK_SECONDS:-300} s" >> "$log"
   fi
   grep '^XCHECK' "$log"
+  if [ "$rc" -eq 124 ] || ! grep -q -e '^XCHECK PASS$' -e '^XCHECK FAIL$' "$log"; then
+    echo "XCHECK: no verdict in $log"
+    exit 1
+  fi
   if ! grep -q '^XCHECK PASS$' "$log" || grep -q '^XCHECK FAIL$' "$log"; then
+    echo "FAIL $item power-up order $order, see $log"
     status=1
   fi
 done

@@ -128,7 +128,8 @@ The project needs these installed tools. None is copied into the repository.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the A1
 bench (`signoff run signoff/mpce_a1.toml --only lock,design,bench` on the
-patched copy), the Icarus four-state check, the testbench, coverage and
+patched copy), the Icarus four-state check on the A1 copy and on A0, the
+testbench, coverage and
 mutants through `signoff run --only lock,design,bench,coverage,mutants`,
 held to 20 GB of address space so that the mutant check's proofs on its
 survivors stop before they take the machine's memory, and beside them the
@@ -178,15 +179,18 @@ benches catch.
 project's own checks (each through `tests/run_check.sh`, which lets a miss
 through only while its item stands in `signoff/pending`), then
 `signoff run signoff/mpce.toml`, and then `make a1-signoff`: the A1
-synthesis, the A1 ECO on the A0 layout, its spare count, layer comparison
-and next-state check, and `signoff run signoff/mpce_a1.toml`. It fails if
-either verdict is not a pass.
+synthesis, the A1 ECO on the A0 layout, its spare count and layer
+comparison, A0's own checks on A1 (four-state check on the A1 RTL, port
+load, next-state, SRAM lead and the scan shift simulation of the A1 final
+netlist, each under an A1 key), and `signoff run signoff/mpce_a1.toml`. A1
+runs no layout check, because its sign-off's frozen check holds A0's cells,
+placement and outline. It fails if either verdict is not a pass.
 
 | Command | What it does |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | bench, coverage and mutants; coverage also runs the bench with the internal assertions of `tb/mpce_checks.sv` bound in (`[[extra_bench]]`), which sign-off allows in no other way |
-| `make xcheck` | `tests/xcheck/run.sh`: no control output unknown after reset (Icarus, four-state) |
+| `make xcheck` | `tests/xcheck/run.sh`: no control output unknown after reset (Icarus, four-state), through `tests/run_check.sh` |
 | `make model` | both Murphi models, A1 off and on (about five minutes, outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages; each saves its database under `build/flow` |
 | `make grt` | global routing, then setup, slew and hold repair on the global routes, one corner a session (`flow/eco.tcl`, `5_1_grt_repair.odb`) |
@@ -196,9 +200,10 @@ either verdict is not a pass.
 | `make eco-again` | the second round of the buffer ECO on the finished layout: extraction, hold swaps, then slew, enable, SRAM-lead, port-clock and hold fixes (hold at functional inputs too), routed in windows and finished; it can be run again on its own result |
 | `make eco-fix`, `make eco-fix-edit`, `make eco-fix-route ECO_FIX_FIRST_GROUP=N` | the buffer ECO alone from its find steps, from its edit step on the kept list of fixes, or its window routing resumed from group N; a window group that ends on markers against an earlier group's net is routed once more with it (`flow/a1_widen.tcl`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of A0 (and A1 once built), each read back (`flow/handoff.mk`) |
-| `make a1`, `make a1-bench`, `make a1-mutants` | the A1 patches applied to a copy under `build/a1`, and its sign-off bench and mutant runs (`eco/a1.mk`) |
+| `make a1`, `make a1-bench`, `make a1-mutants` | the A1 patches applied to a copy under `build/a1`, and its sign-off bench and mutant runs (`eco/a1.mk`); both A1 bench lists hold A0's ten runs with `+a1` and the A1 run |
+| `make a1-xcheck`, `make a1-port-load` | the four-state check and the port-load meter on the patched copy (`eco/a1.mk`) |
 | `make a1-eco`, `make a1-route`, `make a1-spares`, `make a1-layers` | the metal-only A1 ECO on the A0 layout with `eco/a1_map.tcl` (`a1-route` alone from any routed A0 database, `A1_BASE`), its spare count and its layer comparison (`eco/a1_eco.mk`) |
-| `make a1-signoff` | the A1 synthesis, ECO, spare count, layer comparison and next-state check, then `signoff run signoff/mpce_a1.toml` (`eco/a1_eco.mk`) |
+| `make a1-signoff` | the A1 synthesis, ECO, spare count, layer comparison, four-state check, port load, next-state, SRAM lead and scan shift simulation, then `signoff run signoff/mpce_a1.toml` (`eco/a1_eco.mk`) |
 | `make window-check` | the router's own check over the merged windows of the buffer ECO, a diagnostic ahead of sign-off (`flow/a1_window_check.tcl`) |
 | `make cts-repair` | the repair after the clock tree, restarted from the saved tree (`4_1_cts_built.odb`) |
 | `make early` | `signoff run --early` on `3_place.odb` |
