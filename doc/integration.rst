@@ -193,8 +193,8 @@ alone                                                file (defaults), both memor
 alone              (8 ``core_clk`` cycles)           not yet applied is dropped with no    streaming traffic
                                                      response.
 Both               Low together for at least 4       All of the above and the clock        Nothing
-                   ``core_clk`` cycles               divider, so ``ctrl_clk_phase``
-                                                     may restart
+                   ``core_clk`` cycles, and neither  divider, so ``ctrl_clk_phase``
+                   pin needs a longer low time       may restart
 ================== ================================= ===================================== =====================================
 
 The minimum lengths are twice what the RTL needs, as margin for a first

@@ -149,13 +149,15 @@ samples and drives the ``axi_*`` ports at the ``core_clk`` edges at which
 
 The slave handles one transaction at a time. A write needs both its address and
 its data, and the slave accepts them together, with ``axi_awready`` and
-``axi_wready`` high in the same cycle. A read is not accepted while
-``axi_awvalid`` or ``axi_wvalid`` is high, so when a write and a read are both
-pending, the write goes first. Each ready is a flop, raised for one
-``ctrl_clk`` cycle one cycle after the valid is seen, and the response follows
-three ``ctrl_clk`` cycles after the valid. A write is applied to the register
-file at the ``ctrl_clk`` edge after its handshake. A new transaction is accepted
-only after the response of the previous one has been taken. A read returns the
+``axi_wready`` high in the same cycle. A read is not accepted when
+``axi_awvalid`` or ``axi_wvalid`` is high at the edge that would raise
+``axi_arready``, so when a write and a read are both pending, the write goes
+first. Counting ``ctrl_clk`` edges from the edge V at which an idle slave first
+samples a request's valid (both valids for a write), its ready is high from V
+to V+1, the handshake is at V+1, and the response valid is first sampled at
+V+3. A write is applied to the register file at the ``ctrl_clk`` edge after its
+handshake. A request that waits for a busy slave is taken at the second
+``ctrl_clk`` edge after the previous response is taken. A read returns the
 value after every earlier write.
 
 The response codes are given in the table below.
@@ -177,12 +179,15 @@ No other code is returned, so ``axi_bresp[0]`` and ``axi_rresp[0]`` are always 0
 ---------------
 
 ``ctrl_clk_phase`` alternates 1 and 0 in every core cycle while the block runs.
-It never skips or repeats a value while either reset is asserted alone. While
-both synchronized resets are asserted, it is 0 and ``ctrl_clk`` is stopped
-from the second core cycle after they are first both asserted at the latest.
-The one further ``ctrl_clk`` rising edge that this allows is taken only when
-the AXI4-Lite slave is not idle, and it clears the slave's handshakes before
-the stop. If
+It never skips or repeats a value while either reset is asserted alone. In a
+reset of both domains, the core cycles are numbered from the one that begins
+at the ``core_clk`` edge at which both synchronized resets are first asserted.
+That is the second edge after both pins are low, or the third when a first
+synchronizer flop resolves late. ``ctrl_clk`` still rises at the end of the
+first cycle when ``ctrl_clk_phase`` is 1 in it. Otherwise it rises at the end
+of the second cycle only when the AXI4-Lite slave is not idle. Either edge
+clears the slave's handshakes. From the third cycle on, ``ctrl_clk`` is stopped
+and ``ctrl_clk_phase`` is 0 while both synchronized resets stay asserted. If
 the two reset pins are low together at all, the phase may restart, and its
 phase against earlier cycles is then free. The AXI4-Lite master must align to
 ``ctrl_clk_phase`` again after any overlap of the two resets.
@@ -208,8 +213,10 @@ Bits    Field
 ======= ======================================================================
 15:0    Command ID
 31:16   Host tag
-39:32   Allowed paths (bit ``p`` set: path ``p`` may carry the command)
-42:40   Issuing path, on which the host has sent the command
+39:32   Allowed paths (bit ``p`` for path ``p``). They limit only the
+        reissues.
+42:40   Issuing path, on which the host has sent the command. It need not be
+        allowed.
 63:43   Reserved, ignored
 ======= ======================================================================
 
@@ -369,7 +376,10 @@ free and no reissue, cancel or expiry that completions have already passed
 over 16 times, ``hq_ret_valid`` rises 6 ``core_clk`` edges after the handshake
 on ``xp_cpl``. Each cycle that a completion waits for an output credit adds an
 edge. Without bank contention a completion retires at most 8 cycles after its
-handshake, which is the specification's limit.
+handshake, which is the specification's limit. This holds at any completion
+rate and beside the intake, while ``hq_ret_ready`` and ``xp_req_ready`` are
+high, the timer operation queue has a credit free, and no reissue, cancel or
+expiry waits.
 
 4.3 Expiry
 ----------
@@ -518,9 +528,9 @@ from there. A ctrl reset leaves the streaming ports running.
 A core reset alone keeps ``ctrl_clk`` and its phase. A ctrl reset alone keeps
 every register value and all traffic. The minimum low time is 4 ``core_clk``
 cycles for ``core_rst_n`` and 4 ``ctrl_clk`` cycles (8 ``core_clk`` cycles) for
-``ctrl_rst_n``. A reset of both domains needs the two pins low together for at
-least 4 ``core_clk`` cycles. A shorter overlap may or may not restart the
-``ctrl_clk`` phase (section 2.3).
+``ctrl_rst_n``. For a reset of both domains, the two pins must be low together
+for at least 4 ``core_clk`` cycles, and neither pin needs a longer low time. A
+shorter overlap may or may not restart the ``ctrl_clk`` phase (section 2.3).
 
 6.2 Reset during a transfer
 ---------------------------
@@ -626,7 +636,8 @@ the scanner, the filing wraps past it and expires one lap later. A delete and
 an insert of one slot word keep their order, and the scanner waits at a slot
 that holds an unfiled reservation. None of these is visible at the ports except
 as a later expiry, a higher ``REF_COUNT`` and a ``SCAN_LAG`` of at most 16.
-When every command has retired, ``REF_COUNT`` returns to 0.
+When every command has retired, ``REF_COUNT`` returns to 0. A retired
+command's reference is counted until its delete has been applied to its slot.
 
 7.4 One register
 ----------------
@@ -659,7 +670,8 @@ The engine relies on the rules below.
 * Transport sends a completion only for a command that the host has sent it,
   which is never before the cycle after the command's handshake on ``hq_cmd``.
 * The host gives each new command on an index the next generation of that index
-  (modulo 16).
+  (modulo 16). After a core reset, the first command on an index may carry any
+  generation.
 * After a path has accepted a cancel, it drops its copy of the command and sends
   no response for it. A cancel for a copy that the path does not hold is
   ignored.

@@ -346,11 +346,11 @@ The timer operations of the decision follow three rules:
 
 The hand-off to the selector carries the command ID, the attempt count, the
 issuing path and a mask of allowed paths that hold no copy (``allowed &
-~copies``). ``alternate path available`` is ``allowed & ~copies & healthy &
-~own path``, where the own path is the responding path for a completion and
-the issuing path otherwise. ``attempt limit reached`` is ``attempt >=
-ATTEMPT_LIMIT``. The hand-off is marked give-up when either says so in the
-decision cycle.
+~copies``). ``alternate path available`` is ``allowed & ~copies & PATH_ENABLE &
+PATH_HEALTH & ~own path``, where the own path is the responding path for a
+completion and the issuing path otherwise. ``attempt limit reached`` is
+``attempt >= ATTEMPT_LIMIT``. The hand-off is marked give-up when either says
+so in the decision cycle.
 
 A failover cancel uses the entry's copies as its mask and the lowest path of
 the mask as its path, and the entry keeps its copies when it goes done. A
@@ -675,7 +675,8 @@ Reset            Minimum low time                                  RTL needs
 ================ ================================================= ==========================
 ``core_rst_n``   4 ``core_clk`` cycles                             2 ``core_clk`` cycles
 ``ctrl_rst_n``   4 ``ctrl_clk`` cycles (8 ``core_clk`` cycles)     2 ``ctrl_clk`` cycles
-Both together    Low together for at least 4 ``core_clk`` cycles   2 ``core_clk`` cycles
+Both together    Low together for at least 4 ``core_clk`` cycles,  2 ``core_clk`` cycles
+                 and neither pin needs a longer low time
 ================ ================================================= ==========================
 
 6.3 Modes
