@@ -89,9 +89,10 @@ is that of q11 to q14.
 | Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 193.5 ps (`make next-state`, missed; 206.1 ps on q13) | -245.3 ps (missed) | q14, 077f1ba |
 | Hold, SS, TT and FF | slack >= 0 | +9.9 ps at SS, +4.4 ps at TT, +1.7 ps at FF, both modes | -6.4 ps at FF on 1 endpoint, the A1 flag flop (missed) | q14 sign-offs |
 | Slew and clock slew | 320 ps data, 60 ps clock | electrical passes; clock 51.3 ps at TT | data 323.7 ps on 14 pins at SS (missed); clock slew passes | q14 sign-offs |
-| Scan shift mode | 100 MHz | setup +2,903 ps at SS, hold as in functional mode; eight chains shift correctly in simulation of the final netlist | chains of A0 | q14 sign-off, `make scan-sim` |
+| Scan shift mode | 100 MHz | setup +2,903 ps at SS, hold as in functional mode; eight chains shift correctly in simulation of the final netlist | not yet run on an A1 netlist (`make a1-signoff` runs it from c73fe39 on) | q14 sign-off, `make scan-sim` |
+| Four-state reset check, both power-up orders | no control output unknown after reset | pass | pass, on the A1 RTL | `make xcheck`, `make a1-xcheck` at c73fe39 |
 | Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc and constrained pass; port skew 37.0 ps (limit 50) | as A0: sdc, constrained and clocks pass | q14 sign-offs |
-| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500 | q14 sign-off bench, A1 bench |
+| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500; the A1 bench's eleven runs, the joint-reset run among them, pass | q14 sign-off bench; `make a1-mutants` at c73fe39 |
 | Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q14 sign-off |
 | Utilization, spares included | 52% +/- 1 | 53.2% (missed) | cells of A0 | q14 layout check |
 | SLVT share of cells | <= 25% | 6.8% | cells of A0 | q14 layout check |
@@ -101,10 +102,10 @@ is that of q11 to q14.
 | Power, workload at TT | (no limit) | 135.3 mW, SRAM power from the typical-only view (estimate) | power check passes (estimate) | q14 sign-offs `power` |
 | Spare cells | about 3% of cell area, <= 25 um reach | 2.59% of the final cells in 51 islands, farthest logic cell 23.4 um | 2,681 spare cells left (30 used of 2,711) | q14 layout check, `eco/spare_count.tcl` on q14's A1 |
 | Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations; 0 routing markers after the buffer ECO's three rounds; DRC and LVS pass | 0 routing markers; DRC and LVS pass | q11 routing, q14 sign-offs |
-| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass | q14 sign-offs |
+| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass on q14 with the ten A1 runs of that list, without the joint-reset run; not run again | q14 sign-offs |
 | RTL against the final netlist (`rtl`) | proved | pass, 6 of 6 | pass, 6 of 6, against the A1 RTL | q14 sign-offs |
-| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | passed | q14 sign-offs |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, seventh run) | 29 of 30, 19 of 20 in the A1 sign-off on q13; the same survivors | q14 sign-off; `make a1-mutants` at f5e9d3a |
+| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | 100% lines, 99.8% branches | q14 sign-off; `make a1-mutants` at c73fe39 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, seventh run) | 29 of 30, 19 of 20; the same survivors | q14 sign-off; `make a1-mutants` at c73fe39 |
 | Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q14 `make a1-eco`, `make a1-layers`, A1 sign-off |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
@@ -282,6 +283,16 @@ The open items:
 - Hand-off views (`make handoff`) were built and read back on q13's
   layouts (`runs/q13/handoff.txt`), not on q14's; `doc/integration.rst`
   gives q13's figures.
+- Completion latency above the rated intake: in the `timer_crowd`
+  scenarios of the `pressure` run, completions that wait for no bank
+  retire up to 25 edges after their handshake, against the
+  specification's 8 cycles, because deletes and inserts gathered on one
+  timer macro take the timer operation credits (`runs/timer-credit.rst`,
+  probe `tests/cases/timer_credit_probe.sv`). The rated `workload` run
+  stays within 8, and `doc/interface.rst` 4.2 states the bound with a free
+  timer credit. The rated rate with each tick's deletes on one macro has
+  not been run, since it needs a new bench scenario, and the bench's
+  8-edge checks watch isolated completions only.
 - Mutants: the check catches 29 of 30 and 19 of 20; its proofs on the
   survivors proved 16 and 95 equivalent. 17 is argued unreachable without
   a proof, and 100 (`fo_starved` stuck at 0, the change of the earlier
