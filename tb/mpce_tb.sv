@@ -2719,6 +2719,62 @@ module mpce_tb;
     scenario_timer_crowd("timer_crowd", 1, 1500);
   endtask
 
+  // ---- rated intake with each tick's deletes on one macro -----------------
+  // The timeouts of timer_crowd and a round trip of four ticks send most of
+  // a tick's deletes to the macro that takes that tick's filings.
+  // No path is dead, so nothing expires and xp_req stays quiet.
+  task automatic scenario_rated_crowd(string name, bit every_cycle, int commands);
+    longint limit;
+    longint span;
+    bit ok;
+    string why;
+
+    configure(16, 1, 8'hFF, 1);
+    for (int p = 0; p < 6; p++) reg_write(ADDR_TIMEOUT + 4 * p, 900 + 4 * p);
+    traffic_defaults();
+    host_every_cycle = every_cycle;
+    cpl_gap = every_cycle ? 1 : 2;
+    cpl_strict_rate = 1;
+    host_paths = 8'h3F;
+    rt_min = 64;
+    rt_max = 64;
+    host_budget = commands;
+    log_on = 1;
+    clear_logs();
+
+    // The rate buckets fill while the registers are written and would
+    // start the intake with a burst of about 60 at one a cycle, so they
+    // are emptied to hold it at one every two cycles from the start.
+    host_tokens = 0;
+    cpl_tokens = 0;
+    host_on = 1;
+    while (host_budget != 0) cycles(50);
+    limit = cycle + 20000;
+    while (model.live_count() != 0 && cycle < limit) cycles(16);
+
+    ok = 1;
+    why = "";
+    if (cmd_log.size() != commands || ret_log.size() != commands) begin
+      ok = 0;
+      why = $sformatf("%0d commands taken and %0d retired, %0d sent", cmd_log.size(), ret_log.size(), commands);
+    end else if (req_log.size() != 0) begin
+      ok = 0;
+      why = $sformatf("cid %04h requested on xp_req at cycle %0d with no path dead", req_log[0].data[15:0], req_log[0].cycle);
+    end
+    span = ok ? ret_log[ret_log.size() - 1].cycle - cmd_log[0].cycle : 0;
+    scenario(name, ok, ok ? $sformatf("%0d commands in %0d cycles, all retired %0d cycles after the first intake, none expired",
+                                      commands, cmd_log[commands - 1].cycle - cmd_log[0].cycle, span)
+                          : why);
+    log_on = 0;
+    cpl_strict_rate = 0;
+    drain(name);
+  endtask
+
+  task automatic test_ratedcrowd();
+    scenario_rated_crowd("rated_crowd", 0, 4000);
+    scenario_rated_crowd("rated_crowd_burst", 1, 300);
+  endtask
+
   task automatic test_regs();
     bit [31:0] value;
     bit [31:0] data;
@@ -3189,6 +3245,7 @@ module mpce_tb;
       "wheel":        test_wheel();
       "backpressure": test_backpressure();
       "pressure":     test_pressure();
+      "ratedcrowd":   test_ratedcrowd();
       "regs":         test_regs();
       "resets":       test_resets();
       "jointreset":   test_jointreset();
