@@ -64,20 +64,51 @@ The head of the timer operation queue was a delete in 265 of the 267
 cycles of seed 9, and its macro had taken 6.4 inserts and 5.5 deletes in
 the 16 cycles before, about 0.75 read-modify-writes a cycle.
 
+Rated rate
+==========
+
+The ``ratedcrowd`` test of the bench (``+test=ratedcrowd``, not in the
+sign-off lists, since it checks the function and not the latency) sends
+4,000 commands and completions at one every two cycles with the timeouts
+of ``timer_crowd``, no dead path and 64-cycle round trips, so that most of
+a tick's deletes go to the macro that takes that tick's filings, and then
+a burst of 300 at one a cycle. Its rate buckets are emptied before the
+intake starts, because they fill while the registers are written and would
+open the intake with about 60 commands at one a cycle. It was run with the
+probe on the RTL of commit c73fe39, seeds 1 to 3, as given in the table
+below. Every run printed ``BENCH PASS``.
+
+==== ========== ======== ============== ============ ==================
+Seed Segment    Largest  Largest, no    Timer-alone  Over 8, no bank,
+                         bank wait      wait cycles  timer alone
+==== ========== ======== ============== ============ ==================
+1    rated      8        7              0            0
+1    burst      16       16             45           49
+2    rated      6        6              0            0
+2    burst      17       17             36           44
+3    rated      6        6              0            0
+3    burst      15       15             40           53
+==== ========== ======== ============== ============ ==================
+
+At one command and one completion every two cycles, 4,000 commands took
+7,998 cycles, the deletes split about 1,000 to each macro, and no
+completion took more than 8 edges. In the burst at one a cycle, every head
+wait was for the timer credit alone, the credit fell to 0 of 8, and the
+head of the timer operation queue was a delete in each of those cycles.
+About 62% of the rated segment's deletes fell in the tick whose filings
+went to the same macro (a meter run outside the repository), and round
+trips of 56 to 64 cycles in a copy of the bench gave the same result.
+
 Result
 ======
 
-Above the rated intake, completions that wait for no bank retire up to 25
-edges after their handshake (41 with another wait among them), against the
-specification's 8 cycles. The interface's bound, which asks for a free
-timer credit, holds in every run. The bench's two 8-edge checks
-(``latency_watch`` in ``tb/mpce_tb.sv`` and ``retire_within_8_edges`` in
-``tb/mpce_checks.sv``) watch only isolated completions with an empty FIFO,
-so they do not see it.
-
-Not run: the rated rate with each tick's deletes on the macro that takes
-that tick's inserts. The bench has no plusarg for rates, round trips or
-timeouts, so that case needs a new scenario (path ``p`` timing out after
-900 + 4p as in ``timer_crowd``, no dead paths, one command and one completion every
-two cycles, round trips of 64 cycles, and a second form at one a cycle).
+At the rated throughput the bound holds with each tick's deletes on one
+macro. Above it (``pressure``, and bursts at one command and one
+completion a cycle), completions that wait for no bank retire up to 25
+edges after their handshake, against the specification's 8 cycles,
+because one timer macro then takes more than one read-modify-write every
+two cycles. The interface's bound, which asks for a free timer credit,
+holds in every run. The bench's two 8-edge checks (``latency_watch`` in
+``tb/mpce_tb.sv`` and ``retire_within_8_edges`` in ``tb/mpce_checks.sv``)
+watch only isolated completions with an empty FIFO, so they do not see it.
 The RTL was not changed.

@@ -283,16 +283,17 @@ The open items:
 - Hand-off views (`make handoff`) were built and read back on q13's
   layouts (`runs/q13/handoff.txt`), not on q14's; `doc/integration.rst`
   gives q13's figures.
-- Completion latency above the rated intake: in the `timer_crowd`
-  scenarios of the `pressure` run, completions that wait for no bank
-  retire up to 25 edges after their handshake, against the
-  specification's 8 cycles, because deletes and inserts gathered on one
-  timer macro take the timer operation credits (`runs/timer-credit.rst`,
-  probe `tests/cases/timer_credit_probe.sv`). The rated `workload` run
-  stays within 8, and `doc/interface.rst` 4.2 states the bound with a free
-  timer credit. The rated rate with each tick's deletes on one macro has
-  not been run, since it needs a new bench scenario, and the bench's
-  8-edge checks watch isolated completions only.
+- Completion latency above the rated throughput: completions that wait
+  for no bank retire up to 25 edges after their handshake, against the
+  specification's 8 cycles, in the `timer_crowd` scenarios of the
+  `pressure` run and in bursts of one command and one completion a cycle
+  (15 to 17 edges, `ratedcrowd`), because deletes and inserts gathered on
+  one timer macro take the timer operation credits
+  (`runs/timer-credit.rst`, probe `tests/cases/timer_credit_probe.sv`). At
+  one of each every two cycles, with each tick's deletes on one macro, no
+  completion took more than 8. `doc/interface.rst` 4.2 states the bound
+  with a free timer credit, and the bench's 8-edge checks watch isolated
+  completions only.
 - Mutants: the check catches 29 of 30 and 19 of 20; its proofs on the
   survivors proved 16 and 95 equivalent. 17 is argued unreachable without
   a proof, and 100 (`fo_starved` stuck at 0, the change of the earlier
