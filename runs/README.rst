@@ -34,6 +34,7 @@ q11   cd28f23   sign-off    76,248     95,822    +11.8 (d)    0         -10.0   
 q12   9ce9a16   sign-off    76,248     n/m       +7.0 (d)     0         -11.2    0      0      337.8 x 166.3, 53.2% (g)
 q13   ff2b48a   sign-off    76,248     95,921    +15.0 (d)    0         -22.9    0      0      337.8 x 166.3, 53.2% (g)
 q14   077f1ba   sign-off    76,248     96,049    +10.1 (d)    0         +1.7     0      0      337.8 x 166.3, 53.2% (h)
+q15   b0a795e   buffer ECO  76,268     n/m       -0.7 (i)     -0.7      +0.7 (i) 0      0 (i)  337.8 x 166.3, n/m
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -78,6 +79,10 @@ table). Its A0 sign-off with --record is SIGNOFF PASS, 28 checks
 (``q14.rst``); the project's own checks miss utilization (53.2%) and the
 next-state reserve (193.5 ps against 200), both in ``signoff/pending``.
 The placed-cell figure is from the layout check.
+(i) Run q15 rebuilds the layout of q14's inputs with ``make eco`` in an
+empty build folder, and was stopped in window group 9 of the buffer ECO's
+first round. Slack is the flow's own after the threshold swaps (SS setup,
+FF hold), not sign-off's; the DRC column is the detailed router's count.
 
 Records
 =======
@@ -153,3 +158,8 @@ Records
   q13's layout, which found the flow SDC's lost hold uncertainty on the
   write-back registers; A0 SIGNOFF PASS; next-state reserve and
   utilization missed (own checks); A1 built on it (``q14/``).
+- ``q15.rst``: the layout rebuilt from an empty build folder with
+  ``make eco``, to the buffer ECO's first round (stopped in its last
+  window group) (``q15/``).
+- ``timer-credit.rst``: completions held by timer operation credits above
+  the rated throughput, measured with a probe bound into the bench.

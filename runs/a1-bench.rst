@@ -115,6 +115,50 @@ time-out of 15 minutes, and the proof of unused differences was killed
 routing: both proof processes had their OOM score raised to 1000 so that
 the kernel would stop them, not the routing. So no survivor counts as proved.
 
+Bench lists with the joint-reset run
+====================================
+
+The A1 bench lists (``eco/mpce_a1.json`` and the ``[[extra_bench]]`` of
+``signoff/mpce_a1.toml``) were copied from A0's nine runs before the
+``jointreset`` run was added to A0, so no A1 run of the bench, the gate
+simulations, coverage or mutants applied both resets in each cycle of a
+register access, the logic that the A1 patch changes (the late flag's set,
+its clear by a ``STATUS`` write from ``ctrl_clk``, its core reset and the
+``STATUS`` read). Commit c73fe39 adds ``+test=jointreset +seed=10 +a1`` to
+both lists, beside the ``a1`` run, and gives ``make a1-signoff`` A0's own
+checks under A1 keys. The runs at that commit that need no layout are
+given in the table below.
+
+=================================== ==================================
+Check                               Result
+=================================== ==================================
+``make a1-mutants``: bench          14 of 14 items, 11 runs, the
+                                    ``jointreset`` run with ``+a1``
+                                    among them, 500 and 500 per kcycle
+``make a1-mutants``: coverage       100.0% of lines, 99.8% of branches
+``make a1-mutants``: mutants        29 of 30 and 19 of 20, survivors 17
+                                    and 100 (those of A0), 270 s at -j 8
+``make a1-xcheck``                  passes in both power-up orders,
+                                    1,856 core edges, no unknown
+                                    control value
+``make a1-port-load``               busiest timer macro 43.6%, mean
+                                    43.3% (A0: 42.8% and 42.2%), limit
+                                    56%
+=================================== ==================================
+
+The four-state check was seen to fail on a bad input: on a copy of the A1
+RTL whose ``ret_out.out_valid`` keeps its value in reset, it reported
+``hq_ret_valid`` unknown at 9.5 ns and ``FAIL a1_xcheck``. The port-load
+meter on the A1 copy failed as ``a1_timer_port_load`` with its limit set
+to 40%.
+
+Not run: the gate simulations of the A1 synthesized and final netlists
+with the ``jointreset`` run, the scan shift simulation of the A1 final
+netlist, the A1 next-state, SRAM-lead, spare and layer checks, and A1's
+sign-off. They need an A1 layout, and the build folder that held the A1
+layout of run q14 is not on this machine. The rebuild of the A0 layout
+(run q15) was stopped before the end of its buffer ECO.
+
 Protocol models
 ===============
 

@@ -70,6 +70,20 @@ comparison passes). Its clocks, `rtl` (proved equal to the A1 RTL),
 equivalence, LVS, routing, IR drop, gate simulation, bench and coverage
 pass.
 
+That A1 sign-off ran A1's bench lists as they stood then, nine of A0's
+ten runs with `+a1` and the A1 run, without the joint-reset run, and
+`make a1-signoff` ran no four-state check and no scan shift simulation on
+A1. From commit c73fe39 both A1 lists hold all ten A0 runs with `+a1`
+and the A1 run, and `make a1-signoff` runs A0's own checks on A1 under
+A1 keys. At that commit the A1 bench, coverage, mutants, four-state check
+and port load pass (`runs/a1-bench.rst`). The checks that need the A1
+layout (gate simulation with the joint-reset run, the scan shift
+simulation of the A1 netlist, and A1's sign-off) have not been run
+again: the build folder with q14's layouts is not on this machine, and
+run q15, which rebuilds the layout from an empty build folder with
+`make eco`, was stopped in the buffer ECO's first round
+(`runs/q15.rst`).
+
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
@@ -274,6 +288,11 @@ The open items:
   check counts 66 new VIA12s on spare pins as M1 changes (a tool row,
   signoff 1.6d, the version still installed; the layer comparison
   passes).
+- A1's sign-off and its layout checks with the joint-reset run, the scan
+  shift simulation of the A1 netlist and the A1 SRAM-lead check have not
+  been run (above); they wait for an A0 layout (run q15, stopped in its
+  buffer ECO, resumes with `make eco-fix-route ECO_FIX_FIRST_GROUP=9` in
+  the same build folder).
 - Release 1.0 has not been made: A1 does not pass, no release run was
   made on q14 (those on q13 are `runs/q13/release_a0.txt` and
   `release_a1.txt`, both SIGNOFF FAIL), and the layout of q14 was not
@@ -299,10 +318,10 @@ The open items:
   a proof, and 100 (`fo_starved` stuck at 0, the change of the earlier
   101) has no bound in the interface that a test could check; A1 has the
   same survivors (`runs/mutants.rst`, seventh run).
-- CI: `.ci/run` in a fresh clone of commit ae4e0a9 with an empty HOME
-  passed in 19.4 minutes here, under the 20-minute aim, while the
-  buffer ECO's second round of q14 shared the machine; the commits after
-  it change documents, records and `signoff/pending` only.
+- CI: `.ci/run` in a fresh clone of commit 117e461 with an empty HOME
+  passed in 20.3 minutes (1,219 s) here, 0.3 minutes over the 20-minute
+  aim, while the buffer ECO of run q15 shared the machine; the commits
+  after it change documents and records only.
 - The OpenSTA read-back of the hand-off views in shift mode, as written,
   reports hold at -140.4 ps (FF) and -182.5 ps (SS) on
   `u_clk_rst.ctrl_rise` on q13: OpenSTA passes no edge through a clock
