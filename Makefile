@@ -178,6 +178,10 @@ ECO_FIX_CLOCK_SPLIT     := 24
 # A port register's clock is held 10 ps inside sign-off's 50 ps from the
 # registers' mean (the second round's port step).
 ECO_FIX_PORT_LIMIT      := 40
+# The rounds move a port register's clock only to a leaf of up to 29
+# registers, below the tree's cluster size of 30; the port pass
+# (eco-port) allows 30.
+ECO_FIX_PORT_LOADS      := 29
 
 ECO_FIX_IN   := $(ECO_RESULTS)/7_3_eco_vt_check.odb
 ECO_FIX_SPEF := $(ECO_RESULTS)/7_3_eco_vt_check.spef
@@ -188,7 +192,7 @@ ECO_FIX = $(ORFS) FLOW_VARIANT=eco run MPCE_FIX_IN=$(ECO_FIX_IN) \
 	    MPCE_FIX_SLEW_TAKE=$(ECO_FIX_SLEW_TAKE) MPCE_FIX_CLOCK_LIMIT=$(ECO_FIX_CLOCK_LIMIT) \
 	    MPCE_FIX_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MPCE_FIX_SLEW_SPAN=$(ECO_FIX_SLEW_SPAN) \
 	    MPCE_FIX_SKEW_HOLD_EXTRA=$(ECO_FIX_SKEW_HOLD_EXTRA) MPCE_FIX_CLOCK_SPLIT=$(ECO_FIX_CLOCK_SPLIT) \
-	    MPCE_FIX_PORT_LIMIT=$(ECO_FIX_PORT_LIMIT) \
+	    MPCE_FIX_PORT_LIMIT=$(ECO_FIX_PORT_LIMIT) MPCE_FIX_PORT_LOADS=$(ECO_FIX_PORT_LOADS) \
 	    MPCE_A1_OUT=$(ECO_RESULTS)/5_route.odb
 ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_groups.tcl flow/a1_window.tcl flow/a1_route.tcl flow/a1_unspace.tcl flow/a1_widen.tcl \
 	    flow/a1_merge.tcl flow/a1_wires.tcl
@@ -213,6 +217,7 @@ eco-fix:
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_clock MPCE_FIX_STEP=clock
 	$(MAKE) eco-fix-edit
 	$(MAKE) eco-again
+	$(MAKE) eco-port
 
 # A second round on the finished layout of the first. The first round's
 # find steps read the database before its own buffers, moves and split
@@ -261,6 +266,36 @@ eco-again-edit:
 	  cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco do-finish do-gds; \
 	fi
+
+# A port pass on the finished layout of the second round. On run q15 the
+# second round's port step found no leaf within 30 um of
+# u_ret_out.ret_credit with fewer than 30 registers, every one near it
+# being a full cluster of the tree, and sign-off read that register's clock
+# 59.5 ps from the registers' mean at SS (limit 50). The pass extracts the
+# finished layout, runs the port step with leaves of up to 30 registers,
+# then the hold step (a moved clock launches earlier, and the step gives
+# the paths it launches their buffers or strikes the move) and the reserve
+# step, and routes the changes as the rounds do. With no fix found, the
+# layout stays as it is.
+.PHONY: eco-port
+eco-port:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=9_1_extract \
+	    MPCE_EXTRACT_IN=$(ECO_RESULTS)/6_final.odb MPCE_EXTRACT_OUT=$(ECO_RESULTS)/9_1_extract.spef
+	rm -f $(ECO_RESULTS)/fixes_port.txt
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/9_0_port_in.odb
+	$(MAKE) eco-port-find ECO_FIX_ROUND=9 ECO_FIX_PORT_LOADS=30 ECO_FIX_IN=$(ECO_RESULTS)/9_0_port_in.odb \
+	    ECO_FIX_SPEF=$(ECO_RESULTS)/9_1_extract.spef ECO_FIX_LIST=$(ECO_RESULTS)/fixes_port.txt
+	if [ -s $(ECO_RESULTS)/fixes_port.txt ]; then \
+	  $(MAKE) eco-fix-edit ECO_FIX_ROUND=9 ECO_FIX_PORT_LOADS=30 ECO_FIX_IN=$(ECO_RESULTS)/9_0_port_in.odb \
+	      ECO_FIX_SPEF=$(ECO_RESULTS)/9_1_extract.spef ECO_FIX_LIST=$(ECO_RESULTS)/fixes_port.txt; \
+	fi
+
+.PHONY: eco-port-find
+eco-port-find:
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=9_4_fix_port MPCE_FIX_STEP=port
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=9_4_fix_hold MPCE_FIX_STEP=hold \
+	    MPCE_FIX_HOLD_DATA=1
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=9_4_fix_reserve MPCE_FIX_STEP=reserve
 
 # The find steps leave their list in fixes.txt, so a change to the edit
 # step or the routing alone runs again from here with make eco-fix-edit.

@@ -6,6 +6,8 @@
 #                  reserve (SS), clock (TT) or edit
 # MPCE_FIX_PORT_LIMIT    most distance of a port register's clock from the
 #                        registers' mean, ps (port step)
+# MPCE_FIX_PORT_LOADS    most loads of a leaf that a port register's clock
+#                        may move to (port step)
 # MPCE_FIX_IN      routed database to read (path)
 # MPCE_FIX_SPEF    its extracted parasitics (find steps)
 # MPCE_FIX_LIST    list of fixes that the find steps add to (path)
@@ -735,11 +737,12 @@ if {$step ne "edit"} {
             # registers' mean at SS at sign-off (limit 50). A register so
             # far from the mean takes its clock from the leaf within
             # 30 um (driver to register) whose driver output lies nearest
-            # the mean, leaves of up to 29 registers and no gated ones
-            # (a gated leaf would change the register's function), if the
-            # move brings it within the limit and keeps setup into the
-            # register above the margin.
+            # the mean, leaves of up to MPCE_FIX_PORT_LOADS registers and
+            # no gated ones (a gated leaf would change the register's
+            # function), if the move brings it within the limit and keeps
+            # setup into the register above the margin.
             set limit $::env(MPCE_FIX_PORT_LIMIT)
+            set most_loads $::env(MPCE_FIX_PORT_LOADS)
             set margin $::env(MPCE_FIX_SETUP_MARGIN)
             # mean clock arrival of each clock's registers
             set sums {}
@@ -786,7 +789,7 @@ if {$step ne "edit"} {
                 set candidates {}
                 foreach leaf $leaves {
                     lassign $leaf net_name driver loads source
-                    if {$net_name eq [$own getName] || $loads > 29 || $source ne $domain} continue
+                    if {$net_name eq [$own getName] || $loads > $most_loads || $source ne $domain} continue
                     lassign [centre $driver] dx dy
                     if {abs($dx - $x) + abs($dy - $y) > 30 * $dbu} continue
                     set output [get_pins -of_objects [sta::find_instance [$driver getName]] -filter "direction == output"]
