@@ -34,7 +34,7 @@ q11   cd28f23   sign-off    76,248     95,822    +11.8 (d)    0         -10.0   
 q12   9ce9a16   sign-off    76,248     n/m       +7.0 (d)     0         -11.2    0      0      337.8 x 166.3, 53.2% (g)
 q13   ff2b48a   sign-off    76,248     95,921    +15.0 (d)    0         -22.9    0      0      337.8 x 166.3, 53.2% (g)
 q14   077f1ba   sign-off    76,248     96,049    +10.1 (d)    0         +1.7     0      0      337.8 x 166.3, 53.2% (h)
-q15   b0a795e   buffer ECO  76,268     n/m       -0.7 (i)     -0.7      +0.7 (i) 0      0 (i)  337.8 x 166.3, n/m
+q15   6cc691a   sign-off    76,268     95,972    +11.6 (d)    0         +3.2     0      0      337.8 x 166.3, 53.2% (i)
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -80,9 +80,15 @@ table). Its A0 sign-off with --record is SIGNOFF PASS, 28 checks
 next-state reserve (193.5 ps against 200), both in ``signoff/pending``.
 The placed-cell figure is from the layout check.
 (i) Run q15 rebuilds the layout of q14's inputs with ``make eco`` in an
-empty build folder, and was stopped in window group 9 of the buffer ECO's
-first round. Slack is the flow's own after the threshold swaps (SS setup,
-FF hold), not sign-off's; the DRC column is the detailed router's count.
+empty build folder: synthesis to the buffer ECO's first round at b0a795e,
+the rest of that round and the second round at 62e0043 (the same flow),
+and the port pass (``make eco-port``) at 6cc691a, the commit in the table.
+The second round's layout failed sign-off on port skew alone (59.5 ps at
+SS on ``u_ret_out.ret_credit``, limit 50). After the port pass, A0's
+sign-off with --record is SIGNOFF PASS, 28 checks (``q15.rst``); the
+project's own checks miss utilization (53.2%) and the next-state reserve
+(198.5 ps against 200), both in ``signoff/pending``. The placed-cell
+figure is from the layout check.
 
 Records
 =======
@@ -159,7 +165,9 @@ Records
   write-back registers; A0 SIGNOFF PASS; next-state reserve and
   utilization missed (own checks); A1 built on it (``q14/``).
 - ``q15.rst``: the layout rebuilt from an empty build folder with
-  ``make eco``, to the buffer ECO's first round (stopped in its last
-  window group) (``q15/``).
+  ``make eco``, the port pass that moves a port register's clock onto a
+  full leaf, A0 SIGNOFF PASS; next-state reserve and utilization missed
+  (own checks); A1 built on it and judged with the joint-reset run, the
+  four-state check and the scan shift simulation (``q15/``).
 - ``timer-credit.rst``: completions held by timer operation credits above
   the rated throughput, measured with a probe bound into the bench.

@@ -2,19 +2,19 @@ name,figure,value
 mpce,bench_commands_per_kcycle,500
 mpce,bench_completions_per_kcycle,500
 mpce,bench_cycles,20787
-mpce,cell_area_um2,15553.8
+mpce,cell_area_um2,15549.3
 mpce,core_area_um2,56186.9
 mpce,die_area_um2,58383.5
 mpce,excepted_endpoints,12
 mpce,exceptions,6
-mpce,hold_slack_ns,0.00172
+mpce,hold_slack_ns,0.003197
 mpce,max_delays_ns,3.5
 mpce,period_ns,1
-mpce,power_mw,135.341
-mpce,setup_slack_ns,0.010131
+mpce,power_mw,135.297
+mpce,setup_slack_ns,0.011608
 mpce,synth_cells,76248
 mpce,timed_endpoints,78698
-mpce,wire_length_um,908747
+mpce,wire_length_um,907057
 mpce_a1,bench_commands_per_kcycle,500
 mpce_a1,bench_completions_per_kcycle,500
 mpce_a1,bench_cycles,21097
