@@ -156,7 +156,56 @@ Next-state slack                    193.5 ps       198.4 ps       198.5 ps
 A1 on q15
 ---------
 
-@A1_SIGNOFF@
+``make a1-eco`` on the port pass's layout took 11.8 minutes for the gate
+edits and routing: 30 spares used (28 gates and 2 flops of islands 14,
+15, 16 and 17), 72 nets in one window group, clean after its spaced pass.
+Sign-off and A0's own checks then ran on it under their A1 keys, as
+``make a1-signoff`` runs them, side by side with A0's sign-off. Excerpts
+are in ``q15/signoff_a1.txt`` and ``q15/own_checks_a1.txt``.
+
+Until commit c73fe39 both A1 bench lists (``eco/mpce_a1.json`` and the
+``[[extra_bench]]`` of ``signoff/mpce_a1.toml``) held nine of A0's ten
+runs with ``+a1`` and the A1 run, because they had been copied before the
+joint-reset run was added to A0, and ``make a1-signoff`` ran neither the
+four-state check on the A1 RTL nor the scan shift simulation of the A1
+netlist. A1's sign-offs up to q14 were judged without them. This is the
+first A1 sign-off with the eleven runs in both lists. Its bench (14 of
+14), gate simulation of the synthesized and final A1 netlists (22 of 22,
+the joint-reset run with ``+a1`` among them), coverage and mutants pass,
+and so do ``make a1-xcheck``, ``make scan-sim`` on the A1 final netlist
+(eight chains, resets released and asserted, ``a1_scan_chains`` and
+``a1_scan_shift``), the SRAM lead (53.2 to 95.6 ps), the port load
+(busiest macro 43.6%), the spare count (30 of 30) and the layer
+comparison (only V1 and above differ).
+
+``signoff run signoff/mpce_a1.toml -j 8 --record``: **SIGNOFF OPEN**, not signed off, 26
+checks passed, none failed, and ``frozen``, ``slack`` and ``electrical``
+open on rows of ``signoff/pending`` (exit 0). ``rtl`` proves the A1 final
+netlist equal to the A1 RTL; equivalence, clocks, LVS, DRC, routing (0
+markers) and IR drop (1.38%) pass.
+
+============================== ================ ================ ================
+A1 figure                      q14              q15, round 2     q15, port pass
+============================== ================ ================ ================
+Setup at SS, 10 endpoints      -290.5 ps        -339.4 ps        -341.9 ps
+Hold at FF, flag flop          -6.4 ps          -3.1 ps          -3.1 ps
+Data slew, ``timer_op_valid``  323.7 ps         378.9 ps         378.9 ps
+Port skew                      passes           59.5 ps (A0's)   passes
+New VIA12 counted as M1        66               68               67
+Next-state slack               -245.3 ps        -279.3 ps        -281.2 ps
+============================== ================ ================ ================
+
+The setup and next-state misses have the cause listed since q8: the A1
+gates read decision terms (the D nets of ``req_valid``, ``type3_seen`` and
+``timer_op_valid``) that reach their flops with about 66 ps to spare, and
+add six levels of spare gates of drive 1. The worst path on q15 starts at
+``u_cmd_pipe.iw_valid``. The hold miss is on the same path as on q14, from
+``u_axil_regs.access_word[0]`` on ``ctrl_clk`` through five spare gates of
+island 14 into the A1 flag flop ``spare_14_flop_0``; its clock arrivals on
+q15 were not read. The slew miss is on the same net as on q14, 55 ps
+worse; the A1 wire to island 15 on q15 was not measured. The frozen row
+was tried again: signoff is still 1.6d, and it counts 67 new VIA12s on spare M1 pins as M1 changes. Each stands in
+``signoff/pending`` with q15's figure.
 
 Not done
 ========

@@ -18,16 +18,16 @@ mpce,wire_length_um,907057
 mpce_a1,bench_commands_per_kcycle,500
 mpce_a1,bench_completions_per_kcycle,500
 mpce_a1,bench_cycles,21097
-mpce_a1,cell_area_um2,15553.8
+mpce_a1,cell_area_um2,15549.3
 mpce_a1,core_area_um2,56186.9
 mpce_a1,die_area_um2,58383.5
 mpce_a1,excepted_endpoints,12
 mpce_a1,exceptions,6
-mpce_a1,hold_slack_ns,-0.006382
+mpce_a1,hold_slack_ns,-0.00311
 mpce_a1,max_delays_ns,3.5
 mpce_a1,period_ns,1
-mpce_a1,power_mw,135.322
-mpce_a1,setup_slack_ns,-0.290452
+mpce_a1,power_mw,135.278
+mpce_a1,setup_slack_ns,-0.341887
 mpce_a1,synth_cells,76602
 mpce_a1,timed_endpoints,78702
-mpce_a1,wire_length_um,909679
+mpce_a1,wire_length_um,908095

@@ -10,117 +10,96 @@ timer-wheel macros, all `fakeram_256x64`), spare cells for a metal-only
 revision A1, and a designed floorplan with the macros in two rows of facing
 pairs.
 
-![Final layout of run q14: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q14/layout.png)
+![Final layout of run q15: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q15/layout.png)
 
-Revision A0 of run q14 passes the machine's sign-off: `signoff run
-signoff/mpce.toml -j 5 --record` on its final layout gave **SIGNOFF PASS**
-(`runs/q14/signoff_a0.txt`). Two of the project's own targets are still
+Revision A0 of run q15 passes the machine's sign-off: `signoff run
+signoff/mpce.toml -j 8 --record` on its final layout gave **SIGNOFF PASS**
+(`runs/q15/signoff_a0.txt`). Two of the project's own targets are still
 missed on that layout, and stand in `signoff/pending`: utilization 53.2%
-against 52% +/- 1, and the next-state reserve, 193.5 ps of setup slack into
+against 52% +/- 1, and the next-state reserve, 198.5 ps of setup slack into
 the write-back registers against 200 ps. Revision A1 is not signed off,
-and release 1.0 has not been made: A1 misses setup, the layout was not
-rebuilt from a clean checkout in one `make signoff`, and no release run
-was made on q14.
+and release 1.0 has not been made: A1 misses setup, hold and data slew,
+and no release run was made on q15.
 
-The figures below are those of run q14 (`runs/q14.rst`): RTL of commit
-f5e9d3a, synthesis to detailed routing with the flow of 6f3fe86 (run
-q11), the buffer ECO's first round with the flow of bca9d81 (its window
-groups from 6 on with 23402f9), and two second rounds on the finished
-layout, with the flows of 98194d5 and 077f1ba. The sign-off passed every
-check, among them setup and hold in both modes at SS, TT and FF, clocks
-(clock slew and port skew), electrical, `rtl` (proved against the RTL),
+Run q15 (`runs/q15.rst`) rebuilt the layout from an empty build folder
+with the RTL of f5e9d3a: synthesis to the first round of the buffer ECO
+with the flow of b0a795e, the rest of that round and the second round
+(`make eco-again`) with the same flow at 62e0043, and the port pass
+(`make eco-port`) at 6cc691a. The second round's layout failed sign-off
+on port skew alone: `u_ret_out.ret_credit` was clocked 59.5 ps from the
+registers' mean at SS (limit 50), because every leaf within 30 um of it
+held the tree's full cluster of 30 registers, which the port step did not
+take. The port pass lets it take a leaf of 30, moves its clock to
+`clknet_leaf_115_core_clk_regs` and gives the scan hop that it launches
+four hold buffers. The sign-off of the final layout passed every check,
+among them setup and hold in both modes at SS, TT and FF, clocks (clock
+slew and port skew), electrical, `rtl` (proved against the RTL),
 equivalence, LVS, DRC, routing (0 markers), IR drop, power, gate
-simulation, bench, coverage and mutants. The second rounds closed the
-misses that q13's sign-off had left:
+simulation, bench, coverage and mutants.
 
-- hold (-22.9 ps at FF on 23 endpoints on q13): the first round's find
-  steps time the database before its own buffers and split clock leaves;
-  the second round, on the finished layout, adds hold buffers at
-  functional inputs too. Its trials found that the flow's SDC timed hold
-  into the write-back registers 8 ps easier than sign-off (a pin
-  uncertainty for the next-state reserve replaced the clock's hold
-  uncertainty), fixed in 98194d5.
-- port skew (65.5 ps on `u_ret_out.ret_credit` on q13, 67.2 ps after
-  q14's first round): the second round's port step moves that register's
-  clock to a nearby leaf nearer the registers' mean.
-- the SRAM lead of `u_timer_wheel.u_sram_3` (111.9 ps on q13, plan 50 to
-  100): a delay cell ahead of its clock buffer; `make sram-lead` passes,
-  80.2 ps.
+The next-state reserve is lost on the clock net of the leaf that the
+buffer ECO's weighed cut of the split clock leaf makes. On q14 the six
+outlying registers' leaf driver was found to hang on its input net
+`clknet_4_11_0_core_clk_regs` about 75 um from that net's driver
+(`runs/q14.rst`). On q15 the worst path again launches from
+`clknet_leaf_72_core_clk_regs`, another leaf of that net, whose input
+arrives 42.9 ps after the net's driver with 133.8 ps of slew
+(`make next-state`); the driver's placement on q15 was not measured.
 
-The next-state reserve was met on q13 (206.1 ps) and is lost by the
-first round's weighed cut of the split clock leaf: the six outlying
-registers' leaf driver hangs on its input net about 75 um from that net's
-driver, and the launch of the worst path, on another leaf of that net,
-arrives 44.1 ps after it with 138 ps of slew (`runs/q14.rst`).
-
-Revision A1 was built from the q14 layout by the metal-only ECO with 28
-spare gates and 2 spare flops, and only V1 and above differ from A0
-(`make a1-layers`, `runs/q14/a1_eco.txt`); its next-state slack is
--245.3 ps against the 200 ps reserve. Its sign-off on q14
-(`runs/q14/signoff_a1.txt`, `signoff run signoff/mpce_a1.toml -j 5
---record`) fails: setup at SS -290.5 ps on 10 endpoints, because the spare
-gates read decision terms that have only about 66 ps left
-(`runs/q8.rst`); hold at FF -6.4 ps on one endpoint, the A1 flag flop
-`spare_14_flop_0` on `core_clk` behind five spare gates from
-`u_axil_regs.access_word[0]` on `ctrl_clk` (its cause not read
-further); data slew 323.7 ps at SS on 14 pins of `timer_op_valid`, from
-the two spare inputs hung on it; and the frozen check counts 66 new
-VIA12s on spare pins as M1 changes (a tool row; the project's layer
-comparison passes). Its clocks, `rtl` (proved equal to the A1 RTL),
-equivalence, LVS, routing, IR drop, gate simulation, bench and coverage
-pass.
-
-That A1 sign-off ran A1's bench lists as they stood then, nine of A0's
-ten runs with `+a1` and the A1 run, without the joint-reset run, and
-`make a1-signoff` ran no four-state check and no scan shift simulation on
-A1. From commit c73fe39 both A1 lists hold all ten A0 runs with `+a1`
-and the A1 run, and `make a1-signoff` runs A0's own checks on A1 under
-A1 keys. At that commit the A1 bench, coverage, mutants, four-state check
-and port load pass (`runs/a1-bench.rst`). The checks that need the A1
-layout (gate simulation with the joint-reset run, the scan shift
-simulation of the A1 netlist, and A1's sign-off) have not been run
-again: the build folder with q14's layouts is not on this machine, and
-run q15, which rebuilds the layout from an empty build folder with
-`make eco`, was stopped in the buffer ECO's first round
-(`runs/q15.rst`).
+Revision A1 was built from the q15 layout by the metal-only ECO with 28
+spare gates and 2 spare flops (`make a1-eco`), and judged with both A1
+bench lists holding A0's ten runs with `+a1`, the joint-reset run among
+them, and the A1 run. Its sign-off (`runs/q15/signoff_a1.txt`, `signoff
+run signoff/mpce_a1.toml -j 8 --record`) gave SIGNOFF OPEN, not signed off: 26 checks passed, among
+them bench, gate simulation (22 of 22), `rtl` against the A1 RTL,
+equivalence, clocks, LVS, DRC, routing and IR drop, and three are open on
+rows of `signoff/pending`. Setup at SS misses by 341.9 ps on 10
+endpoints, because the spare gates read decision terms that have only
+about 66 ps left (`runs/q8.rst`); hold at FF misses by 3.1 ps on one
+endpoint, the A1 flag flop `spare_14_flop_0` behind five spare gates from
+`u_axil_regs.access_word[0]` on `ctrl_clk`; data slew is 378.9 ps at SS
+on 14 pins of `timer_op_valid`, from the two spare inputs hung on it; and
+the frozen check counts 67 new VIA12s on spare pins as M1 changes (a tool
+row; the project's layer comparison passes). A0's own checks on
+A1 (`runs/q15/own_checks_a1.txt`) pass, the four-state check on the A1 RTL and the
+scan shift simulation of the A1 final netlist among them, except the
+next-state slack, -281.2 ps against the 200 ps reserve (pending).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Sign-off timing is
 extracted, one corner a run, and rests on the SRAM's typical-only model, so
-timing, power and IR figures are estimates. Run q11 rebuilt the layout from
-an empty build folder on the RTL of f5e9d3a with the flow of 6f3fe86; run
-q14 repeated its buffer ECO with the flow of bca9d81 and ran the second
-round twice (98194d5, 077f1ba); its A0 sign-off ran at ae4e0a9 (flow of
-077f1ba) with the pending list of that commit (`runs/q14.rst`). A1's
-sign-off ran on q14's A1 layout at the same commit. The function rows are of the RTL of this commit, which
-is that of q11 to q14.
+timing, power and IR figures are estimates. Run q15 rebuilt the layout
+from an empty build folder on the RTL of f5e9d3a (flow of b0a795e, the
+port pass of 6cc691a); A0's and A1's sign-offs and the own checks ran at
+6cc691a with the pending list of that commit (`runs/q15.rst`). The
+function rows are of the RTL of this commit, which is that of q11 to q15.
 
 | Target | Specification | A0, measured | A1, measured | Run, commit |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +10.1 ps, both modes | -290.5 ps on 10 endpoints into `ret_kind` (missed) | q14 sign-offs, 077f1ba |
-| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 193.5 ps (`make next-state`, missed; 206.1 ps on q13) | -245.3 ps (missed) | q14, 077f1ba |
-| Hold, SS, TT and FF | slack >= 0 | +9.9 ps at SS, +4.4 ps at TT, +1.7 ps at FF, both modes | -6.4 ps at FF on 1 endpoint, the A1 flag flop (missed) | q14 sign-offs |
-| Slew and clock slew | 320 ps data, 60 ps clock | electrical passes; clock 51.3 ps at TT | data 323.7 ps on 14 pins at SS (missed); clock slew passes | q14 sign-offs |
-| Scan shift mode | 100 MHz | setup +2,903 ps at SS, hold as in functional mode; eight chains shift correctly in simulation of the final netlist | not yet run on an A1 netlist (`make a1-signoff` runs it from c73fe39 on) | q14 sign-off, `make scan-sim` |
-| Four-state reset check, both power-up orders | no control output unknown after reset | pass | pass, on the A1 RTL | `make xcheck`, `make a1-xcheck` at c73fe39 |
-| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc and constrained pass; port skew 37.0 ps (limit 50) | as A0: sdc, constrained and clocks pass | q14 sign-offs |
-| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500; the A1 bench's eleven runs, the joint-reset run among them, pass | q14 sign-off bench; `make a1-mutants` at c73fe39 |
-| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q14 sign-off |
-| Utilization, spares included | 52% +/- 1 | 53.2% (missed) | cells of A0 | q14 layout check |
-| SLVT share of cells | <= 25% | 6.8% | cells of A0 | q14 layout check |
-| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 96,049 | 96,049 | q14 layout check |
-| SRAM clock lead on its registers (plan) | 50 to 100 ps at SS | 53.0 to 95.1 ps for all 20; `u_timer_wheel.u_sram_3` 80.2 ps (111.9 ps on q13) | tree of A0 | q14 `make sram-lead`, 077f1ba |
-| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.7 mV, 1.38% | passes | q14 sign-offs `ir` |
-| Power, workload at TT | (no limit) | 135.3 mW, SRAM power from the typical-only view (estimate) | power check passes (estimate) | q14 sign-offs `power` |
-| Spare cells | about 3% of cell area, <= 25 um reach | 2.59% of the final cells in 51 islands, farthest logic cell 23.4 um | 2,681 spare cells left (30 used of 2,711) | q14 layout check, `eco/spare_count.tcl` on q14's A1 |
-| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations; 0 routing markers after the buffer ECO's three rounds; DRC and LVS pass | 0 routing markers; DRC and LVS pass | q11 routing, q14 sign-offs |
-| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass | pass on q14 with the ten A1 runs of that list, without the joint-reset run; not run again | q14 sign-offs |
-| RTL against the final netlist (`rtl`) | proved | pass, 6 of 6 | pass, 6 of 6, against the A1 RTL | q14 sign-offs |
-| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | 100% lines, 99.8% branches | q14 sign-off; `make a1-mutants` at c73fe39 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, seventh run) | 29 of 30, 19 of 20; the same survivors | q14 sign-off; `make a1-mutants` at c73fe39 |
-| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q14 `make a1-eco`, `make a1-layers`, A1 sign-off |
+| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +11.6 ps (+153.6 ps at TT, +231.3 ps at FF) | -341.9 ps on 10 endpoints into `ret_kind` (missed) | q15 sign-offs, 6cc691a |
+| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 198.5 ps (`make next-state`, missed; 193.5 ps on q14, 206.1 ps on q13) | -281.2 ps (missed) | q15, 6cc691a |
+| Hold, SS, TT and FF | slack >= 0 | +11.8 ps at SS, +9.1 ps at TT, +3.2 ps at FF, both modes | -3.1 ps at FF on 1 endpoint, the A1 flag flop, both modes (missed) | q15 sign-offs |
+| Slew and clock slew | 320 ps data, 60 ps clock | electrical (13 of 13) and clocks (16 of 16) pass | data 378.9 ps on 14 pins of `timer_op_valid` at SS (missed); clock slew passes | q15 sign-offs |
+| Scan shift mode | 100 MHz | setup +2,902.6 ps at SS, hold as in functional mode; eight chains shift correctly in simulation of the final netlist, resets released and asserted | eight chains shift correctly in simulation of the A1 final netlist (`a1_scan_shift`); shift-mode setup passes, hold misses as in functional mode | q15 sign-offs, `make scan-sim` |
+| Four-state reset check, both power-up orders | no control output unknown after reset | pass | pass, on the A1 RTL | `make xcheck`, `make a1-xcheck` at 6cc691a |
+| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc, constrained and clocks (port skew, limit 50 ps) pass | as A0: sdc, constrained and clocks pass | q15 sign-offs |
+| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500; the A1 bench's eleven runs, the joint-reset run among them, pass | q15 sign-offs |
+| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q15 sign-off |
+| Utilization, spares included | 52% +/- 1 | 53.2% (missed) | cells of A0 | q15 layout check |
+| SLVT share of cells | <= 25% | 6.9% | cells of A0 | q15 layout check |
+| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 95,972 | 95,972 | q15 layout check |
+| SRAM clock lead on its registers (plan) | 50 to 100 ps at SS | 53.2 to 95.6 ps for all 20; `u_timer_wheel.u_sram_3` 81.8 ps | 53.2 to 95.6 ps (`a1_sram_lead`) | q15 `make sram-lead`, 6cc691a |
+| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.7 mV, 1.38% (VSS; VDD 8.6 mV, 1.23%) | 9.7 mV, 1.38% (VSS) | q15 sign-offs `ir` |
+| Power, workload at TT | (no limit) | 135.3 mW, SRAM power from the typical-only view (estimate) | power check passes (estimate) | q15 sign-offs `power` |
+| Spare cells | about 3% of cell area, <= 25 um reach | 2.59% of the final cells in 51 islands, farthest logic cell 23.4 um | 2,681 spare cells left (30 used of 2,711) | q15 layout check, `make a1-spares` on q15's A1 |
+| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations; 0 routing markers after the buffer ECO's rounds and port pass; DRC and LVS pass | 0 routing markers; DRC and LVS pass | q15 routing and sign-offs |
+| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass, 20 of 20 | pass, 22 of 22, the joint-reset run with `+a1` on both A1 netlists among them | q15 sign-offs |
+| RTL against the final netlist (`rtl`) | proved | pass, 6 of 6 | pass, 6 of 6, against the A1 RTL | q15 sign-offs |
+| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | 100% lines, 99.8% branches | q15 sign-offs |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, seventh run) | 29 of 30, 19 of 20; the same survivors | q15 sign-offs |
+| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q15 `make a1-eco`, `make a1-layers`, A1 sign-off |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
 lines, the diagnosis and the before-and-after figures.
@@ -211,8 +190,9 @@ placement and outline. It fails if either verdict is not a pass.
 | `make grt` | global routing, then setup, slew and hold repair on the global routes, one corner a session (`flow/eco.tcl`, `5_1_grt_repair.odb`) |
 | `make route` | detailed routing of the schedule's iterations 0 and 1 (`flow/detail_route.tcl`, 12 threads); the repair iterations run in the ECO's routing |
 | `make route-resume` | one more repair chunk on the saved routed database |
-| `make eco` | the ECO on the routed database: threshold swaps in place (`flow/eco_vt.tcl`), then the buffer ECO (`flow/eco_fix.tcl`: slew and hold buffers, clock-gate delay cells, clock leaves moved or split), its nets routed in windows, the finish to GDS, and the second round on the finished layout (`make eco-again`) |
+| `make eco` | the ECO on the routed database: threshold swaps in place (`flow/eco_vt.tcl`), then the buffer ECO (`flow/eco_fix.tcl`: slew and hold buffers, clock-gate delay cells, clock leaves moved or split), its nets routed in windows, the finish to GDS, the second round on the finished layout (`make eco-again`) and the port pass (`make eco-port`) |
 | `make eco-again` | the second round of the buffer ECO on the finished layout: extraction, hold swaps, then slew, enable, SRAM-lead, port-clock and hold fixes (hold at functional inputs too), routed in windows and finished; it can be run again on its own result |
+| `make eco-port` | the port pass on the finished layout: extraction, then the port step with leaves of up to 30 registers, the hold step on the paths that a moved clock launches and the reserve step, routed in windows and finished; with no fix found the layout stays as it is |
 | `make eco-fix`, `make eco-fix-edit`, `make eco-fix-route ECO_FIX_FIRST_GROUP=N` | the buffer ECO alone from its find steps, from its edit step on the kept list of fixes, or its window routing resumed from group N; a window group that ends on markers against an earlier group's net is routed once more with it (`flow/a1_widen.tcl`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of A0 (and A1 once built), each read back (`flow/handoff.mk`) |
 | `make a1`, `make a1-bench`, `make a1-mutants` | the A1 patches applied to a copy under `build/a1`, and its sign-off bench and mutant runs (`eco/a1.mk`); both A1 bench lists hold A0's ten runs with `+a1` and the A1 run |
@@ -262,46 +242,42 @@ Misses that have stood through attempts of their own stand in
 sign-off command does not judge stands there under a key without a colon.
 The open items:
 
-- A0 next-state reserve: 193.5 ps on q14 against 200 ps (206.1 ps on
-  q13). The buffer ECO's weighed cut of `clknet_leaf_70_core_clk_regs`
-  gave its six outlying registers a leaf of their own whose driver hangs
-  on the input net `clknet_4_11_0_core_clk_regs` about 75 um from that
-  net's driver, which slows all eleven leaves of the net; the worst
-  next-state path launches from one of them. Not tried: a buffer beside
-  the net's driver that drives the outliers' leaf driver.
-- Utilization 53.2% against 52% +/- 1 on q14, q13 and q11 (q10: 52.9%):
-  the vector's netlist has 66.3 um2 more cell area, and the tree step's
-  repair of the clock-gate enables resized 1,274 cells and added 138
-  buffers (437 and 54 in q10). The outline is locked.
-- Revision A1 on q14: setup at SS -290.5 ps on 10 endpoints (-296.2 ps on
-  q13, -149.0 ps on q10) and next-state slack -245.3 ps (-249.2 ps on
-  q13). The spare gates read decision terms that reach their flops with
+- A0 next-state reserve: 198.5 ps on q15 against 200 ps (193.5 ps on
+  q14, 206.1 ps on q13). The worst next-state path launches from
+  `clknet_leaf_72_core_clk_regs`, whose input arrives 42.9 ps after the
+  driver of `clknet_4_11_0_core_clk_regs` with 133.8 ps of slew. On q14
+  the buffer ECO's weighed cut of `clknet_leaf_70_core_clk_regs` was found
+  to hang the outlying registers' leaf driver on that net about 75 um from
+  its driver. Not tried: a buffer beside the net's driver that drives the
+  outliers' leaf driver.
+- Utilization 53.2% against 52% +/- 1 on q15, q14, q13 and q11 (q10:
+  52.9%): the vector's netlist has 66.3 um2 more cell area, and the tree
+  step's repair of the clock-gate enables resized 1,274 cells and added
+  138 buffers (437 and 54 in q10). The outline is locked.
+- Revision A1 on q15: setup at SS -341.9 ps on 10 endpoints (-290.5 ps
+  on q14, -149.0 ps on q10) and next-state slack -281.2 ps (-245.3 ps on
+  q14). The spare gates read decision terms that reach their flops with
   about 66 ps to spare and add five or six levels of drive 1; the 200 ps
   reserve stands on `wb_data`, not on those terms (`runs/q8.rst`). Moving
   the rule behind the decision registers (an uncommitted trial) passed
   the A1 bench but estimated -179.7 ps at SS after placement
   (`runs/q9.rst`). Closing it needs reserve on the decision terms in A0,
-  which a metal-only revision cannot add. Data slew of 323.7 ps at SS on
-  14 pins of `timer_op_valid`, which the ECO loads with two spare inputs.
-  Hold at FF -6.4 ps into the A1 flag flop from `ctrl_clk`'s
-  `access_word[0]` (whether it was among the 22 hold misses of q13's A1 is not known; its cause not read further). The frozen
-  check counts 66 new VIA12s on spare pins as M1 changes (a tool row,
-  signoff 1.6d, the version still installed; the layer comparison
-  passes).
-- A1's sign-off and its layout checks with the joint-reset run, the scan
-  shift simulation of the A1 netlist and the A1 SRAM-lead check have not
-  been run (above); they wait for an A0 layout (run q15, stopped in its
-  buffer ECO, resumes with `make eco-fix-route ECO_FIX_FIRST_GROUP=9` in
-  the same build folder).
-- Release 1.0 has not been made: A1 does not pass, no release run was
-  made on q14 (those on q13 are `runs/q13/release_a0.txt` and
-  `release_a1.txt`, both SIGNOFF FAIL), and the layout of q14 was not
-  rebuilt from a clean checkout in one `make signoff` (its routed
-  database is that of q11, and its buffer ECO ran in three rounds with
-  flows of three commits, where `make eco` now runs one second round).
+  which a metal-only revision cannot add. Data slew of 378.9 ps at SS on
+  14 pins of `timer_op_valid` (323.7 ps on q14), which the ECO loads with
+  two spare inputs. Hold at FF -3.1 ps (-6.4 ps on q14) into the A1 flag
+  flop from `ctrl_clk`'s `access_word[0]`, its cause not read further.
+  The frozen check counts 67 new VIA12s on spare pins as M1 changes (a
+  tool row, tried again with signoff 1.6d, the version still installed;
+  the layer comparison passes).
+- Release 1.0 has not been made: A1 does not pass, and no release run was
+  made on q15 (those on q13 are `runs/q13/release_a0.txt` and
+  `release_a1.txt`, both SIGNOFF FAIL). The layout of q15 was built in one
+  build folder by the steps of `make signoff`, but not by one command: its
+  first round ran at b0a795e, the second round at 62e0043 and the port
+  pass at 6cc691a, whose `make eco` runs the same steps in that order.
 - Hand-off views (`make handoff`) were built and read back on q13's
-  layouts (`runs/q13/handoff.txt`), not on q14's; `doc/integration.rst`
-  gives q13's figures.
+  layouts (`runs/q13/handoff.txt`), not on q14's or q15's;
+  `doc/integration.rst` gives q13's figures.
 - Completion latency above the rated throughput: completions that wait
   for no bank retire up to 25 edges after their handshake, against the
   specification's 8 cycles, in the `timer_crowd` scenarios of the
@@ -320,8 +296,9 @@ The open items:
   same survivors (`runs/mutants.rst`, seventh run).
 - CI: `.ci/run` in a fresh clone of commit 117e461 with an empty HOME
   passed in 20.3 minutes (1,219 s) here, 0.3 minutes over the 20-minute
-  aim, while the buffer ECO of run q15 shared the machine; the commits
-  after it change documents and records only.
+  aim, while the buffer ECO of run q15 shared the machine. The commits
+  after it change documents, records and ECO targets that CI does not
+  run; CI was not run again here.
 - The OpenSTA read-back of the hand-off views in shift mode, as written,
   reports hold at -140.4 ps (FF) and -182.5 ps (SS) on
   `u_clk_rst.ctrl_rise` on q13: OpenSTA passes no edge through a clock
