@@ -17,6 +17,8 @@ module cmd_pipe
   input  logic [14:0]   cpl_status,
   // verilator lint_on UNUSEDSIGNAL
   output logic          cpl_pop,
+  input  logic          cpl_taken,
+  output logic [1:0]    cpl_room,
 
   input  logic          fo_op_valid,
   input  logic          fo_op_cancel,
@@ -187,6 +189,28 @@ module cmd_pipe
     timer_open   = timer_count > count_t'(issued_timer);
   end
 
+  // Every accepted completion claims one timer operation credit and one
+  // hand-off credit until it issues, so timer work that piles up stalls
+  // the west port and never a completion already taken. The claim count
+  // sees an acceptance one cycle late, so one more claim is assumed.
+  // Reissues and expiries leave one credit beyond the claims, and ready
+  // rises only while that margin covers one of them in the same cycle.
+  count_t cpl_claims;
+  count_t timer_need;
+  count_t handoff_need;
+  logic   timer_spare_open;
+  logic   handoff_spare_open;
+
+  always_comb begin
+    timer_need         = count_t'(issued_timer) + cpl_claims;
+    handoff_need       = count_t'(issued_handoff) + cpl_claims;
+    timer_spare_open   = timer_count >= timer_need + count_t'(3);
+    handoff_spare_open = handoff_count >= handoff_need + count_t'(3);
+    cpl_room[0]        = timer_spare_open && handoff_spare_open;
+    cpl_room[1]        = timer_count >= timer_need + count_t'(4)
+                         && handoff_count >= handoff_need + count_t'(4);
+  end
+
   // The intake lane has first claim on a bank's last credit, so the
   // arbiter needs two credits for the bank that the lane offers this
   // cycle. The offer is taken from the lane's flops, whether or not intake
@@ -256,8 +280,8 @@ module cmd_pipe
   assign cpl_eligible = !init_busy && cpl_valid && !cpl_held && bank_open[cpl_cid[3:0]]
                         && ret_open && req_open && timer_open && handoff_open;
   assign fo_eligible  = !init_busy && fo_op_valid && bank_open[fo_op_cid[3:0]] && req_open
-                        && (fo_op_cancel ? ret_open : timer_open);
-  assign exp_eligible = !init_busy && exp_valid && bank_open[exp_index[3:0]] && handoff_open;
+                        && (fo_op_cancel ? ret_open : timer_spare_open);
+  assign exp_eligible = !init_busy && exp_valid && bank_open[exp_index[3:0]] && handoff_spare_open;
 
   // Age rule. A failover operation or expiry that has been passed over in
   // 16 cycles with its credits available goes ahead of completions. Order:
@@ -297,6 +321,14 @@ module cmd_pipe
   assign cpl_pop   = issue_cpl;
   assign fo_op_pop = issue_fo;
   assign exp_pop   = issue_exp;
+
+  // claims of completions in the west FIFO
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      cpl_claims <= '0;
+    else
+      cpl_claims <= cpl_claims + count_t'(cpl_taken) - count_t'(issue_cpl);
+  end
 
   logic       issue_valid;
   operation_t issue;

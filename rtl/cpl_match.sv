@@ -16,9 +16,11 @@ module cpl_match
 
   input  logic         init_busy,
   input  logic         payload_room,
+  input  logic [1:0]   cpl_room,
 
   output logic         cpl_valid,
   input  logic         cpl_pop,
+  output logic         cpl_taken,
   output logic [15:0]  cpl_cid,
   output logic [2:0]   cpl_path,
   output logic [14:0]  cpl_status,
@@ -68,14 +70,17 @@ module cpl_match
   end
 
   // Ready is registered for the west port budget. The payload room flag
-  // is itself registered in ret_out, and its threshold covers both.
+  // is itself registered in ret_out, and its threshold covers both. The
+  // credit room from cmd_pipe is read one cycle ahead, so an acceptance
+  // in this cycle selects the stricter of its two thresholds.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       fifo_fill <= '0;
       ready_q <= 1'b0;
     end else begin
       fifo_fill <= fifo_fill_next;
-      ready_q <= ~init_busy & payload_room & ~fifo_fill_next[FIFO_DEPTH-1];
+      ready_q <= ~init_busy & payload_room & ~fifo_fill_next[FIFO_DEPTH-1]
+                 & (accept ? cpl_room[1] : cpl_room[0]);
     end
   end
 
@@ -128,6 +133,7 @@ module cpl_match
     relay_data <= capture_data;
   end
 
+  assign cpl_taken = capture_valid;
   assign payload_valid = relay_valid;
   assign payload_data = relay_data;
 

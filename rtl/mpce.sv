@@ -192,6 +192,8 @@ module mpce
   logic         payload_valid;
   logic [127:0] payload_data;
   logic         payload_room;
+  logic         cpl_taken;
+  logic [1:0]   cpl_room;
 
   cpl_match u_cpl_match (
     .core_clk      (core_clk),
@@ -201,8 +203,10 @@ module mpce
     .xp_cpl_data   (xp_cpl_data),
     .init_busy     (init_busy),
     .payload_room  (payload_room),
+    .cpl_room      (cpl_room),
     .cpl_valid     (cpl_valid),
     .cpl_pop       (cpl_pop),
+    .cpl_taken     (cpl_taken),
     .cpl_cid       (cpl_cid),
     .cpl_path      (cpl_path),
     .cpl_status    (cpl_status),
@@ -280,6 +284,8 @@ module mpce
     .cpl_path           (cpl_path),
     .cpl_status         (cpl_status),
     .cpl_pop            (cpl_pop),
+    .cpl_taken          (cpl_taken),
+    .cpl_room           (cpl_room),
     .fo_op_valid        (fo_op_valid),
     .fo_op_cancel       (fo_op_cancel),
     .fo_op_cid          (fo_op_cid),
