@@ -57,7 +57,8 @@
       "+test=regs +seed=7",
       "+test=resets +seed=8",
       "+test=pressure +seed=9",
-      "+test=jointreset +seed=10"
+      "+test=jointreset +seed=10",
+      "+test=cplcrowd +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

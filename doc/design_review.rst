@@ -827,3 +827,39 @@ and the probes and reasoning behind each are in ``runs/mutants.rst``.
        ``doc/interface.rst``, section 4.3, and no bound tells the two apart,
        because no port shows the scan or the reservation.
      - Survives
+
+8 Completion claims
+===================
+
+The fault in the table below was found after the layout of run q15, by a
+case above the rated throughput. The fix changes the arbitration of
+``doc/plan.rst``, section 3.2, and ``doc/interface.rst``, section 4.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - C1
+     - Commands and completions at one a cycle, ``TIMEOUT[p]`` = 900 + 4p
+       and round trips of 64 cycles. The filings of one tick and the deletes
+       of the commands filed four ticks earlier meet on one timer macro,
+       whose queue fills. The head of the timer operation queue waits,
+       its credits stop, and completions already taken on ``xp_cpl`` wait
+       for a timer operation credit at the arbiter and retire up to 31
+       edges after their handshake. Expiries that wait for the failover
+       selector likewise hold hand-off credits that taken completions need.
+     - High
+     - A completion claims one timer operation credit and one hand-off
+       credit from its acceptance until its issue (``cpl_claims`` in
+       ``cmd_pipe``). Reissues and expiries need one credit beyond the
+       claims, and ``xp_cpl_ready`` rises only while the unclaimed credits
+       cover the next acceptance and one reissue or expiry.
+     - ``cplcrowd`` run of the bench, which holds every completion to 8
+       edges, and in the checker ``every_retire_within_8_edges`` (every
+       completion without a bank, intake or aged-operation wait) and
+       ``head_has_claimed_credits``.

@@ -368,18 +368,21 @@ them.
 
 A completion is issued to the decision only when its bank and each of the
 four output queues of the decision (retirement, request, timer operation and
-hand-off to the failover selector) have a credit free. Expiries also take
-hand-off credits and hold them until the failover selector takes the command,
-so a completion can wait for a hand-off credit while no bank is busy. With an
-empty completion FIFO, no waiting intake, ``hq_ret_ready`` high, these credits
-free and no reissue, cancel or expiry that completions have already passed
-over 16 times, ``hq_ret_valid`` rises 6 ``core_clk`` edges after the handshake
-on ``xp_cpl``. Each cycle that a completion waits for an output credit adds an
-edge. Without bank contention a completion retires at most 8 cycles after its
-handshake, which is the specification's limit. This holds at any completion
-rate and beside the intake, while ``hq_ret_ready`` and ``xp_req_ready`` are
-high, the timer operation queue has a credit free, and no reissue, cancel or
-expiry waits.
+hand-off to the failover selector) have a credit free. A completion claims one
+timer operation credit and one hand-off credit from its handshake until it is
+issued, and reissues and expiries leave the claimed credits alone.
+``xp_cpl_ready`` is 0 while the unclaimed credits of either queue are too few
+for one more completion and one reissue or expiry. Timer work that gathers on
+one timer macro, and expiries that wait for the failover selector, therefore
+hold completions before their handshake and never after it. With an empty
+completion FIFO, no waiting intake, ``hq_ret_ready`` high and no reissue, cancel
+or expiry that completions have already passed over 16 times, ``hq_ret_valid``
+rises 6 ``core_clk`` edges after the handshake on ``xp_cpl``. Each cycle that a
+completion waits for a retirement or request credit adds an edge. Without bank
+contention a completion retires at most 8 cycles after its handshake, which is
+the specification's limit. This holds at any completion rate and beside the
+intake, while ``hq_ret_ready`` and ``xp_req_ready`` are high and no reissue,
+cancel or expiry waits.
 
 4.3 Expiry
 ----------

@@ -246,6 +246,22 @@ revision A1 can hand a type-3 completion over without a change to the arbiter.
 Every completion pushes exactly one retirement action (retire or discard), so
 ``ret_out`` pops its payload queue in step with the decisions.
 
+The timer operation queue returns a credit only when its head moves into a
+macro queue. A macro completes about one read-modify-write every two cycles
+when its operations change words, and at one command and one completion a
+cycle the filings of a tick and the deletes of the commands filed four ticks
+earlier can meet on one macro and stop the credits for many cycles. Expiries
+likewise hold hand-off credits until the failover selector takes them. A
+completion in the west FIFO therefore claims one timer operation credit and one
+hand-off credit from its acceptance until its issue (``cpl_claims``). A
+reissue or an expiry needs three unclaimed credits of its queue, so it leaves
+the claims and one credit more. ``cpl_match`` raises ``xp_cpl_ready`` only
+when the next acceptance and one such reissue or expiry are covered. The claim
+count sees an acceptance one cycle late, so the registered ready needs three
+unclaimed credits by the count, or four in the cycle of an acceptance. Timer
+work that piles up then holds completions before their handshake, never after
+it.
+
 An operation is eligible when it is valid, its credits are available and the
 memory clear is done. The arbiter grants in the order below:
 

@@ -121,4 +121,5 @@ plusargs = [
   "+test=resets +seed=8",
   "+test=pressure +seed=9",
   "+test=jointreset +seed=10",
+  "+test=cplcrowd +seed=11",
 ]

@@ -141,5 +141,6 @@ plusargs = [
   "+test=resets +seed=8 +a1",
   "+test=pressure +seed=9 +a1",
   "+test=jointreset +seed=10 +a1",
+  "+test=cplcrowd +seed=11 +a1",
   "+test=a1 +seed=10 +a1",
 ]

@@ -197,6 +197,144 @@ module cmd_pipe_checks
     end
   end
 
+  // ---- claimed credits -----------------------------------------------
+
+  // Every completion in the west FIFO holds a claim on a timer operation
+  // and a hand-off credit, so the head never lacks either.
+  head_has_claimed_credits : assert property (@(posedge core_clk)
+    core_rst || init_busy || !cpl_valid || (timer_open && handoff_open))
+    else $error("completion %04h at the arbiter head without its claimed credit (timer %0d, hand-off %0d)",
+                cpl_cid, timer_open, handoff_open);
+
+  // ---- every completion, in order ------------------------------------
+
+  // Completions leave the west FIFO, the decision and the retirement FIFO
+  // in their order on xp_cpl, so each one is followed by position. One is
+  // excused from the 8-edge bound when, while it waited in the west FIFO,
+  // the head completion waited for a bank, for its command's write or for
+  // the memory clear, or an aged reissue, cancel or expiry went first. A
+  // wait for a retirement or request credit excuses it only within 64
+  // cycles of a low hq_ret_ready or xp_req_ready. It is also excused when
+  // hq_ret_ready was low between its issue and its retirement, and when it
+  // queued behind an excused completion. Waits for the timer operation
+  // and hand-off credits excuse nothing.
+  //
+  // A completion issues one edge after its handshake and reaches the port
+  // one edge after its decision, so any completion still ahead of it at
+  // either point is a queue that it waits behind.
+  typedef struct {
+    int        fire;
+    bit [15:0] cid;
+    bit [15:0] tag;
+    bit        excused;
+    int        timer_waits;
+    int        handoff_waits;
+  } record_t;
+
+  record_t    waiting [$];
+  record_t    flight [$];
+  record_t    retiring [$];
+  int         now;
+  bit [4:0]   decide_marks;
+  bit         ret_shown;
+  int         followed;
+  int         excused_count;
+  int         largest;
+  int         ready_low_age;
+
+  initial begin
+    ready_low_age = 0;
+    now           = 0;
+    decide_marks  = '0;
+    ret_shown     = 0;
+    followed      = 0;
+    excused_count = 0;
+    largest       = 0;
+  end
+
+  always @(posedge core_clk) begin
+    bit      fire;
+    bit      new_ret;
+    int      edges;
+    record_t r;
+    now++;
+    fire    = mpce_tb.xp_cpl_valid && mpce_tb.xp_cpl_ready;
+    new_ret = mpce_tb.hq_ret_valid && !ret_shown;
+
+    if (core_rst) begin
+      waiting.delete();
+      flight.delete();
+      retiring.delete();
+      decide_marks = '0;
+    end else begin
+
+      // excused waits
+      if (!mpce_tb.hq_ret_ready || !mpce_tb.xp_req_ready) ready_low_age = 0;
+      else if (ready_low_age < WATCH_EDGES) ready_low_age++;
+      if (cpl_valid && !issue_cpl && waiting.size() != 0) begin
+        if (!bank_open[cpl_cid[3:0]] || cpl_held || init_busy || fo_urgent || exp_urgent
+            || ((!ret_open || !req_open) && ready_low_age < WATCH_EDGES))
+          foreach (waiting[i]) waiting[i].excused = 1;
+        if (!timer_open) waiting[0].timer_waits++;
+        if (!handoff_open) waiting[0].handoff_waits++;
+      end
+      if (!mpce_tb.hq_ret_ready) begin
+        foreach (flight[i]) flight[i].excused = 1;
+        foreach (retiring[i]) retiring[i].excused = 1;
+      end
+
+      // retirement at the port, error retirements aside
+      if (new_ret && retiring.size() != 0 && mpce_tb.hq_ret_data[111:96] == retiring[0].tag) begin
+        r = retiring.pop_front();
+        edges = now - 1 - r.fire;
+        followed++;
+        if (r.excused) excused_count++;
+        else if (edges > largest) largest = edges;
+        every_retire_within_8_edges : assert (r.excused || edges <= MOST_EDGES)
+          else $error("completion %04h retired %0d edges after its handshake without bank contention, at most %0d allowed (%0d cycles waiting for the timer credit, %0d for the hand-off credit)",
+                      r.cid, edges, MOST_EDGES, r.timer_waits, r.handoff_waits);
+      end
+
+      // decision, five cycles after the issue
+      if (decide_marks[4]) begin
+        if (flight.size() == 0) begin
+          $error("completion decided with none in flight");
+        end else begin
+          r = flight.pop_front();
+          if (decided && ret_valid && ret_kind == RET_RETIRE) begin
+            r.tag = ret_host_tag;
+            foreach (retiring[i]) r.excused |= retiring[i].excused;
+            retiring.push_back(r);
+          end
+        end
+      end
+
+      // issue from the head of the west FIFO
+      if (issue_cpl) begin
+        if (waiting.size() == 0) $error("completion issued with none taken");
+        else flight.push_back(waiting.pop_front());
+      end
+
+      // handshake
+      if (fire) begin
+        r         = '{default: 0};
+        r.fire    = now;
+        r.cid     = mpce_tb.xp_cpl_data[111:96];
+        r.excused = init_busy;
+        foreach (waiting[i]) r.excused |= waiting[i].excused;
+        waiting.push_back(r);
+      end
+
+      decide_marks = {decide_marks[3:0], issue_cpl};
+    end
+    ret_shown = mpce_tb.hq_ret_valid && !mpce_tb.hq_ret_ready;
+  end
+
+  final
+    if (trace)
+      $display("mpce_checks: %0d completions followed to retirement, %0d excused, largest %0d edges among the rest",
+               followed, excused_count, largest);
+
 endmodule
 
 // ======================================================================

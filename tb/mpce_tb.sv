@@ -210,6 +210,14 @@ module mpce_tb;
   longint    latency_count[RET_LATENCY_MAX+1];
   bit        latency_exact;
 
+  // every completion of a crowded run
+  bit        crowd_watch;
+  longint    crowd_from[int];
+  longint    crowd_checked;
+  longint    crowd_over;
+  longint    crowd_worst;
+  longint    crowd_count[RET_LATENCY_MAX+1];
+
   // reset monitors
   int        core_low;
   int        core_high;
@@ -579,6 +587,7 @@ module mpce_tb;
     if (core_low == SYNC_CYCLES) begin
       model.flush();
       reset_agents();
+      crowd_from.delete();
       shadow_defaults();
       push_shadow();
     end
@@ -691,6 +700,34 @@ module mpce_tb;
     end
     if (cpl_fire) last_cpl_cycle = cycle;
     if (cmd_fire) last_cmd_cycle = cycle;
+
+    // Retirement latency of every completion, for runs that keep both
+    // output readies high and leave no bank wait, reissue or expiry.
+    if (crowd_watch && checking && ret_fire && !is_error_cqe(hq_ret_data)) begin
+      longint edges;
+      int tag;
+      tag = int'(hq_ret_data[111:96]);
+      if (!crowd_from.exists(tag)) begin
+        model.fail(cycle, $sformatf("retirement of tag %04h with no completion taken for it", tag));
+      end else begin
+        edges = cycle - 1 - crowd_from[tag];
+        crowd_from.delete(tag);
+        crowd_checked++;
+        if (edges > crowd_worst) crowd_worst = edges;
+        if (edges > RET_LATENCY_MAX) begin
+          crowd_over++;
+          model.fail(cycle, $sformatf("completion (tag %04h) taken at cycle %0d retired %0d edges after its handshake, at most %0d allowed",
+                                      tag, cycle - 1 - edges, edges, RET_LATENCY_MAX));
+        end else begin
+          crowd_count[edges]++;
+        end
+      end
+    end
+    if (crowd_watch && checking && cpl_fire && model.by_cid.exists(int'(xp_cpl_data[111:96]))) begin
+      command c;
+      c = model.commands[model.by_cid[int'(xp_cpl_data[111:96])]];
+      if (c.candidate != null && c.candidate.cycle == cycle) crowd_from[int'(c.tag)] = cycle;
+    end
 
     // transport schedule
     due_responses();
@@ -2775,6 +2812,84 @@ module mpce_tb;
     scenario_rated_crowd("rated_crowd_burst", 1, 300);
   endtask
 
+  // ---- completions at one a cycle on one timer macro -------------------
+  // Every path times out after 900 + 4p ticks, so the filings of one tick
+  // go to one timer macro, and a round trip of four ticks sends their
+  // deletes to that macro too. Consecutive indices give each bank at most
+  // one command and one completion in 16 cycles, so no completion waits
+  // for a bank or for its command's write, and the bench holds every
+  // completion to the 8-edge bound. When xp_cpl_ready falls, the transport
+  // holds its completion and the later ones queue behind it.
+  localparam int CROWD_COMMANDS   = 1200;
+  localparam int CROWD_ROUND_TRIP = 64;
+
+  task automatic test_cplcrowd();
+    longint limit;
+    int first;
+    int on_time;
+    bit [2:0] path;
+    bit ok;
+    string why;
+
+    for (int p = 0; p < 8; p++) reg_write(ADDR_TIMEOUT + 4 * p, 900 + 4 * p);
+    traffic_defaults();
+    host_every_cycle = 1;
+    cpl_gap = 1;
+
+    // The response is queued one cycle before its handshake edge.
+    rt_min = CROWD_ROUND_TRIP - 1;
+    rt_max = CROWD_ROUND_TRIP - 1;
+
+    first = $urandom_range(4095, 0);
+    for (int k = 0; k < CROWD_COMMANDS; k++) begin
+      path = 3'($urandom_range(7, 0));
+      directed_command((first + k) % 4096, 8'(1) << path, path);
+    end
+    log_on = 1;
+    clear_logs();
+    crowd_watch = 1;
+    limit = cycle + 20000;
+    while ((host_directed.size() > 0 || hq_cmd_valid || model.live_count() != 0) && cycle < limit) cycles(16);
+    cycles(16);
+    crowd_watch = 0;
+
+    // round trips that met a ready xp_cpl
+    on_time = 0;
+    begin
+      longint taken[int];
+      foreach (cmd_log[i]) taken[int'(cmd_log[i].data[15:0])] = cmd_log[i].cycle;
+      foreach (cpl_log[i])
+        if (taken.exists(int'(cpl_log[i].data[111:96]))
+            && cpl_log[i].cycle - taken[int'(cpl_log[i].data[111:96])] == CROWD_ROUND_TRIP) on_time++;
+    end
+
+    ok = 1;
+    why = "";
+    if (cmd_log.size() != CROWD_COMMANDS || cpl_log.size() != CROWD_COMMANDS || ret_log.size() != CROWD_COMMANDS) begin
+      ok = 0;
+      why = $sformatf("%0d commands, %0d completions and %0d retirements of %0d", cmd_log.size(), cpl_log.size(),
+                      ret_log.size(), CROWD_COMMANDS);
+    end else if (req_log.size() != 0) begin
+      ok = 0;
+      why = $sformatf("cid %04h requested on xp_req at cycle %0d", req_log[0].data[15:0], req_log[0].cycle);
+    end else if (crowd_checked != CROWD_COMMANDS) begin
+      ok = 0;
+      why = $sformatf("%0d of %0d retirements measured", crowd_checked, CROWD_COMMANDS);
+    end else if (crowd_over != 0) begin
+      ok = 0;
+      why = $sformatf("%0d completions retired more than %0d edges after their handshake, largest %0d",
+                      crowd_over, RET_LATENCY_MAX, crowd_worst);
+    end
+    scenario("completion_crowd", ok,
+             ok ? $sformatf("first index %0d, %0d commands in %0d cycles, %0d completions in %0d cycles (%0d after exactly %0d cycles), retired within %0d edges (6: %0d, 7: %0d, 8: %0d)",
+                            first, CROWD_COMMANDS, cmd_log[CROWD_COMMANDS - 1].cycle - cmd_log[0].cycle + 1,
+                            CROWD_COMMANDS, cpl_log[CROWD_COMMANDS - 1].cycle - cpl_log[0].cycle + 1, on_time,
+                            CROWD_ROUND_TRIP, crowd_worst, crowd_count[6], crowd_count[7], crowd_count[8])
+                : why);
+    log_on = 0;
+    drain("completion crowd");
+  endtask
+
   task automatic test_regs();
     bit [31:0] value;
     bit [31:0] data;
@@ -3186,6 +3301,11 @@ module mpce_tb;
     latency_exact = 0;
     latency_checked = 0;
     foreach (latency_count[i]) latency_count[i] = 0;
+    crowd_watch = 0;
+    crowd_checked = 0;
+    crowd_over = 0;
+    crowd_worst = 0;
+    foreach (crowd_count[i]) crowd_count[i] = 0;
     sweep_state = SWEEP_IDLE;
     axi_busy = 0;
     axi_issued = 0;
@@ -3246,6 +3366,7 @@ module mpce_tb;
       "backpressure": test_backpressure();
       "pressure":     test_pressure();
       "ratedcrowd":   test_ratedcrowd();
+      "cplcrowd":     test_cplcrowd();
       "regs":         test_regs();
       "resets":       test_resets();
       "jointreset":   test_jointreset();
