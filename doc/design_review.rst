@@ -863,3 +863,29 @@ case above the rated throughput. The fix changes the arbitration of
        edges, and in the checker ``every_retire_within_8_edges`` (every
        completion without a bank, intake or aged-operation wait) and
        ``head_has_claimed_credits``.
+
+Each of the hand copies in the table below changes one rule of the fix and
+was run through the eleven bench runs of ``signoff/mpce.toml`` with the
+checker bound, on the RTL of 805512d and the bench of 65e9087.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Copy
+     - Change
+     - Runs that fail
+   * - ``tests/cases/cpl_claims_ready_open.patch``
+     - ``xp_cpl_ready`` without the claims
+     - ``cplcrowd``, ``wheel``, ``backpressure`` and ``pressure`` on
+       ``head_has_claimed_credits``, and ``failover`` in the bench
+   * - ``tests/cases/cpl_claims_one_threshold.patch``
+     - One threshold after an acceptance as before it
+     - ``backpressure`` on ``head_has_claimed_credits``
+   * - ``tests/cases/cpl_claims_unclaimed_only.patch``
+     - Reissues and expiries may take claimed credits
+     - ``backpressure`` on ``head_has_claimed_credits``
+
+The copies were not run through the bench without the checker. The change adds three survivors to the sign-off mutant draw, of which
+two are now caught and one stays on an argument (``runs/mutants.rst``,
+Completion claims).

@@ -4,7 +4,7 @@
 
 --- a/rtl/axil_regs.sv
 +++ b/rtl/axil_regs.sv
-@@ -39,6 +39,7 @@
+@@ -41,6 +41,7 @@
    input  logic [4:0]   stat_scan_lag,
    input  logic [9:0]   stat_now,
    input  logic [127:0] stat_type3_count,
@@ -12,7 +12,7 @@
  
    output logic [15:0]  cfg_tick,
    output logic [2:0]   cfg_attempt_limit,
-@@ -185,6 +186,7 @@
+@@ -190,6 +191,7 @@
    logic [2:0]  attempt_limit;
    logic [7:0]  path_enable;
    logic [9:0]  timeout [8];
@@ -20,7 +20,7 @@
  
    logic        write_take;
    logic [15:0] write_mask;
-@@ -240,6 +242,19 @@
+@@ -245,6 +247,19 @@
      end
    end
  
@@ -40,7 +40,7 @@
    // health set pulses
    always_ff @(posedge core_clk) begin
      if (file_rst) begin
-@@ -263,8 +278,6 @@
+@@ -268,8 +283,6 @@
  
    // ---- read mux --------------------------------------------------------
  
@@ -49,7 +49,7 @@
    always_comb begin
      read_value = 32'd0;
      if (access_word[9:3] == WORD_TIMEOUT_BASE) begin
-@@ -274,7 +287,7 @@
+@@ -279,7 +292,7 @@
      end else begin
        case (access_word)
          WORD_ID:            read_value = ID_VALUE;
@@ -60,7 +60,7 @@
          WORD_PATH_ENABLE:   read_value[7:0] = path_enable;
 --- a/rtl/cmd_pipe.sv
 +++ b/rtl/cmd_pipe.sv
-@@ -92,7 +92,8 @@
+@@ -94,7 +94,8 @@
    input  logic [2:0]    cfg_attempt_limit,
    input  logic [7:0]    path_healthy,
  
@@ -70,7 +70,7 @@
  );
  
    localparam int COUNT_BITS = $clog2(CREDIT_MAX + 1);
-@@ -727,6 +728,57 @@
+@@ -759,6 +760,57 @@
    assign entry_tag        = entry[ENTRY_TAG_LSB +: 16];
  
    // ---------------------------------------------------------------------
@@ -128,7 +128,7 @@
    // Decision register
    // ---------------------------------------------------------------------
  
-@@ -743,16 +795,14 @@
+@@ -775,16 +827,14 @@
        ret_valid          <= 1'b0;
        req_valid          <= 1'b0;
        handoff_valid      <= 1'b0;
@@ -150,7 +150,7 @@
        decided            <= deciding_valid;
      end
    end
-@@ -760,9 +810,9 @@
+@@ -792,9 +842,9 @@
    always_ff @(posedge core_clk) begin
      wb_bank <= deciding.index[3:0];
      wb_word <= deciding.index[11:4];
@@ -162,7 +162,7 @@
      ret_host_tag <= entry_tag;
  
      req_data <= {16'h0000, decision.req_mask, entry_tag, decision.req_attempt,
-@@ -771,10 +821,10 @@
+@@ -803,10 +853,10 @@
      handoff_cid      <= {entry_generation, deciding.index};
      handoff_attempt  <= entry_attempt;
      handoff_allowed  <= entry_allowed & ~entry_copies;
@@ -175,7 +175,7 @@
  
      timer_op_kind  <= decision.timer_kind;
      timer_op_slot  <= decision.timer_slot;
-@@ -836,6 +886,24 @@
+@@ -868,6 +918,24 @@
    end
  
    // ---------------------------------------------------------------------
@@ -202,7 +202,7 @@
  
 --- a/rtl/mpce.sv
 +++ b/rtl/mpce.sv
-@@ -87,6 +87,7 @@
+@@ -91,6 +91,7 @@
    logic [4:0]   stat_scan_lag;
    logic [9:0]   stat_now;
    logic [127:0] stat_type3_count;
@@ -210,7 +210,7 @@
  
    axil_regs u_axil_regs (
      .ctrl_clk          (ctrl_clk),
-@@ -117,6 +118,7 @@
+@@ -123,6 +124,7 @@
      .stat_scan_lag     (stat_scan_lag),
      .stat_now          (stat_now),
      .stat_type3_count  (stat_type3_count),
@@ -218,7 +218,7 @@
      .cfg_tick          (cfg_tick),
      .cfg_attempt_limit (cfg_attempt_limit),
      .cfg_path_enable   (cfg_path_enable),
-@@ -334,7 +336,8 @@
+@@ -346,7 +348,8 @@
      .timer_op_lap       (timer_op_lap),
      .timer_op_index     (timer_op_index),
      .timer_op_gen       (timer_op_gen),

@@ -210,7 +210,7 @@
        c.reconciled = 1;
 --- a/tb/mpce_tb.sv
 +++ b/tb/mpce_tb.sv
-@@ -1030,6 +1030,8 @@
+@@ -1128,6 +1128,8 @@
        reg_read(ADDR_STATUS, value);
        if (value[31:1] != 0) model.fail(cycle, $sformatf("STATUS reads %08h during the memory clear", value));
      end while (value[0] !== 1'b1 && cycle < limit);
@@ -219,7 +219,7 @@
      if (value !== 32'h1) model.fail(cycle, $sformatf("STATUS reads %08h after the memory clear", value));
    endtask
  
-@@ -1112,8 +1114,17 @@
+@@ -1210,8 +1212,17 @@
      limit = cycle + 3000;
      do reg_read(ADDR_REF_COUNT, value); while (value != 0 && cycle < limit);
      if (value != 0) model.fail(cycle, $sformatf("%s: REF_COUNT reads %0d after every command completed", where, value));
@@ -239,7 +239,7 @@
    endtask
  
    // Periodic W1S of every health bit, as a host driver would do
-@@ -2782,6 +2793,476 @@
+@@ -3379,6 +3390,476 @@
    endtask
  
    // ======================================================================
@@ -716,7 +716,7 @@
    // Main
    // ======================================================================
  
-@@ -2862,6 +3343,7 @@
+@@ -3471,6 +3952,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("trace=%h", trace_cid)) trace_cid = -1;
@@ -724,7 +724,7 @@
      void'($urandom(seed));
      tag_next = 16'($urandom);
      watchdog_cycles = 400000;
-@@ -2882,6 +3364,7 @@
+@@ -3493,6 +3975,7 @@
        "regs":         test_regs();
        "resets":       test_resets();
        "jointreset":   test_jointreset();

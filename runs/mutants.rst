@@ -339,3 +339,71 @@ starvation rule whose loss the argument for 101 above covers, and stays a
 survivor on that argument. The proofs on 17 and 100 ended undecided within the check's 20 s of
 CPU, so neither is shown reachable or unreachable. No test was added in
 this run.
+
+Completion claims
+=================
+
+The completion claims of commit 805512d change the credit rules of the
+arbiter (``doc/plan.rst``, section 3.2), and the same draw then let three
+mutants survive that the seventh run's bench had caught.
+``signoff run signoff/mpce.toml --only design,bench,coverage,mutants -j 6``
+(held to 20 GB of address space) ran at 805512d with the bench of that
+commit, again with the ``cplcrowd`` run of 65e9087, and once more with the
+two scenarios below. The results are given in the table below.
+
+=============================== ============= ============= ==================
+Figure                          805512d       65e9087       Two scenarios
+=============================== ============= ============= ==================
+Bench runs passed               13 of 13      14 of 14      14 of 14
+Lines, branches covered         100%, 99.8%   100%, 99.8%   100%, 99.8%
+Mutants caught, all             27 of 30      27 of 30      29 of 30
+Mutants caught, control         18 of 20      18 of 20      18 of 20
+Proved equivalent               16, 95        16, 95        16, 95
+Survivors                       2, 17, 20,    2, 17, 20,    17, 99, 100
+                                99, 100       99, 100
+Mutant step time                392 s         391 s         376 s
+=============================== ============= ============= ==================
+
+Mutant 2 makes a give-up cancel take a timer operation credit too, which
+comes back one cycle after its decision. With the claims, ``xp_cpl_ready``
+needs three unclaimed credits, so in ``timer_crowd_cancel`` the borrowed
+credit never left a taken completion without one. The new scenario
+``cancel_crowd`` of ``pressure`` holds ``NOW``, jams one timer macro with
+the filing window of ``reservation_crowd`` (now the task ``fill_window``),
+lets seven reissue commits wait in the timer operation queue and sends
+twelve give-up cancels after them, then offers completions. Every command
+must retire once and ``REF_COUNT`` return to 0. On a hand copy
+(``tests/cases/cancel_takes_timer_credit.patch``) the credit count wraps,
+and the check fails ``pressure`` seed 9 at cycle 27,445 with 7 reissues out
+before the completions and 438 commands outstanding. Seeds 1 to 8 fail on
+the copy and pass on the RTL. ``pressure`` grows from 19,831 to 26,913
+cycles.
+
+Mutant 20 loses bit 4 of reservation entry 9 in the scan hold. A reissue
+now issues only with three free timer credits, so only six reissue commits
+can wait, and the reissue that ``reservation_crowd`` left unfiled landed in
+entry 2. The scenario now expires eight commands, lets seven cancels out,
+takes two lanes of the deadline slot and places one path-7 filing at
+position 69 of the jam stream, which is granted into entry 9 while entries
+0 to 8 are held. Intake then frees the lowest entry of its slot, and the
+eighth reissue's reservation (slot 54) stays in entry 9. A probe found odd
+positions 43 to 97 to work. On a hand copy
+(``tests/cases/scan_hold_entry_9_bit_4.patch``) ``wheel`` seed 5 fails at
+cycle 4,549 with ``NOW`` held at 54, against 16 ticks past the reserved slot
+at or after 52. Seeds 1 to 8 fail on the copy and pass on the RTL. The
+scenario rests on exact cycle timing, so a change in the arbiter or the
+filing search may need the probe again.
+
+Mutant 99 inverts the charge of the issue register in ``timer_open``
+(``tests/cases/timer_open_issued_inverted.patch``) and differs only at a
+timer count of 1. With a credit charged in the cycle before, it would issue
+a head completion that has no credit, which the claims rule out
+(``head_has_claimed_credits`` holds in every run with the checker). With no
+charge, it holds back a head completion that has exactly its claimed
+credit, which by reading the arbiter happens only after the head waited for
+a bank, its command's write, an aged operation or the memory clear, where
+``doc/interface.rst``, section 4.2, gives no bound, or for a retirement or
+request credit, which the ports do not show. A probe over the eleven runs
+found no cycle of the second kind outside ``backpressure``, whose readies
+are random. This is an argument, not a proof, and 99 stays a survivor. 17
+and 100 stay on the arguments above.

@@ -2080,31 +2080,52 @@ module mpce_tb;
     drain("reservation hold");
   endtask
 
+  // ---- a window of slots that one timer macro must take -----------------
+  // With NOW held at HELD, 288 filings on path 2 take three of every four
+  // slots in 24 groups from WINDOW on, and paths 3 to 6 get deadlines
+  // spread over the window. Their filings can then go only to the macro of
+  // WINDOW, and intake on them keeps that macro's queue full.
+  localparam int WINDOW_GROUPS = 24;
+  localparam int JAM_PATHS     = 4;
+
+  task automatic fill_window(int window, int held);
+    for (int g = 0; g < WINDOW_GROUPS; g++) begin
+      reg_write(ADDR_TIMEOUT + 8, (window + 4 * g + 1 - held + 1024) % 1024);
+      for (int i = 0; i < 12; i++) directed_command(-1, 8'h04, 3'd2);
+      wait_directed_sent();
+    end
+    for (int q = 0; q < JAM_PATHS; q++)
+      reg_write(ADDR_TIMEOUT + 4 * (3 + q), (window + 4 * WINDOW_GROUPS / JAM_PATHS * q - held + 1024) % 1024);
+  endtask
+
   // ---- a held reissue among ten reservations ---------------------------
   // The reservation table fills from its lowest entry, so an unfiled
   // reservation reaches entry 9 only while nine others are held. Reissues
   // stay unfiled while the timer operation queue waits for a full timer
   // macro, and intake keeps one macro full when its filings can only go
-  // there: their deadlines lie in a window of slots whose other three
-  // macros are already full.
+  // there (fill_window).
   //
-  // Eight cancels fill the request queue, nine commands expire on path 0,
-  // and the first reissue (path 1) waits with its reservation on the
-  // window's macro. With NOW held, the queue lets exactly the eight cancels
-  // out, so eight reissues take the request credits and wait in the timer
-  // queue, and the ninth waits with no request credit, alone in its slot,
-  // while intake holds the rest of the table. Once intake stops, only the
-  // ninth stays unfiled. The scanner then passes every slot before the
-  // ninth reissue's slot, which is at or after its deadline, so NOW holds
-  // 16 ticks past that deadline or later. OFFSET places the slot in the
-  // upper half of a 32-slot group.
+  // Eight cancels fill the request queue and eight commands expire on
+  // path 0. With NOW held, the queue lets seven cancels out. The first
+  // reissue (path 1) is filed, six wait in the timer operation queue, which
+  // takes no more because a reissue needs three free credits, and the
+  // eighth waits with neither a timer nor a request credit, alone in its
+  // slot. One path-7 filing for that slot is granted while nine entries are
+  // held, so it takes entry 9, and as intake frees the lowest entry of its
+  // slot, the eighth reissue's reservation is left in entry 9. Its place in
+  // the intake stream was found with a probe. Once intake stops, only that
+  // reservation stays unfiled. The scanner then passes every slot before
+  // it, which is at or after the reissue deadline, so NOW holds 16 ticks
+  // past that deadline or later. OFFSET places the slot in the upper half
+  // of a 32-slot group.
   task automatic scenario_reservation_crowd(string name, int offset);
-    localparam int GIVE_UPS      = 8;
-    localparam int EXPIRING      = 9;
-    localparam int FIRST_TICKS   = 64;
-    localparam int WINDOW_GROUPS = 24;
-    localparam int JAM_PATHS     = 4;
-    localparam int JAM_CYCLES    = 160;
+    localparam int GIVE_UPS    = 8;
+    localparam int RELEASED    = 7;
+    localparam int EXPIRING    = 8;
+    localparam int FIRST_TICKS = 64;
+    localparam int LANES_TAKEN = 2;
+    localparam int LATE_FILING = 69;
+    localparam int JAM_CYCLES  = 160;
     bit [31:0] value;
     bit [31:0] lag;
     bit [31:0] start_now;
@@ -2115,7 +2136,6 @@ module mpce_tb;
     int reissue_ticks;
     int deadline;
     int window;
-    int group_slots;
     int cancels_out;
     int reissues_out;
     bit ok;
@@ -2136,7 +2156,7 @@ module mpce_tb;
     wait_directed_sent();
     cycles(120);
 
-    // nine commands in three slots, filed with NOW held
+    // eight commands in two slots, filed with NOW held
     reg_write(ADDR_TICK, 4000);
     reg_read(ADDR_NOW, start_now);
     reg_write(ADDR_TIMEOUT, 2);
@@ -2147,7 +2167,7 @@ module mpce_tb;
 
     // The first expiry comes with NOW at start + 3, so the first reissue
     // holds slot start + 3 + FIRST_TICKS. NOW is held again once the
-    // three slots are scanned.
+    // two slots are scanned.
     first_slot = (int'(start_now) + 3 + FIRST_TICKS) % 1024;
     // The tick changes under these commands, so their expiry time is not modelled.
     foreach (model.by_tag[t]) model.commands[model.by_tag[t]].filing_cycle = -1;
@@ -2165,31 +2185,28 @@ module mpce_tb;
     deadline = (int'(held_now) + reissue_ticks) % 1024;
     reg_write(ADDR_TIMEOUT + 4, reissue_ticks);
 
-    // one lane of the deadline slot taken, so the ninth reissue is alone in the slot after
+    // two lanes of the deadline slot taken, so the eighth reissue is alone two slots after
     reg_write(ADDR_TIMEOUT + 28, reissue_ticks);
-    directed_command(-1, 8'h80, 3'd7);
+    for (int i = 0; i < LANES_TAKEN; i++) directed_command(-1, 8'h80, 3'd7);
     wait_directed_sent();
 
     // window of slots on the first reissue's macro, the other three full
     window = first_slot + 4;
-    for (int g = 0; g < WINDOW_GROUPS; g++) begin
-      reg_write(ADDR_TIMEOUT + 8, window + 4 * g + 1 - int'(held_now));
-      for (int i = 0; i < 12; i++) directed_command(-1, 8'h04, 3'd2);
-      wait_directed_sent();
-    end
-    group_slots = 4 * WINDOW_GROUPS / JAM_PATHS;
-    for (int q = 0; q < JAM_PATHS; q++)
-      reg_write(ADDR_TIMEOUT + 4 * (3 + q), window + group_slots * q - int'(held_now));
+    fill_window(window, int'(held_now));
     cycles(40);
 
-    // Intake keeps that macro full while the request queue lets the cancels
-    // out. The paths take turns, so no two successive filings share a word.
+    // Intake keeps that macro full while the request queue lets seven
+    // cancels out. The paths take turns, so no two successive filings
+    // share a word.
     host_every_cycle = 1;
-    for (int i = 0; i < 2 * (JAM_CYCLES + 40); i++) directed_command(-1, 8'h08 << (i % JAM_PATHS), 3'(3 + i % JAM_PATHS));
+    for (int i = 0; i < 2 * (JAM_CYCLES + 40); i++) begin
+      if (i == LATE_FILING) directed_command(-1, 8'h80, 3'd7);
+      directed_command(-1, 8'h08 << (i % JAM_PATHS), 3'(3 + i % JAM_PATHS));
+    end
     cycles(30);
     @(negedge core_clk);
     req_hold_low = 0;
-    repeat (GIVE_UPS) @(negedge core_clk);
+    repeat (RELEASED) @(negedge core_clk);
     req_hold_low = 1;
     cycles(JAM_CYCLES);
     host_directed.delete();
@@ -2223,10 +2240,10 @@ module mpce_tb;
       why = $sformatf("NOW held at %0d with SCAN_LAG %0d, expected 16 ticks past the reserved slot at or after %0d. ",
                       value, lag, deadline);
     end
-    if (cancels_out != GIVE_UPS || reissues_out != 0) begin
+    if (cancels_out != RELEASED || reissues_out != 0) begin
       ok = 0;
       why = $sformatf("%s%0d cancels and %0d reissues left while the request queue was open, expected %0d and 0.",
-                      why, cancels_out, reissues_out, GIVE_UPS);
+                      why, cancels_out, reissues_out, RELEASED);
     end
 
     // every reissue leaves and expires on path 1
@@ -2750,10 +2767,116 @@ module mpce_tb;
     drain("group full");
   endtask
 
+  // ---- give-up cancels while timer operations wait -----------------------
+  // With NOW held and the window of fill_window jammed, the commits of the
+  // reissues wait in the timer operation queue, which is left with few
+  // free credits. Twelve give-ups follow the seven reissues through the
+  // failover selector, so their cancels issue in runs, and completions of
+  // window filings are offered from the last reissue on. Cancels take no
+  // timer operation credit, and a completion is only taken with a claim on
+  // one. Every command must then retire once, and REF_COUNT return to 0.
+  task automatic scenario_cancel_crowd();
+    localparam int GIVE_UPS     = 8;
+    localparam int REISSUES     = 7;
+    localparam int LATE_CANCELS = 12;
+    localparam int FIRST_TICKS  = 64;
+    localparam int JAM_CYCLES   = 160;
+    localparam int COMPLETIONS  = 8;
+    bit [31:0] value;
+    bit [31:0] start_now;
+    bit [31:0] held_now;
+    longint limit;
+    int first_slot;
+    int reissue_ticks;
+    int window;
+    int reissues_out;
+    int offered;
+    bit ok;
+
+    configure(16, 1, 8'hFF, 100);
+    traffic_defaults();
+    xp_auto = 0;
+    log_on = 1;
+    clear_logs();
+
+    // cancels that fill the request queue
+    req_hold_low = 1;
+    reg_write(ADDR_TIMEOUT, 1);
+    for (int i = 0; i < GIVE_UPS; i++) directed_command(-1, 8'h01, 3'd0);
+    wait_directed_sent();
+    cycles(120);
+
+    // seven reissues, then twelve give-ups, in five slots filed with NOW held
+    reg_write(ADDR_TICK, 4000);
+    reg_read(ADDR_NOW, start_now);
+    reg_write(ADDR_TIMEOUT, 2);
+    reg_write(ADDR_TIMEOUT + 4, FIRST_TICKS);
+    for (int i = 0; i < REISSUES; i++) directed_command(-1, 8'h03, 3'd0);
+    for (int i = 0; i < LATE_CANCELS; i++) directed_command(-1, 8'h01, 3'd0);
+    wait_directed_sent();
+    cycles(20);
+
+    // NOW held again once the five slots are scanned
+    first_slot = (int'(start_now) + 3 + FIRST_TICKS) % 1024;
+    foreach (model.by_tag[t]) model.commands[model.by_tag[t]].filing_cycle = -1;
+    reg_write(ADDR_TICK, 32);
+    limit = cycle + 2000;
+    do reg_read(ADDR_NOW, value); while ((value - start_now) % 1024 < 8 && cycle < limit);
+    reg_write(ADDR_TICK, 4000);
+    reg_read(ADDR_NOW, held_now);
+
+    // later reissues on the window's macro
+    reissue_ticks = 18;
+    while ((int'(held_now) + reissue_ticks) % 4 != first_slot % 4) reissue_ticks++;
+    reg_write(ADDR_TIMEOUT + 4, reissue_ticks);
+    window = first_slot + 4;
+    fill_window(window, int'(held_now));
+    cycles(40);
+
+    // jam with the request queue open
+    host_every_cycle = 1;
+    for (int i = 0; i < 2 * (JAM_CYCLES + 40); i++) directed_command(-1, 8'h08 << (i % JAM_PATHS), 3'(3 + i % JAM_PATHS));
+    cycles(30);
+    @(negedge core_clk);
+    req_hold_low = 0;
+
+    // completions of window filings once the last reissue has left
+    limit = cycle + JAM_CYCLES;
+    do begin
+      cycles(1);
+      reissues_out = 0;
+      foreach (req_log[i]) if (req_log[i].data[20:19] == 2'b01) reissues_out++;
+    end while (reissues_out < REISSUES && cycle < limit);
+    offered = 0;
+    foreach (cmd_log[i])
+      if (offered < COMPLETIONS && cmd_log[i].data[42:40] == 3'd2) begin
+        send_cpl(cmd_log[i].data[15:0], 3'd2);
+        offered++;
+      end
+    cycles(JAM_CYCLES);
+    host_directed.delete();
+    directed_allowed.delete();
+    directed_path.delete();
+    cycles(40);
+
+    // everything retires or expires by the last window deadline
+    foreach (model.by_tag[t]) model.commands[model.by_tag[t]].filing_cycle = -1;
+    reg_write(ADDR_TICK, 16);
+    limit = cycle + 16 * ((window + 4 * WINDOW_GROUPS - int'(held_now) + 1024) % 1024 + 64);
+    while (model.live_count() != 0 && cycle < limit) cycles(64);
+    ok = reissues_out == REISSUES && model.live_count() == 0;
+    scenario("cancel_crowd", ok, $sformatf("%0d reissues out before the completions, %0d commands outstanding at cycle %0d",
+                                           reissues_out, model.live_count(), cycle));
+    log_on = 0;
+    reg_write(ADDR_PATH_HEALTH, 32'hFF);
+    drain("cancel crowd");
+  endtask
+
   task automatic test_pressure();
     scenario_group_full();
     scenario_timer_crowd("timer_crowd_cancel", 0, 4000);
     scenario_timer_crowd("timer_crowd", 1, 1500);
+    scenario_cancel_crowd();
   endtask
 
   // ---- rated intake with each tick's deletes on one macro -----------------

@@ -12,6 +12,16 @@ pairs.
 
 ![Final layout of run q15: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q15/layout.png)
 
+The RTL of this commit is not yet laid out. Commit 805512d lets every
+completion accepted on `xp_cpl` claim a timer operation credit and a
+hand-off credit until it issues, so that timer work piled up on one timer
+macro stalls the west port instead of completions already taken
+(`doc/plan.rst` 3.2, `doc/interface.rst` 4.2). The layout, sign-off and
+own-check figures below are of run q15, on the RTL of f5e9d3a, which
+lacks that change. Run q16 lays out the current RTL from an empty build
+folder (`runs/q16.rst`) and had not reached sign-off when this commit was
+made, so neither revision of the current RTL is signed off.
+
 Revision A0 of run q15 passes the machine's sign-off: `signoff run
 signoff/mpce.toml -j 8 --record` on its final layout gave **SIGNOFF PASS**
 (`runs/q15/signoff_a0.txt`). Two of the project's own targets are still
@@ -74,7 +84,8 @@ timing, power and IR figures are estimates. Run q15 rebuilt the layout
 from an empty build folder on the RTL of f5e9d3a (flow of b0a795e, the
 port pass of 6cc691a); A0's and A1's sign-offs and the own checks ran at
 6cc691a with the pending list of that commit (`runs/q15.rst`). The
-function rows are of the RTL of this commit, which is that of q11 to q15.
+function rows are also q15's, on the RTL of f5e9d3a; the bench, coverage
+and mutant figures of the current RTL are given under Open items.
 
 | Target | Specification | A0, measured | A1, measured | Run, commit |
 |---|---|---|---|---|
@@ -278,22 +289,22 @@ The open items:
 - Hand-off views (`make handoff`) were built and read back on q13's
   layouts (`runs/q13/handoff.txt`), not on q14's or q15's;
   `doc/integration.rst` gives q13's figures.
-- Completion latency above the rated throughput: completions that wait
-  for no bank retire up to 25 edges after their handshake, against the
-  specification's 8 cycles, in the `timer_crowd` scenarios of the
-  `pressure` run and in bursts of one command and one completion a cycle
-  (15 to 17 edges, `ratedcrowd`), because deletes and inserts gathered on
-  one timer macro take the timer operation credits
-  (`runs/timer-credit.rst`, probe `tests/cases/timer_credit_probe.sv`). At
-  one of each every two cycles, with each tick's deletes on one macro, no
-  completion took more than 8. `doc/interface.rst` 4.2 states the bound
-  with a free timer credit, and the bench's 8-edge checks watch isolated
-  completions only.
+- The completion claims of 805512d are not laid out yet. Run q16 (this
+  RTL, `make eco` from an empty build folder) is recorded in
+  `runs/q16.rst` up to the stage it reached. Until it is signed off with
+  the A1 ECO on it, the figures in the table above are q15's, and no
+  layout holds the current RTL.
 - Mutants: the check catches 29 of 30 and 19 of 20; its proofs on the
   survivors proved 16 and 95 equivalent. 17 is argued unreachable without
   a proof, and 100 (`fo_starved` stuck at 0, the change of the earlier
   101) has no bound in the interface that a test could check; A1 has the
-  same survivors (`runs/mutants.rst`, seventh run).
+  same survivors (`runs/mutants.rst`, seventh run, on the RTL of f5e9d3a).
+  On the current RTL and bench the check catches 29 of 30 and 18 of 20:
+  99 (the issue register's charge inverted in `timer_open`) survives,
+  because the completion claims leave it a difference only after a wait
+  that the interface does not bound, an argument without a proof
+  (`runs/mutants.rst`, Completion claims). The A1 mutant check was not
+  run on the current RTL.
 - CI: `.ci/run` in a fresh clone of commit 117e461 with an empty HOME
   passed in 20.3 minutes (1,219 s) here, 0.3 minutes over the 20-minute
   aim, while the buffer ECO of run q15 shared the machine. The commits
