@@ -112,3 +112,8 @@ holds in every run. The bench's two 8-edge checks (``latency_watch`` in
 ``tb/mpce_tb.sv`` and ``retire_within_8_edges`` in ``tb/mpce_checks.sv``)
 watch only isolated completions with an empty FIFO, so they do not see it.
 The RTL was not changed.
+
+Commit 805512d later changed the arbitration so that a completion claims a
+timer operation credit and a hand-off credit from its handshake, and
+``xp_cpl_ready`` falls instead. Its runs and layout are recorded in
+``q16.rst``.
