@@ -35,6 +35,7 @@ q12   9ce9a16   sign-off    76,248     n/m       +7.0 (d)     0         -11.2   
 q13   ff2b48a   sign-off    76,248     95,921    +15.0 (d)    0         -22.9    0      0      337.8 x 166.3, 53.2% (g)
 q14   077f1ba   sign-off    76,248     96,049    +10.1 (d)    0         +1.7     0      0      337.8 x 166.3, 53.2% (h)
 q15   6cc691a   sign-off    76,268     95,972    +11.6 (d)    0         +3.2     0      0      337.8 x 166.3, 53.2% (i)
+q16   805512d   detail rt.  76,353     n/m       -32.8 (j)    -229.3    +16.0    0      1      337.8 x 166.3, 53% (j)
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -89,6 +90,12 @@ sign-off with --record is SIGNOFF PASS, 28 checks (``q15.rst``); the
 project's own checks miss utilization (53.2%) and the next-state reserve
 (198.5 ps against 200), both in ``signoff/pending``. The placed-cell
 figure is from the layout check.
+(j) Run q16 lays out the completion claims of 805512d with ``make eco``
+in an empty build folder. The figures are the flow's own on the routed
+database, extracted, at SS before the threshold swaps (setup after them
++6.2 ps, hold at SS only), and the utilization is the router's rounded figure. The router
+left one M2 spacing violation at a bank macro, and the run was stopped in
+the buffer ECO's first round (``q16.rst``).
 
 Records
 =======
@@ -169,5 +176,8 @@ Records
   full leaf, A0 SIGNOFF PASS; next-state reserve and utilization missed
   (own checks); A1 built on it and judged with the joint-reset run, the
   four-state check and the scan shift simulation (``q15/``).
+- ``q16.rst``: the completion claims, the ``cplcrowd`` run that fails
+  without them, and their layout from an empty build folder up to the
+  buffer ECO's first round; not signed off.
 - ``timer-credit.rst``: completions held by timer operation credits above
   the rated throughput, measured with a probe bound into the bench.

@@ -63,4 +63,32 @@ Hold repair, slow corner, worst setup    -103.1 ps        -49.9 ps
 Global route usage, overflow             24.31%, 0        24.07%, 0
 Global route wire length                 1,080,089 um     1,070,507 um
 Global route WNS, TNS                    -115.6, -8,388.5 -69.9, -1,007.6
+Detailed route, 12 threads               3 h 3.5 min      3 h 50.0 min
+Violations after iterations 0 to 16      33,931, 4,187,   34,434, 4,188,
+                                         2,835, 57, 14,   2,638, 85, 12,
+                                         14, 0            8, 8, then 1
+Router peak memory                       41.58 GB         42.01 GB
+Setup at SS before the threshold swaps   -49.8 ps         -32.8 ps
+Setup at SS after the swaps              -0.7 ps          +6.2 ps
+Hold at SS after the swaps               +11.5 ps         +15.6 ps
 ======================================== ================ ================
+
+The detailed route shared the machine with bench and mutant runs for
+about its first 80 minutes and with CI for its last 20, and took 47
+minutes longer than q15's. It ended with one violation that iterations 7 to 16 did not remove, a
+metal spacing on M2 at (109.312, 40.950) um between the macro of
+``gen_bank[10].u_bank_port.u_sram`` and the net
+``gen_bank[10].u_bank_port.port_data[38]`` (``5_2_route_c1_drc.rpt``). The
+flow's ``route`` target printed ``route: 1 router violations left`` and
+``make eco`` went on to the threshold swaps, whose setup step gave the
+figures above (``7_1_eco_vt_setup.log``). Excerpts are in ``q16/flow.txt``.
+
+Not done
+========
+
+The run was stopped in the buffer ECO's first round, when this session's
+work was landed. The second round, the port pass, both sign-offs, the A1
+ECO and the project's own checks were not run on q16, and the router's
+one violation stands. ``make route-resume`` (one more repair chunk) or a
+reroute of that one net is the next step before the buffer ECO is run
+again.

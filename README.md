@@ -19,8 +19,9 @@ macro stalls the west port instead of completions already taken
 (`doc/plan.rst` 3.2, `doc/interface.rst` 4.2). The layout, sign-off and
 own-check figures below are of run q15, on the RTL of f5e9d3a, which
 lacks that change. Run q16 lays out the current RTL from an empty build
-folder (`runs/q16.rst`) and had not reached sign-off when this commit was
-made, so neither revision of the current RTL is signed off.
+folder (`runs/q16.rst`). It was stopped in the buffer ECO's first round,
+with one M2 spacing violation that the detailed router left at a bank
+macro, so neither revision of the current RTL is signed off.
 
 Revision A0 of run q15 passes the machine's sign-off: `signoff run
 signoff/mpce.toml -j 8 --record` on its final layout gave **SIGNOFF PASS**
@@ -289,11 +290,14 @@ The open items:
 - Hand-off views (`make handoff`) were built and read back on q13's
   layouts (`runs/q13/handoff.txt`), not on q14's or q15's;
   `doc/integration.rst` gives q13's figures.
-- The completion claims of 805512d are not laid out yet. Run q16 (this
-  RTL, `make eco` from an empty build folder) is recorded in
-  `runs/q16.rst` up to the stage it reached. Until it is signed off with
-  the A1 ECO on it, the figures in the table above are q15's, and no
-  layout holds the current RTL.
+- The completion claims of 805512d are not laid out to the end. Run q16
+  (this RTL, `make eco` from an empty build folder) routed with setup at
+  SS of -32.8 ps before the threshold swaps and +6.2 ps after them (flow
+  figures), and was stopped in the buffer ECO's first round. The router
+  left one M2 spacing violation between `gen_bank[10]`'s macro and
+  `port_data[38]`, not yet repaired (`runs/q16.rst`). Until q16 is
+  signed off with the A1 ECO on it, the figures in the table above are
+  q15's, and no finished layout holds the current RTL.
 - Mutants: the check catches 29 of 30 and 19 of 20; its proofs on the
   survivors proved 16 and 95 equivalent. 17 is argued unreachable without
   a proof, and 100 (`fo_starved` stuck at 0, the change of the earlier
@@ -305,11 +309,12 @@ The open items:
   that the interface does not bound, an argument without a proof
   (`runs/mutants.rst`, Completion claims). The A1 mutant check was not
   run on the current RTL.
-- CI: `.ci/run` in a fresh clone of commit 117e461 with an empty HOME
-  passed in 20.3 minutes (1,219 s) here, 0.3 minutes over the 20-minute
-  aim, while the buffer ECO of run q15 shared the machine. The commits
-  after it change documents, records and ECO targets that CI does not
-  run; CI was not run again here.
+- CI: `.ci/run` in a fresh clone of commit 8b339ff with an empty HOME
+  passed in 27.3 minutes (1,640 s) here, 7.3 minutes over the 20-minute
+  aim, while run q16's detailed router (its last 20 minutes) and then its
+  threshold swaps shared the machine. The commit after it changes only
+  documents and records. On a1e963d, with nothing else running, CI took
+  21.2 minutes (1,269 s).
 - The OpenSTA read-back of the hand-off views in shift mode, as written,
   reports hold at -140.4 ps (FF) and -182.5 ps (SS) on
   `u_clk_rst.ctrl_rise` on q13: OpenSTA passes no edge through a clock
