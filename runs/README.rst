@@ -95,7 +95,7 @@ in an empty build folder. The figures are the flow's own on the routed
 database, extracted, at SS before the threshold swaps (setup after them
 +6.2 ps, hold at SS only), and the utilization is the router's rounded figure. The router
 left one M2 spacing violation at a bank macro, and the run was stopped in
-the buffer ECO's first round (``q16.rst``).
+the threshold swaps' hold step (``q16.rst``).
 
 Records
 =======
@@ -178,6 +178,6 @@ Records
   four-state check and the scan shift simulation (``q15/``).
 - ``q16.rst``: the completion claims, the ``cplcrowd`` run that fails
   without them, and their layout from an empty build folder up to the
-  buffer ECO's first round; not signed off.
+  threshold swaps ahead of the buffer ECO; not signed off.
 - ``timer-credit.rst``: completions held by timer operation credits above
   the rated throughput, measured with a probe bound into the bench.

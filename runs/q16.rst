@@ -86,9 +86,9 @@ figures above (``7_1_eco_vt_setup.log``). Excerpts are in ``q16/flow.txt``.
 Not done
 ========
 
-The run was stopped in the buffer ECO's first round, when this session's
-work was landed. The second round, the port pass, both sign-offs, the A1
-ECO and the project's own checks were not run on q16, and the router's
-one violation stands. ``make route-resume`` (one more repair chunk) or a
+The run was stopped in the hold step of the threshold swaps, ahead of the
+buffer ECO, when this session's work was landed. The buffer ECO's rounds,
+the port pass, both sign-offs, the A1 ECO and the project's own checks
+were not run on q16, and the router's one violation stands. ``make route-resume`` (one more repair chunk) or a
 reroute of that one net is the next step before the buffer ECO is run
 again.

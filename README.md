@@ -19,9 +19,10 @@ macro stalls the west port instead of completions already taken
 (`doc/plan.rst` 3.2, `doc/interface.rst` 4.2). The layout, sign-off and
 own-check figures below are of run q15, on the RTL of f5e9d3a, which
 lacks that change. Run q16 lays out the current RTL from an empty build
-folder (`runs/q16.rst`). It was stopped in the buffer ECO's first round,
-with one M2 spacing violation that the detailed router left at a bank
-macro, so neither revision of the current RTL is signed off.
+folder (`runs/q16.rst`). It was stopped in the threshold swaps ahead of
+the buffer ECO, with one M2 spacing violation that the detailed router
+left at a bank macro, so neither revision of the current RTL is signed
+off.
 
 Revision A0 of run q15 passes the machine's sign-off: `signoff run
 signoff/mpce.toml -j 8 --record` on its final layout gave **SIGNOFF PASS**
@@ -293,7 +294,7 @@ The open items:
 - The completion claims of 805512d are not laid out to the end. Run q16
   (this RTL, `make eco` from an empty build folder) routed with setup at
   SS of -32.8 ps before the threshold swaps and +6.2 ps after them (flow
-  figures), and was stopped in the buffer ECO's first round. The router
+  figures), and was stopped in the threshold swaps' hold step. The router
   left one M2 spacing violation between `gen_bank[10]`'s macro and
   `port_data[38]`, not yet repaired (`runs/q16.rst`). Until q16 is
   signed off with the A1 ECO on it, the figures in the table above are
