@@ -157,6 +157,8 @@ ECO_VT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 	    MPCE_ECO_SPEF=$(ECO_RESULTS)/5_2_route.spef MPCE_ECO_SWAPS=$(ECO_RESULTS)/hold_swaps.txt \
 	    MPCE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MPCE_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
 
+# Nets on a marker that detailed routing left (the last chunk's report,
+# make route or make route-resume) are routed again in the first round.
 # Misses that need a cell (long nets over the slew limit, clock-gate
 # enables that the swaps left short of setup, scan hops short of hold,
 # clock leaves whose driver sits away from its registers) are
@@ -211,6 +213,8 @@ eco-fix:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=7_4_extract \
 	    MPCE_EXTRACT_IN=$(ECO_RESULTS)/7_3_eco_vt_check.odb MPCE_EXTRACT_OUT=$(ECO_RESULTS)/7_3_eco_vt_check.spef
 	rm -f $(ECO_RESULTS)/fixes.txt
+	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_marker MPCE_FIX_STEP=marker \
+	    MPCE_FIX_MARKERS=$$(ls -t $(BUILD)/reports/asap7/mpce/base/5_2_route_*_drc.rpt | head -1)
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_slew MPCE_FIX_STEP=slew
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_setup MPCE_FIX_STEP=setup
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=7_5_fix_hold MPCE_FIX_STEP=hold
@@ -311,11 +315,14 @@ eco-fix-edit:
 ECO_FIX_FIRST_GROUP := 0
 # Log names of the first round start with 7, of the second with 8.
 ECO_FIX_ROUND := 7
+# The window router's threads. The ECO runs alone on the machine, so it
+# takes 12 of the 15 cores; the A1 ECO keeps A1_CORES (eco/a1_eco.mk).
+ECO_FIX_CORES := 12
 
 .PHONY: eco-fix-route
 eco-fix-route:
 	groups=$$(cat $(ECO_RESULTS)/5_route.odb.groups); \
-	step() { $(ECO_FIX) NUM_CORES=$(A1_CORES) RUN_SCRIPT=$(CURDIR)/flow/a1_$$1.tcl \
+	step() { $(ECO_FIX) NUM_CORES=$(ECO_FIX_CORES) RUN_SCRIPT=$(CURDIR)/flow/a1_$$1.tcl \
 	    RUN_LOG_NAME_STEM=$(ECO_FIX_ROUND)_7_fix_$$1$$2_$$group MPCE_A1_GROUP=$$group; }; \
 	for group in $$(seq $(ECO_FIX_FIRST_GROUP) $$((groups - 1))); do \
 	  step window && step route || exit 1; \

@@ -2,8 +2,10 @@
 # eco_fix.tcl : buffers and moves on the routed database
 # ----------------------------------------------------------------------
 #
-# MPCE_FIX_STEP    hold (FF), slew (SS), setup (SS), lead (SS), port (SS),
-#                  reserve (SS), clock (TT) or edit
+# MPCE_FIX_STEP    marker, hold (FF), slew (SS), setup (SS), lead (SS),
+#                  port (SS), reserve (SS), clock (TT) or edit
+# MPCE_FIX_MARKERS the detailed router's marker report of the routed
+#                  database (marker step)
 # MPCE_FIX_PORT_LIMIT    most distance of a port register's clock from the
 #                        registers' mean, ps (port step)
 # MPCE_FIX_PORT_LOADS    most loads of a leaf that a port register's clock
@@ -20,6 +22,11 @@
 # MPCE_FIX_HOLD_DATA     1: the hold step takes functional inputs too
 #                        (the second round, make eco-again), 0: scan
 #                        inputs only
+#
+# The marker step lists each signal net on a marker that detailed
+# routing left, and the edit step routes it again with the touched nets:
+# on run q16 the router left one M2 spacing marker between an SRAM and
+# one of its data nets through its last ten iterations.
 #
 # Four kinds of miss need a cell that the threshold swaps of
 # flow/eco_vt.tcl cannot give. Each find step loads one corner and writes
@@ -55,6 +62,7 @@ set step  $::env(MPCE_FIX_STEP)
 set start [clock seconds]
 switch -- $step {
     hold    { set libs $::env(FAST_LIB_FILES) }
+    marker  -
     slew    -
     setup   -
     lead    -
@@ -62,7 +70,7 @@ switch -- $step {
     reserve -
     edit    { set libs $::env(SLOW_LIB_FILES) }
     clock   { set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
-    default { error "eco_fix: MPCE_FIX_STEP must be hold, slew, setup, lead, port, reserve, clock or edit, not '$step'" }
+    default { error "eco_fix: MPCE_FIX_STEP must be marker, hold, slew, setup, lead, port, reserve, clock or edit, not '$step'" }
 }
 foreach lib $libs {
     read_liberty $lib
@@ -344,6 +352,44 @@ proc move_clock_pin {clock_pin net_name} {
 }
 
 # ---- find ------------------------------------------------------------
+
+if {$step eq "marker"} {
+    # Each marker names its sources as inst:NAME or net:NAME, NAME as
+    # the database spells it (the brackets of a bit escaped). A marker
+    # between two cells or on a supply net names no signal net, and
+    # stops the step.
+    set report $::env(MPCE_FIX_MARKERS)
+    if {![file exists $report]} {
+        error "eco_fix: no marker report $report"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set markers [regexp -all {violation type:} $text]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        set signal 0
+        foreach source [regexp -all -inline {net:\S+} $line] {
+            set name [string range $source 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco_fix: marker net $name is not in the database"
+            }
+            if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            dict set nets $name 1
+            set signal 1
+        }
+        if {!$signal} {
+            error "eco_fix: a router marker names no signal net: $line"
+        }
+    }
+    foreach name [dict keys $nets] {
+        add_fix [list reroute $name]
+    }
+    puts "eco_fix: marker step, $markers markers, [dict size $nets] nets to route again: [dict keys $nets]"
+    exit
+}
 
 if {$step ne "edit"} {
     read_spef $::env(MPCE_FIX_SPEF)
@@ -1095,6 +1141,15 @@ foreach fix $fixes {
             }
             lappend traded [list [$output getName] [$net getName]]
             puts "eco_fix: split [$inst getName] ([$master getName]) from [microns $from], [llength $loads] loads of [$output getName] in two leaves"
+        }
+        reroute {
+            set name [lindex $fix 1]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco_fix: reroute net $name is not in the database"
+            }
+            dict set touched $name $net
+            puts "eco_fix: reroute $name, on a router marker"
         }
         default {
             error "eco_fix: unknown fix '$fix'"
