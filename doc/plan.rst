@@ -1755,7 +1755,7 @@ In the vector forms bit 0 of each count takes the name of ``slot_bottom``,
 so 3,072 flops keep the name ``slot_level``. On f5e9d3a the testbench
 passed 13 of 13 items, coverage stayed at 100.0% of lines and 99.8% of
 branches, the mutants were caught at 29 of 30 and 19 of 20 with two
-survivors proved equivalent (``runs/mutants.rst``, seventh run), the
+survivors proved equivalent (``runs/mutants.rst``, eighth run), the
 four-state check passed in both power-up orders, and the A1 bench and
 mutants passed on the patched copy (``runs/q11/function.txt``).
 

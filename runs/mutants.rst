@@ -307,8 +307,8 @@ sign-off). A directed sweep of filing phases against a contended
 reservation search was not built, so 101 stays a survivor on the written
 argument.
 
-Seventh run: the flat-vector RTL
-================================
+Eighth run: the flat-vector RTL
+===============================
 
 ``make mutants`` (``signoff run signoff/mpce.toml --only
 lock,design,bench,coverage,mutants -j 8``, held to 20 GB of address space)
@@ -345,7 +345,7 @@ Completion claims
 
 The completion claims of commit 805512d change the credit rules of the
 arbiter (``doc/plan.rst``, section 3.2), and the same draw then let three
-mutants survive that the seventh run's bench had caught.
+mutants survive that the eighth run's bench had caught.
 ``signoff run signoff/mpce.toml --only design,bench,coverage,mutants -j 6``
 (held to 20 GB of address space) ran at 805512d with the bench of that
 commit, again with the ``cplcrowd`` run of 65e9087, and once more with the

@@ -45,7 +45,7 @@ and became the RTL of the run. On it the testbench passed 13 of 13, line
 and branch coverage stayed at 100.0% and 99.8%, and the mutants were
 caught at 29 of 30 and 19 of 20; the proofs on the survivors, which had
 run out of memory in every earlier run, now end, and proved 16 and 95
-equivalent (``mutants.rst``, seventh run). The A1 copy passed its bench
+equivalent (``mutants.rst``, eighth run). The A1 copy passed its bench
 and its mutants alike.
 
 Synthesis maps each form to another netlist (``doc/plan.rst``, section

@@ -111,7 +111,7 @@ and mutant figures of the current RTL are given under Open items.
 | Gate simulation, synthesized and final netlists | every run from random starts and ones | pass, 20 of 20 | pass, 22 of 22, the joint-reset run with `+a1` on both A1 netlists among them | q15 sign-offs |
 | RTL against the final netlist (`rtl`) | proved | pass, 6 of 6 | pass, 6 of 6, against the A1 RTL | q15 sign-offs |
 | Line and branch coverage | >= 90% | 100% lines, 99.8% branches | 100% lines, 99.8% branches | q15 sign-offs |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, seventh run) | 29 of 30, 19 of 20; the same survivors | q15 sign-offs |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, eighth run) | 29 of 30, 19 of 20; the same survivors | q15 sign-offs |
 | Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q15 `make a1-eco`, `make a1-layers`, A1 sign-off |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
@@ -201,9 +201,9 @@ placement and outline. It fails if either verdict is not a pass.
 | `make model` | both Murphi models, A1 off and on (about five minutes, outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages; each saves its database under `build/flow` |
 | `make grt` | global routing, then setup, slew and hold repair on the global routes, one corner a session (`flow/eco.tcl`, `5_1_grt_repair.odb`) |
-| `make route` | detailed routing of the schedule's iterations 0 and 1 (`flow/detail_route.tcl`, 12 threads); the repair iterations run in the ECO's routing |
+| `make route` | detailed routing of the schedule's iterations 0 to 16 in one chunk (`flow/detail_route.tcl`, 12 threads); the nets on any marker that it leaves are routed again in the buffer ECO's windows |
 | `make route-resume` | one more repair chunk on the saved routed database |
-| `make eco` | the ECO on the routed database: threshold swaps in place (`flow/eco_vt.tcl`), then the buffer ECO (`flow/eco_fix.tcl`: slew and hold buffers, clock-gate delay cells, clock leaves moved or split), its nets routed in windows, the finish to GDS, the second round on the finished layout (`make eco-again`) and the port pass (`make eco-port`) |
+| `make eco` | the ECO on the routed database: threshold swaps in place (`flow/eco_vt.tcl`), then the buffer ECO (`flow/eco_fix.tcl`: the nets on the router's leftover markers, slew and hold buffers, clock-gate delay cells, clock leaves moved or split), its nets routed in windows, the finish to GDS, the second round on the finished layout (`make eco-again`) and the port pass (`make eco-port`) |
 | `make eco-again` | the second round of the buffer ECO on the finished layout: extraction, hold swaps, then slew, enable, SRAM-lead, port-clock and hold fixes (hold at functional inputs too), routed in windows and finished; it can be run again on its own result |
 | `make eco-port` | the port pass on the finished layout: extraction, then the port step with leaves of up to 30 registers, the hold step on the paths that a moved clock launches and the reserve step, routed in windows and finished; with no fix found the layout stays as it is |
 | `make eco-fix`, `make eco-fix-edit`, `make eco-fix-route ECO_FIX_FIRST_GROUP=N` | the buffer ECO alone from its find steps, from its edit step on the kept list of fixes, or its window routing resumed from group N; a window group that ends on markers against an earlier group's net is routed once more with it (`flow/a1_widen.tcl`) |
@@ -232,7 +232,8 @@ in `build/stamps`, and gives a file whose content is unchanged its kept date
 back, so a new checkout beside a kept build folder redoes only the stages
 whose inputs differ. It was tried on a touched file (date restored) and an
 edited one (date kept, stamp renewed). `NUM_CORES` is pinned at 8, 12 for
-detailed routing, and `OR_SEED` at 1, so runs repeat.
+detailed routing and the A0 buffer ECO's window routing, and `OR_SEED` at 1,
+so runs repeat.
 
 ## Layout of the repository
 
@@ -303,7 +304,7 @@ The open items:
   survivors proved 16 and 95 equivalent. 17 is argued unreachable without
   a proof, and 100 (`fo_starved` stuck at 0, the change of the earlier
   101) has no bound in the interface that a test could check; A1 has the
-  same survivors (`runs/mutants.rst`, seventh run, on the RTL of f5e9d3a).
+  same survivors (`runs/mutants.rst`, eighth run, on the RTL of f5e9d3a).
   On the current RTL and bench the check catches 29 of 30 and 18 of 20:
   99 (the issue register's charge inverted in `timer_open`) survives,
   because the completion claims leave it a difference only after a wait
