@@ -24,9 +24,18 @@
 #                        inputs only
 #
 # The marker step lists each signal net on a marker that detailed
-# routing left, and the edit step routes it again with the touched nets:
-# on run q16 the router left one M2 spacing marker between an SRAM and
-# one of its data nets through its last ten iterations.
+# routing left, and the edit step routes it again with the touched nets.
+# A marker between an SRAM and a net into one of its pins gets a buffer
+# beside that pin instead (pinbuf): on run q16 the router left one M2
+# spacing marker between gen_bank[10]'s SRAM and the net into its
+# wd_in[38] through its last ten iterations, where the net ran 10 um
+# along the SRAM's pin edge on the first M3 track outside it and turned
+# onto M2 with the via's enclosure 15 nm from the SRAM's obstruction
+# (18 nm needed). Routed again in a window it drew the same turn 1.4 um
+# higher, and with M2 and M4 obstructions along the edge it ran M4
+# within the 72 nm that the SRAM's wide obstruction needs. A buffer one
+# micron outside the pin, at the pin's height, leaves the pin a short
+# run along its own M4 row, as every other SRAM pin of the block has.
 #
 # Four kinds of miss need a cell that the threshold swaps of
 # flow/eco_vt.tcl cannot give. Each find step loads one corner and writes
@@ -367,8 +376,16 @@ if {$step eq "marker"} {
     close $channel
     set markers [regexp -all {violation type:} $text]
     set nets {}
+    set pins {}
     foreach line [split $text "\n"] {
         if {![regexp {^\s*srcs:} $line]} continue
+        set srams {}
+        foreach source [regexp -all -inline {inst:\S+} $line] {
+            set inst [$block findInst [string range $source 5 end]]
+            if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+                lappend srams $inst
+            }
+        }
         set signal 0
         foreach source [regexp -all -inline {net:\S+} $line] {
             set name [string range $source 4 end]
@@ -377,17 +394,30 @@ if {$step eq "marker"} {
                 error "eco_fix: marker net $name is not in the database"
             }
             if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-            dict set nets $name 1
             set signal 1
+            set pin {}
+            foreach iterm [$net getITerms] {
+                if {[lsearch -exact $srams [$iterm getInst]] >= 0 && [$iterm getIoType] eq "INPUT"} {
+                    set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+                }
+            }
+            if {$pin ne {}} {
+                dict set pins $pin 1
+            } else {
+                dict set nets $name 1
+            }
         }
         if {!$signal} {
             error "eco_fix: a router marker names no signal net: $line"
         }
     }
+    foreach pin [dict keys $pins] {
+        add_fix [list pinbuf {*}$pin]
+    }
     foreach name [dict keys $nets] {
         add_fix [list reroute $name]
     }
-    puts "eco_fix: marker step, $markers markers, [dict size $nets] nets to route again: [dict keys $nets]"
+    puts "eco_fix: marker step, $markers markers, [dict size $pins] SRAM inputs to buffer: [dict keys $pins], [dict size $nets] nets to route again: [dict keys $nets]"
     exit
 }
 
@@ -1141,6 +1171,34 @@ foreach fix $fixes {
             }
             lappend traded [list [$output getName] [$net getName]]
             puts "eco_fix: split [$inst getName] ([$master getName]) from [microns $from], [llength $loads] loads of [$output getName] in two leaves"
+        }
+        pinbuf {
+            # The SRAM is named as the database spells it, which the
+            # timer's exact lookup takes (a pattern would need its
+            # escapes escaped again).
+            lassign $fix - sram_name mterm
+            set sram [$block findInst $sram_name]
+            set iterm [$sram findITerm $mterm]
+            set load_pin [sta::find_pin "$sram_name/$mterm"]
+            set load [get_full_name $load_pin]
+            set box [$sram getBBox]
+            set pin [$iterm getBBox]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+                set x [expr {[$box xMin] - $dbu}]
+            } else {
+                set x [expr {[$box xMax] + $dbu}]
+            }
+            set old [$iterm getNet]
+            set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load_pin \
+                -location [microns [list $x $y]] -buffer_name eco_pin_ -net_name eco_pin_net_]
+            set inst [sta::sta_to_db_inst $buffer]
+            set new [[$inst findITerm Y] getNet]
+            dict set touched [$old getName] $old
+            dict set touched [$new getName] $new
+            lappend traded [list [$old getName] [$new getName]]
+            dict set moved [$inst getName] 1
+            puts "eco_fix: pinbuf [$inst getName] at [microns [list $x $y]] drives $load"
         }
         reroute {
             set name [lindex $fix 1]
