@@ -222,6 +222,7 @@ eco-fix:
 	$(MAKE) eco-fix-edit
 	$(MAKE) eco-again
 	$(MAKE) eco-port
+	$(MAKE) eco-vt-final
 
 # A second round on the finished layout of the first. The first round's
 # find steps read the database before its own buffers, moves and split
@@ -300,6 +301,31 @@ eco-port-find:
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=9_4_fix_hold MPCE_FIX_STEP=hold \
 	    MPCE_FIX_HOLD_DATA=1
 	$(ECO_FIX) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=9_4_fix_reserve MPCE_FIX_STEP=reserve
+
+# Threshold swaps on the finished layout of the rounds and the port pass.
+# The rounds mend setup only at clock-gate enables, and their buffers,
+# moved leaves and routing also move data paths: on run q16 the second
+# round's check read setup at SS of -6.0 ps (flow figure) into
+# u_cmd_pipe.issued[11], a data path that its setup step leaves alone.
+# This pass extracts the finished layout and runs the three steps of the
+# first swaps on it (setup at SS, hold at FF, the hold swaps checked at
+# SS), then finishes the swapped database. Swaps keep every wire.
+.PHONY: eco-vt-final
+eco-vt-final:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=10_1_extract \
+	    MPCE_EXTRACT_IN=$(ECO_RESULTS)/6_final.odb MPCE_EXTRACT_OUT=$(ECO_RESULTS)/10_1_extract.spef
+	$(ECO_VT) RUN_LOG_NAME_STEM=10_2_eco_vt_setup MPCE_ECO_STEP=setup \
+	    MPCE_ECO_SPEF=$(ECO_RESULTS)/10_1_extract.spef MPCE_ECO_SWAPS=$(ECO_RESULTS)/hold_swaps_final.txt \
+	    MPCE_ECO_IN=$(ECO_RESULTS)/6_final.odb MPCE_ECO_OUT=$(ECO_RESULTS)/10_2_eco_vt_setup.odb
+	$(ECO_VT) RUN_LOG_NAME_STEM=10_3_eco_vt_hold MPCE_ECO_STEP=hold \
+	    MPCE_ECO_SPEF=$(ECO_RESULTS)/10_1_extract.spef MPCE_ECO_SWAPS=$(ECO_RESULTS)/hold_swaps_final.txt \
+	    MPCE_ECO_IN=$(ECO_RESULTS)/10_2_eco_vt_setup.odb MPCE_ECO_OUT=$(ECO_RESULTS)/10_3_eco_vt_hold.odb
+	$(ECO_VT) RUN_LOG_NAME_STEM=10_4_eco_vt_check MPCE_ECO_STEP=check \
+	    MPCE_ECO_SPEF=$(ECO_RESULTS)/10_1_extract.spef MPCE_ECO_SWAPS=$(ECO_RESULTS)/hold_swaps_final.txt \
+	    MPCE_ECO_IN=$(ECO_RESULTS)/10_3_eco_vt_hold.odb MPCE_ECO_OUT=$(ECO_RESULTS)/10_4_eco_vt_check.odb
+	cp $(ECO_RESULTS)/10_4_eco_vt_check.odb $(ECO_RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # The find steps leave their list in fixes.txt, so a change to the edit
 # step or the routing alone runs again from here with make eco-fix-edit.

@@ -201,10 +201,11 @@ placement and outline. It fails if either verdict is not a pass.
 | `make model` | both Murphi models, A1 off and on (about five minutes, outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages; each saves its database under `build/flow` |
 | `make grt` | global routing, then setup, slew and hold repair on the global routes, one corner a session (`flow/eco.tcl`, `5_1_grt_repair.odb`) |
-| `make route` | detailed routing of the schedule's iterations 0 to 16 in one chunk (`flow/detail_route.tcl`, 12 threads); the nets on any marker that it leaves are routed again in the buffer ECO's windows |
+| `make route` | detailed routing of the schedule's iterations 0 to 16 in one chunk (`flow/detail_route.tcl`, 12 threads); a marker that it leaves is mended in the buffer ECO: a net into an SRAM pin gets a buffer beside the pin, any other net is routed again in the windows |
 | `make route-resume` | one more repair chunk on the saved routed database |
-| `make eco` | the ECO on the routed database: threshold swaps in place (`flow/eco_vt.tcl`), then the buffer ECO (`flow/eco_fix.tcl`: the nets on the router's leftover markers, slew and hold buffers, clock-gate delay cells, clock leaves moved or split), its nets routed in windows, the finish to GDS, the second round on the finished layout (`make eco-again`) and the port pass (`make eco-port`) |
+| `make eco` | the ECO on the routed database: threshold swaps in place (`flow/eco_vt.tcl`), then the buffer ECO (`flow/eco_fix.tcl`: the router's leftover markers, slew and hold buffers, clock-gate delay cells, clock leaves moved or split), its nets routed in windows, the finish to GDS, the second round on the finished layout (`make eco-again`), the port pass (`make eco-port`) and the last threshold swaps (`make eco-vt-final`) |
 | `make eco-again` | the second round of the buffer ECO on the finished layout: extraction, hold swaps, then slew, enable, SRAM-lead, port-clock and hold fixes (hold at functional inputs too), routed in windows and finished; it can be run again on its own result |
+| `make eco-vt-final` | threshold swaps on the finished layout of the rounds and the port pass: extraction, then setup at SS, hold at FF and the hold swaps checked at SS, as in the first swaps, and the finish to GDS; every wire is kept |
 | `make eco-port` | the port pass on the finished layout: extraction, then the port step with leaves of up to 30 registers, the hold step on the paths that a moved clock launches and the reserve step, routed in windows and finished; with no fix found the layout stays as it is |
 | `make eco-fix`, `make eco-fix-edit`, `make eco-fix-route ECO_FIX_FIRST_GROUP=N` | the buffer ECO alone from its find steps, from its edit step on the kept list of fixes, or its window routing resumed from group N; a window group that ends on markers against an earlier group's net is routed once more with it (`flow/a1_widen.tcl`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and mode SDCs of A0 (and A1 once built), each read back (`flow/handoff.mk`) |
