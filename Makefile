@@ -184,6 +184,10 @@ ECO_FIX_PORT_LIMIT      := 40
 # registers, below the tree's cluster size of 30; the port pass
 # (eco-port) allows 30.
 ECO_FIX_PORT_LOADS      := 29
+# An SRAM that leads its registers by less than 50 ps may take its clock
+# buffer's input from a tree node within 30 um of the buffer (the lead
+# step; a longer branch would load the node's other clocks).
+ECO_FIX_LEAD_REACH      := 30
 
 ECO_FIX_IN   := $(ECO_RESULTS)/7_3_eco_vt_check.odb
 ECO_FIX_SPEF := $(ECO_RESULTS)/7_3_eco_vt_check.spef
@@ -195,6 +199,7 @@ ECO_FIX = $(ORFS) FLOW_VARIANT=eco run MPCE_FIX_IN=$(ECO_FIX_IN) \
 	    MPCE_FIX_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MPCE_FIX_SLEW_SPAN=$(ECO_FIX_SLEW_SPAN) \
 	    MPCE_FIX_SKEW_HOLD_EXTRA=$(ECO_FIX_SKEW_HOLD_EXTRA) MPCE_FIX_CLOCK_SPLIT=$(ECO_FIX_CLOCK_SPLIT) \
 	    MPCE_FIX_PORT_LIMIT=$(ECO_FIX_PORT_LIMIT) MPCE_FIX_PORT_LOADS=$(ECO_FIX_PORT_LOADS) \
+	    MPCE_FIX_LEAD_REACH=$(ECO_FIX_LEAD_REACH) \
 	    MPCE_A1_OUT=$(ECO_RESULTS)/5_route.odb
 ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_groups.tcl flow/a1_window.tcl flow/a1_route.tcl flow/a1_unspace.tcl flow/a1_widen.tcl \
 	    flow/a1_merge.tcl flow/a1_wires.tcl

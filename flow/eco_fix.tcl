@@ -18,6 +18,8 @@
 # MPCE_FIX_SETUP_MARGIN, MPCE_FIX_SKEW_HOLD_EXTRA,
 # MPCE_FIX_CLOCK_LIMIT   thresholds, ps
 # MPCE_FIX_SLEW_SPAN     widest spread of one slew buffer's loads, um
+# MPCE_FIX_LEAD_REACH    farthest tree node that an SRAM's clock buffer
+#                        may take its input from (lead step), um
 # MPCE_FIX_CLOCK_SPLIT   most loads of a clock leaf that is moved, not split
 # MPCE_FIX_HOLD_DATA     1: the hold step takes functional inputs too
 #                        (the second round, make eco-again), 0: scan
@@ -45,8 +47,11 @@
 #          input that the threshold swaps left short
 #   lead   an SRAM whose clock leads its registers by more than the plan's
 #          100 ps at SS gets the delay cell ahead of its clock pin that
-#          brings the lead nearest 75 ps; the hold step, run after it,
-#          checks the SRAM's inputs at FF
+#          brings the lead nearest 75 ps, and one that leads by less than
+#          50 ps takes its clock buffer's input from a tree node within
+#          MPCE_FIX_LEAD_REACH, with a stronger buffer where that helps,
+#          that brings it within the band (early); the hold step, run
+#          after it, checks the SRAM's inputs at FF
 #   port   a register on a port path whose clock arrives more than
 #          MPCE_FIX_PORT_LIMIT from the mean of all registers at SS takes
 #          its clock from a nearby leaf whose arrival lies nearer the mean;
@@ -358,6 +363,130 @@ proc move_clock_pin {clock_pin net_name} {
     $iterm disconnect
     $iterm connect [[ord::get_db_block] findNet $net_name]
     return $from
+}
+
+# The nodes of the core_clk tree, from its port through buffers (clock
+# gates end a branch, so no node is gated), each as its net, its driver,
+# and the driver output's place in microns. A net that clocks an SRAM
+# directly is that SRAM's own clock net and is left out.
+proc tree_nodes {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set nodes {}
+    set queue [list [[$block findBTerm core_clk] getNet]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match "BUF*" $master] && ![string match "CLKBUF*" $master]} continue
+            set output [$inst findITerm Y]
+            set out_net [$output getNet]
+            if {$out_net eq "NULL"} continue
+            lappend queue $out_net
+            set sram 0
+            foreach load [$out_net getITerms] {
+                if {[[[$load getInst] getMaster] isBlock]} {
+                    set sram 1
+                }
+            }
+            if {$sram} continue
+            lassign [$output getAvgXY] - x y
+            lappend nodes [list $out_net $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+    }
+    return $nodes
+}
+
+# An SRAM whose clock leads its registers by less than the plan's 50 ps
+# takes its clock buffer's input from a nearer node of the core_clk tree,
+# with a stronger buffer where that helps. The tree step hangs each SRAM
+# on the node that its cost, the distance from the 75 ps lead plus 0.2 ps
+# a micron, weighs best on placement estimates, through a BUFx4 of its
+# own beside the SRAM's clock pin (flow/cts_post.tcl). On run q16 it hung
+# gen_bank[8] and gen_bank[9] on clknet_5_10__leaf_core_clk, whose driver
+# stands about 100 um from their buffers, and the final layout read leads
+# of 19.2 and 15.6 ps: the SRAMs' clocks arrived 134 ps after that node,
+# 45 ps in the wire and 89 ps in the BUFx4, whose input edge that wire had
+# slowed. Every pairing of a tree node within MPCE_FIX_LEAD_REACH of the
+# buffer with a cell of lead_cells is tried on the extracted wires, the
+# buffer's input taken at the node's driver, less 0.2 ps a micron for the
+# wire that the move adds. The pairing whose lead lies within 55 to 95 ps
+# (5 ps inside the band for that estimate) and keeps setup into the
+# SRAM's inputs above the margin is kept by the tree step's cost. Names
+# are those of the database, which the timer's exact lookup takes.
+set lead_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc macro_setup_slack {cell} {
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -exact $inputs [get_pins -of_objects $cell -filter "name == clk"]]
+    set worst 1e9
+    foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc lead_early {inst cell flops lead} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set name  [$inst getName]
+    set clock_net [[$inst findITerm clk] getNet]
+    set buffer {}
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq {} || [llength [$clock_net getITerms]] != 2} {
+        puts [format "eco_fix: lead %s %.1f ps, its clock buffer drives more than the SRAM, left as it is" $name $lead]
+        return
+    }
+    set sta_buffer [sta::find_instance [$buffer getName]]
+    set master [[$buffer getMaster] getName]
+    set a_pin  [sta::find_pin "[$buffer getName]/A"]
+    set from   [get_full_name [get_nets -of_objects $a_pin]]
+    lassign [[$buffer findITerm A] getAvgXY] - bx by
+    set bx [expr {$bx / double($dbu)}]
+    set by [expr {$by / double($dbu)}]
+    puts [format "eco_fix: lead %s %.1f ps with %s (%s) on %s, setup into it %.1f ps" \
+        $name $lead [$buffer getName] $master $from [macro_setup_slack $cell]]
+    set best {}
+    set best_cost 1e30
+    foreach node [tree_nodes] {
+        lassign $node net driver x y
+        set distance [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$distance > $::env(MPCE_FIX_LEAD_REACH) || [$net getName] eq [[[$buffer findITerm A] getNet] getName]} continue
+        set to [get_full_name [get_nets -of_objects [sta::find_pin "[$driver getName]/Y"]]]
+        disconnect_pin $from $a_pin
+        connect_pin $to $a_pin
+        foreach trial $::lead_cells {
+            replace_cell $sta_buffer $trial
+            set trial_lead [expr {[macro_lead $cell $flops] - 0.2 * $distance}]
+            set setup [expr {[macro_setup_slack $cell] - 0.2 * $distance}]
+            puts [format "eco_fix: lead %s on %s (%.1f um) with %s: %.1f ps, setup into it %.1f ps" \
+                $name $to $distance $trial $trial_lead $setup]
+            if {$trial_lead < 55.0 || $trial_lead > 95.0 || $setup < $::env(MPCE_FIX_SETUP_MARGIN)} continue
+            set cost [expr {abs($trial_lead - 75.0) + 0.2 * $distance}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list [$net getName] $trial $trial_lead $distance]
+            }
+        }
+        replace_cell $sta_buffer $master
+        disconnect_pin $to $a_pin
+        connect_pin $from $a_pin
+    }
+    if {$best eq {}} {
+        puts "eco_fix: lead $name left as it is, no tree node within $::env(MPCE_FIX_LEAD_REACH) um and cell of lead_cells bring it within 55 to 95 ps"
+        return
+    }
+    lassign $best net_name trial trial_lead distance
+    add_fix [list early [$buffer getName] $net_name $trial]
+    puts [format "eco_fix: lead %s takes %s on %s (%.1f um), about %.1f ps" $name $trial $net_name $distance $trial_lead]
+    incr ::found
 }
 
 # ---- find ------------------------------------------------------------
@@ -757,6 +886,7 @@ if {$step ne "edit"} {
             # nearest 75 ps is kept, unless the paths that the SRAM
             # launches would fall below the setup margin.
             set lead_max 100.0
+            set lead_min 50.0
             set lead_aim 75.0
             set margin $::env(MPCE_FIX_SETUP_MARGIN)
             foreach inst [$block getInsts] {
@@ -766,6 +896,10 @@ if {$step ne "edit"} {
                 if {$flops eq {}} continue
                 set clock_pin [$inst getName]/clk
                 set lead [macro_lead $cell $flops]
+                if {$lead < $lead_min} {
+                    lead_early $inst $cell $flops $lead
+                    continue
+                }
                 if {$lead <= $lead_max} continue
                 set delay_pin [macro_delay_pin $clock_pin]
                 if {$delay_pin eq ""} {
@@ -1199,6 +1333,29 @@ foreach fix $fixes {
             lappend traded [list [$old getName] [$new getName]]
             dict set moved [$inst getName] 1
             puts "eco_fix: pinbuf [$inst getName] at [microns [list $x $y]] drives $load"
+        }
+        early {
+            lassign $fix - buffer_name net_name cell
+            set inst [$block findInst $buffer_name]
+            set to [$block findNet $net_name]
+            set master [[ord::get_db] findMaster $cell]
+            if {$inst eq "NULL" || $to eq "NULL" || $master eq "NULL"} {
+                error "eco_fix: early: no buffer $buffer_name, net $net_name or cell $cell"
+            }
+            set input [$inst findITerm A]
+            set from [$input getNet]
+            $input disconnect
+            $input connect $to
+            if {[[$inst getMaster] getName] ne $cell && ![$inst swapMaster $master]} {
+                error "eco_fix: early: $buffer_name takes no $cell"
+            }
+            dict set touched [$from getName] $from
+            dict set touched $net_name $to
+            set output [[$inst findITerm Y] getNet]
+            dict set touched [$output getName] $output
+            lappend traded [list [$from getName] $net_name]
+            dict set moved $buffer_name 1
+            puts "eco_fix: early $buffer_name ($cell) moved from [$from getName] to $net_name"
         }
         reroute {
             set name [lindex $fix 1]
