@@ -164,6 +164,70 @@ proc find_loads {spec} {
     return [list $iterm]
 }
 
+# ---- places of the gates ---------------------------------------------
+
+# Each gate goes to the nearest island with a free cell of its type from
+# the mean place of the logic it connects to: the drivers of its inputs
+# and the loads it takes, and the other gates of the map that it reads or
+# that read it, whose places are found together by repeated averaging.
+# Counted with A0's logic alone, on run q16 the decision chain from
+# a1_keep_n to a1_state_0 took islands 18, 27, 17, 17, 17 and 29: a1_timer
+# went to island 27 beside its one A0 load, timer_op_valid, and drove
+# 29 fF back to a1_last in island 17, and sign-off read setup into
+# wb_data[0] at -507.4 ps at SS.
+set a1_outputs {}
+foreach {name cell inputs output takes} $a1_gates {
+    dict set a1_outputs $output $name
+}
+set fixed {}
+set links {}
+foreach {name cell inputs output takes} $a1_gates {
+    set points {}
+    dict set links $name {}
+    dict for {pin ref} $inputs {
+        if {$ref eq "0" || $pin eq "CLK"} continue
+        if {[dict exists $a1_outputs $ref]} {
+            dict lappend links $name [dict get $a1_outputs $ref]
+            dict lappend links [dict get $a1_outputs $ref] $name
+            continue
+        }
+        lappend points {*}[net_points [find_net $ref]]
+    }
+    foreach spec $takes {
+        set head [lindex [split $spec /] 0]
+        if {[dict exists $a1_outputs $head]} {
+            dict lappend links $name [dict get $a1_outputs $head]
+            dict lappend links [dict get $a1_outputs $head] $name
+            continue
+        }
+        foreach iterm [find_loads $spec] {
+            lappend points [pin_xy $iterm]
+        }
+    }
+    dict set fixed $name $points
+}
+set places {}
+for {set round 0} {$round < 50} {incr round} {
+    set next {}
+    foreach name [dict keys $fixed] {
+        set points [dict get $fixed $name]
+        foreach other [dict get $links $name] {
+            if {[dict exists $places $other]} {
+                lappend points [dict get $places $other]
+            }
+        }
+        if {$points eq {}} continue
+        set x 0.0
+        set y 0.0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0] / [llength $points]}]
+            set y [expr {$y + [lindex $point 1] / [llength $points]}]
+        }
+        dict set next $name [list $x $y]
+    }
+    set places $next
+}
+
 # ---- gates -----------------------------------------------------------
 
 global_route -start_incremental
@@ -197,24 +261,10 @@ foreach {name cell inputs output takes} $a1_gates {
     }
 
     # connected logic
-    set points {}
-    dict for {pin ref} $inputs {
-        if {$ref ne "0"} {
-            lappend points {*}[net_points [find_net $ref]]
-        }
-    }
-    foreach iterm $loads {
-        lappend points [pin_xy $iterm]
-    }
-    if {$points eq {}} {
+    if {![dict exists $places $name]} {
         error "a1_eco: $name connects to no logic"
     }
-    set x 0.0
-    set y 0.0
-    foreach point $points {
-        set x [expr {$x + [lindex $point 0] / [llength $points]}]
-        set y [expr {$y + [lindex $point 1] / [llength $points]}]
-    }
+    lassign [dict get $places $name] x y
 
     # nearest island with a free cell of the type
     set best {}
