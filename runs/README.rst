@@ -35,7 +35,7 @@ q12   9ce9a16   sign-off    76,248     n/m       +7.0 (d)     0         -11.2   
 q13   ff2b48a   sign-off    76,248     95,921    +15.0 (d)    0         -22.9    0      0      337.8 x 166.3, 53.2% (g)
 q14   077f1ba   sign-off    76,248     96,049    +10.1 (d)    0         +1.7     0      0      337.8 x 166.3, 53.2% (h)
 q15   6cc691a   sign-off    76,268     95,972    +11.6 (d)    0         +3.2     0      0      337.8 x 166.3, 53.2% (i)
-q16   805512d   detail rt.  76,353     n/m       -32.8 (j)    -229.3    +16.0    0      1      337.8 x 166.3, 53% (j)
+q16   b638432   sign-off    76,333     95,749    +5.7 (d)     0         +3.1     0      0      337.8 x 166.3, 53.1% (j)
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -90,12 +90,13 @@ sign-off with --record is SIGNOFF PASS, 28 checks (``q15.rst``); the
 project's own checks miss utilization (53.2%) and the next-state reserve
 (198.5 ps against 200), both in ``signoff/pending``. The placed-cell
 figure is from the layout check.
-(j) Run q16 lays out the completion claims of 805512d with ``make eco``
-in an empty build folder. The figures are the flow's own on the routed
-database, extracted, at SS before the threshold swaps (setup after them
-+6.2 ps, hold at SS only), and the utilization is the router's rounded figure. The router
-left one M2 spacing violation at a bank macro, and the run was stopped in
-the threshold swaps' hold step (``q16.rst``).
+(j) Run q16 lays out the completion claims of 805512d in an empty build
+folder: synthesis to the threshold swaps at 805512d, the buffer ECO and
+what follows at 59098ea and b638432. The figures are those of its first
+final layout: sign-off with --record is SIGNOFF PASS, 28 checks
+(``q16.rst``); the own checks meet the next-state reserve (222.2 ps) and
+miss utilization (53.1%) and the SRAM lead of two banks. A third round
+at b9a137e mends the leads and is not finished.
 
 Records
 =======
@@ -177,7 +178,11 @@ Records
   (own checks); A1 built on it and judged with the joint-reset run, the
   four-state check and the scan shift simulation (``q15/``).
 - ``q16.rst``: the completion claims, the ``cplcrowd`` run that fails
-  without them, and their layout from an empty build folder up to the
-  threshold swaps ahead of the buffer ECO; not signed off.
+  without them, and their layout from an empty build folder: the
+  router's one marker mended by a buffer beside an SRAM pin, the last
+  threshold swaps, A0 SIGNOFF PASS with the next-state reserve met;
+  utilization and two SRAM leads missed (own checks); A1 built on it,
+  worse in setup than on q15, and the gates placed together since
+  (``q16/``).
 - ``timer-credit.rst``: completions held by timer operation credits above
   the rated throughput, measured with a probe bound into the bench.

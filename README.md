@@ -10,109 +10,85 @@ timer-wheel macros, all `fakeram_256x64`), spare cells for a metal-only
 revision A1, and a designed floorplan with the macros in two rows of facing
 pairs.
 
-![Final layout of run q15: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q15/layout.png)
+![First final layout of run q16: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q16/layout.png)
 
-The RTL of this commit is not yet laid out. Commit 805512d lets every
-completion accepted on `xp_cpl` claim a timer operation credit and a
+Run q16 (`runs/q16.rst`) lays out the RTL of 805512d, in which every
+completion accepted on `xp_cpl` claims a timer operation credit and a
 hand-off credit until it issues, so that timer work piled up on one timer
 macro stalls the west port instead of completions already taken
-(`doc/plan.rst` 3.2, `doc/interface.rst` 4.2). The layout, sign-off and
-own-check figures below are of run q15, on the RTL of f5e9d3a, which
-lacks that change. Run q16 lays out the current RTL from an empty build
-folder (`runs/q16.rst`). It was stopped in the threshold swaps ahead of
-the buffer ECO, with one M2 spacing violation that the detailed router
-left at a bank macro, so neither revision of the current RTL is signed
-off.
+(`doc/plan.rst` 3.2, `doc/interface.rst` 4.2). It ran from an empty build
+folder: synthesis to the threshold swaps at 805512d, the buffer ECO and
+after at 59098ea and b638432, which mend the one marker that detailed
+routing left (a buffer beside an SRAM pin) and end `make eco` with
+threshold swaps on the finished layout (`make eco-vt-final`).
 
-Revision A0 of run q15 passes the machine's sign-off: `signoff run
-signoff/mpce.toml -j 8 --record` on its final layout gave **SIGNOFF PASS**
-(`runs/q15/signoff_a0.txt`). Two of the project's own targets are still
-missed on that layout, and stand in `signoff/pending`: utilization 53.2%
-against 52% +/- 1, and the next-state reserve, 198.5 ps of setup slack into
-the write-back registers against 200 ps. Revision A1 is not signed off,
-and release 1.0 has not been made: A1 misses setup, hold and data slew,
-and no release run was made on q15.
+Revision A0 of the first final layout of q16 passes the machine's
+sign-off: `signoff run signoff/mpce.toml -j 7 --record` gave **SIGNOFF
+PASS**, 28 checks (`runs/q16/signoff_a0.txt`), among them setup and hold
+in both modes at SS, TT and FF, clocks (clock slew and port skew),
+electrical, `rtl` (proved against the RTL), equivalence, LVS, DRC,
+routing (0 markers), IR drop, power, gate simulation, bench (the
+`cplcrowd` run of the completion claims among them), coverage and
+mutants. The next-state reserve is now met, 222.2 ps against 200 ps.
+Two of the project's own targets are missed on that layout and stand in
+`signoff/pending`: utilization 53.1% against 52% +/- 1, and the SRAM
+clock lead of `gen_bank[8]` and `gen_bank[9]`, 19.2 and 15.6 ps against
+the plan's 50 to 100 ps.
 
-Run q15 (`runs/q15.rst`) rebuilt the layout from an empty build folder
-with the RTL of f5e9d3a: synthesis to the first round of the buffer ECO
-with the flow of b0a795e, the rest of that round and the second round
-(`make eco-again`) with the same flow at 62e0043, and the port pass
-(`make eco-port`) at 6cc691a. The second round's layout failed sign-off
-on port skew alone: `u_ret_out.ret_credit` was clocked 59.5 ps from the
-registers' mean at SS (limit 50), because every leaf within 30 um of it
-held the tree's full cluster of 30 registers, which the port step did not
-take. The port pass lets it take a leaf of 30, moves its clock to
-`clknet_leaf_115_core_clk_regs` and gives the scan hop that it launches
-four hold buffers. The sign-off of the final layout passed every check,
-among them setup and hold in both modes at SS, TT and FF, clocks (clock
-slew and port skew), electrical, `rtl` (proved against the RTL),
-equivalence, LVS, DRC, routing (0 markers), IR drop, power, gate
-simulation, bench, coverage and mutants.
+Revision A1 on that layout (`make a1-eco`, 28 spare gates and 2 spare
+flops) is not signed off: `signoff run signoff/mpce_a1.toml -j 7
+--record` gave SIGNOFF FAIL (`runs/q16/signoff_a1.txt`). Setup misses by
+507.4 ps at SS on 11 endpoints and by 76.5 ps at TT on 3, all into
+`wb_data[0]` through the spare gates' decision chain, worse than q15's
+-341.9 ps at SS; hold and data slew now pass, so the pending rows of
+q15's A1 hold and slew misses failed for having nothing under them and
+are taken out; the frozen check counts 63 new VIA12s on spare pins (the
+tool row). The A1 gates hopped across four islands there. Commit e1141e6
+places them together; a trial on the same A0 layout read -391.3 ps into
+`wb_data` (own check, not sign-off).
 
-The next-state reserve is lost on the clock net of the leaf that the
-buffer ECO's weighed cut of the split clock leaf makes. On q14 the six
-outlying registers' leaf driver was found to hang on its input net
-`clknet_4_11_0_core_clk_regs` about 75 um from that net's driver
-(`runs/q14.rst`). On q15 the worst path again launches from
-`clknet_leaf_72_core_clk_regs`, another leaf of that net, whose input
-arrives 42.9 ps after the net's driver with 133.8 ps of slew
-(`make next-state`); the driver's placement on q15 was not measured.
-
-Revision A1 was built from the q15 layout by the metal-only ECO with 28
-spare gates and 2 spare flops (`make a1-eco`), and judged with both A1
-bench lists holding A0's ten runs with `+a1`, the joint-reset run among
-them, and the A1 run. Its sign-off (`runs/q15/signoff_a1.txt`, `signoff
-run signoff/mpce_a1.toml -j 8 --record`) gave SIGNOFF OPEN, not signed off: 26 checks passed, among
-them bench, gate simulation (22 of 22), `rtl` against the A1 RTL,
-equivalence, clocks, LVS, DRC, routing and IR drop, and three are open on
-rows of `signoff/pending`. Setup at SS misses by 341.9 ps on 10
-endpoints, because the spare gates read decision terms that have only
-about 66 ps left (`runs/q8.rst`); hold at FF misses by 3.1 ps on one
-endpoint, the A1 flag flop `spare_14_flop_0` behind five spare gates from
-`u_axil_regs.access_word[0]` on `ctrl_clk`; data slew is 378.9 ps at SS
-on 14 pins of `timer_op_valid`, from the two spare inputs hung on it; and
-the frozen check counts 67 new VIA12s on spare pins as M1 changes (a tool
-row; the project's layer comparison passes). A0's own checks on
-A1 (`runs/q15/own_checks_a1.txt`) pass, the four-state check on the A1 RTL and the
-scan shift simulation of the A1 final netlist among them, except the
-next-state slack, -281.2 ps against the 200 ps reserve (pending).
+The layout is being taken one round further, not yet finished or signed
+off: commit b9a137e mends SRAM leads below 50 ps in the ECO's lead step,
+and `make eco-again` on the first final layout brought all 20 SRAMs to
+53.4 to 85.6 ps; its port pass then buffered 104 hold misses at FF of up
+to 8.5 ps (`runs/q16.rst`, Third round). The figures below are those of
+the first final layout.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Sign-off timing is
 extracted, one corner a run, and rests on the SRAM's typical-only model, so
-timing, power and IR figures are estimates. Run q15 rebuilt the layout
-from an empty build folder on the RTL of f5e9d3a (flow of b0a795e, the
-port pass of 6cc691a); A0's and A1's sign-offs and the own checks ran at
-6cc691a with the pending list of that commit (`runs/q15.rst`). The
-function rows are also q15's, on the RTL of f5e9d3a; the bench, coverage
-and mutant figures of the current RTL are given under Open items.
+timing, power and IR figures are estimates. The layout figures are those
+of the first final layout of run q16 (RTL of 805512d, flow of b638432),
+and A0's and A1's sign-offs and own checks ran on it with the flow of
+b638432 (`runs/q16.rst`).
 
 | Target | Specification | A0, measured | A1, measured | Run, commit |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +11.6 ps (+153.6 ps at TT, +231.3 ps at FF) | -341.9 ps on 10 endpoints into `ret_kind` (missed) | q15 sign-offs, 6cc691a |
-| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 198.5 ps (`make next-state`, missed; 193.5 ps on q14, 206.1 ps on q13) | -281.2 ps (missed) | q15, 6cc691a |
-| Hold, SS, TT and FF | slack >= 0 | +11.8 ps at SS, +9.1 ps at TT, +3.2 ps at FF, both modes | -3.1 ps at FF on 1 endpoint, the A1 flag flop, both modes (missed) | q15 sign-offs |
-| Slew and clock slew | 320 ps data, 60 ps clock | electrical (13 of 13) and clocks (16 of 16) pass | data 378.9 ps on 14 pins of `timer_op_valid` at SS (missed); clock slew passes | q15 sign-offs |
-| Scan shift mode | 100 MHz | setup +2,902.6 ps at SS, hold as in functional mode; eight chains shift correctly in simulation of the final netlist, resets released and asserted | eight chains shift correctly in simulation of the A1 final netlist (`a1_scan_shift`); shift-mode setup passes, hold misses as in functional mode | q15 sign-offs, `make scan-sim` |
-| Four-state reset check, both power-up orders | no control output unknown after reset | pass | pass, on the A1 RTL | `make xcheck`, `make a1-xcheck` at 6cc691a |
-| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc, constrained and clocks (port skew, limit 50 ps) pass | as A0: sdc, constrained and clocks pass | q15 sign-offs |
-| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500; the A1 bench's eleven runs, the joint-reset run among them, pass | q15 sign-offs |
-| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q15 sign-off |
-| Utilization, spares included | 52% +/- 1 | 53.2% (missed) | cells of A0 | q15 layout check |
-| SLVT share of cells | <= 25% | 6.9% | cells of A0 | q15 layout check |
-| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 95,972 | 95,972 | q15 layout check |
-| SRAM clock lead on its registers (plan) | 50 to 100 ps at SS | 53.2 to 95.6 ps for all 20; `u_timer_wheel.u_sram_3` 81.8 ps | 53.2 to 95.6 ps (`a1_sram_lead`) | q15 `make sram-lead`, 6cc691a |
-| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.7 mV, 1.38% (VSS; VDD 8.6 mV, 1.23%) | 9.7 mV, 1.38% (VSS) | q15 sign-offs `ir` |
-| Power, workload at TT | (no limit) | 135.3 mW, SRAM power from the typical-only view (estimate) | power check passes (estimate) | q15 sign-offs `power` |
-| Spare cells | about 3% of cell area, <= 25 um reach | 2.59% of the final cells in 51 islands, farthest logic cell 23.4 um | 2,681 spare cells left (30 used of 2,711) | q15 layout check, `make a1-spares` on q15's A1 |
-| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 0 violations; 0 routing markers after the buffer ECO's rounds and port pass; DRC and LVS pass | 0 routing markers; DRC and LVS pass | q15 routing and sign-offs |
-| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass, 20 of 20 | pass, 22 of 22, the joint-reset run with `+a1` on both A1 netlists among them | q15 sign-offs |
-| RTL against the final netlist (`rtl`) | proved | pass, 6 of 6 | pass, 6 of 6, against the A1 RTL | q15 sign-offs |
-| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | 100% lines, 99.8% branches | q15 sign-offs |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; 16 and 95 proved equivalent, 17 and 100 survive (`runs/mutants.rst`, eighth run) | 29 of 30, 19 of 20; the same survivors | q15 sign-offs |
-| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q15 `make a1-eco`, `make a1-layers`, A1 sign-off |
+| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +5.7 ps (+168.7 ps at TT, +241.4 ps at FF) | -507.4 ps on 11 endpoints into `wb_data[0]` at SS, -76.5 ps on 3 at TT (missed) | q16 sign-offs, b638432 |
+| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 222.2 ps (`make next-state`; 198.5 ps on q15) | -507.4 ps (missed; -391.3 ps in a trial of e1141e6) | q16, b638432 |
+| Hold, SS, TT and FF | slack >= 0 | +9.9 ps at SS, +5.3 ps at TT, +3.1 ps at FF, both modes | +9.9, +5.3, +3.1 ps, both modes | q16 sign-offs |
+| Slew and clock slew | 320 ps data, 60 ps clock | electrical (13 of 13) and clocks (16 of 16) pass; clock slew 54.4 ps | data slew within the limit (its stale pending row failed); clocks pass | q16 sign-offs |
+| Scan shift mode | 100 MHz | setup +2,898.0 ps at SS, hold as in functional mode; eight chains shift correctly in simulation of the final netlist, resets released and asserted | eight chains shift correctly in simulation of the A1 final netlist; shift-mode setup +2,898.0 ps at SS | q16 sign-offs, `make scan-sim` |
+| Four-state reset check, both power-up orders | no control output unknown after reset | pass | pass, on the A1 RTL | `make xcheck`, `make a1-xcheck` on q16 |
+| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc, constrained and clocks (port skew 37.6 ps, limit 50) pass | as A0 | q16 sign-offs |
+| Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500; the A1 bench's runs pass (15 of 15) | q16 sign-offs |
+| Completion latency without bank contention | <= 8 cycles | `cplcrowd` (1,200 completions at one a cycle, a tick's filings and deletes on one timer macro): every completion retires at 6 edges; every bench run passes `every_retire_within_8_edges` | the same, with `+a1` | `make bench`, `make a1-bench` at 65e9087 |
+| Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q16 sign-off |
+| Utilization, spares included | 52% +/- 1 | 53.1% (missed) | cells of A0 | q16 layout check |
+| SLVT share of cells | <= 25% | 8.0% | cells of A0 | q16 layout check |
+| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 95,749 | 95,749 | q16 sign-off |
+| SRAM clock lead on its registers (plan) | 50 to 100 ps at SS | 53.4 to 91.5 ps for 18; `gen_bank[8]` 19.2 ps and `gen_bank[9]` 15.6 ps (missed; 73.2 and 74.0 ps after the third round's `make eco-again`, not finished) | the same | q16 `make sram-lead`, b638432 |
+| Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.8 mV, 1.40% (VSS; VDD 8.6 mV, 1.23%) | 9.8 mV, 1.40% (VSS) | q16 sign-offs `ir` |
+| Power, workload at TT | (no limit) | 135.1 mW, SRAM power from the typical-only view (estimate) | 135.1 mW (estimate) | q16 sign-offs `power` |
+| Spare cells | about 3% of cell area, <= 25 um reach | 2.59% of the final cells in 51 islands, farthest logic cell 23.6 um | 2,681 spare cells left (30 used of 2,711) | q16 layout check, `make a1-spares` |
+| Routing | no overflow, DRC-clean | global route 0 overflow; detailed route 1 marker, mended in the buffer ECO by a buffer beside the SRAM pin; 0 routing markers at sign-off; DRC and LVS pass | 0 routing markers; DRC and LVS pass | q16 routing and sign-offs |
+| Gate simulation, synthesized and final netlists | every run from random starts and ones | pass, 22 of 22 | pass, 24 of 24 | q16 sign-offs |
+| RTL against the final netlist (`rtl`) | proved | pass, 6 of 6 | pass, 6 of 6, against the A1 RTL | q16 sign-offs |
+| Line and branch coverage | >= 90% | 100% lines, 99.8% branches | 100% lines, 99.8% branches | q16 sign-offs |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20; 16 and 95 proved equivalent, 17, 99 and 100 survive (`runs/mutants.rst`, Completion claims) | 29 of 30, 18 of 20 | q16 sign-offs |
+| Revision A1 within 30 spare gates | <= 30 | | 28 gates and 2 flops; only V1 and above differ (`make a1-layers`); equivalence and LVS pass | q16 `make a1-eco`, `make a1-layers`, A1 sign-off |
 
 Runs are described in `runs/README.rst`; each record there gives the tool
 lines, the diagnosis and the before-and-after figures.
@@ -257,67 +233,59 @@ Misses that have stood through attempts of their own stand in
 sign-off command does not judge stands there under a key without a colon.
 The open items:
 
-- A0 next-state reserve: 198.5 ps on q15 against 200 ps (193.5 ps on
-  q14, 206.1 ps on q13). The worst next-state path launches from
-  `clknet_leaf_72_core_clk_regs`, whose input arrives 42.9 ps after the
-  driver of `clknet_4_11_0_core_clk_regs` with 133.8 ps of slew. On q14
-  the buffer ECO's weighed cut of `clknet_leaf_70_core_clk_regs` was found
-  to hang the outlying registers' leaf driver on that net about 75 um from
-  its driver. Not tried: a buffer beside the net's driver that drives the
-  outliers' leaf driver.
-- Utilization 53.2% against 52% +/- 1 on q15, q14, q13 and q11 (q10:
-  52.9%): the vector's netlist has 66.3 um2 more cell area, and the tree
-  step's repair of the clock-gate enables resized 1,274 cells and added
-  138 buffers (437 and 54 in q10). The outline is locked.
-- Revision A1 on q15: setup at SS -341.9 ps on 10 endpoints (-290.5 ps
-  on q14, -149.0 ps on q10) and next-state slack -281.2 ps (-245.3 ps on
-  q14). The spare gates read decision terms that reach their flops with
-  about 66 ps to spare and add five or six levels of drive 1; the 200 ps
-  reserve stands on `wb_data`, not on those terms (`runs/q8.rst`). Moving
-  the rule behind the decision registers (an uncommitted trial) passed
-  the A1 bench but estimated -179.7 ps at SS after placement
+- SRAM clock lead: `gen_bank[8]` and `gen_bank[9]` at 19.2 and 15.6 ps
+  on the first final layout of q16 against the plan's 50 to 100 ps (all
+  20 within the band on q15). Both clock buffers hang on a node whose
+  driver stands about 100 um away, a choice of the tree step on
+  placement estimates (32.7 and 29.9 ps there). The lead step of b9a137e
+  mends such a lead, and the third round of q16 read 73.2 and 74.0 ps;
+  that round is not finished or signed off.
+- Utilization 53.1% on q16 against 52% +/- 1 (53.2% on q15, q14, q13 and
+  q11; 52.9% on q10): the vector's netlist has 66.3 um2 more cell area,
+  and the tree step's repair of the clock-gate enables resized cells and
+  added buffers. The outline is locked.
+- Revision A1 on q16: setup at SS -507.4 ps on 11 endpoints and at TT
+  -76.5 ps on 3 (q15: -341.9 ps at SS, TT met), and next-state slack
+  -507.4 ps (q15: -281.2 ps). This is worse than on q15. The spare gates
+  read decision terms that reach their flops with little to spare and
+  add six levels of drive 1; on q16 the term `_119161_` already arrives
+  after `wb_data[0]`'s required time, and the chain hopped across four
+  islands. Commit e1141e6 places the gates together (-391.3 ps in a trial,
+  still worse than q15). The 200 ps reserve stands on `wb_data`, not on
+  those terms (`runs/q8.rst`); moving the rule behind the decision
+  registers (an uncommitted trial) estimated -179.7 ps after placement
   (`runs/q9.rst`). Closing it needs reserve on the decision terms in A0,
-  which a metal-only revision cannot add. Data slew of 378.9 ps at SS on
-  14 pins of `timer_op_valid` (323.7 ps on q14), which the ECO loads with
-  two spare inputs. Hold at FF -3.1 ps (-6.4 ps on q14) into the A1 flag
-  flop from `ctrl_clk`'s `access_word[0]`, its cause not read further.
-  The frozen check counts 67 new VIA12s on spare pins as M1 changes (a
-  tool row, tried again with signoff 1.6d, the version still installed;
-  the layer comparison passes).
-- Release 1.0 has not been made: A1 does not pass, and no release run was
-  made on q15 (those on q13 are `runs/q13/release_a0.txt` and
-  `release_a1.txt`, both SIGNOFF FAIL). The layout of q15 was built in one
-  build folder by the steps of `make signoff`, but not by one command: its
-  first round ran at b0a795e, the second round at 62e0043 and the port
-  pass at 6cc691a, whose `make eco` runs the same steps in that order.
+  which a metal-only revision cannot add. A1's hold and data slew pass on
+  q16. The frozen check counts 63 new VIA12s on spare pins as M1 changes
+  (a tool row, tried again with signoff 1.6d; the layer comparison
+  passes).
+- Release 1.0 has not been made: A1 does not pass. The layout of q16 was
+  built in one build folder, not by one command: synthesis to the
+  threshold swaps at 805512d, the buffer ECO from its edit step and what
+  follows at 59098ea and b638432 (the ECO's first edit stopped on the
+  router's marker twice before that; `runs/q16.rst`). A clean `make eco`
+  at b9a137e would also run the new lead step in its second round.
+- Scripts of the q15 layout that q16 no longer needs: none. Every ECO
+  step of q15 ran again on q16.
 - Hand-off views (`make handoff`) were built and read back on q13's
-  layouts (`runs/q13/handoff.txt`), not on q14's or q15's;
+  layouts (`runs/q13/handoff.txt`), not on q14's, q15's or q16's;
   `doc/integration.rst` gives q13's figures.
-- The completion claims of 805512d are not laid out to the end. Run q16
-  (this RTL, `make eco` from an empty build folder) routed with setup at
-  SS of -32.8 ps before the threshold swaps and +6.2 ps after them (flow
-  figures), and was stopped in the threshold swaps' hold step. The router
-  left one M2 spacing violation between `gen_bank[10]`'s macro and
-  `port_data[38]`, not yet repaired (`runs/q16.rst`). Until q16 is
-  signed off with the A1 ECO on it, the figures in the table above are
-  q15's, and no finished layout holds the current RTL.
-- Mutants: the check catches 29 of 30 and 19 of 20; its proofs on the
-  survivors proved 16 and 95 equivalent. 17 is argued unreachable without
-  a proof, and 100 (`fo_starved` stuck at 0, the change of the earlier
-  101) has no bound in the interface that a test could check; A1 has the
-  same survivors (`runs/mutants.rst`, eighth run, on the RTL of f5e9d3a).
-  On the current RTL and bench the check catches 29 of 30 and 18 of 20:
-  99 (the issue register's charge inverted in `timer_open`) survives,
-  because the completion claims leave it a difference only after a wait
-  that the interface does not bound, an argument without a proof
-  (`runs/mutants.rst`, Completion claims). The A1 mutant check was not
-  run on the current RTL.
-- CI: `.ci/run` in a fresh clone of commit 8b339ff with an empty HOME
-  passed in 27.3 minutes (1,640 s) here, 7.3 minutes over the 20-minute
-  aim, while run q16's detailed router (its last 20 minutes) and then its
-  threshold swaps shared the machine. The commit after it changes only
-  documents and records. On a1e963d, with nothing else running, CI took
-  21.2 minutes (1,269 s).
+- Mutants: on the current RTL and bench the check catches 29 of 30 and
+  18 of 20 in both revisions (q16 sign-offs); its proofs proved 16 and 95
+  equivalent. 17 is argued unreachable without a proof, 100
+  (`fo_starved` stuck at 0) has no bound in the interface that a test
+  could check, and 99 (the issue register's charge inverted in
+  `timer_open`) survives because the completion claims leave it a
+  difference only after a wait that the interface does not bound, an
+  argument without a proof (`runs/mutants.rst`, Completion claims).
+- CI: `.ci/run` in a fresh clone of commit 4ea9882 with an empty HOME,
+  held to 3 of the 15 cores beside run q16's buffer ECO, passed in 24.5
+  minutes (1,471 s), 4.5 minutes over the 20-minute aim. On a1e963d,
+  with nothing else running, CI took 21.2 minutes (1,269 s).
+- Interface 4.2 still bounds the latency "while no reissue, cancel or
+  expiry waits": an aged reissue or expiry takes the decision slot ahead
+  of completions. No run exceeded 8 edges without a bank wait (the
+  largest was 8, in `pressure`), and no test of that condition was made.
 - The OpenSTA read-back of the hand-off views in shift mode, as written,
   reports hold at -140.4 ps (FF) and -182.5 ps (SS) on
   `u_clk_rst.ctrl_rise` on q13: OpenSTA passes no edge through a clock
