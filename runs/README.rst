@@ -35,7 +35,7 @@ q12   9ce9a16   sign-off    76,248     n/m       +7.0 (d)     0         -11.2   
 q13   ff2b48a   sign-off    76,248     95,921    +15.0 (d)    0         -22.9    0      0      337.8 x 166.3, 53.2% (g)
 q14   077f1ba   sign-off    76,248     96,049    +10.1 (d)    0         +1.7     0      0      337.8 x 166.3, 53.2% (h)
 q15   6cc691a   sign-off    76,268     95,972    +11.6 (d)    0         +3.2     0      0      337.8 x 166.3, 53.2% (i)
-q16   b638432   sign-off    76,333     95,749    +5.7 (d)     0         +3.1     0      0      337.8 x 166.3, 53.1% (j)
+q16   b9a137e   sign-off    76,333     95,853    +5.7 (d)     0         +2.0     0      0      337.8 x 166.3, 53.2% (j)
 ===== ========= =========== ========== ========= ============ ========= ======== ====== ====== ===================
 
 (a) Working tree of the first full RTL, before commit 702f3cd; not
@@ -92,11 +92,11 @@ project's own checks miss utilization (53.2%) and the next-state reserve
 figure is from the layout check.
 (j) Run q16 lays out the completion claims of 805512d in an empty build
 folder: synthesis to the threshold swaps at 805512d, the buffer ECO and
-what follows at 59098ea and b638432. The figures are those of its first
-final layout: sign-off with --record is SIGNOFF PASS, 28 checks
-(``q16.rst``); the own checks meet the next-state reserve (222.2 ps) and
-miss utilization (53.1%) and the SRAM lead of two banks. A third round
-at b9a137e mends the leads and is not finished.
+what follows at 59098ea and b638432 (the first final layout, SIGNOFF
+PASS), and a third round at b9a137e that mends two SRAM leads. The
+figures are those of the final layout: sign-off with --record is SIGNOFF
+PASS, 28 checks (``q16.rst``); the own checks meet the next-state reserve
+(221.9 ps) and the SRAM lead band, and miss utilization (53.2%).
 
 Records
 =======
@@ -180,9 +180,9 @@ Records
 - ``q16.rst``: the completion claims, the ``cplcrowd`` run that fails
   without them, and their layout from an empty build folder: the
   router's one marker mended by a buffer beside an SRAM pin, the last
-  threshold swaps, A0 SIGNOFF PASS with the next-state reserve met;
-  utilization and two SRAM leads missed (own checks); A1 built on it,
-  worse in setup than on q15, and the gates placed together since
-  (``q16/``).
+  threshold swaps, a third round that mends two SRAM leads, A0 SIGNOFF
+  PASS with the next-state reserve met; utilization missed (own checks);
+  A1 built on it with the gates placed together, still worse in setup
+  than on q15 (``q16/``).
 - ``timer-credit.rst``: completions held by timer operation credits above
   the rated throughput, measured with a probe bound into the bench.

@@ -13,7 +13,9 @@ are those of q15 (commit 6cc691a). ``make eco`` ran in an empty build
 folder at 805512d from synthesis to the threshold swaps, and the buffer
 ECO and what follows it ran in the same folder at 4ea9882, 59098ea and
 b638432, which add the marker step, the buffer beside an SRAM pin and
-the last threshold swaps (below). The RTL is that of 805512d throughout.
+the last threshold swaps (the first final layout), and a third round ran
+at b9a137e, which mends two SRAM leads (the final layout). The RTL is
+that of 805512d throughout.
 
 Fault and fix
 =============
@@ -171,7 +173,7 @@ First final layout: sign-off
 
 ``signoff run signoff/mpce.toml -j 7 --record`` on the layout of
 ``make eco-vt-final`` gave **SIGNOFF PASS**, 28 checks passed, in 1,590 s
-(``q16/signoff_a0.txt``). The table gives its figures with q15's.
+(``q16/signoff_a0_first.txt``). The table gives its figures with q15's.
 
 ======================================== ================ ================
 Figure (sign-off)                        q15              q16, first final
@@ -193,7 +195,7 @@ Mutants caught, all / control            29 of 30, 19 of  29 of 30, 18 of
 ======================================== ================ ================
 
 The own checks (``make -k -o eco layout-check next-state sram-lead
-scan-sim port-load xcheck``, ``q16/own_checks.txt``) gave next-state
+scan-sim port-load xcheck``, ``q16/own_checks_first.txt``) gave next-state
 slack 222.2 ps into ``wb_data`` against the 200 ps reserve (198.5 ps on
 q15, now met), utilization 53.1% (pending), SLVT 8.0%, spares 2.59% with
 the farthest logic cell 23.6 um from an island, scan shift and the
@@ -212,7 +214,7 @@ A1 on the first final layout
 ``make -o eco a1-eco`` took 18.5 minutes: 28 spare gates and 2 spare
 flops, one window group of 993 tiles routed clean in its first pass
 (10.7 minutes). ``signoff run signoff/mpce_a1.toml -j 7 --record``
-(``q16/signoff_a1.txt``) gave SIGNOFF FAIL, 26 checks passed:
+(``q16/signoff_a1_first.txt``) gave SIGNOFF FAIL, 26 checks passed:
 
 - setup at SS -507.4 ps on 11 endpoints, at TT -76.5 ps on 3, both into
   ``u_cmd_pipe.wb_data[0]`` through the decision chain (q15: -341.9 ps at
@@ -225,7 +227,7 @@ flops, one window group of 993 tiles routed clean in its first pass
 
 Bench (15 of 15), gate simulation (24 of 24), coverage, mutants, LVS,
 DRC, routing, IR drop and equivalence passed. A0's own checks on A1
-(``q16/own_checks_a1.txt``) gave 30 spares used of 30, the layer
+(``q16/own_checks_a1_first.txt``) gave 30 spares used of 30, the layer
 comparison, four-state check and scan shift passing, a port load of
 43.1%, next-state slack -507.4 ps and the same two SRAM leads as A0.
 
@@ -256,15 +258,88 @@ layout: no hold swaps, no other fix, one window group of 730 tiles
 routed clean in 0.9 minutes. The extracted result read 73.2 and 74.0 ps
 for the two SRAMs and all 20 within 53.4 to 85.6 ps (the SRAM lead check
 on ``9_0_port_in.odb`` and ``9_1_extract.spef``). The port pass that
-followed found 104 hold misses at FF of up to 8.5 ps, all at read-data
-registers of ``gen_bank[0]`` to ``gen_bank[2]``, whose clocks the
-removal of the long branch from ``clknet_5_10__leaf_core_clk`` moved,
-and buffered them; ``make eco-vt-final`` follows.
+followed found 104 hold misses at FF of up to 8.5 ps (flow figures), all
+at read-data registers of ``gen_bank[0]`` to ``gen_bank[2]``, whose SRAM
+leads fell in the same round from 88.3, 91.5 and 85.9 ps to 75.2, 75.7
+and 76.9 ps; which clock moved was not read. It buffered all 104 (the
+reserve step kept each), routed 351 nets in 10 window groups in 42
+minutes (group 4 clean after a widened pass), and ``make eco-vt-final``
+swapped 10 cells for setup at SS (+5.7 to +20.5 ps) and 9 for hold at FF
+(+0.2 to +2.0 ps), all 9 kept at the check (setup +5.7 ps). The round
+took 78 minutes.
+
+Final layout: sign-off
+======================
+
+``signoff run signoff/mpce.toml -j 7 --record`` on the final layout gave
+**SIGNOFF PASS**, 28 checks passed, in 1,615 s (``q16/signoff_a0.txt``;
+the first final layout's is ``q16/signoff_a0_first.txt``).
+
+======================================== ================ ================
+Figure (sign-off)                        first final      final
+======================================== ================ ================
+Setup, functional mode, SS / TT / FF     +5.7 / +168.7 /  +5.7 / +169.4 /
+                                         +241.4 ps        +242.1 ps
+Hold, both modes, SS / TT / FF           +9.9 / +5.3 /    +9.9 / +5.3 /
+                                         +3.1 ps          +2.0 ps
+Clock slew, port skew                    54.4, 37.6 ps    54.4, 36.8 ps
+IR drop, VSS / VDD                       1.40% / 1.23%    1.40% / 1.23%
+Power, workload at TT                    135.1 mW         135.1 mW
+Placed cells, cell area                  95,749,          95,853,
+                                         15,531.4 um2     15,539.2 um2
+Wire length                              898,339 um       898,541 um
+Mutants caught, all / control            29 of 30, 18 of  29 of 30, 18 of
+                                         20               20
+======================================== ================ ================
+
+The own checks (``q16/own_checks.txt``) gave next-state slack 221.9 ps
+into ``wb_data`` (reserve 200 ps, met), all 20 SRAMs within the lead band
+at 53.4 to 85.6 ps (``gen_bank[8]`` 73.2, ``gen_bank[9]`` 74.0),
+utilization 53.2% (pending), SLVT 8.0%, spares 2.59% with the farthest
+logic cell 23.6 um from an island, scan shift and the four-state check
+passing, and a timer macro port load of 41.7%.
+
+A1 on the final layout
+----------------------
+
+``make -o eco a1-eco`` at e1141e6, whose gates are placed together, took
+19.7 minutes: the decision chain in islands 28 and 29, 28 spare gates
+and 2 spare flops, one window group of 952 tiles routed clean in its
+first pass (12.0 minutes). ``signoff run signoff/mpce_a1.toml -j 7
+--record`` gave SIGNOFF FAIL, 27 checks passed, its one failed item the
+pending row of the first final layout's setup miss at TT, under which
+nothing failed any more (setup at TT +9.6 ps). With that row taken out,
+``signoff run signoff/mpce_a1.toml -j 6 --record`` on the same layout
+gave SIGNOFF OPEN, 27 checks passed, in 1,937 s (``q16/signoff_a1.txt``):
+
+- setup at SS -391.3 ps on 12 endpoints, into ``u_cmd_pipe.wb_data[0]``
+  (-507.4 ps on the first final layout, -341.9 ps on q15), open under its
+  pending row;
+- the frozen check's count of new VIA12s on spare pins, 63 (the tool row,
+  tried again).
+
+Hold (+9.9, +5.3 and +2.2 ps at SS, TT and FF), electrical, clocks, bench
+(15 of 15), gate simulation (24 of 24), coverage, mutants (29 of 30, 18
+of 20), LVS, DRC, routing, IR drop, ``rtl`` and equivalence passed. The
+worst path is the first final layout's up to the decision term
+``_119161_`` (1,417.5 ps at its output); the spare gates behind it now
+take 356 ps in islands 28 and 29, against 477 ps on the first final
+layout, and ``a1_timer`` still drives 29.9 fF, for its A0 load
+``timer_op_valid`` lies away from the chain.
+
+A0's own checks on A1 (``q16/own_checks_a1.txt``) gave 30 spares used of
+30, the layer comparison (only V1 and above differ), the four-state
+check on the A1 RTL and the scan shift of the A1 final netlist passing, a
+port load of 43.1%, all 20 SRAM leads at 53.4 to 85.6 ps, and next-state
+slack -391.3 ps (pending; -507.4 ps on the first final layout, -281.2 ps
+on q15).
 
 Not done
 ========
 
-At this record's commit the third round's port pass and ``make
-eco-vt-final`` are running; its layout has not been signed off, and the
-A1 ECO with the joint placement of e1141e6 has not been built on it. The
-figures of the README are those of the first final layout.
+A1's setup at SS (-391.3 ps) and next-state slack stay worse than q15's
+(-341.9 and -281.2 ps), which the completion claims' change was not to
+make worse; their cause lies in A0's decision terms, which a metal-only
+revision cannot give more reserve. Utilization (53.2%) is missed as on
+q15. The layout was not rebuilt by one clean ``make eco`` at b9a137e,
+which would run the lead step in its second round and no third round.

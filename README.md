@@ -10,49 +10,41 @@ timer-wheel macros, all `fakeram_256x64`), spare cells for a metal-only
 revision A1, and a designed floorplan with the macros in two rows of facing
 pairs.
 
-![First final layout of run q16: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q16/layout.png)
+![Final layout of run q16: SRAMs grey, flops coloured by unit, clock gates and tree cyan, spare islands white](runs/q16/layout.png)
 
 Run q16 (`runs/q16.rst`) lays out the RTL of 805512d, in which every
 completion accepted on `xp_cpl` claims a timer operation credit and a
 hand-off credit until it issues, so that timer work piled up on one timer
 macro stalls the west port instead of completions already taken
-(`doc/plan.rst` 3.2, `doc/interface.rst` 4.2). It ran from an empty build
-folder: synthesis to the threshold swaps at 805512d, the buffer ECO and
-after at 59098ea and b638432, which mend the one marker that detailed
-routing left (a buffer beside an SRAM pin) and end `make eco` with
-threshold swaps on the finished layout (`make eco-vt-final`).
+(`doc/plan.rst` 3.2, `doc/interface.rst` 4.2). It ran in one build
+folder from empty: synthesis to the threshold swaps at 805512d, the
+buffer ECO's rounds, port pass and last threshold swaps at 59098ea and
+b638432 (the first final layout), then a third round at b9a137e, which
+mends two SRAM clock leads that the tree step left short, with its port
+pass and last swaps (the final layout).
 
-Revision A0 of the first final layout of q16 passes the machine's
-sign-off: `signoff run signoff/mpce.toml -j 7 --record` gave **SIGNOFF
-PASS**, 28 checks (`runs/q16/signoff_a0.txt`), among them setup and hold
-in both modes at SS, TT and FF, clocks (clock slew and port skew),
-electrical, `rtl` (proved against the RTL), equivalence, LVS, DRC,
-routing (0 markers), IR drop, power, gate simulation, bench (the
-`cplcrowd` run of the completion claims among them), coverage and
-mutants. The next-state reserve is now met, 222.2 ps against 200 ps.
-Two of the project's own targets are missed on that layout and stand in
-`signoff/pending`: utilization 53.1% against 52% +/- 1, and the SRAM
-clock lead of `gen_bank[8]` and `gen_bank[9]`, 19.2 and 15.6 ps against
-the plan's 50 to 100 ps.
+Revision A0 of the final layout passes the machine's sign-off: `signoff
+run signoff/mpce.toml -j 7 --record` gave **SIGNOFF PASS**, 28 checks
+(`runs/q16/signoff_a0.txt`), among them setup and hold in both modes at
+SS, TT and FF, clocks (clock slew and port skew), electrical, `rtl`
+(proved against the RTL), equivalence, LVS, DRC, routing (0 markers), IR
+drop, power, gate simulation, bench (the `cplcrowd` run of the completion
+claims among them), coverage and mutants. The next-state reserve is now
+met, 221.9 ps against 200 ps, and all 20 SRAMs lead their registers by
+53.4 to 85.6 ps. One of the project's own targets is missed and stands in
+`signoff/pending`: utilization 53.2% against 52% +/- 1.
 
-Revision A1 on that layout (`make a1-eco`, 28 spare gates and 2 spare
-flops) is not signed off: `signoff run signoff/mpce_a1.toml -j 7
---record` gave SIGNOFF FAIL (`runs/q16/signoff_a1.txt`). Setup misses by
-507.4 ps at SS on 11 endpoints and by 76.5 ps at TT on 3, all into
-`wb_data[0]` through the spare gates' decision chain, worse than q15's
--341.9 ps at SS; hold and data slew now pass, so the pending rows of
-q15's A1 hold and slew misses failed for having nothing under them and
-are taken out; the frozen check counts 63 new VIA12s on spare pins (the
-tool row). The A1 gates hopped across four islands there. Commit e1141e6
-places them together; a trial on the same A0 layout read -391.3 ps into
-`wb_data` (own check, not sign-off).
-
-The layout is being taken one round further, not yet finished or signed
-off: commit b9a137e mends SRAM leads below 50 ps in the ECO's lead step,
-and `make eco-again` on the first final layout brought all 20 SRAMs to
-53.4 to 85.6 ps; its port pass then buffered 104 hold misses at FF of up
-to 8.5 ps (`runs/q16.rst`, Third round). The figures below are those of
-the first final layout.
+Revision A1 on the final layout (`make a1-eco`, 28 spare gates and 2
+spare flops, placed together since e1141e6) is not signed off: setup
+misses by 391.3 ps at SS on 12 endpoints, all into `wb_data[0]` through
+the spare gates' decision chain, worse than q15's -341.9 ps; every other
+timing, slew and clock check passes, and the frozen check counts 63 new
+VIA12s on spare pins (the tool row). Its sign-off, `signoff run
+signoff/mpce_a1.toml -j 6 --record`, gave SIGNOFF OPEN, 27 checks passed,
+open on those two rows of `signoff/pending` (`runs/q16/signoff_a1.txt`);
+a first run on the same layout had failed only because the pending row
+of the first final layout's A1 setup miss at TT had nothing under it any
+more, and that row is taken out.
 
 ## Targets and results
 
@@ -60,26 +52,26 @@ The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Sign-off timing is
 extracted, one corner a run, and rests on the SRAM's typical-only model, so
 timing, power and IR figures are estimates. The layout figures are those
-of the first final layout of run q16 (RTL of 805512d, flow of b638432),
-and A0's and A1's sign-offs and own checks ran on it with the flow of
-b638432 (`runs/q16.rst`).
+of the final layout of run q16 (RTL of 805512d; its third round at
+b9a137e), and A0's and A1's sign-offs and own checks ran on it, A1's ECO
+at e1141e6 (`runs/q16.rst`).
 
 | Target | Specification | A0, measured | A1, measured | Run, commit |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +5.7 ps (+168.7 ps at TT, +241.4 ps at FF) | -507.4 ps on 11 endpoints into `wb_data[0]` at SS, -76.5 ps on 3 at TT (missed) | q16 sign-offs, b638432 |
-| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 222.2 ps (`make next-state`; 198.5 ps on q15) | -507.4 ps (missed; -391.3 ps in a trial of e1141e6) | q16, b638432 |
-| Hold, SS, TT and FF | slack >= 0 | +9.9 ps at SS, +5.3 ps at TT, +3.1 ps at FF, both modes | +9.9, +5.3, +3.1 ps, both modes | q16 sign-offs |
-| Slew and clock slew | 320 ps data, 60 ps clock | electrical (13 of 13) and clocks (16 of 16) pass; clock slew 54.4 ps | data slew within the limit (its stale pending row failed); clocks pass | q16 sign-offs |
+| core_clk at SS, 0.63 V, 100 C, OCV 5%, 30 ps setup uncertainty | 1.0 GHz, slack >= 0 | +5.7 ps (+169.4 ps at TT, +242.1 ps at FF) | -391.3 ps on 12 endpoints into `wb_data[0]` at SS (missed; +9.6 ps at TT, +231.0 ps at FF) | q16 sign-offs, b9a137e, e1141e6 |
+| Next-state path reserve for A1 | >= 200 ps slack on A0; A1 reports what is left | 221.9 ps (`make next-state`; 198.5 ps on q15) | -391.3 ps (missed; -507.4 ps on the first final layout, -281.2 ps on q15) | q16 |
+| Hold, SS, TT and FF | slack >= 0 | +9.9 ps at SS, +5.3 ps at TT, +2.0 ps at FF, both modes | +9.9, +5.3, +2.2 ps, both modes | q16 sign-offs |
+| Slew and clock slew | 320 ps data, 60 ps clock | electrical (13 of 13) and clocks (16 of 16) pass; clock slew 54.4 ps | electrical and clocks pass | q16 sign-offs |
 | Scan shift mode | 100 MHz | setup +2,898.0 ps at SS, hold as in functional mode; eight chains shift correctly in simulation of the final netlist, resets released and asserted | eight chains shift correctly in simulation of the A1 final netlist; shift-mode setup +2,898.0 ps at SS | q16 sign-offs, `make scan-sim` |
 | Four-state reset check, both power-up orders | no control output unknown after reset | pass | pass, on the A1 RTL | `make xcheck`, `make a1-xcheck` on q16 |
-| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc, constrained and clocks (port skew 37.6 ps, limit 50) pass | as A0 | q16 sign-offs |
+| Port budgets west / east / AXI4-Lite | 400 / 500 / 900 ps | sign-off sdc, constrained and clocks (port skew 36.8 ps, limit 50) pass | as A0 | q16 sign-offs |
 | Throughput | 500 commands and 500 completions per kcycle | 500 and 500 (`workload`) | 500 and 500; the A1 bench's runs pass (15 of 15) | q16 sign-offs |
 | Completion latency without bank contention | <= 8 cycles | `cplcrowd` (1,200 completions at one a cycle, a tick's filings and deletes on one timer macro): every completion retires at 6 edges; every bench run passes `every_retire_within_8_edges` | the same, with `+a1` | `make bench`, `make a1-bench` at 65e9087 |
 | Die area (locked outline) | 57,800 to 58,500 um2 | 58,383 um2 | the same outline | q16 sign-off |
-| Utilization, spares included | 52% +/- 1 | 53.1% (missed) | cells of A0 | q16 layout check |
+| Utilization, spares included | 52% +/- 1 | 53.2% (missed) | cells of A0 | q16 layout check |
 | SLVT share of cells | <= 25% | 8.0% | cells of A0 | q16 layout check |
-| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 95,749 | 95,749 | q16 sign-off |
-| SRAM clock lead on its registers (plan) | 50 to 100 ps at SS | 53.4 to 91.5 ps for 18; `gen_bank[8]` 19.2 ps and `gen_bank[9]` 15.6 ps (missed; 73.2 and 74.0 ps after the third round's `make eco-again`, not finished) | the same | q16 `make sram-lead`, b638432 |
+| Placed cells | about 50,000 (an estimate, corrected to the design as built, `doc/plan.rst` 1.4) | 95,853 | 95,853 | q16 sign-off |
+| SRAM clock lead on its registers (plan) | 50 to 100 ps at SS | 53.4 to 85.6 ps for all 20 (`gen_bank[8]` 73.2, `gen_bank[9]` 74.0 after the third round) | 53.4 to 85.6 ps (`a1_sram_lead`) | q16 `make sram-lead` |
 | Static IR drop per rail | <= 3% (grid designed to 1.5%) | 9.8 mV, 1.40% (VSS; VDD 8.6 mV, 1.23%) | 9.8 mV, 1.40% (VSS) | q16 sign-offs `ir` |
 | Power, workload at TT | (no limit) | 135.1 mW, SRAM power from the typical-only view (estimate) | 135.1 mW (estimate) | q16 sign-offs `power` |
 | Spare cells | about 3% of cell area, <= 25 um reach | 2.59% of the final cells in 51 islands, farthest logic cell 23.6 um | 2,681 spare cells left (30 used of 2,711) | q16 layout check, `make a1-spares` |
@@ -233,38 +225,35 @@ Misses that have stood through attempts of their own stand in
 sign-off command does not judge stands there under a key without a colon.
 The open items:
 
-- SRAM clock lead: `gen_bank[8]` and `gen_bank[9]` at 19.2 and 15.6 ps
-  on the first final layout of q16 against the plan's 50 to 100 ps (all
-  20 within the band on q15). Both clock buffers hang on a node whose
-  driver stands about 100 um away, a choice of the tree step on
-  placement estimates (32.7 and 29.9 ps there). The lead step of b9a137e
-  mends such a lead, and the third round of q16 read 73.2 and 74.0 ps;
-  that round is not finished or signed off.
-- Utilization 53.1% on q16 against 52% +/- 1 (53.2% on q15, q14, q13 and
-  q11; 52.9% on q10): the vector's netlist has 66.3 um2 more cell area,
+- Utilization 53.2% on the final layout of q16 against 52% +/- 1 (53.1%
+  on its first final layout; 53.2% on q15, q14, q13 and q11; 52.9% on
+  q10): the vector's netlist has 66.3 um2 more cell area,
   and the tree step's repair of the clock-gate enables resized cells and
   added buffers. The outline is locked.
-- Revision A1 on q16: setup at SS -507.4 ps on 11 endpoints and at TT
-  -76.5 ps on 3 (q15: -341.9 ps at SS, TT met), and next-state slack
-  -507.4 ps (q15: -281.2 ps). This is worse than on q15. The spare gates
-  read decision terms that reach their flops with little to spare and
-  add six levels of drive 1; on q16 the term `_119161_` already arrives
-  after `wb_data[0]`'s required time, and the chain hopped across four
-  islands. Commit e1141e6 places the gates together (-391.3 ps in a trial,
-  still worse than q15). The 200 ps reserve stands on `wb_data`, not on
-  those terms (`runs/q8.rst`); moving the rule behind the decision
-  registers (an uncommitted trial) estimated -179.7 ps after placement
-  (`runs/q9.rst`). Closing it needs reserve on the decision terms in A0,
-  which a metal-only revision cannot add. A1's hold and data slew pass on
-  q16. The frozen check counts 63 new VIA12s on spare pins as M1 changes
-  (a tool row, tried again with signoff 1.6d; the layer comparison
-  passes).
+- Revision A1 on q16: setup at SS -391.3 ps on 12 endpoints on the final
+  layout, with the gates placed together (e1141e6); -507.4 ps at SS and
+  -76.5 ps at TT on the first final layout, each gate placed by its A0
+  logic alone; q15: -341.9 ps at SS. A1's setup at SS is therefore worse
+  than on q15, which the change's own rule forbids, and it stays open.
+  The spare gates read decision terms that reach their flops with little
+  to spare and add six levels of drive 1; on q16 the term `_119161_`
+  arrives at 1,417 ps, past the 1,393 ps required at `wb_data[0]`, before
+  any spare gate, and `a1_timer` drives 29.9 fF to its A0 load away from
+  the chain. The 200 ps reserve stands on `wb_data`, not on those terms
+  (`runs/q8.rst`); moving the rule behind the decision registers (an
+  uncommitted trial) estimated -179.7 ps after placement (`runs/q9.rst`).
+  Closing it needs reserve on the decision terms in A0, which a
+  metal-only revision cannot add. A1's hold and data slew pass on q16.
+  The frozen check counts 63 new VIA12s on spare pins as M1 changes (a
+  tool row, tried again with signoff 1.6d; the layer comparison passes).
 - Release 1.0 has not been made: A1 does not pass. The layout of q16 was
   built in one build folder, not by one command: synthesis to the
   threshold swaps at 805512d, the buffer ECO from its edit step and what
   follows at 59098ea and b638432 (the ECO's first edit stopped on the
-  router's marker twice before that; `runs/q16.rst`). A clean `make eco`
-  at b9a137e would also run the new lead step in its second round.
+  router's marker twice before that), and a third round (`make
+  eco-again`, `make eco-port`, `make eco-vt-final`) at b9a137e
+  (`runs/q16.rst`). A clean `make eco` at b9a137e runs the new lead step
+  in its second round and has no third; it was not run.
 - Scripts of the q15 layout that q16 no longer needs: none. Every ECO
   step of q15 ran again on q16.
 - Hand-off views (`make handoff`) were built and read back on q13's
@@ -278,10 +267,10 @@ The open items:
   `timer_open`) survives because the completion claims leave it a
   difference only after a wait that the interface does not bound, an
   argument without a proof (`runs/mutants.rst`, Completion claims).
-- CI: `.ci/run` in a fresh clone of commit 4ea9882 with an empty HOME,
-  held to 3 of the 15 cores beside run q16's buffer ECO, passed in 24.5
-  minutes (1,471 s), 4.5 minutes over the 20-minute aim. On a1e963d,
-  with nothing else running, CI took 21.2 minutes (1,269 s).
+- CI: `.ci/run` in a fresh clone with an empty HOME, held to 3 of the 15
+  cores beside run q16's ECO, passed at 4ea9882 in 24.5 minutes (1,471 s)
+  and at eb8ebff in 22.3 minutes (1,339 s), over the 20-minute aim. On
+  a1e963d, with nothing else running, CI took 21.2 minutes (1,269 s).
 - Interface 4.2 still bounds the latency "while no reissue, cancel or
   expiry waits": an aged reissue or expiry takes the decision slot ahead
   of completions. No run exceeded 8 edges without a bank wait (the
