@@ -267,10 +267,11 @@ The open items:
   `timer_open`) survives because the completion claims leave it a
   difference only after a wait that the interface does not bound, an
   argument without a proof (`runs/mutants.rst`, Completion claims).
-- CI: `.ci/run` in a fresh clone with an empty HOME, held to 3 of the 15
-  cores beside run q16's ECO, passed at 4ea9882 in 24.5 minutes (1,471 s)
-  and at eb8ebff in 22.3 minutes (1,339 s), over the 20-minute aim. On
-  a1e963d, with nothing else running, CI took 21.2 minutes (1,269 s).
+- CI: `.ci/run` in a fresh clone of commit 71220ff with an empty HOME,
+  alone on the 15-core machine, passed in 17.0 minutes (1,020 s), within
+  the 20-minute aim; held to 3 cores beside run q16's ECO it passed at
+  4ea9882 in 24.5 minutes (1,471 s) and at eb8ebff in 22.3 minutes
+  (1,339 s).
 - Interface 4.2 still bounds the latency "while no reissue, cancel or
   expiry waits": an aged reissue or expiry takes the decision slot ahead
   of completions. No run exceeded 8 edges without a bank wait (the
